@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------
+# guanaco_sb.limits.toml  -  sign-off limits of the Guanaco-SB block
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000          # ceiling: twice the estimate of 50,000 cells
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeram_256x128 = 1.5, fakeram7_64x256 = 1.5, fakeram7_64x28 = 0.4, fakeram_32x46 = 0.4 }
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "emu_clk"
+modes          = ["func"]
+period_ns      = 40.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "cfg_clk"
+modes          = ["func"]
+period_ns      = 20.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "scan_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = "host_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name       = ["emu_req_*", "emu_rsp_*"]
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10
+
+[[timing.port]]
+name       = "reg_*"
+modes      = ["func"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["shift"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ------------------------------------------------------------------
+# Throughput
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_host_cycles_per_line"
+max    = 2.0
+
+[[goal]]
+figure = "bench_emu_cycles_per_line"
+max    = 4.0
