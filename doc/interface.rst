@@ -263,7 +263,9 @@ first beat of a write, is accepted at edge *k*, emu_req_ready is low at edges
 *k+1* to *k+3* for a read. For a write it is high for the remaining three beats
 and then low until edge *k+4* at the earliest. emu_req_ready is also low while
 the emulation domain is in reset, until the core has acknowledged the link's
-ready flag after that reset (section 7), and while the request queue is full.
+ready flag after that reset (section 7), while the core domain is in reset or
+its start-up sweep, as seen through its synchronized ready flag, and while the
+request queue is full.
 The queue holds four requests, so with the core running it is never full at one
 request per four cycles.
 
@@ -278,15 +280,17 @@ emu_rsp_error has the same value on all four beats. With error at 1 the data is
 all zeros. At every other edge emu_rsp_valid, emu_rsp_last and emu_rsp_error
 are 0 and emu_rsp_data is all zeros. This timing does not depend on the host,
 on the core clock or on any register. The only exception is a reset of the
-emulation domain, after which reads accepted before it are never answered.
+emulation domain, after which reads accepted before it are never answered. An
+answer in progress when rst_emu_n falls stops within five emulation cycles,
+without its last beat.
 
 A read is answered with its data unless one of these holds, in which case it is
 answered with error:
 
 * The host answered the line's fetch with host_rsp_error.
 * The line did not arrive in time (section 3.3).
-* The core was reset, or the core acknowledged an emulation reset, between the
-  read's acceptance and its answer.
+* The core was reset between the read's acceptance and 10 ns before edge
+  *k+3*. A core reset that falls later may leave that answer with its data.
 
 3.3 Time allowed for a host fetch
 ---------------------------------
@@ -329,7 +333,8 @@ contiguous on the channel. The header fields are listed below.
    * - 61:56
      - host tag of a read, 0 for a write
    * - 55
-     - 1 for a prefetch read, 0 for a demand read or a write
+     - 1 for a read issued by the prefetcher, also when a demand read has
+       attached to it before it left, 0 for a demand read or a write
    * - 54:48
      - 0
    * - 47:40
@@ -347,8 +352,8 @@ request-channel order for each line: a read returns the line as written by every
 write to that line that came before it on the channel.
 
 A read tag is not reused until its response has been taken or the core is
-reset. At most four tags are kept for demand reads, so prefetch reads hold at
-most ``60`` tags, and never more than the prefetch tag cap register.
+reset. Four tags are always left free for demand reads, so prefetch reads hold
+at most 60 tags, and never more than the prefetch tag cap register.
 
 4.2 Responses from the host
 ---------------------------
@@ -418,7 +423,7 @@ reads as 0 and ignores writes. Fields not listed read as 0.
      - PF_DISTANCE
      - RW
      - 8
-     - bits 4:0 lines a stream may run ahead of its last demand read, 1 to 16; 0 reads as written and issues nothing
+     - bits 4:0 lines a stream may run ahead of its last demand read, 1 to 16; values 17 to 31 act as 16; 0 issues nothing
    * - 0x04
      - PF_TAG_CAP
      - RW
@@ -473,7 +478,8 @@ reads as 0 and ignores writes. Fields not listed read as 0.
 Configuration written in the register domain reaches the core within 16 core
 cycles plus 4 register cycles. The counters count in the core domain, wrap at
 2\ :sup:`32` and are cleared by a core reset. A read returns a copy that is at
-most 8 register cycles old.
+most 8 register cycles old. LOST counts requests dropped by a reset that comes
+after both rst_core_n and rst_emu_n have been released once since power-up.
 
 6 Ordering where requests meet
 ==============================
@@ -500,7 +506,8 @@ is listed below.
        order of the two within the pipeline.
    * - Prefetch against demand read of the same line
      - The demand read attaches to the prefetch in flight and takes its line.
-       No second host read is sent.
+       No second host read is sent, unless an emulator write or a host
+       invalidate of the line comes between them.
    * - Demand hit against a fill
      - Both complete; host_rsp_ready does not fall.
    * - Fill completing while a read of the line is in the pipeline
@@ -526,7 +533,8 @@ is listed below.
 Each domain has its own asynchronous active-low reset, which may be applied
 alone or together with the others, at any time, and with any other clock
 stopped. A reset must be held low for at least 8 cycles of its own clock, and
-that clock must run during those cycles. No port takes a transfer while the
+that clock must run during those cycles. A reset takes effect at the ports
+within five cycles of its own clock. No port takes a transfer while the
 logic behind it is in reset or in its start-up sweep. The effect of each reset
 alone is listed below.
 

@@ -1,0 +1,179 @@
+..
+   ==========================================================================
+   design_review.rst : review findings, fixes and their coverage
+   ==========================================================================
+
+===============
+Design review
+===============
+
+The architecture in *Guanaco-SB specification* was reviewed against the
+requirements of the block by working concrete cases through it step by step and
+recomputing its budgets. Each row below is a case that failed, with its
+severity, the fix now in the specification or the reason for none, and the test
+or run that covers it. Rows DR-1 to DR-12 come from the first round, and rows C1
+to C4 from a second round of cases through the lookup pipeline and the
+prefetcher. The protocol models sb_messages and sb_lookup_pipeline are run by
+``make model``. Later changes to the architecture get the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A prefetched line used the single tag port three times (candidate
+       lookup, pending mark, fill write), which held the host stream to one
+       line per three core cycles.
+     - high
+     - Valid and pending bits are flops. The tag is written once, at issue, and
+       two issue writes to different ways share a cycle. Fills do not write a
+       tag macro.
+     - workload run, host_cycles_per_line at most 2.0 with demand reads mixed
+       in
+   * - DR-2
+     - A fill wrote the data macros in the cycle in which an L1 hit drove their
+       address, and a demand fill met an L3 hit write on the reorder buffer.
+     - high
+     - One-line fill buffer. A fill writes only in a cycle in which the
+       pipeline does not drive the macro, and host_rsp_ready stays high.
+     - workload run with demand hits during a full-rate fill burst, and an
+       assertion in the design that no macro port has two users in a cycle
+   * - DR-3
+     - The emulator wrote line A while a prefetch of A was in flight, then read
+       A. The read matched the poisoned in-flight entry and returned the line
+       from before the write. A host invalidate gave the same result.
+     - high
+     - A poisoned entry leaves the line match, so the read takes a new tag and
+       its host read follows the write. Poison only stops the cache write.
+     - sb_messages model, and its counterexample as a case of the coherence
+       run
+   * - DR-4
+     - A host invalidate of A read the tags one cycle before the fill of A was
+       installed, missed, and the stale line stayed valid.
+     - high
+     - The tag is written at issue, so the invalidate matches the pending way
+       and clears it. A fill whose way is no longer pending is dropped, and a
+       clear and a fill in one cycle leave the way invalid.
+     - sb_lookup_pipeline model, and coherence run cases with the invalidate
+       in each cycle from L0 to L3 relative to the fill
+   * - DR-5
+     - A restart table keyed on an 8-bit history of stride hits could not tell
+       the restart of a loop from the middle of any run longer than eight
+       lines.
+     - medium
+     - The table is keyed on the run of correct predictions of the stream,
+       stored at the mispredict, and predicts the restart when the run reaches
+       it (loops up to 255 lines).
+     - streams run, a stream looping over 100 lines with prefetch coverage
+       printed
+   * - DR-6
+     - Counting the 650 ps output delay from the clock port left the host
+       output registers 80 to 130 ps short.
+     - medium
+     - No change. Port delays count from the mean register arrival, the clock
+       tree of the chip balances the insertion delay of the block, and port
+       registers must stay within 30 ps of the mean, so an early port group is
+       not allowed. The specification derives the 320 ps internal budget and
+       places the host port registers at the pins.
+     - sign-off setup on host outputs in func at SS
+   * - DR-7
+     - Prefetches could hold all 64 tags. A demand hit, which needs a reorder
+       buffer entry, or a miss then waited up to a host round trip, and a miss
+       could sit behind 63 prefetch reads, beyond the time allowed for a host
+       fetch.
+     - high
+     - Prefetch tags are capped by PF_TAG_CAP (default 32), four tags are kept
+       for demand reads, and demand requests go ahead of prefetch reads on the
+       host channel.
+     - host_faults run, a host pause followed by a full burst, with all demand
+       reads answered on time and without error
+   * - DR-8
+     - A prefetch answered with host_rsp_error was written into the cache and
+       later returned without error.
+     - high
+     - A response with an error does not enter the cache, and a demand read
+       waiting on it is answered with emu_rsp_error.
+     - host_faults run, host errors on prefetch and demand tags
+   * - DR-9
+     - A core reset zeroed the core side of the request queue while emu_clk was
+       stopped and the emulator side kept its write pointer, and the core sent
+       five old writes to the host again.
+     - high
+     - The queue is flushed by catching up to the synchronized write pointer.
+       Each side ignores the pointer of the other while its ready flag is low
+       and for two cycles after. Reset lengths count the clock of their domain
+       only, and lost requests are counted in LOST.
+     - reset_core run, emu_clk stopped across a core reset
+   * - DR-10
+     - After an emulation reset alone, reads from before it stayed alive in the
+       core. When the count restarted, an old line could pass the stamp check
+       or overwrite the slot of a later read, and the run did not replay bit
+       for bit.
+     - high
+     - The core discards the reads from before the reset and clears both slot
+       stamps before it acknowledges, the link waits for the acknowledgement,
+       the Gray count is ignored while the link is not ready, and each read in
+       its window gets a slot write with data or error.
+     - reset_emu run, rst_emu_n in mid-traffic and a read in the first cycle
+       after
+   * - DR-11
+     - Holding each lookup whose set had a pending way made a hit wait a whole
+       host round trip in about half of the cases under prefetch load.
+     - high
+     - The set interlock covers only updates inside the pipeline (extended by
+       C1). Pending flops keep the victim way out of hits, and a set with four
+       pending ways drops the candidate.
+     - assertion in the design that a hit reaches the reorder buffer within
+       six core cycles, exercised by the workload run
+   * - DR-12
+     - A scan chain step into a group clocked 60 ps later missed shift hold by
+       about 20 ps at SS and FF, because lockup latches were placed only on
+       steps into earlier groups.
+     - medium
+     - A lockup latch is placed where a chain enters a later-clocked group.
+     - sign-off hold in shift mode at FF, and the scan flush simulation
+   * - C1
+     - A read directly behind a write of the same line compared the tags in L1
+       before the write cleared the way in L2, and returned the old data,
+       because the set interlock covered only tag writes.
+     - high
+     - The set interlock covers each older operation in L1 to L3 that may
+       change a valid, pending or in-flight entry of the set (demand write,
+       host invalidate, demand read that allocates, prefetch issue). A read in
+       L1 counts as allocating.
+     - sb_lookup_pipeline model, coherence run
+   * - C2
+     - A fill completed between the in-flight match in L1 and the attach in
+       L2, and left the read attached to a tag that had already been freed.
+     - high
+     - A read whose matched tag completes its fill in the L1 or L2 cycle of the
+       read does not attach. It goes through L0 again, ahead of younger demand
+       requests.
+     - sb_lookup_pipeline model, coherence run
+   * - C3
+     - A tag parity error on a pending way cleared the way but left its
+       in-flight entry live. When the way was reused, the old fill stored the
+       data of another line as valid.
+     - high
+     - The parity error also poisons the in-flight entry that owns that set
+       and way.
+     - parity run, sb_lookup_pipeline model
+   * - C4
+     - Nothing lowered the count issued ahead, so each stream reached
+       PF_DISTANCE and stopped prefetching.
+     - medium
+     - Training lowers the count on each correctly predicted demand read. A new
+       stride or a restart reloads the next prefetch line and clears the count.
+       When issue and training update one entry in the same cycle, the
+       training reload wins and the issue is not counted.
+     - streams run, recovery of the count issued ahead
+
+Two points were noted without a failing case. The hit path may close at SS with
+no clock offset, so offsets are set from the trial paths only where a path
+needs them. The main clock tree is held to 250 ps so that late groups fit under
+the insertion limit of 350 ps.

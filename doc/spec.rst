@@ -1,0 +1,1148 @@
+..
+   ==========================================================================
+   spec.rst : architecture, timing and floorplan of guanaco_sb
+   ==========================================================================
+
+==========================
+Guanaco-SB specification
+==========================
+
+1 Design
+========
+
+Guanaco-SB is one channel of an emulator speed bridge. It answers the emulated
+SoC's coherent reads and writes of 64-byte lines on the emulation clock, four
+emulation cycles after each read is accepted, and fetches lines from the host
+memory controller on the 1 GHz core clock. A 256-line cache of prefetched lines,
+kept ahead of the emulator's streams by a stride prefetcher with a restart
+table, serves most reads without a host round trip. The chip carries four
+channels, so the block is hardened once as one flat level, ``guanaco_sb``, in
+ASAP7. The ports, transfers and registers are specified in *Guanaco-SB
+interface*.
+
+The block is built from the units below. Each unit is one module, instantiated
+in the top under the name given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 40
+
+   * - Unit
+     - Module (instance)
+     - Clock
+     - Job
+   * - Emulator link
+     - sb_emu_link (u_emu_link)
+     - emu_clk
+     - request capture, write line assembly, Gray emulation count, slot check
+       at the load edge, answer serializer
+   * - Request queue
+     - sb_req_fifo (u_req_fifo)
+     - emu_clk to core_clk
+     - four whole requests, Gray pointers, flush by catching up
+   * - Lookup pipeline
+     - sb_lookup (u_lookup)
+     - core_clk
+     - one ordered pipeline for demand reads and writes, host invalidates and
+       prefetch candidates
+   * - Line cache
+     - sb_line_cache (u_line_cache)
+     - core_clk
+     - 4 ways of 64 sets, tag and data macros, valid and pending flops, victim
+       choice, fill write
+   * - Tag allocator
+     - sb_tag_alloc (u_tag_alloc)
+     - core_clk
+     - 64 host tags, in-flight table with line match and poison bits, demand
+       and prefetch request queues, host request formatter
+   * - Reorder buffer
+     - sb_reorder (u_reorder)
+     - core_clk
+     - 64 lines by host tag in two macros
+   * - Replay scheduler
+     - sb_replay (u_replay)
+     - core_clk
+     - two answer slots, written inside the window of section 2.6
+   * - Prefetcher
+     - sb_prefetch (u_prefetch)
+     - core_clk
+     - stride table in flops, restart table, issue engine with LFSR gate
+   * - Register port
+     - sb_regs (u_regs)
+     - cfg_clk and core_clk
+     - register file, counters, configuration and status transfer
+   * - Wrappers
+     - sb_sram_*, sb_clock_gate, sb_clock_mux, sb_sync, sb_reset_sync
+     - any
+     - the only way in which a macro, clock gate, clock mux or synchronizer
+       enters the design
+
+The number of stream entries is the top parameter ``NUM_STREAMS``, from 16 to 32
+and 24 by default. It is set after the first synthesis to the value whose cell
+count lies nearest 50,000. Prefetch coverage follows that choice and throughput
+does not. Nothing else is sized to reach a cell count.
+
+A read accepted by the emulator link is written into the request queue with its
+sequence number and load count, crosses to the core clock and enters the lookup
+pipeline. A hit is copied from the cache into the reorder buffer. A miss takes a
+host tag and sends a host read, and a read of a line already in flight attaches
+to its tag. A returning line passes the fill buffer into the reorder buffer, and
+into the cache when it was prefetched. The replay scheduler then moves the line
+into the answer slot of its read, and the link sends it in the fixed cycles of
+the read. An emulator write is assembled into a whole line, is passed to the
+host in order, and invalidates the line in the cache and in flight.
+
+2 Pipelines
+===========
+
+2.1 Lookup pipeline
+-------------------
+
+The lookup pipeline has four stages on core_clk. The work of each is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - L0
+     - The arbiter admits one operation, and its set addresses the four tag
+       macros.
+   * - L1
+     - The four 26-bit tags are compared with the line under the valid and
+       pending flops, the way is selected, and {set, way} and the chip enable
+       drive the data macros in the same cycle. The in-flight table is matched
+       on the line at the same time.
+   * - L2
+     - The 512-bit line from the data macros is registered and the operation is
+       decided.
+   * - L3
+     - A hit line is written into the reorder buffer.
+
+A hit therefore takes four core cycles from the L0 request register to the
+reorder buffer, against the limit of six. The six cycles count from the pass
+that hits. A read replayed as described below is timed from its second L0 cycle.
+The L1 path (tag macro clock-to-output, compare, way select, data macro address
+setup) is one of the two paths that set the clock schedule. Only the two way
+bits and the chip enable depend on the compare. The set bits come from an L1
+register placed at the data macros.
+
+The decision at L2 depends on the operation and on what L1 found, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Operation
+     - Found at L1
+     - Decision at L2
+   * - demand read
+     - a valid way
+     - hit, which takes a free tag for its reorder buffer entry, and L3
+       copies the line
+   * - demand read
+     - a live in-flight entry
+     - attach to its tag, or replay (below) if that fill completed in the
+       read's L1 or L2 cycle
+   * - demand read
+     - neither
+     - allocate a tag and queue a demand host read
+   * - demand read
+     - no free tag
+     - replay
+   * - demand write
+     - any
+     - clear a matching way, poison matching in-flight entries, queue the host
+       write
+   * - host invalidate
+     - any
+     - clear a matching way, poison matching in-flight entries
+   * - prefetch candidate
+     - a valid or pending way, or a live in-flight entry
+     - drop
+   * - prefetch candidate
+     - four pending ways, or no tag that a prefetch may take
+     - drop
+   * - prefetch candidate
+     - otherwise
+     - issue (section 2.3)
+
+In each cycle L0 serves the first of these that is ready and not held:
+
+#. a tag write that is due, which takes the tag macros and admits no lookup in
+   that cycle
+#. a demand read waiting for replay
+#. the request queue head, a demand read or a demand write
+#. a host invalidate
+#. a prefetch candidate
+
+Demand requests keep their order among themselves. A younger demand request
+waits behind a held older one. A host invalidate that has been taken is admitted
+after the demand requests that were in the request queue when it was taken and
+ahead of any that arrive later, so that a read accepted after the invalidate
+cannot hit the old line. host_inv_ready stays low while a taken invalidate waits
+for L0.
+
+An operation enters L0 only when no older operation in L1 to L3 of the same set
+may change a valid, pending or in-flight entry of that set (set interlock).
+These are demand writes, host invalidates, prefetch candidates and demand reads
+that allocate a tag. A demand read in L1 counts as allocating, because its
+compare result comes too late for the L0 decision. A demand read that has hit
+does not hold the set. An outstanding fill does not hold a lookup, because the
+pending flops keep its way out of hits. The identifiers in parentheses (here
+DR-11 and C1) are the rows of *Design review* that led to each rule.
+
+A demand read whose matched tag completes its fill in the read's L1 or L2 cycle
+does not attach. It goes through L0 again ahead of younger demand requests, and
+then finds the line in the cache or misses (C2). A demand read that finds no
+free tag goes the same way. The replay queue holds two reads.
+
+2.2 Macro ports and fill buffer
+-------------------------------
+
+Each macro has a single port. The users of each port are listed below, highest
+priority first. A user that loses waits for the next cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Macros
+     - Users
+   * - tag, four
+     - tag write at prefetch issue, L0 lookup read
+   * - data, four
+     - L1 demand hit read, fill write
+   * - reorder buffer, two
+     - L3 hit write, fill write, replay read
+   * - restart table, one
+     - valid sweep after a core reset, training write, training read
+
+A response is assembled from its two 256-bit beats in a one-line fill buffer.
+Its low half is staged separately, so that a fill that waits a cycle is not
+overwritten by the next response. A fill writes the data macros and the reorder
+buffer in the same cycle, and waits while L1 drives the data macros for a demand
+hit or while L3 writes the reorder buffer. Because demand reads are at least 160
+core cycles apart, a fill waits at most one cycle, and the next response
+completes no earlier than two cycles after the last. host_rsp_ready therefore
+stays high outside reset and the start-up sweep. An assertion in the design
+checks that no macro port has two users in one cycle (DR-2).
+
+2.3 Prefetch allocation
+-----------------------
+
+A prefetch candidate that survives L2 is issued. It takes a host tag, chooses a
+victim way of its set that is not pending, marks the way pending and invalid,
+and writes the tag of the line into the tag macro of that way at the next tag
+write. The victim is the first way that is neither valid nor pending, or else
+the first valid way from the round-robin pointer of the set. Two issued
+candidates whose victim ways differ share one tag write cycle, because each way
+has a separate tag macro. A prefetched line costs about 1.5 tag port cycles (a
+lookup and half a write), which is within the two core cycles per line at which
+the host returns data (DR-1). Because valid and pending bits are flops, fills
+and invalidates do not write the tag macros.
+
+Prefetch reads hold at most PF_TAG_CAP tags, and take a tag only while more than
+four tags are free, which leaves four tags for demand reads. Demand reads and
+writes go ahead of waiting prefetch reads on the host request channel (DR-7). A
+demand read that attaches to a prefetch whose host read has not yet left moves
+that host read into the demand queue, so that it keeps its place ahead of any
+later emulator write of the line. The moved read still counts against the
+prefetch cap and still fills the cache.
+
+2.4 Invalidation and poison
+---------------------------
+
+A demand write or host invalidate whose line matches a way at L1, valid or
+pending, clears both bits of that way at L2. It also poisons all in-flight
+entries of the line. A poisoned entry leaves the line match, and a later read of
+the line therefore takes a new tag and its host read follows the write on the
+host channel (DR-3). Poison only stops the cache write. A demand read that
+attached before the write or invalidate still takes the returned line. A clear
+and a fill of the same way in one cycle leave the way invalid (DR-4).
+
+Each tag word holds two parity bits. Bit 26 is the even parity of tag bits 12 to
+0 and bit 27 that of tag bits 25 to 13. A parity error reads as a miss and
+clears the valid and pending bits of the way. The in-flight entry that owns that
+set and way is poisoned as well, so that its fill cannot store another line's
+data as valid (C3).
+
+2.5 Fill and return
+-------------------
+
+The fill buffer writes a line in one cycle. It goes into the reorder buffer when
+a demand read waits on the tag, and into the four data macros, setting the way
+valid, when the tag is a prefetch whose way is still pending, not poisoned and
+not in error. A response with host_rsp_error on either beat does not enter the
+cache, and a demand read waiting on its tag is answered with emu_rsp_error
+(DR-8). A tag is free again once its response has been taken and no read still
+needs its reorder buffer entry. A tag whose demand reads were discarded, or
+whose window has closed, is freed when its response arrives.
+
+2.6 Replay window
+-----------------
+
+The emulator link stamps each read with a 4-bit sequence number and its load
+count, which is the emulation count at the edge after which the answer starts
+(the accepting edge plus three). The replay scheduler moves each demand line
+from the reorder buffer into answer slot (sequence mod 2), which holds 512 bits,
+the stamp (a valid bit and the sequence number) and an error bit. The link reads
+the slot at the load edge and answers with the line when the stamp is that of
+the read, and with error otherwise. The scheduler writes the slot for each read
+in its window, with the line or with the error bit. A 4-bit stamp therefore
+cannot alias.
+
+The window of a read closes 26 core cycles after the synchronized emulation
+count first shows the edge before the load edge. For a read accepted at edge *k*
+at time *t*, with emulation period *T*, the events are placed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Time after edge *k+2*
+   * - Gray count register shows *k+2*
+     - 0
+   * - count seen in the core after the two-flop synchronizer
+     - 1 to 3 ns
+   * - window closes, last slot write
+     - 27 to 29 ns
+   * - load edge *k+3*, at *T* = 40 ns
+     - 40 ns
+
+The first flop of the synchronizer samples the count at the next core edge, or
+one edge later if it resolves late, and the second flop adds one cycle. The last
+slot write therefore lands at least 11 ns before the earliest load edge. The
+rule asks for 10 ns, and the remaining nanosecond covers clock-to-output and the
+difference between the insertion delays of the two clock trees. The paths from
+the slots into the link are bounded at 5 ns, which leaves the other half of the
+10 ns for setup and clock arrival at the link.
+
+The return path, from the edge that takes the last beat of a response to the
+slot write, takes between 4 and 12 core cycles (fill buffer, reorder buffer
+write, reorder buffer read, slot write, and a wait at each macro port). An
+assertion in the design holds it to that range. A line whose last beat is taken
+no later than 15 ns after *t + 2T* thus reaches its slot by the earliest close,
+27 ns after *t + 2T*. A line taken more than 25 ns after *t + 2T* cannot reach
+its slot before the latest close at 29 ns. *Guanaco-SB interface*, section 3.3,
+promises data up to 10 ns after *t + 2T* and error later than 30 ns after it,
+which leaves 5 ns on each side for the exact latencies of the RTL. The close
+does not depend on *T*, and a longer period only widens the margin to the load
+edge.
+
+The window opens when the read reaches the replay scheduler, about 4 ns after
+acceptance. The slot was last read at the load edge of the read two sequence
+numbers earlier, at least five emulation cycles before. A slot write therefore
+cannot meet the load edge of another read. An assertion in the design checks
+that a slot is stable from 10 ns before each load edge to the edge, except when
+a core reset clears its stamp.
+
+3 Prefetcher
+============
+
+3.1 Stride table
+----------------
+
+Each stream entry is a group of flops with the fields below, about 105 bits in
+all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Field
+     - Bits
+     - Written by
+   * - valid
+     - 1
+     - training
+   * - source
+     - 8
+     - training
+   * - last demand line
+     - 32
+     - training
+   * - stride, signed, in lines
+     - 16
+     - training
+   * - state (Init, Transient, Steady)
+     - 2
+     - training
+   * - run of correct predictions
+     - 8
+     - training
+   * - restart expected
+     - 1
+     - training
+   * - next prefetch line
+     - 32
+     - issue and training
+   * - count issued ahead
+     - 5
+     - issue and training
+
+Demand reads train the table in the order in which they enter L0, and the entry
+is matched on the source. A read whose source matches no enabled entry takes the
+enabled entry under a replacement pointer, which steps round the enabled
+entries, and starts it in Init. A disabled entry neither trains nor issues. The
+states follow *Performance Potential of Two-level Stride Value Predictor*,
+section 2.2, with line addresses in place of values:
+
+* In Init, the next read sets the stride to its distance from the last line and
+  moves the entry to Transient.
+* In Transient, a read at the distance of the stride moves the entry to Steady,
+  and a read at another distance makes that distance the stride.
+* In Steady, the entry predicts the last line plus the stride. A correct read
+  advances the last line and the run. A read at another distance moves the entry
+  to Transient with the new stride, unless the restart table predicted that
+  read, in which case the entry stays in Steady as section 3.2 of the same paper
+  prescribes.
+
+A distance that does not fit in 16 signed bits moves the entry to Transient with
+a stride that cannot be matched. The run saturates at 255 and is cleared at each
+mispredict and each restart.
+
+3.2 Restart table
+-----------------
+
+The restart table is the initial value table of section 3.2 of the same paper,
+held in one 32x46 macro. The stream's run of correct predictions stands in for
+the branch history, because it tells a loop's restart point from the middle of a
+run (DR-5). An entry holds a valid bit, the run length as history tag (8 bits),
+the restart line (32), a confidence count (2) and a stream check (3), which is
+source bits 7 to 5. The index is source bits 4 to 0, XOR run bits 4 to 0, XOR
+run bits 7 to 5. Given the run and the index, source bits 4 to 0 follow, and a
+matching tag and check then identify the stream.
+
+At a mispredict of a Steady entry that the table did not predict, the table
+stores the run and the actual line at the index of the source and that run, with
+confidence 1. An entry at that index with another key and confidence 2 or more
+is not replaced, and its confidence is lowered by one instead. After each
+correct read the table is read at the index of the source and the new run. A
+valid entry with matching tag and check and confidence 1 or more predicts that
+the next read of the stream is the restart line. As in the paper, the restart is
+selected over the stride when both predict, and only a Steady entry consults the
+table. A correct restart raises the confidence up to 3, and a wrong one clears
+it, which disables the entry until a mispredict writes it again.
+
+The table is read and written at most once each per demand read, and demand
+reads are at least 160 core cycles apart. Its port waits only during the sweep
+of the 32 valid bits after a core reset.
+
+3.3 Issue engine
+----------------
+
+Each cycle the issue engine picks one eligible stream by round robin. A stream
+is eligible when prefetching is enabled in CONTROL, its entry is enabled in
+STREAM_EN, it is in Steady, its count issued ahead is below PF_DISTANCE, and
+prefetch reads hold fewer tags than the cap. Values of PF_DISTANCE over 16 are
+taken as the maximum of 16 lines. The pick is registered one-hot. The working
+copy of the picked entry sits in an issue register with a bypass. Back-to-back
+issues of one stream then loop through the stride adder and one 2:1 multiplexer.
+The NUM_STREAMS-way read multiplexer and the write-back are register-to-register
+paths that the clock schedule can balance. This loop is the second path that
+sets the schedule.
+
+The pick is gated by a Bernoulli draw, as in the branch decider of *A Proposal
+of an Architecture with Dynamically Controllable Approximation Level*, section
+3.6. A 5-bit maximal-length LFSR (x\ :sup:`5` + x\ :sup:`3` + 1) steps once per
+core cycle and draws a value from 1 to 31, and the pick issues when the draw is
+at most PF_LEVEL. With the level and the LFSR both 5 bits wide, a pick issues
+with probability PF_LEVEL/31. The 5-bit level follows section 3.3 of that paper,
+with level 31 issuing on all picks and level 0 on none.
+
+A candidate that L0 accepts counts as issued, even if L2 drops it. The next
+prefetch line and the count issued ahead follow these rules (C4):
+
+* An issue advances the next prefetch line by the stride and adds one to the
+  count.
+* A correctly predicted demand read subtracts one from the count. With the count
+  already at zero, it reloads the next prefetch line as the demand line plus the
+  stride.
+* A new stride reloads the next prefetch line as the demand line plus the
+  stride, a restart prediction reloads it as the restart line, and both clear
+  the count.
+* When issue and training update one entry in the same cycle, the training
+  reload wins and the issue is not counted. A training update of the stream in
+  the issue register is forwarded into it.
+
+4 Memories
+==========
+
+The block holds eleven ASAP7 fakeram macros, each behind its wrapper. Their
+contents and sizes are listed below, with the sizes taken from their LEF
+abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 5 26 30 10 12
+
+   * - Macro
+     - Count
+     - Instances
+     - Contents and address
+     - Size (um)
+     - Area (um2)
+   * - fakeram_256x128
+     - 4
+     - u_line_cache.u_data0 to u_data3
+     - cache data, macro *k* holds 128-bit word *k* of all lines, address
+       {set, way}
+     - 16.72 x 84.0
+     - 5,617.9
+   * - fakeram7_64x28
+     - 4
+     - u_line_cache.u_tag0 to u_tag3
+     - cache tags, one macro per way, tag[25:0] and two parity bits, address
+       set
+     - 14.63 x 6.0
+     - 351.1
+   * - fakeram7_64x256
+     - 2
+     - u_reorder.u_rob_lo, u_rob_hi
+     - reorder buffer, low and high half of each returned line, address host
+       tag
+     - 33.25 x 46.8
+     - 3,112.2
+   * - fakeram_32x46
+     - 1
+     - u_prefetch.u_restart
+     - restart table (section 3.2), address the hash of source and run
+     - 6.08 x 11.2
+     - 68.1
+   * - Total
+     - 11
+     -
+     -
+     -
+     - 9,149.3
+
+Striping a line across the four data macros lets one access read or write a
+whole line. All macros read in one cycle, with data after the edge that samples
+the chip enable. Note that the timing views of the macros are typical only.
+Figures that rest on them are estimates, and sign-off derates the macros by 10%.
+The simulation models of the four macros are written by the project and live in
+``model/sram/``.
+
+5 Clocks, modes and resets
+==========================
+
+5.1 Clocks
+----------
+
+The four clocks are listed below. The names are those of the ports and of the
+SDC clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 15 32 28 12
+
+   * - Clock
+     - Period
+     - Source
+     - Relation
+     - Mode
+   * - core_clk
+     - 1.000 ns
+     - host controller clock (DDR5-8000 controller at 1:4)
+     - synchronous with the host interface
+     - func
+   * - emu_clk
+     - 40 ns or longer
+     - emulator cable
+     - asynchronous to all, may stop
+     - func
+   * - cfg_clk
+     - 20 ns
+     - board controller
+     - asynchronous to all
+     - func
+   * - scan_clk
+     - 10 ns
+     - tester
+     - shift only
+     - shift
+
+A clock mux (sb_clock_mux) at each functional clock root selects scan_clk when
+test_mode is 1.
+
+5.2 Modes
+---------
+
+The two modes are set by case analysis on test_mode and scan_en, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Effect
+   * - func
+     - 0
+     - 0
+     - each root takes its functional clock
+   * - shift
+     - 1
+     - 1
+     - all roots take scan_clk, all clock gates are held open by their test
+       enable, and all reset synchronizer outputs are bypassed to inactive
+
+5.3 Resets
+----------
+
+Each domain has an active-low asynchronous reset input (rst_core_n, rst_emu_n,
+rst_cfg_n). It is synchronized in its domain by sb_reset_sync and used
+synchronously, because ASAP7 scan flops have no asynchronous reset. Each unit
+retimes the synchronized reset through one register, so that its fanout closes
+at 1 GHz. While the reset is asserted it clears the pointers, flags, valid and
+pending bits, toggles and counters of its domain, and it forces the clock gates
+of the domain open. Data registers, macros and the read pointer of the request
+queue (section 5.3.1) are not reset. Each domain publishes a synchronized ready
+flag to the others, and no port takes a transfer while the logic behind it is in
+reset or in its start-up sweep. What each reset alone loses and keeps at the
+ports is given in *Guanaco-SB interface*, section 7.
+
+Each reset must be held for at least 8 cycles of the clock of its domain. The
+count uses that clock only, because any other clock may be stopped during the
+reset. The stages that the reset must pass are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Stage
+     - Cycles
+   * - the asynchronous assertion reaches the synchronizer, one edge late at
+       worst
+     - 1
+   * - the two flops of the reset synchronizer
+     - 2
+   * - the retiming register in each unit
+     - 1
+   * - the clock gate latch, which passes the enable that the reset forces
+     - 1
+   * - the clear edge of the pipeline, handshake and table state
+     - 1
+   * - margin
+     - 2
+   * - total
+     - 8
+
+The receiving synchronizers of a domain are not reset. They hold the other
+domains' present values after three cycles of a running clock (two flops and the
+register that follows them), which the eight cycles also cover from an unknown
+start state. A domain that leaves reset can therefore catch up to them in its
+first cycle.
+
+5.3.1 Core reset
+~~~~~~~~~~~~~~~~
+
+A core reset clears the valid and pending bits of all 256 ways, frees all 64
+tags, and empties the in-flight table, the request queues to the host, the
+lookup pipeline, the fill buffer and the replay scheduler. It clears both slot
+stamps, the counters and the stream entries. After the reset a sweep clears the
+32 valid bits of the restart table, and host_rsp_ready, host_inv_ready and the
+core ready flag stay low until it ends. The host interface shares this reset,
+and the host drops the responses still owed for requests sent before it. No
+response can therefore meet a freed tag. The core holds the default
+configuration until the register side sends its present values again (section
+5.3.3).
+
+The request queue is flushed by catching up, never by zeroing one side. The read
+pointer keeps its value through a core reset. In its first cycle out of reset,
+with the link ready flag high, the reader adds the distance from its read
+pointer to the synchronized write pointer to the lost count (LOST) and sets its
+read pointer to that write pointer. With the link ready flag low, it waits for
+the flag to return and then catches up without counting. Each side ignores the
+other's pointer while the other's ready flag is low and for two cycles after it
+rises, and the writer takes no request while the reader's ready flag is low. A
+core reset with emu_clk stopped therefore leaves the emulator side untouched,
+and no old request is sent to the host again (DR-9). After power-up the read
+pointer is unknown until its first catch-up, and LOST is therefore defined only
+when rst_emu_n is released after rst_core_n.
+
+5.3.2 Emulation reset
+~~~~~~~~~~~~~~~~~~~~~
+
+An emulation reset clears the link, the emulation count, the sequence number and
+the write pointer, and lowers the link ready flag. When the core sees the flag
+fall, it adds the requests left in the queue to LOST and discards all demand
+reads that it has taken from the request queue, wherever it is in the core. The
+lines of those reads are dropped on arrival and their tags freed. Writes that
+have left the queue still go to the host. The core then clears both slot stamps
+and lowers its acknowledgement (DR-10).
+
+The link raises its ready flag only after it has seen the acknowledgement low,
+and accepts no request until it sees the acknowledgement high again. The core
+raises the acknowledgement two cycles after it sees the flag return, and ignores
+the Gray count while the link is not ready and for those two cycles. This
+four-phase exchange holds whichever clock is stopped. With core_clk stopped the
+link waits with emu_req_ready low.
+
+5.3.3 Register reset
+~~~~~~~~~~~~~~~~~~~~
+
+A register reset returns the registers to their defaults. While it is held, the
+handshake toggles of the register side follow the synchronized toggles of the
+core side, and no transfer is left half done. On leaving reset it sends the
+defaults through the normal configuration transfer, and traffic runs on with the
+old configuration until they arrive. A read of a counter or of STATUS is not
+acknowledged until the first status copy after the reset has arrived, so that a
+read returns no older copy than *Guanaco-SB interface*, section 5.2, allows.
+After a core reset the core reports in its status copy that it holds the
+defaults, and the register side then sends its present values.
+
+6 Crossings
+===========
+
+Each signal that passes between clocks uses one of the schemes below. Each
+crossing path is bounded with set_max_delay, measured without clock latency, and
+has no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 38 16
+
+   * - Crossing
+     - Direction
+     - Scheme
+     - Bound
+   * - request queue pointers
+     - both
+     - Gray code, 2-flop synchronizer
+     - 1 ns
+   * - request queue words
+     - emu to core
+     - held data qualified by the synchronized write pointer
+     - 1 ns
+   * - emulation count
+     - emu to core
+     - Gray code (8 bits), 2-flop synchronizer
+     - 1 ns
+   * - answer slots
+     - core to emu
+     - written only inside the window of section 2.6, stability asserted in
+       the design
+     - 5 ns
+   * - link ready, core acknowledgement, core ready
+     - between domains
+     - 2-flop synchronizer
+     - 1 ns
+   * - configuration to core, status to register side
+     - both
+     - held data with a toggle handshake
+     - one period of the receiving clock
+   * - reset inputs
+     - into each domain
+     - reset synchronizer
+     -
+
+A bound of 1 ns keeps the bits of a Gray value within one core cycle of each
+other, and makes a request word arrive before the synchronized pointer can show
+it. A request is written into the queue at the edge that accepts its last beat,
+which for a read is the accepting edge.
+
+7 Scan and clock gating
+=======================
+
+All flops are scan flops except the first stage of each synchronizer
+(sync_meta). The flops are stitched into sixteen chains, from scan_in[15:0] to
+scan_out[15:0], by location and within one domain and one skew group where
+possible, with the chain lengths balanced. Where a chain enters a skew group
+clocked later than the one it leaves, a lockup latch is placed at the step
+(DR-12). In shift mode all groups take scan_clk through the scheduled tree, and
+a step into a later group loses the offset of that group in hold. The chains are
+flushed in simulation.
+
+Register groups with an enable are clocked through sb_clock_gate (the ASAP7
+integrated clock gate), with the test enable on scan_en. The gated groups are
+the stream entries, the in-flight entries, the request queue words, the answer
+slots, the fill buffer halves and the register file. A reset forces the enable
+of each gate, so that gated groups see the clear edge.
+
+8 Floorplan and power
+=====================
+
+8.1 Outline
+-----------
+
+The outline is a 1.6:1 rectangle with the long sides west and east, fixed at RTL
+freeze from a starting utilization of 52%. It is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - standard cells, estimate
+     - 7,300 um2
+   * - macros (section 4)
+     - 9,150 um2
+   * - cells and macros
+     - 16,450 um2
+   * - core area at 52%
+     - 31,630 um2
+   * - width, the square root of 31,630 / 1.6
+     - 140 um
+   * - height, 1.6 times the width
+     - 225 um
+
+The core is therefore about 140 um wide and 225 um tall (31,500 um2, 52.2%). The
+cell area is an estimate that rests on the register count of the main
+structures, about 14,000 flops at NUM_STREAMS = 24, of which about 105 are in
+each stream entry, and on the logic around them. The area of the first synthesis
+replaces it, and the outline is then fixed at RTL freeze.
+
+8.2 Placement
+-------------
+
+The floorplan follows the data flow from west to east. The regions are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Contents
+   * - west band
+     - host request and response registers at the pins, the tag allocator and
+       the in-flight table
+   * - west centre
+     - the two reorder buffer macros stacked, mirrored so that their pins face
+       east toward the cache and the replay scheduler, with host data crossing
+       them on M5 to M7
+   * - centre
+     - the cache cluster, two rows of two data macros mirrored in pairs with
+       their pins facing a shared vertical channel, which holds the four tag
+       macros and the L1 compare logic
+   * - north of the cluster
+     - the prefetcher and the restart table macro
+   * - east band
+     - the emulator link, the request queue and the answer slots
+   * - south band
+     - the register port and the scan logic
+
+The cache cluster is two data macros wide (2 x 16.72 um) with a channel of about
+20 um for the tag macros (14.63 um wide) and the L1 logic, about 53 um in all,
+and two macros tall (2 x 84.0 = 168 um). The reorder buffer stack is 33.25 um
+wide and 93.6 um tall. Together they leave about 53 um of the width for the west
+and east bands and the gaps between, and 57 um of the height for the prefetcher
+north of the cluster and the register band south of it.
+
+8.3 Pins
+--------
+
+The pins are placed by edge as listed below, on M4 on the west and east edges
+and on M5 on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 10 15 15
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Edge (um)
+     - Mean pitch (um)
+   * - west
+     - host request, response and invalidate, core_clk, rst_core_n
+     - 369
+     - 225
+     - 0.61
+   * - east
+     - emulator request and answer, emu_clk, rst_emu_n
+     - 305
+     - 225
+     - 0.74
+   * - south
+     - register port, scan, cfg_clk, scan_clk, rst_cfg_n
+     - 112
+     - 140
+     - 1.25
+
+8.4 Power grid and IR drop
+--------------------------
+
+Signals route on M1 to M7. The grid has rails on M1 and M2, a lower mesh that
+joins the rails and the macro supply pins, and straps on M8 and M9 fed at the M9
+supply pins of the block. Static drop must stay within 2.5% of 0.63 V, which is
+15.75 mV on each rail, for macros and cells together. The macro share is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - fakeram_256x128
+     - 4
+     - 1.5
+     - 6.0
+   * - fakeram7_64x256
+     - 2
+     - 1.5
+     - 3.0
+   * - fakeram7_64x28
+     - 4
+     - 0.4
+     - 1.6
+   * - fakeram_32x46
+     - 1
+     - 0.4
+     - 0.4
+   * - Total
+     - 11
+     -
+     - 11.0
+
+The macros draw 11.0 mW, about 17.5 mA at 0.63 V, concentrated in the cache
+cluster and the reorder buffer stack. The cell power is taken from the activity
+of the workload run once the first placement exists. The block is one flat
+level, and the whole limit applies to it.
+
+9 Clock tree and skew schedule
+==============================
+
+The core_clk tree is built for an insertion delay of at most 350 ps, with the
+main register tree at 250 ps or less so that late groups fit. The latest group
+is at +60 ps, and with the 20 ps tolerance on each achieved arrival it ends at
+330 ps, 20 ps under the limit. The first targets of the schedule are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Group
+     - First target
+     - Reason
+   * - cache tag macros
+     - -80 ps
+     - launch the L1 compare earlier
+   * - cache data macros and their L1 address register
+     - +60 ps
+     - capture the L1 way select later
+   * - stride table entries
+     - from the trial paths
+     - balance the read multiplexer against the write-back
+   * - port registers
+     - 0
+     - port budgets count from the mean arrival
+
+Offsets are set from the placed paths of the trial netlist and kept only where a
+path needs them, because each one costs hold buffers at FF on the paths into the
+later group. The hit path may close at SS with no offset. Each offset that stays
+is written with its reason and its achieved arrival, each achieved arrival must
+lie within 20 ps of its target, and skew outside the schedule is at most 80 ps.
+Port registers are balanced to the mean arrival, within the 30 ps that sign-off
+allows. The emu_clk and cfg_clk trees carry no schedule.
+
+10 Budgets and targets
+======================
+
+10.1 Port budgets
+-----------------
+
+Port delays count from the mean clock arrival at the block's registers, and the
+clock tree of the chip balances the insertion delay of the block against the
+host. The time left inside the block at each interface is listed below, less 30
+ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Interface
+     - Delay outside
+     - Left inside
+   * - host outputs
+     - 650 ps
+     - 1,000 ps less 650 ps less 30 ps, which is 320 ps for
+       clock-to-output, buffer and wire
+   * - host inputs
+     - 650 ps
+     - 320 ps for wire, buffer and setup
+   * - emulator link
+     - 40% of 40 ns, 16 ns
+     - 24 ns less 30 ps
+   * - register port
+     - 45% of 20 ns, 9 ns
+     - 11 ns less 30 ps
+   * - scan pins
+     - 45% of 10 ns, 4.5 ns
+     - 5.5 ns less 30 ps
+
+The host port registers are placed at the pins, because 320 ps holds only the
+clock-to-output of a register, one buffer and a short wire (DR-6).
+
+10.2 Throughput and latency
+---------------------------
+
+The host side moves one line per two core cycles. A response is two beats back
+to back, the fill buffer writes one line in a cycle and waits at most one,
+host_rsp_ready stays high, and a prefetched line costs one header beat and about
+1.5 tag port cycles. The emulator side moves one line per four emulation cycles,
+because the link accepts one request per four cycles and an answer is four
+beats. The workload run measures both (section 11).
+
+At 25 MHz a read miss gives the host about 80 ns. The read is written into the
+request queue at its accepting edge *t*, is seen in the core 1 to 3 ns later,
+passes L0 to L2 and the host request formatter, and its header leaves about 10
+ns after *t*. Its last response beat must be taken within 10 ns after *t + 2T*,
+which is 90 ns after *t* at *T* = 40 ns (section 2.6). A host that is later gets
+an error answer, on time.
+
+10.3 Targets
+------------
+
+The targets are listed below with the check that measures each. Timing is at SS,
+0.63 V, 100 C unless noted, with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 20 28
+
+   * - Target
+     - Limit
+     - Checked by
+   * - setup, func and shift
+     - met
+     - sign-off timing
+   * - hold, at SS and FF
+     - met
+     - sign-off timing
+   * - setup and hold uncertainty
+     - 30 ps and 8 ps
+     - sign-off constraints check
+   * - core_clk insertion delay
+     - 350 ps at most
+     - project script
+   * - skew outside the schedule
+     - 80 ps at most
+     - project script
+   * - achieved arrival against its target
+     - within 20 ps
+     - project script
+   * - port registers against the mean arrival
+     - within 30 ps
+     - sign-off timing
+   * - hold buffers
+     - under 10% of standard-cell area
+     - project script
+   * - SLVT cells
+     - 25% of cells at most
+     - project script
+   * - starting utilization
+     - 52%
+     - project script
+   * - static IR drop per rail
+     - 2.5% at most
+     - sign-off power grid
+   * - host cycles per line
+     - 2.0 at most
+     - workload run
+   * - emulation cycles per line
+     - 4.0 at most
+     - workload run
+   * - hit latency, L0 to the reorder buffer
+     - 6 core cycles at most
+     - assertion in the design
+
+11 Verification
+===============
+
+11.1 Testbench and reference model
+----------------------------------
+
+The self-checking top-level testbench is written from *Guanaco-SB interface* and
+this specification, independently of the RTL. Its reference model
+(``model/sb_ref_model.sv``) keeps the host memory image, applies emulator writes
+and host invalidates in the order of section 6 of the interface, and predicts
+each answer. A read must return its data when the line was in the cache or its
+last beat was taken within the data limit of section 3.3 of the interface, error
+after the error limit, and either between them. The model also checks the host
+request order, the tags, the counters and the ready signals around each reset.
+Internal rules that the ports cannot show, such as single use of each macro
+port, the hit latency, the return path range and slot stability, are assertions
+in the design.
+
+11.2 Bench runs
+---------------
+
+The runs are selected with ``+test=NAME`` and listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Covers
+   * - workload
+     - sustained prefetch streams with a demand mix, the host returning a beat
+       in each cycle. It prints ``FIGURE host_cycles_per_line`` over a burst of
+       at least 128 lines and ``FIGURE emu_cycles_per_line`` over at least 64
+       back-to-back requests, and gives the activity for power.
+   * - coherence
+     - emulator writes and host invalidates racing fills and in-flight reads,
+       read after write, the counterexamples of the protocol models, the
+       review cases
+   * - host_faults
+     - host errors on prefetch and demand tags, a late host with error answers
+       on time, a host pause followed by a full burst
+   * - reset_core
+     - rst_core_n alone in mid-traffic, emu_clk stopped across a core reset,
+       an access in the first cycle after
+   * - reset_emu
+     - rst_emu_n alone in mid-traffic, a read in the first cycle after
+   * - reset_cfg
+     - rst_cfg_n alone in mid-traffic, a register access in the first cycle
+       after
+   * - reset_sweep
+     - resets at the minimum length of 8 cycles, alone and together, from a
+       random start state, started in each cycle of a transfer between clocks
+   * - emu_speed
+     - emu_clk at 25 MHz and at 10 MHz, stopped and restarted
+   * - streams
+     - a stream looping over 100 lines, stride changes, recovery of the count
+       issued ahead, with prefetch coverage printed
+   * - registers
+     - register map, defaults, counters, configuration transfer
+   * - parity
+     - a tag parity error injected through the tag macro model
+       (``+tag_flip_at_ns``), on a valid and on a pending way
+
+11.3 Protocol models
+--------------------
+
+Two Murphi models, run by ``make model`` outside CI, check ownership of lines
+and tags, data, order and deadlock at the smallest size at which requests
+collide. sb_messages models the messages between the emulator, the core and the
+host, and a message that a state does not expect is an error. sb_lookup_pipeline
+models the lookup pipeline cycle by cycle, with the tags, valid and pending
+bits, in-flight table and fill buffer, and only the stalls and bypasses of
+section 2. Both reduce the prefetcher to candidates offered at any time and the
+cache to one set, and leave out the answer timing of section 2.6 and the resets,
+which the bench runs cover. Each counterexample becomes a case of the coherence
+run.
+
+11.4 Sign-off
+-------------
+
+The block is signed off as one level, guanaco_sb, with its limits in
+``signoff/guanaco_sb.limits.toml``, in the modes func and shift and at the ASAP7
+corners SS, TT and FF. The sign-off command checks the testbench on the RTL and
+the netlists, coverage and mutants, equivalence, the crossings, timing, the port
+budgets and the layout. Scripts of the project cover the scan flush through all
+sixteen chains, a four-state simulation in which no control output is unknown
+after reset, and the targets of section 10.3 that the command does not measure.
