@@ -18,6 +18,8 @@ package sb_pkg;
   localparam int NUM_WAYS        = 4;
   localparam int TAG_BITS        = 26;
   localparam int TAG_ENTRY_BITS  = 28;
+  localparam int TAG_PARITY_LOW  = 13;
+  localparam int WAY_BITS        = 2;
 
   // ---------------------------------------------------------------- host tags
   localparam int HOST_TAG_BITS   = 6;
@@ -27,6 +29,26 @@ package sb_pkg;
   // ---------------------------------------------------------------- emulation count and stamps
   localparam int EMU_COUNT_BITS  = 8;
   localparam int SEQ_BITS        = 4;
+
+  // ---------------------------------------------------------------- answer slot window
+  // Cycles in which a slot write may still start, counted from the cycle
+  // after the synchronizer shows the edge before the load edge. The last
+  // write lands 26 cycles after that synchronizer output changed.
+  localparam int REPLAY_WINDOW   = 24;
+  localparam int REPLAY_DEPTH    = 4;
+
+  // ---------------------------------------------------------------- request word, emulator link to core
+  localparam int STAMP_BITS      = SEQ_BITS + 1;
+  localparam int REQ_WORD_BITS   = 565;
+
+  typedef struct packed {
+    logic                       write;
+    logic [SOURCE_BITS-1:0]     source;
+    logic [LINE_ADDR_BITS-1:0]  line;
+    logic [SEQ_BITS-1:0]        seq;
+    logic [EMU_COUNT_BITS-1:0]  load_count;
+    logic [LINE_BITS-1:0]       data;
+  } request_t;
 
   // ---------------------------------------------------------------- host request header
   localparam logic [1:0] HOST_OP_READ  = 2'b01;
@@ -63,5 +85,11 @@ package sb_pkg;
   localparam logic [4:0]  PF_DISTANCE_DEFAULT = 5'd8;
   localparam logic [6:0]  PF_TAG_CAP_DEFAULT = 7'd32;
   localparam logic [6:0]  PF_TAG_CAP_MAX     = 7'd60;
+
+  // ---------------------------------------------------------------- tag entry parity
+  // Bit 26 covers tag[12:0] and bit 27 covers tag[25:13], both even.
+  function automatic logic [1:0] tag_parity(logic [TAG_BITS-1:0] tag);
+    tag_parity = {^tag[TAG_BITS-1:TAG_PARITY_LOW], ^tag[TAG_PARITY_LOW-1:0]};
+  endfunction
 
 endpackage
