@@ -281,8 +281,9 @@ module guanaco_sb
   logic                        tag_write_waiting;
   logic                        next_data_read;
   logic [SET_BITS-1:0]         next_data_set;
+  logic [LINE_ADDR_BITS-1:0]   l0_line;
   logic                        l1_data_read;
-  logic [LINE_ADDR_BITS-1:0]   l1_line;
+  logic [TAG_BITS-1:0]         l1_tag;
   logic [NUM_WAYS-1:0]         l2_hit;
   logic [NUM_WAYS-1:0]         l2_present;
   logic [NUM_WAYS-1:0]         l2_parity_error;
@@ -328,6 +329,7 @@ module guanaco_sb
   logic [SET_BITS-1:0]         fill_set;
   logic [WAY_BITS-1:0]         fill_way;
   logic [LINE_BITS-1:0]        fill_line;
+  logic                        rob_fill_cycle;
   logic                        rob_fill_write;
   logic [HOST_TAG_BITS-1:0]    rob_fill_tag;
 
@@ -372,8 +374,9 @@ module guanaco_sb
     .tag_write_waiting (tag_write_waiting),
     .next_data_read    (next_data_read),
     .next_data_set     (next_data_set),
+    .l0_line           (l0_line),
     .l1_data_read      (l1_data_read),
-    .l1_line           (l1_line),
+    .l1_tag            (l1_tag),
     .l2_hit            (l2_hit),
     .l2_present        (l2_present),
     .l2_parity_error   (l2_parity_error),
@@ -430,7 +433,7 @@ module guanaco_sb
     .fill_set_next     (fill_set_next),
     .fill_way_next     (fill_way_next),
     .l1_data_read      (l1_data_read),
-    .l1_tag            (l1_line[LINE_ADDR_BITS-1:SET_BITS]),
+    .l1_tag            (l1_tag),
     .l2_hit            (l2_hit),
     .l2_present        (l2_present),
     .l2_parity_error   (l2_parity_error),
@@ -467,7 +470,7 @@ module guanaco_sb
     .host_rsp_data     (host_rsp_data),
     .host_rsp_last     (host_rsp_last),
     .host_rsp_error    (host_rsp_error),
-    .l1_line           (l1_line),
+    .l0_line           (l0_line),
     .l2_match          (l2_match),
     .l2_match_tag      (l2_match_tag),
     .l2_match_prefetch (l2_match_prefetch),
@@ -505,6 +508,7 @@ module guanaco_sb
     .fill_set          (fill_set),
     .fill_way          (fill_way),
     .fill_line         (fill_line),
+    .rob_fill_cycle    (rob_fill_cycle),
     .rob_fill_write    (rob_fill_write),
     .rob_fill_tag      (rob_fill_tag),
     .tag_referenced    (tag_referenced),
@@ -523,6 +527,7 @@ module guanaco_sb
     .hit_write    (hit_done),
     .hit_tag      (hit_done_tag),
     .hit_line     (hit_line),
+    .fill_cycle   (rob_fill_cycle),
     .fill_write   (rob_fill_write),
     .fill_tag     (rob_fill_tag),
     .fill_line    (fill_line),
