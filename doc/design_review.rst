@@ -11,10 +11,12 @@ The architecture in *Guanaco-SB specification* was reviewed against the
 requirements of the block by working concrete cases through it step by step and
 recomputing its budgets. Each row below is a case that failed, with its
 severity, the fix now in the specification or the reason for none, and the test
-or run that covers it. Rows DR-1 to DR-12 come from the first round, and rows C1
-to C4 from a second round of cases through the lookup pipeline and the
-prefetcher. The protocol models sb_messages and sb_lookup_pipeline are run by
-``make model``. Later changes to the architecture get the same review.
+or run that covers it. Rows DR-1 to DR-12 come from the first round, rows C1 to
+C4 from a second round of cases through the lookup pipeline and the prefetcher,
+and rows C5 and C6 from the protocol models. Rows C1 to C6 give the fix in the
+form that the RTL takes. The protocol models sb_messages and sb_lookup_pipeline
+are run by ``make model``. Later changes to the architecture get the same
+review.
 
 .. list-table::
    :header-rows: 1
@@ -142,26 +144,25 @@ prefetcher. The protocol models sb_messages and sb_lookup_pipeline are run by
        before the write cleared the way in L2, and returned the old data,
        because the set interlock covered only tag writes.
      - high
-     - The set interlock covers each older operation in L1 to L3 that may
-       change a valid, pending or in-flight entry of the set (demand write,
-       host invalidate, demand read that allocates, prefetch issue). A read in
-       L1 counts as allocating.
+     - The set interlock holds an operation at L0 while an older operation of
+       its set is in L1 to L3. Every operation counts except a demand read
+       that has hit at L2 with no parity error in its set.
      - sb_lookup_pipeline model, coherence run
    * - C2
      - A fill completed between the in-flight match in L1 and the attach in
        L2, and left the read attached to a tag that had already been freed.
      - high
      - A read whose matched tag completes its fill in the L1 or L2 cycle of the
-       read does not attach. It goes through L0 again, ahead of younger demand
-       requests.
-     - sb_lookup_pipeline model, coherence run
+       read does not attach. It waits in one retry register, which goes
+       through L0 ahead of the request queue and holds the queue while full.
+     - sb_lookup_pipeline model (with a queue of two reads), coherence run
    * - C3
      - A tag parity error on a pending way cleared the way but left its
        in-flight entry live. When the way was reused, the old fill stored the
        data of another line as valid.
      - high
      - The parity error also poisons the in-flight entry that owns that set
-       and way.
+       and way, in the L2 cycle that clears the way.
      - parity run, sb_lookup_pipeline model
    * - C4
      - Nothing lowered the count issued ahead, so each stream reached
@@ -170,8 +171,26 @@ prefetcher. The protocol models sb_messages and sb_lookup_pipeline are run by
      - Training lowers the count on each correctly predicted demand read. A new
        stride or a restart reloads the next prefetch line and clears the count.
        When issue and training update one entry in the same cycle, the
-       training reload wins and the issue is not counted.
+       training reload wins and the issue is not counted. A training update of
+       the stream in the issue register is forwarded into it.
      - streams run, recovery of the count issued ahead
+   * - C5
+     - A demand read of A attached to a prefetch of A whose host header was
+       still queued. A later demand write of A went ahead of that header, and
+       the read returned the written data.
+     - high
+     - The attach moves the prefetch header to the tail of the demand queue,
+       with header bit 55 kept at 1.
+     - sb_messages model, coherence run
+   * - C6
+     - While the host held its responses, a demand read found no free tag at
+       L2 and had no way to continue.
+     - high
+     - A demand read enters L0 only when a tag, a replay scheduler entry and a
+       demand queue slot are reserved for it, so it waits at L0.
+     - host_faults run, host pause followed by a full burst. The
+       sb_lookup_pipeline model checks only an earlier form, which returned
+       the read to L0.
 
 Two points were noted without a failing case. The hit path may close at SS with
 no clock offset, so offsets are set from the trial paths only where a path

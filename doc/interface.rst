@@ -255,8 +255,9 @@ A read is one beat with emu_req_write at 0 and emu_req_last at 1. A write is
 four beats with emu_req_write at 1 on each and emu_req_last at 1 on the fourth
 only. The first beat of a write carries the line address, the source and
 ``line[127:0]``, and beat *i* carries ``line[128*i+127 : 128*i]``. The beats of
-a write may be separated by idle cycles. A read offered in the middle of a write
-is a protocol error of the master.
+a write may be separated by idle cycles. The block counts the beats of a write,
+and emu_req_last is not checked. A read offered in the middle of a write is a
+protocol error of the master.
 
 The link accepts one request every four emulation cycles. After a read, or the
 first beat of a write, is accepted at edge *k*, emu_req_ready is low at edges
@@ -282,7 +283,7 @@ are 0 and emu_rsp_data is all zeros. This timing does not depend on the host,
 on the core clock or on any register. The only exception is a reset of the
 emulation domain, after which reads accepted before it are never answered. An
 answer in progress when rst_emu_n falls stops within five emulation cycles,
-without its last beat.
+and may end without its last beat.
 
 A read is answered with its data unless one of these holds, in which case it is
 answered with error:
@@ -302,7 +303,12 @@ the last beat of the host response that carries it is taken no later than
 *t + 2T + 30 ns*, or never. Between these two times either answer is allowed. At
 25 MHz the host therefore has 90 ns from acceptance, of which about 10 ns are
 spent before the host read header leaves the block. These times hold at any
-emulation period from 40 ns upwards.
+emulation period from 40 ns upwards, provided that the host request channel
+takes each request within 20 ns and the host holds no more than 56 responses
+back. Every demand read, a hit included, waits for a free host tag and a place
+in the demand queue before it is looked up, so a read behind a stalled host
+request channel may be answered with error even when its line is in the
+cache.
 
 3.4 Data returned
 -----------------
@@ -453,7 +459,7 @@ reads as 0 and ignores writes. Fields not listed read as 0.
      - ERR_ANSWERS
      - RO
      - 0
-     - reads answered with error
+     - error answers decided by the core (host error, late line); reads cut by a core reset are not counted
    * - 0x0B
      - PF_ISSUED
      - RO
@@ -463,7 +469,7 @@ reads as 0 and ignores writes. Fields not listed read as 0.
      - PF_USED
      - RO
      - 0
-     - demand reads served by a prefetched line, in the cache or in flight
+     - demand reads that hit the cache or attach to a prefetch in flight, counted at the lookup
    * - 0x0D
      - LOST
      - RO
@@ -478,8 +484,10 @@ reads as 0 and ignores writes. Fields not listed read as 0.
 Configuration written in the register domain reaches the core within 16 core
 cycles plus 4 register cycles. The counters count in the core domain, wrap at
 2\ :sup:`32` and are cleared by a core reset. A read returns a copy that is at
-most 8 register cycles old. LOST counts requests dropped by a reset that comes
-after both rst_core_n and rst_emu_n have been released once since power-up.
+most 8 register cycles old. LOST is exact when core_clk runs at least three
+times as fast as emu_clk, rst_core_n and rst_emu_n are not low at the same time
+after power-up, and at power-up rst_core_n stays low until rst_emu_n has been
+low for five emulation cycles.
 
 6 Ordering where requests meet
 ==============================

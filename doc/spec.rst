@@ -84,13 +84,14 @@ does not. Nothing else is sized to reach a cell count.
 
 A read accepted by the emulator link is written into the request queue with its
 sequence number and load count, crosses to the core clock and enters the lookup
-pipeline. A hit is copied from the cache into the reorder buffer. A miss takes a
-host tag and sends a host read, and a read of a line already in flight attaches
-to its tag. A returning line passes the fill buffer into the reorder buffer, and
-into the cache when it was prefetched. The replay scheduler then moves the line
-into the answer slot of its read, and the link sends it in the fixed cycles of
-the read. An emulator write is assembled into a whole line, is passed to the
-host in order, and invalidates the line in the cache and in flight.
+pipeline. A hit takes a host tag of its own and is copied from the cache into
+the reorder buffer. A miss takes a host tag and sends a host read, and a read of
+a line already in flight attaches to its tag. A returning line passes the fill
+buffer into the reorder buffer, and into the cache only when it was prefetched.
+The replay scheduler then moves the line into the answer slot of its read, and
+the link sends it in the fixed cycles of the read. An emulator write is
+assembled into a whole line, is passed to the host in order, and invalidates the
+line in the cache and in flight.
 
 2 Pipelines
 ===========
@@ -123,14 +124,15 @@ below.
 
 A hit therefore takes four core cycles from the L0 request register to the
 reorder buffer, against the limit of six. The six cycles count from the pass
-that hits. A read replayed as described below is timed from its second L0 cycle.
-The L1 path (tag macro clock-to-output, compare, way select, data macro address
-setup) is one of the two paths that set the clock schedule. Only the two way
-bits and the chip enable depend on the compare. The set bits come from an L1
-register placed at the data macros.
+that hits. A retried read (below) is timed from its second L0 cycle. The L1 path
+(tag macro clock-to-output, compare, way select, data macro address setup) is
+one of the two paths that set the clock schedule. Only the two way bits and the
+chip enable depend on the compare. The set bits come from an L1 register placed
+at the data macros.
 
 The decision at L2 depends on the operation and on what L1 found, as listed
-below.
+below. A read hits only when exactly one valid way matches and that way has no
+parity error, so two matching ways make it a miss.
 
 .. list-table::
    :header-rows: 1
@@ -140,65 +142,78 @@ below.
      - Found at L1
      - Decision at L2
    * - demand read
-     - a valid way
-     - hit, which takes a free tag for its reorder buffer entry, and L3
-       copies the line
+     - a hit
+     - L3 copies the line into the reorder buffer under the tag reserved at L0
    * - demand read
-     - a live in-flight entry
-     - attach to its tag, or replay (below) if that fill completed in the
+     - no hit, a live in-flight entry
+     - attach to its tag, or retry (below) if that fill completed in the
        read's L1 or L2 cycle
    * - demand read
-     - neither
-     - allocate a tag and queue a demand host read
-   * - demand read
-     - no free tag
-     - replay
+     - no hit, no live in-flight entry
+     - take the reserved tag and queue a demand host read
    * - demand write
      - any
-     - clear a matching way, poison matching in-flight entries, queue the host
-       write
+     - clear a matching way, poison the matching in-flight entry, queue the
+       host write
    * - host invalidate
      - any
-     - clear a matching way, poison matching in-flight entries
+     - clear a matching way, poison the matching in-flight entry
    * - prefetch candidate
-     - a valid or pending way, or a live in-flight entry
+     - a valid or pending way without parity error, or a live in-flight entry
      - drop
    * - prefetch candidate
-     - four pending ways, or no tag that a prefetch may take
+     - no way that may be a victim (section 2.3)
      - drop
    * - prefetch candidate
      - otherwise
      - issue (section 2.3)
 
+HITS and MISSES count at this decision and PF_ISSUED at each issue. PF_USED
+counts hits and attaches to prefetch tags, because only prefetched lines enter
+the cache.
+
 In each cycle L0 serves the first of these that is ready and not held:
 
 #. a tag write that is due, which takes the tag macros and admits no lookup in
    that cycle
-#. a demand read waiting for replay
+#. the demand read in the retry register
+#. a host invalidate that has waited one cycle
 #. the request queue head, a demand read or a demand write
-#. a host invalidate
+#. a host invalidate in its first cycle
 #. a prefetch candidate
 
-Demand requests keep their order among themselves. A younger demand request
-waits behind a held older one. A host invalidate that has been taken is admitted
-after the demand requests that were in the request queue when it was taken and
-ahead of any that arrive later, so that a read accepted after the invalidate
-cannot hit the old line. host_inv_ready stays low while a taken invalidate waits
-for L0.
+A demand read is admitted only when a host tag, an entry of the replay
+scheduler queue and a slot of the demand host queue are left for it after those
+that the older operations in the pipeline may take, and only when no other
+demand read is in L0 to L2. Demand reads therefore enter L0 at most once in four
+cycles. The tag counts are one cycle old, so the allocation made in the cycle
+before is counted with the pipeline. A demand write is admitted when the write
+buffer is free and the demand host queue has room, and a prefetch candidate
+under the tag rules of section 2.3. With prefetching disabled in CONTROL, L0
+takes each candidate offered and drops it.
+
+Demand requests keep their order among themselves, and the request queue is
+held while the retry register is full. A host invalidate that has waited one
+cycle goes ahead of the request queue head, so that a read accepted after the
+invalidate was taken cannot hit the old line. It may pass requests queued
+before it, which *Guanaco-SB interface*, section 6, allows. host_inv_ready
+stays low while a taken invalidate waits for L0.
 
 An operation enters L0 only when no older operation in L1 to L3 of the same set
 may change a valid, pending or in-flight entry of that set (set interlock).
-These are demand writes, host invalidates, prefetch candidates and demand reads
-that allocate a tag. A demand read in L1 counts as allocating, because its
-compare result comes too late for the L0 decision. A demand read that has hit
-does not hold the set. An outstanding fill does not hold a lookup, because the
-pending flops keep its way out of hits. The identifiers in parentheses (here
-DR-11 and C1) are the rows of *Design review* that led to each rule.
+Every demand write, host invalidate, prefetch candidate and demand read counts,
+except a demand read that has hit at L2 with no parity error in its set. A
+demand read in L1 counts, because its compare result comes too late for the L0
+decision. An outstanding fill does not hold a lookup, because the pending flops
+keep its way out of hits. The identifiers in parentheses (here DR-11 and C1) are
+the rows of *Design review* that led to each rule.
 
 A demand read whose matched tag completes its fill in the read's L1 or L2 cycle
-does not attach. It goes through L0 again ahead of younger demand requests, and
-then finds the line in the cache or misses (C2). A demand read that finds no
-free tag goes the same way. The replay queue holds two reads.
+does not attach. It waits in the retry register, which holds one read, and goes
+through L0 again under the same admission rules. It then finds the line in the
+cache or misses (C2), and it does not train the prefetcher a second time.
+Because a read enters L0 only with its tag reserved, no read finds at L2 that
+no tag is free (C6).
 
 2.2 Macro ports and fill buffer
 -------------------------------
@@ -224,41 +239,51 @@ priority first. A user that loses waits for the next cycle.
 A response is assembled from its two 256-bit beats in a one-line fill buffer.
 Its low half is staged separately, so that a fill that waits a cycle is not
 overwritten by the next response. A fill writes the data macros and the reorder
-buffer in the same cycle, and waits while L1 drives the data macros for a demand
-hit or while L3 writes the reorder buffer. Because demand reads are at least 160
-core cycles apart, a fill waits at most one cycle, and the next response
-completes no earlier than two cycles after the last. host_rsp_ready therefore
-stays high outside reset and the start-up sweep. An assertion in the design
-checks that no macro port has two users in one cycle (DR-2).
+buffer in the same cycle, and waits whenever L1 or L3 holds a demand read, hit
+or not. Because demand reads enter L0 at most once in four cycles, a fill waits
+at most one cycle, and the next response completes no earlier than two cycles
+after the last. host_rsp_ready therefore stays high outside reset and the
+start-up sweep. The replay read gives way in every fill cycle, also when the
+fill does not write the reorder buffer. An assertion in the design checks that
+no macro port has two users in one cycle (DR-2).
 
 2.3 Prefetch allocation
 -----------------------
 
-A prefetch candidate that survives L2 is issued. It takes a host tag, chooses a
-victim way of its set that is not pending, marks the way pending and invalid,
-and writes the tag of the line into the tag macro of that way at the next tag
-write. The victim is the first way that is neither valid nor pending, or else
-the first valid way from the round-robin pointer of the set. Two issued
-candidates whose victim ways differ share one tag write cycle, because each way
-has a separate tag macro. A prefetched line costs about 1.5 tag port cycles (a
-lookup and half a write), which is within the two core cycles per line at which
-the host returns data (DR-1). Because valid and pending bits are flops, fills
-and invalidates do not write the tag macros.
+A prefetch candidate that survives L2 is issued. It takes a host tag, takes the
+victim way of its set, marks the way pending and invalid, and writes the tag of
+the line into the tag macro of that way at the next tag write. The victim is
+chosen in L1 and registered for L2. One rotating pointer serves all sets. From
+the pointer, the victim is the first way that is neither valid nor pending, or
+else the first way that is not pending. Ways with a tag write still waiting and
+ways with a parity error are skipped. The pointer moves past each issued way, so
+consecutive issues take different ways and share one tag write cycle, because
+each way has a separate tag macro. A prefetched line costs about 1.5 tag port
+cycles (a lookup and half a write), which is within the two core cycles per line
+at which the host returns data (DR-1). Because valid and pending bits are flops,
+fills and invalidates do not write the tag macros.
 
-Prefetch reads hold at most PF_TAG_CAP tags, and take a tag only while more than
-four tags are free, which leaves four tags for demand reads. Demand reads and
-writes go ahead of waiting prefetch reads on the host request channel (DR-7). A
-demand read that attaches to a prefetch whose host read has not yet left moves
-that host read into the demand queue, so that it keeps its place ahead of any
-later emulator write of the line. The moved read still counts against the
-prefetch cap and still fills the cache.
+A prefetch candidate is admitted to L0 only while more than four tags are free
+and prefetch reads hold fewer than PF_TAG_CAP tags, or 60 for larger values,
+both counted with the allocations in the pipeline, and while the prefetch host
+queue has room. This leaves four tags for demand reads. The demand and the
+prefetch host queues hold four requests each, and demand reads and writes go
+ahead of waiting prefetch reads on the host request channel (DR-7). One write
+buffer takes the data of a write as it enters L0, so a second write waits at the
+head of the request queue until the eighth data beat of the first has been
+loaded into the host request register.
+
+A demand read that attaches to a prefetch whose host read is still queued moves
+that host read to the tail of the demand queue, so that it keeps its place ahead
+of any later emulator write of the line (C5). The moved read keeps header bit 55
+at 1, still counts against the prefetch cap and still fills the cache.
 
 2.4 Invalidation and poison
 ---------------------------
 
 A demand write or host invalidate whose line matches a way at L1, valid or
-pending, clears both bits of that way at L2. It also poisons all in-flight
-entries of the line. A poisoned entry leaves the line match, and a later read of
+pending, clears both bits of that way at L2. It also poisons the live in-flight
+entry of the line. A poisoned entry leaves the line match, and a later read of
 the line therefore takes a new tag and its host read follows the write on the
 host channel (DR-3). Poison only stops the cache write. A demand read that
 attached before the write or invalidate still takes the returned line. A clear
@@ -276,11 +301,13 @@ data as valid (C3).
 The fill buffer writes a line in one cycle. It goes into the reorder buffer when
 a demand read waits on the tag, and into the four data macros, setting the way
 valid, when the tag is a prefetch whose way is still pending, not poisoned and
-not in error. A response with host_rsp_error on either beat does not enter the
+not in error. Only prefetched lines enter the cache, and a demand miss is never
+installed. A response with host_rsp_error on either beat does not enter the
 cache, and a demand read waiting on its tag is answered with emu_rsp_error
-(DR-8). A tag is free again once its response has been taken and no read still
-needs its reorder buffer entry. A tag whose demand reads were discarded, or
-whose window has closed, is freed when its response arrives.
+(DR-8). A tag is free when its line is in, from the host or from a hit at L3,
+and no read in the replay scheduler queue refers to it. A hit therefore holds
+its tag until the answer slot of its read is loaded or its window closes, and a
+tag whose reads were discarded is freed as soon as its line is in.
 
 2.6 Replay window
 -----------------
@@ -289,15 +316,22 @@ The emulator link stamps each read with a 4-bit sequence number and its load
 count, which is the emulation count at the edge after which the answer starts
 (the accepting edge plus three). The replay scheduler moves each demand line
 from the reorder buffer into answer slot (sequence mod 2), which holds 512 bits,
-the stamp (a valid bit and the sequence number) and an error bit. The link reads
-the slot at the load edge and answers with the line when the stamp is that of
-the read, and with error otherwise. The scheduler writes the slot for each read
-in its window, with the line or with the error bit. A 4-bit stamp therefore
-cannot alias.
+the stamp (a valid bit and the sequence number) and an error bit. The link
+checks the stamp at the load edge and answers with the line when the stamp is
+that of the read and the error bit is clear, and with error otherwise. It reads
+the four beats of the slot at the load edge and the three edges after it. The
+scheduler writes the slot once for each read that reaches it inside its window,
+with the line or with the error bit. A read that reaches the scheduler after its
+window gets no slot write. A stamp is cleared when the synchronized count shows
+the load count plus one, so a read without a slot write always finds an invalid
+stamp and a 4-bit stamp cannot alias.
 
-The window of a read closes 26 core cycles after the synchronized emulation
-count first shows the edge before the load edge. For a read accepted at edge *k*
-at time *t*, with emulation period *T*, the events are placed as below.
+A slot write may start up to REPLAY_WINDOW = 24 core cycles after the cycle in
+which the synchronized count first shows the edge before the load edge. The last
+error write of a read therefore lands 25 cycles after the synchronizer output
+changes, and the last data write, which reads the reorder buffer first, 26
+cycles after it. For a read accepted at edge *k* at time *t*, with emulation
+period *T*, the events are placed as below.
 
 .. list-table::
    :header-rows: 1
@@ -323,23 +357,25 @@ the slots into the link are bounded at 5 ns, which leaves the other half of the
 10 ns for setup and clock arrival at the link.
 
 The return path, from the edge that takes the last beat of a response to the
-slot write, takes between 4 and 12 core cycles (fill buffer, reorder buffer
-write, reorder buffer read, slot write, and a wait at each macro port). An
-assertion in the design holds it to that range. A line whose last beat is taken
-no later than 15 ns after *t + 2T* thus reaches its slot by the earliest close,
-27 ns after *t + 2T*. A line taken more than 25 ns after *t + 2T* cannot reach
-its slot before the latest close at 29 ns. *Guanaco-SB interface*, section 3.3,
-promises data up to 10 ns after *t + 2T* and error later than 30 ns after it,
-which leaves 5 ns on each side for the exact latencies of the RTL. The close
-does not depend on *T*, and a longer period only widens the margin to the load
-edge.
+slot write, takes between 3 and 7 core cycles (fill buffer, reorder buffer
+write, reorder buffer read and slot write, with a wait of at most one cycle for
+the fill and at most three for the replay read). Assertions in the design hold
+both waits. A line whose last beat is taken no later than 20 ns after *t + 2T*
+thus reaches its slot by the earliest close, 27 ns after *t + 2T*. A line taken
+more than 26 ns after *t + 2T* cannot reach its slot before the latest close at
+29 ns. *Guanaco-SB interface*, section 3.3, promises data up to 10 ns after
+*t + 2T* and error later than 30 ns after it, so the RTL keeps 10 ns inside the
+data limit and 4 ns inside the error limit. The close does not depend on *T*,
+and a longer period only widens the margin to the load edge.
 
-The window opens when the read reaches the replay scheduler, about 4 ns after
-acceptance. The slot was last read at the load edge of the read two sequence
-numbers earlier, at least five emulation cycles before. A slot write therefore
-cannot meet the load edge of another read. An assertion in the design checks
-that a slot is stable from 10 ns before each load edge to the edge, except when
-a core reset clears its stamp.
+The window opens when the read reaches the replay scheduler. The same slot was
+last read by the link for the read two sequence numbers earlier, which was
+accepted at least eight edges before, and its last beat was read at least two
+edges before this read was accepted. A slot write therefore cannot meet an edge
+at which the link reads the slot for another read. Assertions in the link check
+that a slot that holds the stamp of its read at the edge before the load edge
+keeps it through the load edge, unless a core reset clears the stamp, and that
+the slot data stay stable until the last beat has been read.
 
 3 Prefetcher
 ============
@@ -438,12 +474,13 @@ of the 32 valid bits after a core reset.
 
 Each cycle the issue engine picks one eligible stream by round robin. A stream
 is eligible when prefetching is enabled in CONTROL, its entry is enabled in
-STREAM_EN, it is in Steady, its count issued ahead is below PF_DISTANCE, and
-prefetch reads hold fewer tags than the cap. Values of PF_DISTANCE over 16 are
-taken as the maximum of 16 lines. The pick is registered one-hot. The working
-copy of the picked entry sits in an issue register with a bypass. Back-to-back
-issues of one stream then loop through the stride adder and one 2:1 multiplexer.
-The NUM_STREAMS-way read multiplexer and the write-back are register-to-register
+STREAM_EN, it is in Steady, and its count issued ahead is below PF_DISTANCE.
+Values of PF_DISTANCE over 16 are taken as the maximum of 16 lines. A candidate
+that L0 does not take, because the tag rules of section 2.3 stop it, is offered
+again at a later pick. The pick is registered one-hot. The working copy of the
+picked entry sits in an issue register with a bypass. Back-to-back issues of one
+stream then loop through the stride adder and one 2:1 multiplexer. The
+NUM_STREAMS-way read multiplexer and the write-back are register-to-register
 paths that the clock schedule can balance. This loop is the second path that
 sets the schedule.
 
@@ -455,8 +492,8 @@ at most PF_LEVEL. With the level and the LFSR both 5 bits wide, a pick issues
 with probability PF_LEVEL/31. The 5-bit level follows section 3.3 of that paper,
 with level 31 issuing on all picks and level 0 on none.
 
-A candidate that L0 accepts counts as issued, even if L2 drops it. The next
-prefetch line and the count issued ahead follow these rules (C4):
+A candidate that L0 accepts counts in the count issued ahead, even if L2 drops
+it. The next prefetch line and the count issued ahead follow these rules (C4):
 
 * An issue advances the next prefetch line by the stride and adds one to the
   count.
@@ -600,13 +637,15 @@ Each domain has an active-low asynchronous reset input (rst_core_n, rst_emu_n,
 rst_cfg_n). It is synchronized in its domain by sb_reset_sync and used
 synchronously, because ASAP7 scan flops have no asynchronous reset. Each unit
 retimes the synchronized reset through one register, so that its fanout closes
-at 1 GHz. While the reset is asserted it clears the pointers, flags, valid and
-pending bits, toggles and counters of its domain, and it forces the clock gates
-of the domain open. Data registers, macros and the read pointer of the request
-queue (section 5.3.1) are not reset. Each domain publishes a synchronized ready
-flag to the others, and no port takes a transfer while the logic behind it is in
-reset or in its start-up sweep. What each reset alone loses and keeps at the
-ports is given in *Guanaco-SB interface*, section 7.
+at 1 GHz. emu_req_ready and reg_ack therefore fall three edges after their reset
+pin falls. While the reset is asserted it clears the pointers, flags, valid and
+pending bits, toggles and counters of its domain, and it forces open the clock
+gates of the groups that it clears (section 7). Data registers, macros and the
+read pointer of the request queue (section 5.3.1) are not reset. Each domain
+publishes a synchronized ready flag to the others, and no port takes a transfer
+while the logic behind it is in reset or in its start-up sweep. What each reset
+alone loses and keeps at the ports is given in *Guanaco-SB interface*, section
+7.
 
 Each reset must be held for at least 8 cycles of the clock of its domain. The
 count uses that clock only, because any other clock may be stopped during the
@@ -646,26 +685,39 @@ first cycle.
 A core reset clears the valid and pending bits of all 256 ways, frees all 64
 tags, and empties the in-flight table, the request queues to the host, the
 lookup pipeline, the fill buffer and the replay scheduler. It clears both slot
-stamps, the counters and the stream entries. After the reset a sweep clears the
-32 valid bits of the restart table, and host_rsp_ready, host_inv_ready and the
-core ready flag stay low until it ends. The host interface shares this reset,
-and the host drops the responses still owed for requests sent before it. No
-response can therefore meet a freed tag. The core holds the default
-configuration until the register side sends its present values again (section
-5.3.3).
+stamps, the counters and the stream entries, but not the slot data, so a read
+whose load edge has passed when the reset takes effect still gets its data.
+After the reset a sweep clears the 32 valid bits of the restart table, and
+host_rsp_ready, host_inv_ready and the core ready flag stay low until it ends.
+The host interface shares this reset, and the host drops the responses still
+owed for requests sent before it. No response can therefore meet a freed tag,
+and a response cut after its first beat by the reset is not written. The core
+then holds the default configuration until the next round of the register
+handshake brings the present values (section 5.3.3).
 
 The request queue is flushed by catching up, never by zeroing one side. The read
 pointer keeps its value through a core reset. In its first cycle out of reset,
-with the link ready flag high, the reader adds the distance from its read
+with the writer's ready flag high, the reader adds the distance from its read
 pointer to the synchronized write pointer to the lost count (LOST) and sets its
-read pointer to that write pointer. With the link ready flag low, it waits for
-the flag to return and then catches up without counting. Each side ignores the
-other's pointer while the other's ready flag is low and for two cycles after it
-rises, and the writer takes no request while the reader's ready flag is low. A
-core reset with emu_clk stopped therefore leaves the emulator side untouched,
-and no old request is sent to the host again (DR-9). After power-up the read
-pointer is unknown until its first catch-up, and LOST is therefore defined only
-when rst_emu_n is released after rst_core_n.
+read pointer to that write pointer. While the writer's flag is low, the reader
+follows the write pointer without counting. Each side ignores the other's
+pointer while the other's ready flag is low and for two cycles after it rises,
+and the writer takes no request while the reader's ready flag is low. A core
+reset with emu_clk stopped therefore leaves the emulator side untouched, and no
+old request is sent to the host again (DR-9).
+
+LOST is exact only under the three conditions that *Guanaco-SB interface*,
+section 5.2, places on the clocks and resets. Their reasons are listed below.
+
+* core_clk runs at least three times as fast as emu_clk, so that the reader
+  sees the writer's flag fall before the write pointer is cleared.
+* rst_core_n and rst_emu_n are not low at the same time after power-up, because
+  requests left in the queue while both sides are in reset are counted by
+  neither.
+* At power-up rst_core_n stays low until rst_emu_n has been low for five
+  emulation cycles. The read pointer is unknown until its first catch-up, and
+  the writer must then be closed so that the reader follows it without
+  counting.
 
 5.3.2 Emulation reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -683,20 +735,21 @@ and accepts no request until it sees the acknowledgement high again. The core
 raises the acknowledgement two cycles after it sees the flag return, and ignores
 the Gray count while the link is not ready and for those two cycles. This
 four-phase exchange holds whichever clock is stopped. With core_clk stopped the
-link waits with emu_req_ready low.
+link waits with emu_req_ready low. With both clocks running, emu_req_ready
+returns 8 emulation cycles after rst_emu_n rises.
 
 5.3.3 Register reset
 ~~~~~~~~~~~~~~~~~~~~
 
-A register reset returns the registers to their defaults. While it is held, the
-handshake toggles of the register side follow the synchronized toggles of the
-core side, and no transfer is left half done. On leaving reset it sends the
-defaults through the normal configuration transfer, and traffic runs on with the
-old configuration until they arrive. A read of a counter or of STATUS is not
-acknowledged until the first status copy after the reset has arrived, so that a
+One toggle handshake between the register side and the core runs continuously,
+with at most one toggle in flight. Each round carries the configuration to the
+core and a snapshot of the counters back. A register reset returns the
+registers to their defaults and clears the request toggle of the register side
+to 0. The defaults reach the core in the next round, and traffic runs on with
+the old configuration until then. A read of STATUS is answered at once, because
+its two flags are synchronized straight into cfg_clk. A counter read is not
+acknowledged until the first snapshot after the reset has arrived, so that a
 read returns no older copy than *Guanaco-SB interface*, section 5.2, allows.
-After a core reset the core reports in its status copy that it holds the
-defaults, and the register side then sends its present values.
 
 6 Crossings
 ===========
@@ -730,11 +783,12 @@ has no hold check.
      - written only inside the window of section 2.6, stability asserted in
        the design
      - 5 ns
-   * - link ready, core acknowledgement, core ready
+   * - link ready, core acknowledgement, core ready, queue ready flags,
+       STATUS flags
      - between domains
      - 2-flop synchronizer
      - 1 ns
-   * - configuration to core, status to register side
+   * - configuration to core, counter snapshot to register side
      - both
      - held data with a toggle handshake
      - one period of the receiving clock
@@ -763,8 +817,11 @@ flushed in simulation.
 Register groups with an enable are clocked through sb_clock_gate (the ASAP7
 integrated clock gate), with the test enable on scan_en. The gated groups are
 the stream entries, the in-flight entries, the request queue words, the answer
-slots, the fill buffer halves and the register file. A reset forces the enable
-of each gate, so that gated groups see the clear edge.
+slots, the fill buffer halves and the register file. A reset forces open the
+gate of each group that it clears, so that the group sees the clear edge. In the
+core units a reset forces every gate open except the two answer-slot gates,
+because the link samples the slots on its own clock and a core reset must change
+only the stamps.
 
 8 Floorplan and power
 =====================
@@ -1133,8 +1190,10 @@ models the lookup pipeline cycle by cycle, with the tags, valid and pending
 bits, in-flight table and fill buffer, and only the stalls and bypasses of
 section 2. Both reduce the prefetcher to candidates offered at any time and the
 cache to one set, and leave out the answer timing of section 2.6 and the resets,
-which the bench runs cover. Each counterexample becomes a case of the coherence
-run.
+which the bench runs cover. The pipeline model returns a read that finds no free
+tag at L2 to L0 through a queue of two. The RTL reserves the tag at L0 and
+retries through one register, and the model does not check that form. Each
+counterexample becomes a case of the coherence run.
 
 11.4 Sign-off
 -------------
