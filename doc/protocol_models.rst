@@ -158,12 +158,13 @@ given here.
      - Write A enters L0 in cycle n with A valid. Read A enters L0 in cycle
        n+1. In cycle n+2 the write clears the way in L2 while the read compares
        the old valid flop in L1, hits and returns the old line.
-   * - FIX_REPLAY_ON_FILL (pipeline)
+   * - FIX_ATTACH_ON_FILL (pipeline)
      - 4
      - Prefetch A is pending on tag 0. Read A in L1 misses the pending way and
        matches tag 0. The response for tag 0 is written from the fill buffer in
-       the same cycle. In L2 the read attaches to the freed tag and is never
-       answered.
+       the read's L2 cycle. The read attaches to the freed tag and is never
+       answered. With the fix the fill also answers the read that attaches in
+       its cycle.
    * - FIX_PARITY_POISONS (pipeline)
      - 6
      - Prefetch A is pending on tag 0. A lookup reads the way with a parity
@@ -225,17 +226,17 @@ fixes on (pass) and with one fix off (fail).
    * - sb_lookup_pipeline
      - none
      - pass
-     - 8,878,288
-     - 59.0
+     - 7,173,873
+     - 50.0
    * - sb_lookup_pipeline
      - FIX_INTERLOCK_ALL_UPDATES
      - fail
      - 144,585
      - 0.6
    * - sb_lookup_pipeline
-     - FIX_REPLAY_ON_FILL
+     - FIX_ATTACH_ON_FILL
      - fail
-     - 17,458
+     - 10,884
      - 0.1
    * - sb_lookup_pipeline
      - FIX_PARITY_POISONS

@@ -300,7 +300,6 @@ module guanaco_sb
   logic                        l2_match;
   logic [HOST_TAG_BITS-1:0]    l2_match_tag;
   logic                        l2_match_prefetch;
-  logic                        l2_match_raced;
   logic                        alloc_valid;
   logic                        alloc_fetch;
   logic                        alloc_prefetch;
@@ -390,7 +389,6 @@ module guanaco_sb
     .l2_match          (l2_match),
     .l2_match_tag      (l2_match_tag),
     .l2_match_prefetch (l2_match_prefetch),
-    .l2_match_raced    (l2_match_raced),
     .alloc_valid       (alloc_valid),
     .alloc_fetch       (alloc_fetch),
     .alloc_prefetch    (alloc_prefetch),
@@ -474,7 +472,7 @@ module guanaco_sb
     .l2_match          (l2_match),
     .l2_match_tag      (l2_match_tag),
     .l2_match_prefetch (l2_match_prefetch),
-    .l2_match_raced    (l2_match_raced),
+    .l2_read           (l2_data_read),
     .l2_line           (l2_line),
     .l2_source         (l2_source),
     .alloc_valid       (alloc_valid),

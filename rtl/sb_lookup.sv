@@ -59,7 +59,6 @@ module sb_lookup
   input  logic                      l2_match,
   input  logic [HOST_TAG_BITS-1:0]  l2_match_tag,
   input  logic                      l2_match_prefetch,
-  input  logic                      l2_match_raced,
   output logic                      alloc_valid,
   output logic                      alloc_fetch,
   output logic                      alloc_prefetch,
@@ -118,8 +117,6 @@ module sb_lookup
   logic     l3_hit;
   logic     l3_allocated;
   logic     l3_prefetch;
-  stage_t   retry;
-  logic     retry_valid;
   stage_t   chosen;
 
   request_t request;
@@ -128,14 +125,13 @@ module sb_lookup
   stage_t   prefetch_op;
 
   logic                      invalidate_valid;
-  logic                      invalidate_aged;
+  logic                      invalidate_behind;
   logic                      invalidate_open;
   logic [LINE_ADDR_BITS-1:0] invalidate_line;
 
   logic                      live_read;
   logic                      decide_hit;
   logic                      decide_attach;
-  logic                      decide_retry;
   logic                      decide_miss;
   logic                      decide_prefetch;
 
@@ -157,22 +153,36 @@ module sb_lookup
   // it is high, so the input pins see no logic. invalidate_open is its twin
   // for internal use, so the port flop drives the pin alone.
   logic take_invalidate;
+  logic invalidate_accept;
   logic invalidate_next;
+  logic fifo_go;
 
-  assign invalidate_next = (invalidate_valid & ~take_invalidate) | (host_inv_valid & invalidate_open);
+  assign invalidate_accept = host_inv_valid & invalidate_open;
+  assign invalidate_next   = (invalidate_valid & ~take_invalidate) | invalidate_accept;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       invalidate_valid <= 1'b0;
-      invalidate_aged  <= 1'b0;
       invalidate_open  <= 1'b0;
       host_inv_ready   <= 1'b0;
     end else begin
       invalidate_valid <= invalidate_next;
-      invalidate_aged  <= invalidate_valid & ~take_invalidate;
       invalidate_open  <= core_ready & ~invalidate_next;
       host_inv_ready   <= core_ready & ~invalidate_next;
     end
+  end
+
+  // The queue head already visible when an invalidate is taken was accepted
+  // before it, so the invalidate lets that one request go first and is
+  // ahead of every later one. A queue flush, seen as req_valid low, also
+  // ends the wait.
+  always_ff @(posedge clk) begin
+    if (!rst_q)
+      invalidate_behind <= 1'b0;
+    else if (invalidate_accept)
+      invalidate_behind <= req_valid & ~fifo_go;
+    else if (fifo_go || !req_valid)
+      invalidate_behind <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -263,44 +273,36 @@ module sb_lookup
                          && 3'(prefetch_count) + 3'(prefetch_in_pipe) < 3'(QUEUE_DEPTH);
 
   // ---------------------------------------------------------------- arbiter
-  // Order: tag write, read sent back by a racing fill, an invalidate that has
-  // waited a cycle, the request queue, a new invalidate, a prefetch
-  // candidate. The aged invalidate goes ahead of the queue so that a read
-  // accepted after the invalidate was taken sees the new line.
-  logic retry_go;
+  // Order: tag write, an invalidate with no older request left at the queue
+  // head, the request queue, an invalidate behind the head, a prefetch
+  // candidate. A read accepted after an invalidate was taken therefore sees
+  // the new line, and a run of invalidates to one set cannot hold the queue.
   logic invalidate_go;
-  logic fifo_go;
   logic prefetch_go;
   logic fifo_open;
   logic fifo_read_ok;
   logic fifo_write_ok;
   logic invalidate_ok;
   logic prefetch_ok;
-  logic retry_ok;
 
-  assign fifo_open     = core_ready && core_ack && req_valid && !retry_valid;
+  assign fifo_open     = core_ready && core_ack && req_valid;
   assign fifo_read_ok  = fifo_open && !request.write && read_room
                          && !set_busy(request.line[SET_BITS-1:0], busy_stage, busy_set);
   assign fifo_write_ok = fifo_open && request.write && write_room
                          && !set_busy(request.line[SET_BITS-1:0], busy_stage, busy_set);
-  assign retry_ok      = retry_valid && read_room && !set_busy(retry.line[SET_BITS-1:0], busy_stage, busy_set);
   assign invalidate_ok = invalidate_valid && !set_busy(invalidate_line[SET_BITS-1:0], busy_stage, busy_set);
   assign prefetch_ok   = core_ready && pf_cand_valid && cfg_pf_enable && prefetch_room
                          && !set_busy(pf_cand_line[SET_BITS-1:0], busy_stage, busy_set);
 
   always_comb begin
     chosen        = '0;
-    retry_go      = 1'b0;
     invalidate_go = 1'b0;
     fifo_go       = 1'b0;
     prefetch_go   = 1'b0;
 
     if (tag_write_waiting) begin
       chosen.kind = OP_TAG_WRITE;
-    end else if (retry_ok) begin
-      chosen   = retry;
-      retry_go = 1'b1;
-    end else if (invalidate_ok && invalidate_aged) begin
+    end else if (invalidate_ok && !invalidate_behind) begin
       chosen        = invalidate_op;
       invalidate_go = 1'b1;
     end else if (fifo_read_ok || fifo_write_ok) begin
@@ -371,13 +373,12 @@ module sb_lookup
   assign next_ports_free = l0.kind != OP_READ && l2.kind != OP_READ;
 
   // ---------------------------------------------------------------- L2 decision
-  // Reads that came before an emulation reset are dropped here. A read whose
-  // in-flight tag fills in its L1 or L2 cycle would attach to a finished
-  // tag, so it goes round through L0 again.
+  // Reads that came before an emulation reset are dropped here. A read
+  // attaches to the tag matched in L1 even when that fill completes in its
+  // L2 cycle; the fill then writes the reorder buffer for it as well.
   assign live_read       = l2.kind == OP_READ && link_ready_core;
   assign decide_hit      = live_read && l2_good_hit;
-  assign decide_attach   = live_read && !l2_good_hit && l2_match && !l2_match_raced;
-  assign decide_retry    = live_read && !l2_good_hit && l2_match && l2_match_raced;
+  assign decide_attach   = live_read && !l2_good_hit && l2_match;
   assign decide_miss     = live_read && !l2_good_hit && !l2_match;
   assign decide_prefetch = l2.kind == OP_PREFETCH && l2_victim_found && !l2_match
                            && !(|(l2_present & ~l2_parity_error));
@@ -401,21 +402,6 @@ module sb_lookup
 
   // ---------------------------------------------------------------- L3
   assign hit_done = l3_hit;
-
-  // ---------------------------------------------------------------- retry register
-  always_ff @(posedge clk) begin
-    if (!rst_q || !link_ready_core)
-      retry_valid <= 1'b0;
-    else if (decide_retry)
-      retry_valid <= 1'b1;
-    else if (retry_go)
-      retry_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (decide_retry)
-      retry <= l2;
-  end
 
   // ---------------------------------------------------------------- training and status
   always_ff @(posedge clk) begin
@@ -445,15 +431,25 @@ module sb_lookup
   read_spacing : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     l0.kind == OP_READ |-> l1.kind != OP_READ && l2.kind != OP_READ);
 
-  retry_alone : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
-    decide_retry |-> !retry_valid);
-
-  // A hit in L2 was in L0 two cycles earlier and is written at L3, four
-  // cycles after its L0 register, which the reorder buffer never delays.
-  hit_from_l0 : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
-    decide_hit |-> $past(l0.kind, 2) == OP_READ);
+  // Every demand read passes L0 once, straight from the request queue, and
+  // a hit is written into the reorder buffer at L3, four cycles after its
+  // L0 register, since the reorder buffer never delays it.
+  read_from_queue : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    l0.kind == OP_READ |-> $past(fifo_go && !request.write));
 
   hit_within_six : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
-    decide_hit |=> hit_done);
+    hit_done |-> $past(fifo_go && !request.write, 4));
+
+  // An invalidate passes the request at the queue head only if that head
+  // reached the output after the invalidate was taken.
+  invalidate_behind_head : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    take_invalidate && invalidate_behind |-> !(fifo_read_ok || fifo_write_ok));
+
+  // With no older request left at the queue head, a request enters L0 ahead
+  // of a waiting invalidate only while the interlock holds the invalidate's
+  // set, so never with a line of that set.
+  invalidate_not_passed : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    invalidate_valid && !invalidate_behind && fifo_go |->
+      request.line[SET_BITS-1:0] != invalidate_line[SET_BITS-1:0]);
 
 endmodule

@@ -27,9 +27,9 @@ module sb_tag_alloc
   output logic                      l2_match,
   output logic [HOST_TAG_BITS-1:0]  l2_match_tag,
   output logic                      l2_match_prefetch,
-  output logic                      l2_match_raced,
 
   // ---------------------------------------------------------------- L2 decisions
+  input  logic                      l2_read,
   input  logic [LINE_ADDR_BITS-1:0] l2_line,
   input  logic [SOURCE_BITS-1:0]    l2_source,
   input  logic                      alloc_valid,
@@ -104,7 +104,6 @@ module sb_tag_alloc
   logic [LINE_ADDR_BITS-1:0]                     match_line;
   logic [NUM_HOST_TAGS-1:0]                      in_flight;
   logic [NUM_HOST_TAGS-1:0]                      l2_match_vector;
-  logic [NUM_HOST_TAGS-1:0]                      filled_before;
 
   logic                                          fill_next;
   logic [HOST_TAG_BITS-1:0]                      fill_next_tag;
@@ -178,7 +177,6 @@ module sb_tag_alloc
   always_ff @(posedge clk) begin
     for (int tag = 0; tag < NUM_HOST_TAGS; tag++)
       l2_match_vector[tag] <= in_flight[tag] && entry_line[tag] == match_line;
-    filled_before <= filled;
   end
 
   always_comb begin
@@ -191,7 +189,6 @@ module sb_tag_alloc
 
   assign l2_match          = |l2_match_vector;
   assign l2_match_prefetch = |(l2_match_vector & prefetch);
-  assign l2_match_raced    = |(l2_match_vector & (filled | filled_before));
 
   // ---------------------------------------------------------------- events
   always_comb begin
@@ -316,8 +313,16 @@ module sb_tag_alloc
   assign fill_set        = entry_line[fill_tag][SET_BITS-1:0];
   assign fill_way        = entry_way[fill_tag];
 
+  // A read in L2 that matched the filling tag is not yet in the replay
+  // queue, so the fill writes the reorder buffer for it as well. Only this
+  // tag's fill writes that entry, so the write is harmless when L2 drops the
+  // read instead.
+  logic [NUM_HOST_TAGS-1:0] waiting;
+
+  assign waiting         = tag_referenced | (l2_match_vector & {NUM_HOST_TAGS{l2_read}});
+
   assign rob_fill_cycle  = fill_now;
-  assign rob_fill_write  = fill_now & tag_referenced[fill_tag] & ~fill_error;
+  assign rob_fill_write  = fill_now & waiting[fill_tag] & ~fill_error;
   assign rob_fill_tag    = fill_tag;
 
   always_ff @(posedge clk) begin
@@ -334,8 +339,14 @@ module sb_tag_alloc
   response_for_fetch : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     fill_now |-> busy[fill_tag] && fetch[fill_tag] && !done[fill_tag]);
 
+  // A read that matched a tag in L1 waits on it: the fill has not completed
+  // before the read's L2 cycle, and the tag stays busy until the replay
+  // queue holds the read.
   attach_in_flight : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
-    attach_valid |-> in_flight[attach_tag] && !filled[attach_tag]);
+    attach_valid |-> in_flight[attach_tag]);
+
+  attach_held : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    attach_valid |=> busy[$past(attach_tag)] && tag_referenced[$past(attach_tag)]);
 
   hit_on_own_tag : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     hit_done |-> busy[hit_done_tag] && !fetch[hit_done_tag]);

@@ -53,7 +53,7 @@ model_messages:
 model_pipeline: model_messages
 	$(call model_run,sb_lookup_pipeline,all,pass)
 	$(call model_run,sb_lookup_pipeline,FIX_INTERLOCK_ALL_UPDATES,fail)
-	$(call model_run,sb_lookup_pipeline,FIX_REPLAY_ON_FILL,fail)
+	$(call model_run,sb_lookup_pipeline,FIX_ATTACH_ON_FILL,fail)
 	$(call model_run,sb_lookup_pipeline,FIX_PARITY_POISONS,fail)
 	$(call model_run,sb_lookup_pipeline,FIX_POISON_LEAVES_MATCH,fail)
 	$(call model_run,sb_lookup_pipeline,FIX_TAG_WRITE_AT_ISSUE,fail)

@@ -5,7 +5,7 @@
 -- ---------------------------------------------------------------- fixes
 const
   FIX_INTERLOCK_ALL_UPDATES : true;
-  FIX_REPLAY_ON_FILL        : true;
+  FIX_ATTACH_ON_FILL        : true;
   FIX_PARITY_POISONS        : true;
   FIX_POISON_LEAVES_MATCH   : true;
   FIX_TAG_WRITE_AT_ISSUE    : true;
@@ -108,8 +108,6 @@ var
   entries         : array [Tag] of Entry;
   fill_valid      : boolean;
   fill_tag        : Tag;
-  fill_done_last  : boolean;
-  fill_tag_last   : Tag;
   response_gap    : 0..1;
 
   host_queue      : array [QueueIndex] of HostRequest;
@@ -264,6 +262,7 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
     fill_install : boolean;
     filled       : Tag;
     fill_waiters : boolean;
+    fill_data    : LineData;
     clear_way    : boolean;
     next         : Stage;
     admit        : boolean;
@@ -322,6 +321,7 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
         endif;
       endif;
       filled := t;
+      fill_data := entries[t].data;
       undefine entries[t];
       entries[t].busy := false;
       fill_valid := false;
@@ -335,8 +335,9 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
         if l2.hit then
         elsif l2.match then
           t := l2.match_tag;
-          if FIX_REPLAY_ON_FILL & ((fill_now & filled = t) | (fill_done_last & fill_tag_last = t)) then
-            PushReplay(l2.op);
+          if FIX_ATTACH_ON_FILL & fill_now & filled = t then
+            -- The fill writes the reorder buffer for a read that attaches in its cycle.
+            Answer(l2.op, fill_data);
           else
             if !entries[t].busy then
               error "read attaches to a tag whose fill has completed";
@@ -527,12 +528,6 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
     tag_seen := way_tag;
 
     -- host response into the fill buffer
-    fill_done_last := fill_now;
-    if fill_now then
-      fill_tag_last := filled;
-    else
-      undefine fill_tag_last;
-    endif;
     response_gap := 0;
     if response != NUM_TAGS then
       if fill_valid then
@@ -576,8 +571,6 @@ begin
   way_tag := 0;
   tag_seen := 0;
   undefine way_data;
-  fill_done_last := false;
-  undefine fill_tag_last;
   response_gap := 0;
 end;
 
@@ -616,8 +609,6 @@ begin
   endfor;
   fill_valid := false;
   undefine fill_tag;
-  fill_done_last := false;
-  undefine fill_tag_last;
   response_gap := 0;
   undefine host_queue;
   host_count := 0;
