@@ -14,9 +14,10 @@ severity, the fix now in the specification or the reason for none, and the test
 or run that covers it. Rows DR-1 to DR-12 come from the first round, rows C1 to
 C4 from a second round of cases through the lookup pipeline and the prefetcher,
 and rows C5 and C6 from the protocol models. Rows C1 to C6 give the fix in the
-form that the RTL takes. The protocol models sb_messages and sb_lookup_pipeline
-are run by ``make model``. Later changes to the architecture get the same
-review.
+form that the RTL takes. Rows AR-1 to AR-6 come from a later round, which
+reviewed the changes made to the architecture during RTL design. The protocol
+models sb_messages and sb_lookup_pipeline are run by ``make model``. Later
+changes to the architecture get the same review.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +34,9 @@ review.
        line per three core cycles.
      - high
      - Valid and pending bits are flops. The tag is written once, at issue, and
-       two issue writes to different ways share a cycle. Fills do not write a
-       tag macro.
+       two issue writes to different ways can share a cycle, so a prefetched
+       line costs about 1.67 tag port cycles (AR-6). Fills do not write a tag
+       macro.
      - workload run, host_cycles_per_line at most 2.0 with demand reads mixed
        in
    * - DR-2
@@ -152,10 +154,12 @@ review.
      - A fill completed between the in-flight match in L1 and the attach in
        L2, and left the read attached to a tag that had already been freed.
      - high
-     - A read whose matched tag completes its fill in the L1 or L2 cycle of the
-       read does not attach. It waits in one retry register, which goes
-       through L0 ahead of the request queue and holds the queue while full.
-     - sb_lookup_pipeline model (with a queue of two reads), coherence run
+     - A read that matches a tag at L1 waits on it. When that fill completes
+       in the read's L2 cycle, the read still attaches, the fill writes the
+       reorder buffer for it, and the read enters the replay scheduler queue
+       in that cycle, so the tag is not freed under it. No read is retried.
+     - sb_lookup_pipeline model (FIX_ATTACH_ON_FILL), assertions
+       attach_in_flight and attach_held, coherence run
    * - C3
      - A tag parity error on a pending way cleared the way but left its
        in-flight entry live. When the way was reused, the old fill stored the
@@ -191,6 +195,59 @@ review.
      - host_faults run, host pause followed by a full burst. The
        sb_lookup_pipeline model checks only an earlier form, which returned
        the read to L0.
+   * - AR-1
+     - A run of host invalidates to one set held a demand read of that set at
+       the request queue head without limit. Each invalidate that had waited
+       a cycle went ahead of the head, and the head then met the set
+       interlock of that invalidate.
+     - medium
+     - A taken invalidate goes ahead only of requests that reach the queue
+       output after it was taken, and lets the request already there go
+       first. A demand read then waits for at most one invalidate and the set
+       interlock.
+     - assertions invalidate_behind_head and invalidate_not_passed. The bench
+       does not reach this race yet.
+   * - AR-2
+     - A read whose demand tag completed its fill in the read's L1 or L2 cycle
+       went through the retry register, missed, because demand lines are not
+       cached, and fetched the line again. The second fetch could be late, so
+       the read was answered with error although the first response had
+       arrived in time.
+     - medium
+     - The read attaches to the matched tag and the fill writes the reorder
+       buffer for it (C2). The retry register is removed.
+     - assertions attach_in_flight and attach_held, sb_lookup_pipeline model
+       (FIX_ATTACH_ON_FILL). The bench does not reach this race yet.
+   * - AR-3
+     - A retried read that then hit reached the reorder buffer eight cycles
+       after its first L0 cycle, beyond the limit of six.
+     - low to medium
+     - Removed with the retry register (AR-2). Every demand read passes L0
+       once, and the six cycles count from that pass.
+     - assertions read_from_queue and hit_within_six. The bench does not
+       reach this race yet.
+   * - AR-4
+     - *Guanaco-SB interface*, section 3.1, said that the request queue is
+       never full while the core runs. It fills while the host request
+       channel is stalled or reads wait for admission to L0.
+     - low
+     - Wording corrected in the interface. No design change.
+     - wording only
+   * - AR-5
+     - After PF_TAG_CAP was lowered, prefetch reads still held more tags than
+       the new cap, which *Guanaco-SB interface*, section 4.1, ruled out.
+     - low
+     - Wording corrected in both documents. Prefetches take no new tag while
+       at or above the cap, and lowering the cap takes no tag back.
+     - wording only
+   * - AR-6
+     - A prefetched line was given as 1.5 tag port cycles. Under a full
+       candidate stream L0 runs the pattern P P T P T (candidate lookup, tag
+       write), three lines in five cycles, about 1.67 cycles each.
+     - low
+     - Wording corrected in the specification and in DR-1. The host rate of
+       one line per two core cycles still holds.
+     - workload run, host_cycles_per_line at most 2.0
 
 Two points were noted without a failing case. The hit path may close at SS with
 no clock offset, so offsets are set from the trial paths only where a path

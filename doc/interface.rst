@@ -267,8 +267,9 @@ the emulation domain is in reset, until the core has acknowledged the link's
 ready flag after that reset (section 7), while the core domain is in reset or
 its start-up sweep, as seen through its synchronized ready flag, and while the
 request queue is full.
-The queue holds four requests, so with the core running it is never full at one
-request per four cycles.
+The queue holds four requests. It can fill while the host request channel is
+stalled or while reads wait for a host tag or a place in the demand queue before
+they are looked up (section 3.3).
 
 3.2 Answers
 -----------
@@ -359,7 +360,8 @@ write to that line that came before it on the channel.
 
 A read tag is not reused until its response has been taken or the core is
 reset. Four tags are always left free for demand reads, so prefetch reads hold
-at most 60 tags, and never more than the prefetch tag cap register.
+at most 60 tags. A prefetch read takes no new tag while prefetch reads already
+hold at least the number in the prefetch tag cap register.
 
 4.2 Responses from the host
 ---------------------------
@@ -519,8 +521,10 @@ is listed below.
    * - Demand hit against a fill
      - Both complete; host_rsp_ready does not fall.
    * - Fill completing while a read of the line is in the pipeline
-     - The read still returns the line; it is never answered with error for
-       this reason.
+     - The read takes the line when the fill completes after the read's
+       lookup. A read that reaches the pipeline after a demand fill has
+       completed fetches the line again, and one that reaches it after a
+       prefetch fill finds the line in the cache.
    * - Tag parity error on a way
      - The way reads as a miss and is cleared, and a fill in flight for that
        way is not installed.

@@ -115,10 +115,9 @@ them, and each is a bench case in the ``coherence`` run.
    set in L1 to L3 may change a valid, pending or in-flight entry. A demand read
    in L1 counts, because its compare result is too late for the arbiter. A
    demand read known at L2 or L3 to hit does not count.
-#. A demand read whose matched tag completes its fill in its L1 or L2 cycle does
-   not attach. It returns to L0 ahead of younger demand requests and is looked
-   up again.
-#. A demand read that finds no free tag at L2 returns to L0 in the same way.
+#. A demand read that matches a live in-flight entry at L1 attaches to its tag,
+   also when that fill completes in the read's L2 cycle. The fill then answers
+   the read as well.
 #. A tag parity error that clears a pending way poisons the in-flight entry
    that owns the way.
 #. A prefetch writes its tag into the tag macro at issue, so an invalidate or
@@ -166,17 +165,17 @@ given here.
        answered. With the fix the fill also answers the read that attaches in
        its cycle.
    * - FIX_PARITY_POISONS (pipeline)
-     - 6
+     - 5
      - Prefetch A is pending on tag 0. A lookup reads the way with a parity
        error and clears it. Prefetch B takes the way and tag 1. The response
        for tag 0 installs line A under tag B, so a read of B returns A.
    * - FIX_TAG_WRITE_AT_ISSUE (pipeline)
-     - 7
+     - 6
      - Prefetch A is pending with the old tag in the macro. Invalidate A
        misses the way and poisons the entry. The way stays pending with no
        owner, and the fill is dropped.
    * - FIX_CLEAR_BEATS_FILL (pipeline)
-     - 8
+     - 7
      - Invalidate A in L1 matches the pending way. In the next cycle the clear
        in L2 and the fill of tag 0 from the fill buffer meet, the fill wins,
        and the old line stays valid.
@@ -191,7 +190,10 @@ so victim choice among four ways, the shared tag write of two issues and the
 drop of a candidate when all four ways are pending are reduced to one way.
 Host errors are checked only in the message model and parity errors only in the
 pipeline model. The pipeline model keeps one host queue in order and leaves
-the demand-first choice to the message model. Resets are not modelled.
+the demand-first choice to the message model. A read that finds no free tag at
+L2 returns to L0 through a queue of two in the pipeline model, whereas the RTL
+reserves the tag at L0, so that reservation is not checked here. Resets are
+not modelled.
 
 7 Runs
 ======

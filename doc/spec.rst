@@ -123,12 +123,13 @@ below.
      - A hit line is written into the reorder buffer.
 
 A hit therefore takes four core cycles from the L0 request register to the
-reorder buffer, against the limit of six. The six cycles count from the pass
-that hits. A retried read (below) is timed from its second L0 cycle. The L1 path
-(tag macro clock-to-output, compare, way select, data macro address setup) is
-one of the two paths that set the clock schedule. Only the two way bits and the
-chip enable depend on the compare. The set bits come from an L1 register placed
-at the data macros.
+reorder buffer, against the limit of six. Every demand read passes L0 exactly
+once, straight from the request queue, so the count starts at its first L0 cycle
+(DR-11, AR-3). Identifiers in parentheses name the rows of *Design review* that
+led to a rule. The L1 path (tag macro clock-to-output, compare, way select, data
+macro address setup) is one of the two paths that set the clock schedule. Only
+the two way bits and the chip enable depend on the compare. The set bits come
+from an L1 register placed at the data macros.
 
 The decision at L2 depends on the operation and on what L1 found, as listed
 below. A read hits only when exactly one valid way matches and that way has no
@@ -146,8 +147,8 @@ parity error, so two matching ways make it a miss.
      - L3 copies the line into the reorder buffer under the tag reserved at L0
    * - demand read
      - no hit, a live in-flight entry
-     - attach to its tag, or retry (below) if that fill completed in the
-       read's L1 or L2 cycle
+     - attach to its tag, also when that fill completes in the read's L2
+       cycle (C2)
    * - demand read
      - no hit, no live in-flight entry
      - take the reserved tag and queue a demand host read
@@ -176,10 +177,10 @@ In each cycle L0 serves the first of these that is ready and not held:
 
 #. a tag write that is due, which takes the tag macros and admits no lookup in
    that cycle
-#. the demand read in the retry register
-#. a host invalidate that has waited one cycle
+#. a host invalidate, unless the request at the queue head was already at the
+   queue output when the invalidate was taken
 #. the request queue head, a demand read or a demand write
-#. a host invalidate in its first cycle
+#. a host invalidate that waits behind that head
 #. a prefetch candidate
 
 A demand read is admitted only when a host tag, an entry of the replay
@@ -192,26 +193,36 @@ buffer is free and the demand host queue has room, and a prefetch candidate
 under the tag rules of section 2.3. With prefetching disabled in CONTROL, L0
 takes each candidate offered and drops it.
 
-Demand requests keep their order among themselves, and the request queue is
-held while the retry register is full. A host invalidate that has waited one
-cycle goes ahead of the request queue head, so that a read accepted after the
-invalidate was taken cannot hit the old line. It may pass requests queued
-before it, which *Guanaco-SB interface*, section 6, allows. host_inv_ready
-stays low while a taken invalidate waits for L0.
+Demand requests keep their order among themselves. A read accepted after a host
+invalidate was taken reaches the request queue output only after the take,
+because its write pointer passes a two-flop synchronizer. A taken invalidate
+therefore goes ahead of every request that reaches the queue output after it was
+taken, so a read accepted after the invalidate cannot hit the old line. The
+request that was already at the queue output when the invalidate was taken goes
+first, and a queue flush ends that wait. The invalidate may pass later requests
+accepted before it, which *Guanaco-SB interface*, section 6, allows. A request
+of another set may enter L0 while the set interlock holds the invalidate's set.
+An invalidate thus waits behind at most one request, and a run of invalidates to
+one set holds a demand read of that set for at most one invalidate and the set
+interlock (AR-1). host_inv_ready stays low while a taken invalidate waits for
+L0.
 
 An operation enters L0 only when no older operation in L1 to L3 of the same set
-may change a valid, pending or in-flight entry of that set (set interlock).
+may change a valid, pending or in-flight entry of that set (set interlock, C1).
 Every demand write, host invalidate, prefetch candidate and demand read counts,
 except a demand read that has hit at L2 with no parity error in its set. A
 demand read in L1 counts, because its compare result comes too late for the L0
 decision. An outstanding fill does not hold a lookup, because the pending flops
-keep its way out of hits. The identifiers in parentheses (here DR-11 and C1) are
-the rows of *Design review* that led to each rule.
+keep its way out of hits (DR-11).
 
-A demand read whose matched tag completes its fill in the read's L1 or L2 cycle
-does not attach. It waits in the retry register, which holds one read, and goes
-through L0 again under the same admission rules. It then finds the line in the
-cache or misses (C2), and it does not train the prefetcher a second time.
+A demand read that matches a live in-flight entry at L1 waits on that tag from
+then on (C2). A fill never completes in the L1 cycle of a demand read (section
+2.2). When the fill of the matched tag completes in the read's L2 cycle, the
+read still attaches, and the fill writes the line into the reorder buffer for it
+as well as for the reads already queued. The read enters the replay scheduler
+queue in that cycle, so the tag is not freed under it. A read whose L1 cycle
+comes after the fill has completed finds the line in the cache if the line
+was prefetched, and otherwise misses and takes a new tag like any other miss.
 Because a read enters L0 only with its tag reserved, no read finds at L2 that
 no tag is free (C6).
 
@@ -257,21 +268,25 @@ chosen in L1 and registered for L2. One rotating pointer serves all sets. From
 the pointer, the victim is the first way that is neither valid nor pending, or
 else the first way that is not pending. Ways with a tag write still waiting and
 ways with a parity error are skipped. The pointer moves past each issued way, so
-consecutive issues take different ways and share one tag write cycle, because
-each way has a separate tag macro. A prefetched line costs about 1.5 tag port
-cycles (a lookup and half a write), which is within the two core cycles per line
-at which the host returns data (DR-1). Because valid and pending bits are flops,
-fills and invalidates do not write the tag macros.
+consecutive issues take different ways and can share one tag write cycle,
+because each way has a separate tag macro. Under a full candidate stream L0
+settles into the pattern P P T P T (P a candidate lookup, T a tag write), so
+only one tag write in two carries two issues. A prefetched line therefore costs
+about 1.67 tag port cycles (five cycles for three lines), which is within the
+two core cycles per line at which the host returns data (DR-1, AR-6). Because
+valid and pending bits are flops, fills and invalidates do not write the tag
+macros.
 
 A prefetch candidate is admitted to L0 only while more than four tags are free
 and prefetch reads hold fewer than PF_TAG_CAP tags, or 60 for larger values,
 both counted with the allocations in the pipeline, and while the prefetch host
-queue has room. This leaves four tags for demand reads. The demand and the
-prefetch host queues hold four requests each, and demand reads and writes go
-ahead of waiting prefetch reads on the host request channel (DR-7). One write
-buffer takes the data of a write as it enters L0, so a second write waits at the
-head of the request queue until the eighth data beat of the first has been
-loaded into the host request register.
+queue has room. This leaves four tags for demand reads. Prefetches take no new
+tag while they hold PF_TAG_CAP tags or more, and lowering PF_TAG_CAP takes no
+tag back (AR-5). The demand and the prefetch host queues hold four
+requests each, and demand reads and writes go ahead of waiting prefetch reads on
+the host request channel (DR-7). One write buffer takes the data of a write as
+it enters L0, so a second write waits at the head of the request queue until the
+eighth data beat of the first has been loaded into the host request register.
 
 A demand read that attaches to a prefetch whose host read is still queued moves
 that host read to the tail of the demand queue, so that it keeps its place ahead
@@ -299,15 +314,16 @@ data as valid (C3).
 -------------------
 
 The fill buffer writes a line in one cycle. It goes into the reorder buffer when
-a demand read waits on the tag, and into the four data macros, setting the way
-valid, when the tag is a prefetch whose way is still pending, not poisoned and
-not in error. Only prefetched lines enter the cache, and a demand miss is never
-installed. A response with host_rsp_error on either beat does not enter the
-cache, and a demand read waiting on its tag is answered with emu_rsp_error
-(DR-8). A tag is free when its line is in, from the host or from a hit at L3,
-and no read in the replay scheduler queue refers to it. A hit therefore holds
-its tag until the answer slot of its read is loaded or its window closes, and a
-tag whose reads were discarded is freed as soon as its line is in.
+a demand read waits on the tag, including a read that attaches in the fill
+cycle, and into the four data macros, setting the way valid, when the tag is a
+prefetch whose way is still pending, not poisoned and not in error. Only
+prefetched lines enter the cache, and a demand miss is never installed. A
+response with host_rsp_error on either beat does not enter the cache, and a
+demand read waiting on its tag is answered with emu_rsp_error (DR-8). A tag is
+free when its line is in, from the host or from a hit at L3, and no read in the
+replay scheduler queue refers to it. A hit therefore holds its tag until the
+answer slot of its read is loaded or its window closes, and a tag whose reads
+were discarded is freed as soon as its line is in.
 
 2.6 Replay window
 -----------------
@@ -1049,9 +1065,9 @@ clock-to-output of a register, one buffer and a short wire (DR-6).
 The host side moves one line per two core cycles. A response is two beats back
 to back, the fill buffer writes one line in a cycle and waits at most one,
 host_rsp_ready stays high, and a prefetched line costs one header beat and about
-1.5 tag port cycles. The emulator side moves one line per four emulation cycles,
-because the link accepts one request per four cycles and an answer is four
-beats. The workload run measures both (section 11).
+1.67 tag port cycles. The emulator side moves one line per four emulation
+cycles, because the link accepts one request per four cycles and an answer is
+four beats. The workload run measures both (section 11).
 
 At 25 MHz a read miss gives the host about 80 ns. The read is written into the
 request queue at its accepting edge *t*, is seen in the core 1 to 3 ns later,
@@ -1190,10 +1206,11 @@ models the lookup pipeline cycle by cycle, with the tags, valid and pending
 bits, in-flight table and fill buffer, and only the stalls and bypasses of
 section 2. Both reduce the prefetcher to candidates offered at any time and the
 cache to one set, and leave out the answer timing of section 2.6 and the resets,
-which the bench runs cover. The pipeline model returns a read that finds no free
-tag at L2 to L0 through a queue of two. The RTL reserves the tag at L0 and
-retries through one register, and the model does not check that form. Each
-counterexample becomes a case of the coherence run.
+which the bench runs cover. The pipeline model checks the attach of section 2.1
+(C2). It still returns a read that finds no free tag at L2 to L0 through a
+queue of two, whereas the RTL reserves the tag at L0 (C6), so the model does
+not check the reservation. Each counterexample becomes a case of the coherence
+run.
 
 11.4 Sign-off
 -------------
