@@ -1,0 +1,1548 @@
+// ============================================================================
+// guanaco_sb_tb.sv : self-checking top-level testbench of guanaco_sb
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module guanaco_sb_tb;
+
+  import sb_pkg::*;
+  import sb_ref_pkg::*;
+
+  // ---------------------------------------------------------------- periods
+  localparam realtime EMU_PERIOD = 40.0;
+  localparam realtime CFG_PERIOD = 20.0;
+
+  // ---------------------------------------------------------------- sources and regions
+  localparam logic [7:0]  RACE_SOURCE   = 8'h7E;
+  localparam logic [7:0]  FRESH_SOURCE  = 8'h7F;
+  localparam logic [31:0] FRESH_REGION  = 32'h0800_0000;
+  localparam logic [31:0] WRITE_REGION  = 32'h0900_0000;
+
+  // ==========================================================================
+  // Clocks, resets and the design
+  // ==========================================================================
+
+  logic core_clk;
+  logic emu_clk;
+  logic cfg_clk;
+  logic scan_clk = 1'b0;
+  logic rst_core_n;
+  logic rst_emu_n;
+  logic rst_cfg_n;
+
+  sb_tb_clock #(.PERIOD(1.0))        u_core_clock (.clk(core_clk));
+  sb_tb_clock #(.PERIOD(EMU_PERIOD)) u_emu_clock  (.clk(emu_clk));
+  sb_tb_clock #(.PERIOD(CFG_PERIOD)) u_cfg_clock  (.clk(cfg_clk));
+
+  sb_tb_reset #(.SKEW(0.1)) u_core_reset (.clk(core_clk), .rst_n(rst_core_n));
+  sb_tb_reset #(.SKEW(1.0)) u_emu_reset  (.clk(emu_clk),  .rst_n(rst_emu_n));
+  sb_tb_reset #(.SKEW(1.0)) u_cfg_reset  (.clk(cfg_clk),  .rst_n(rst_cfg_n));
+
+  logic         emu_req_valid;
+  logic         emu_req_ready;
+  logic         emu_req_write;
+  logic [31:0]  emu_req_line;
+  logic [7:0]   emu_req_source;
+  logic [127:0] emu_req_data;
+  logic         emu_req_last;
+  logic         emu_rsp_valid;
+  logic [127:0] emu_rsp_data;
+  logic         emu_rsp_last;
+  logic         emu_rsp_error;
+  logic         host_req_valid;
+  logic         host_req_ready;
+  logic [63:0]  host_req_data;
+  logic         host_req_last;
+  logic         host_rsp_valid;
+  logic         host_rsp_ready;
+  logic [5:0]   host_rsp_tag;
+  logic [255:0] host_rsp_data;
+  logic         host_rsp_last;
+  logic         host_rsp_error;
+  logic         host_inv_valid;
+  logic         host_inv_ready;
+  logic [31:0]  host_inv_line;
+  logic         reg_req;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in   = '0;
+  logic [15:0]  scan_out;
+
+  guanaco_sb dut (
+    .core_clk       (core_clk),
+    .rst_core_n     (rst_core_n),
+    .emu_clk        (emu_clk),
+    .rst_emu_n      (rst_emu_n),
+    .cfg_clk        (cfg_clk),
+    .rst_cfg_n      (rst_cfg_n),
+    .scan_clk       (scan_clk),
+    .emu_req_valid  (emu_req_valid),
+    .emu_req_ready  (emu_req_ready),
+    .emu_req_write  (emu_req_write),
+    .emu_req_line   (emu_req_line),
+    .emu_req_source (emu_req_source),
+    .emu_req_data   (emu_req_data),
+    .emu_req_last   (emu_req_last),
+    .emu_rsp_valid  (emu_rsp_valid),
+    .emu_rsp_data   (emu_rsp_data),
+    .emu_rsp_last   (emu_rsp_last),
+    .emu_rsp_error  (emu_rsp_error),
+    .host_req_valid (host_req_valid),
+    .host_req_ready (host_req_ready),
+    .host_req_data  (host_req_data),
+    .host_req_last  (host_req_last),
+    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_ready (host_rsp_ready),
+    .host_rsp_tag   (host_rsp_tag),
+    .host_rsp_data  (host_rsp_data),
+    .host_rsp_last  (host_rsp_last),
+    .host_rsp_error (host_rsp_error),
+    .host_inv_valid (host_inv_valid),
+    .host_inv_ready (host_inv_ready),
+    .host_inv_line  (host_inv_line),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Drivers and the reference model
+  // ==========================================================================
+
+  sb_tb_emu_master u_emu (
+    .emu_clk        (emu_clk),
+    .rst_emu_n      (rst_emu_n),
+    .emu_req_valid  (emu_req_valid),
+    .emu_req_ready  (emu_req_ready),
+    .emu_req_write  (emu_req_write),
+    .emu_req_line   (emu_req_line),
+    .emu_req_source (emu_req_source),
+    .emu_req_data   (emu_req_data),
+    .emu_req_last   (emu_req_last)
+  );
+
+  sb_tb_host u_host (
+    .core_clk       (core_clk),
+    .rst_core_n     (rst_core_n),
+    .host_req_valid (host_req_valid),
+    .host_req_ready (host_req_ready),
+    .host_req_data  (host_req_data),
+    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_ready (host_rsp_ready),
+    .host_rsp_tag   (host_rsp_tag),
+    .host_rsp_data  (host_rsp_data),
+    .host_rsp_last  (host_rsp_last),
+    .host_rsp_error (host_rsp_error)
+  );
+
+  sb_tb_invalidate u_inv (
+    .core_clk       (core_clk),
+    .host_inv_valid (host_inv_valid),
+    .host_inv_ready (host_inv_ready),
+    .host_inv_line  (host_inv_line)
+  );
+
+  sb_tb_reg_master u_reg (
+    .cfg_clk   (cfg_clk),
+    .rst_cfg_n (rst_cfg_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  sb_ref_model u_model (
+    .core_clk       (core_clk),
+    .rst_core_n     (rst_core_n),
+    .emu_clk        (emu_clk),
+    .rst_emu_n      (rst_emu_n),
+    .cfg_clk        (cfg_clk),
+    .rst_cfg_n      (rst_cfg_n),
+    .emu_req_valid  (emu_req_valid),
+    .emu_req_ready  (emu_req_ready),
+    .emu_req_write  (emu_req_write),
+    .emu_req_line   (emu_req_line),
+    .emu_req_source (emu_req_source),
+    .emu_req_data   (emu_req_data),
+    .emu_req_last   (emu_req_last),
+    .emu_rsp_valid  (emu_rsp_valid),
+    .emu_rsp_data   (emu_rsp_data),
+    .emu_rsp_last   (emu_rsp_last),
+    .emu_rsp_error  (emu_rsp_error),
+    .host_req_valid (host_req_valid),
+    .host_req_ready (host_req_ready),
+    .host_req_data  (host_req_data),
+    .host_req_last  (host_req_last),
+    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_ready (host_rsp_ready),
+    .host_rsp_tag   (host_rsp_tag),
+    .host_rsp_last  (host_rsp_last),
+    .host_rsp_error (host_rsp_error),
+    .host_inv_valid (host_inv_valid),
+    .host_inv_ready (host_inv_ready),
+    .host_inv_line  (host_inv_line),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string   test_name = "workload";
+  realtime time_limit = 200000.0;
+  int      seed = 1;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    void'($urandom(seed));
+    if ($value$plusargs("period_ns=%f", period_ns))
+      u_core_clock.set_period(period_ns);
+
+    case (test_name)
+      "workload":    run_workload();
+      "coherence":   run_coherence();
+      "host_faults": run_host_faults();
+      "reset_core":  run_reset_core();
+      "reset_emu":   run_reset_emu();
+      "reset_cfg":   run_reset_cfg();
+      "reset_sweep": run_reset_sweep();
+      "emu_speed":   run_emu_speed();
+      "streams":     run_streams();
+      "registers":   run_registers();
+      "parity":      run_parity();
+      default:       mismatch($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog and early stop
+  initial begin
+    forever begin
+      #500.0;
+      if ($realtime > time_limit) begin
+        mismatch($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+        end_run();
+      end
+      if (error_count >= 10)
+        end_run();
+    end
+  end
+
+  function automatic void end_run();
+    u_model.report();
+    $display("SUMMARY bench: request beats taken %0d (abandoned in reset %0d), responses sent %0d (with error %0d), invalidates %0d",
+             u_emu.accepted, u_emu.abandoned, u_host.responses, u_host.errors_sent, u_inv.taken);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  task automatic finish_run();
+    logic [31:0] hits;
+    drain(30000.0);
+    u_model.final_checks();
+    register_read(REG_HITS, hits);
+    $display("SUMMARY HITS register %0d", hits);
+    $display("RUN %s ended at %0.1f ns", test_name, $realtime);
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic wait_ns(realtime delay);
+    #(delay);
+  endtask
+
+  task automatic wait_emu(int cycles);
+    repeat (cycles) @(posedge emu_clk);
+  endtask
+
+  task automatic register_read(logic [7:0] address, output logic [31:0] value);
+    u_reg.read(address, value);
+  endtask
+
+  task automatic register_write(logic [7:0] address, logic [31:0] value);
+    u_reg.write(address, value);
+  endtask
+
+  task automatic wait_ready(realtime limit);
+    realtime give_up = $realtime + limit;
+    while (!(u_model.core_phase == PHASE_RUN && u_model.emu_phase == PHASE_RUN) && $realtime < give_up)
+      @(posedge core_clk);
+    if ($realtime >= give_up) begin
+      mismatch("the block did not come out of reset");
+      end_run();
+    end
+  endtask
+
+  // Every reset held from time zero for the given cycles of its own clock.
+  task automatic bring_up(int core_cycles, int emu_cycles, int cfg_cycles);
+    logic [31:0] value;
+    fork
+      u_core_reset.release_after(core_cycles);
+      u_emu_reset.release_after(emu_cycles);
+      u_cfg_reset.release_after(cfg_cycles);
+    join
+    wait_ready(5000.0);
+    register_read(REG_ID, value);
+    register_read(REG_STREAM_EN, value);
+  endtask
+
+  task automatic drain(realtime limit);
+    realtime give_up = $realtime + limit;
+    u_host.release_held();
+    u_host.pause_until  = 0.0;
+    u_host.stall_forced  = 0;
+    u_host.stall_until   = 0.0;
+    u_host.ready_percent = 100;
+    u_emu.wait_quiet(limit);
+    while (!(u_model.idle() && u_host.quiet() && u_inv.quiet()) && $realtime < give_up)
+      @(posedge core_clk);
+    if ($realtime >= give_up)
+      mismatch($sformatf("traffic did not drain (%0d responses owed)", u_model.owed_responses()));
+    wait_ns(200.0);
+  endtask
+
+  // Reads every counter; the model judges them once their window has passed.
+  task automatic check_counters();
+    logic [31:0] value;
+    for (logic [7:0] address = REG_STATUS; address <= REG_HOST_ERRORS; address++)
+      register_read(address, value);
+    while (u_model.counter_checks.size() > 0 || u_model.u_registers.status_reads.size() > 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic set_emu_period(realtime period);
+    u_emu_clock.stop();
+    wait_ns(u_emu_clock.period + 1.0);
+    u_emu_clock.set_period(period);
+    u_emu_clock.start();
+  endtask
+
+  // The request queued now is taken at the returned edge if the link is ready.
+  task automatic plan_edge(output realtime accept_edge);
+    @(posedge emu_clk);
+    wait_ns(1.5);
+    accept_edge = $realtime - 1.5 + 2.0 * u_emu_clock.period;
+  endtask
+
+  task automatic settle_emu();
+    u_emu.wait_quiet(20000.0);
+    wait_emu(9);
+  endtask
+
+  // ---------------------------------------------------------------- streams
+  typedef struct {
+    logic [7:0]  source;
+    logic [31:0] next;
+    int          stride;
+  } stream_t;
+
+  stream_t streams[16];
+
+  function automatic void stream_init(int index, logic [7:0] source, logic [31:0] base, int stride);
+    streams[index].source = source;
+    streams[index].next   = base;
+    streams[index].stride = stride;
+  endfunction
+
+  function automatic void stream_read(int index);
+    u_emu.read(streams[index].next, streams[index].source);
+    streams[index].next = streams[index].next + 32'(streams[index].stride);
+  endfunction
+
+  function automatic logic [31:0] fresh_line();
+    return FRESH_REGION | ($urandom & 32'h00FF_FFFF);
+  endfunction
+
+  // ---------------------------------------------------------------- background traffic
+  bit traffic_on;
+
+  task automatic traffic_loop(int streams_used);
+    while (traffic_on) begin
+      if (u_emu.commands.size() < 2) begin
+        int choice = $urandom_range(99, 0);
+        if (choice < 60)
+          stream_read($urandom_range(streams_used - 1, 0));
+        else if (choice < 75)
+          u_emu.read(fresh_line(), FRESH_SOURCE);
+        else if (choice < 90)
+          u_emu.write(WRITE_REGION | ($urandom & 32'hFFF), FRESH_SOURCE, u_emu.random_line());
+        else
+          u_inv.invalidate(streams[$urandom_range(streams_used - 1, 0)].next + 32'($urandom_range(6, 0)));
+      end
+      @(posedge emu_clk);
+    end
+  endtask
+
+  task automatic start_traffic(int streams_used);
+    traffic_on = 1;
+    fork
+      traffic_loop(streams_used);
+    join_none
+  endtask
+
+  function automatic void stop_traffic();
+    traffic_on = 0;
+  endfunction
+
+  // ---------------------------------------------------------------- phase without error answers
+  int phase_errors;
+
+  function automatic void phase_begin();
+    phase_errors = u_model.error_answers;
+  endfunction
+
+  function automatic void phase_expect_clean(string what);
+    check_count++;
+    if (u_model.error_answers != phase_errors)
+      mismatch($sformatf("%s: %0d reads answered with error", what, u_model.error_answers - phase_errors));
+  endfunction
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+
+  localparam int WORKLOAD_STREAMS = 16;
+  localparam int TRAIN_ROUNDS     = 5;
+  localparam int WORKLOAD_ROUNDS  = 10;
+  localparam int BURST_LINES      = 128;
+
+  function automatic void workload_round(int round);
+    for (int s = 0; s < WORKLOAD_STREAMS; s++) begin
+      stream_read(s);
+      if ((round * WORKLOAD_STREAMS + s) % 6 == 5)
+        u_emu.write(WRITE_REGION | 32'(round * 64 + s), 8'h10 + 8'(s), u_emu.random_line());
+      if ((round * WORKLOAD_STREAMS + s) % 9 == 8)
+        u_emu.write(streams[s].next + 32'(4 * streams[s].stride), 8'h10 + 8'(s), u_emu.random_line());
+      if ((round * WORKLOAD_STREAMS + s) % 11 == 10)
+        u_inv.invalidate(streams[(s + 5) % WORKLOAD_STREAMS].next + 32'd2);
+    end
+  endfunction
+
+  // Streams train one line ahead; then their distance opens behind a silent
+  // host, and the held lines return in one burst while new prefetches follow.
+  task automatic run_workload();
+    int strides[WORKLOAD_STREAMS] = '{1, 1, 2, 1, -1, 1, 3, 1, 1, 2, 1, -1, 1, 1, 4, 1};
+    realtime give_up;
+    time_limit = 60000.0;
+    bring_up(12, 10, 10);
+    register_write(REG_PF_TAG_CAP, 32'd60);
+    register_write(REG_PF_DISTANCE, 32'd1);
+    wait_ns(200.0);
+
+    u_host.set_demand_latency(8, 30);
+    u_host.set_prefetch_latency(2, 6);
+    u_emu.set_pace(0, 0);
+    for (int s = 0; s < WORKLOAD_STREAMS; s++)
+      stream_init(s, 8'h10 + 8'(s), 32'h0010_0000 * (s + 1) + 32'(4 * s), strides[s]);
+
+    for (int round = 0; round < TRAIN_ROUNDS; round++)
+      workload_round(round);
+    wait_emu(2);
+    u_model.start_emu_measure(1);
+    while (u_emu.commands.size() > 4)
+      @(posedge emu_clk);
+    for (int round = TRAIN_ROUNDS; round < WORKLOAD_ROUNDS; round++)
+      workload_round(round);
+
+    u_host.hold_prefetch = 1;
+    register_write(REG_PF_DISTANCE, 32'd16);
+    give_up = $realtime + 1000.0;
+    while (u_model.prefetch_outstanding < 56 && $realtime < give_up)
+      @(posedge core_clk);
+    $display("NOTE burst starts with %0d prefetch reads held, %0d requests taken",
+             u_model.prefetch_outstanding, u_emu.accepted);
+    u_model.start_host_measure(BURST_LINES);
+    u_host.release_held();
+
+    u_emu.wait_quiet(40000.0);
+    u_model.stop_emu_measure();
+    check_count++;
+    if (!u_model.host_measure_done())
+      mismatch($sformatf("the host burst held only %0d lines", u_model.host_measured_lines));
+    $display("FIGURE host_cycles_per_line %0.3f", u_model.host_cycles_per_line());
+    $display("FIGURE emu_cycles_per_line %0.3f", u_model.emu_cycles_per_line());
+    $display("NOTE burst of %0d lines, %0d requests measured back to back",
+             u_model.host_measured_lines, u_model.emu_measured_lines);
+    drain(20000.0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // coherence
+  // ==========================================================================
+
+  int race_cases;
+  int race_skipped;
+
+  task automatic held_line(output logic [31:0] line, output bit found);
+    realtime give_up = $realtime + 3000.0;
+    found = 0;
+    while (!found && $realtime < give_up) begin
+      found = u_host.pick_held(32'h0, 32'hFFFF_FFFF, line);
+      if (!found)
+        @(posedge core_clk);
+    end
+    if (!found) begin
+      race_skipped++;
+      mismatch("no held prefetch line to race against");
+    end
+  endtask
+
+  // Reads of race lines would train a stream on the race source, so a fresh
+  // line after each case breaks its stride.
+  function automatic void break_race_stride();
+    u_emu.read(fresh_line(), RACE_SOURCE);
+  endfunction
+
+  task automatic wait_answered();
+    wait_emu(9);
+    while (u_model.pending_answers.size() > 0)
+      @(posedge emu_clk);
+  endtask
+
+  task automatic train_race_streams(int count);
+    for (int s = 0; s < count; s++)
+      stream_init(s, 8'h20 + 8'(s), 32'h0200_0000 + 32'h0001_0000 * s + 32'(16 * s), 1);
+    for (int round = 0; round < 4; round++)
+      for (int s = 0; s < count; s++)
+        stream_read(s);
+    settle_emu();
+  endtask
+
+  // Emulator write against the fill of an in-flight prefetch of the line.
+  task automatic race_write_fill(int offset);
+    logic [31:0] line;
+    bit          found;
+    realtime     accept_edge;
+    held_line(line, found);
+    if (!found)
+      return;
+    plan_edge(accept_edge);
+    u_emu.write(line, RACE_SOURCE, u_emu.random_line());
+    u_host.release_line_at(line, accept_edge + real'(offset) + 0.5);
+    wait_emu(5);
+    u_emu.read(line, RACE_SOURCE);
+    wait_answered();
+    break_race_stride();
+    race_cases++;
+  endtask
+
+  // Host invalidate taken at an offset from the last beat of the fill.
+  task automatic race_invalidate_fill(int offset);
+    logic [31:0] line;
+    bit          found;
+    realtime     fill_edge;
+    held_line(line, found);
+    if (!found)
+      return;
+    @(posedge core_clk);
+    fill_edge = $realtime + 30.0;
+    u_host.release_line_at(line, fill_edge);
+    u_inv.invalidate_at(line, fill_edge + real'(offset));
+    wait_ns(60.0);
+    u_emu.read(line, RACE_SOURCE);
+    wait_answered();
+    u_emu.read(line, RACE_SOURCE);
+    wait_answered();
+    break_race_stride();
+    race_cases++;
+  endtask
+
+  // Fill completing while the read of the line is in the pipeline.
+  task automatic race_read_fill(int offset);
+    logic [31:0] line;
+    bit          found;
+    realtime     accept_edge;
+    int          demand_reads;
+    held_line(line, found);
+    if (!found)
+      return;
+    demand_reads = u_model.demand_fetches(line);
+    plan_edge(accept_edge);
+    u_emu.read(line, RACE_SOURCE);
+    u_host.release_line_at(line, accept_edge + real'(offset) + 0.5);
+    wait_answered();
+    check_count++;
+    if (u_model.demand_fetches(line) != demand_reads)
+      mismatch($sformatf("a read of line %h racing its prefetch fill by %0d ns sent a second host read", line, offset));
+    break_race_stride();
+    race_cases++;
+  endtask
+
+  // Write then read of one line with the host request channel stalled.
+  task automatic race_write_read_stalled(logic [31:0] line, bit in_flight);
+    realtime accept_edge;
+    plan_edge(accept_edge);
+    u_emu.write(line, RACE_SOURCE, u_emu.random_line());
+    u_emu.read(line, RACE_SOURCE);
+    u_host.stall_from  = accept_edge + 3.0 * u_emu_clock.period + 2.0;
+    u_host.stall_until = u_host.stall_from + 50.0;
+    if (in_flight)
+      u_host.release_line_at(line, accept_edge + 3.0 * u_emu_clock.period + 60.5);
+    wait_emu(6);
+    wait_answered();
+    break_race_stride();
+    race_cases++;
+  endtask
+
+  task automatic race_read_write(logic [31:0] line);
+    u_emu.read(line, RACE_SOURCE);
+    u_emu.write(line, RACE_SOURCE, u_emu.random_line());
+    wait_emu(6);
+    wait_answered();
+    u_emu.read(line, RACE_SOURCE);
+    wait_answered();
+    break_race_stride();
+    race_cases++;
+  endtask
+
+  // Invalidate taken shortly before or after the read is accepted.
+  task automatic race_invalidate_read(logic [31:0] line, int offset);
+    realtime accept_edge;
+    plan_edge(accept_edge);
+    u_inv.invalidate_at(line, accept_edge + real'(offset) + 0.5);
+    u_emu.read(line, RACE_SOURCE);
+    wait_answered();
+    u_emu.read(line, RACE_SOURCE);
+    wait_answered();
+    break_race_stride();
+    race_cases++;
+  endtask
+
+  task automatic cached_line(output logic [31:0] line, output bit found);
+    held_line(line, found);
+    if (!found)
+      return;
+    u_host.release_line_at(line, $realtime + 10.0);
+    wait_ns(40.0);
+  endtask
+
+  task automatic run_coherence();
+    logic [31:0] line;
+    bit          found;
+    int          write_offsets[15] = '{-30, -20, -12, -6, -3, -1, 0, 1, 2, 3, 5, 8, 12, 20, 35};
+    time_limit = 80000.0;
+    bring_up(12, 10, 10);
+    register_write(REG_PF_TAG_CAP, 32'd60);
+    register_write(REG_PF_DISTANCE, 32'd16);
+    u_host.hold_prefetch = 1;
+    u_host.set_demand_latency(8, 25);
+    u_emu.set_pace(0, 0);
+    u_inv.gap_max = 0;
+    train_race_streams(4);
+    $display("NOTE %0d prefetch reads held for the races", u_host.held_count());
+
+    foreach (write_offsets[i])
+      race_write_fill(write_offsets[i]);
+    for (int offset = -8; offset <= 8; offset++)
+      race_invalidate_fill(offset);
+    for (int offset = -4; offset <= 14; offset += 2)
+      race_read_fill(offset);
+
+    held_line(line, found);
+    if (found)
+      race_write_read_stalled(line, 1);
+    race_write_read_stalled(fresh_line(), 0);
+    cached_line(line, found);
+    if (found)
+      race_write_read_stalled(line, 0);
+
+    race_read_write(fresh_line());
+    cached_line(line, found);
+    if (found)
+      race_read_write(line);
+
+    for (int offset = -6; offset <= 2; offset += 2) begin
+      cached_line(line, found);
+      if (found)
+        race_invalidate_read(line, offset);
+      race_invalidate_read(fresh_line(), offset);
+    end
+
+    run_murphi_cases();
+    $display("NOTE %0d race cases run, %0d could not be set up", race_cases, race_skipped);
+    drain(20000.0);
+    check_counters();
+  endtask
+
+  // Read, write or invalidate, read again: the second read takes a new tag.
+  task automatic murphi_poisoned_reread(bit use_invalidate);
+    logic [31:0] line = fresh_line();
+    int          sent = u_model.host_writes_sent;
+    realtime     give_up;
+    u_host.hold_lines[line] = 1;
+    u_emu.read(line, RACE_SOURCE);
+    give_up = $realtime + 1000.0;
+    while (!u_host.is_owed(line) && $realtime < give_up)
+      @(posedge core_clk);
+    if (use_invalidate)
+      u_inv.invalidate(line);
+    else
+      u_emu.write(line, RACE_SOURCE, u_emu.random_line());
+    u_emu.read(line, RACE_SOURCE);
+    give_up = $realtime + 1000.0;
+    while (u_model.host_writes_sent == sent && !use_invalidate && $realtime < give_up)
+      @(posedge core_clk);
+    wait_ns(20.0);
+    u_host.hold_lines.delete(line);
+    u_host.release_line_at(line, $realtime + 4.0);
+    u_host.release_line_at(line, $realtime + 8.0);
+    break_race_stride();
+    settle_emu();
+    race_cases++;
+  endtask
+
+  // A read attaches to a prefetch whose header is still queued, then a write follows.
+  task automatic murphi_queued_prefetch();
+    logic [31:0] line;
+    u_host.release_held();
+    u_host.set_prefetch_latency(8, 20);
+    stream_init(4, 8'h24, 32'h0280_0000, 1);
+    for (int i = 0; i < 4; i++)
+      stream_read(4);
+    settle_emu();
+    wait_ns(600.0);
+    u_host.stall_forced = 1;
+    line = streams[4].next + 32'd16;
+    stream_read(4);
+    wait_emu(6);
+    u_emu.read(line, RACE_SOURCE);
+    u_emu.write(line, RACE_SOURCE, u_emu.random_line());
+    u_emu.wait_quiet(2000.0);
+    wait_emu(2);
+    u_host.stall_forced = 0;
+    u_emu.read(line, RACE_SOURCE);
+    break_race_stride();
+    settle_emu();
+    $display("NOTE queued prefetch case: prefetch header of line %h %s", line,
+             line inside {u_host.prefetch_lines} ? "seen" : "not seen");
+    race_cases++;
+  endtask
+
+  // Invalidate offered a few cycles after the prefetch header.
+  task automatic murphi_invalidate_after_issue(int offset);
+    logic [31:0] line;
+    int          headers = u_host.prefetch_headers;
+    realtime     give_up = $realtime + 1500.0;
+    stream_read(4);
+    while (u_host.prefetch_headers == headers && $realtime < give_up)
+      @(posedge core_clk);
+    if (u_host.prefetch_headers == headers) begin
+      race_skipped++;
+      mismatch("no prefetch header to race an invalidate against");
+      return;
+    end
+    line = u_host.prefetch_lines[u_host.prefetch_lines.size() - 1];
+    u_inv.invalidate_at(line, u_host.last_prefetch_time + real'(offset));
+    wait_ns(200.0);
+    u_emu.read(line, RACE_SOURCE);
+    break_race_stride();
+    settle_emu();
+    race_cases++;
+  endtask
+
+  // More demand misses than free tags behind a silent host.
+  task automatic murphi_tag_exhaustion();
+    register_write(REG_PF_TAG_CAP, 32'd127);
+    u_host.hold_prefetch = 1;
+    for (int s = 0; s < 4; s++)
+      stream_init(8 + s, 8'h28 + 8'(s), 32'h02C0_0000 + 32'h0001_0000 * s, 1);
+    for (int round = 0; round < 4; round++)
+      for (int s = 0; s < 4; s++)
+        stream_read(8 + s);
+    settle_emu();
+    wait_ns(1000.0);
+    $display("NOTE tag exhaustion case with %0d prefetch reads held", u_host.held_count());
+    u_host.hold_demand = 1;
+    for (int i = 0; i < 8; i++)
+      u_emu.read(fresh_line(), RACE_SOURCE);
+    wait_ns(600.0);
+    u_host.release_held();
+    break_race_stride();
+    settle_emu();
+    race_cases++;
+  endtask
+
+  task automatic run_murphi_cases();
+    murphi_poisoned_reread(0);
+    murphi_poisoned_reread(1);
+    murphi_queued_prefetch();
+    u_host.set_prefetch_latency(6, 6);
+    for (int offset = 2; offset <= 14; offset++)
+      murphi_invalidate_after_issue(offset);
+    u_host.set_prefetch_latency(8, 60);
+    murphi_tag_exhaustion();
+  endtask
+
+  // ==========================================================================
+  // host_faults
+  // ==========================================================================
+
+  task automatic run_host_faults();
+    logic [31:0] lines[4];
+    int          latencies[12] = '{50, 60, 66, 70, 74, 78, 82, 86, 90, 100, 120, 160};
+    time_limit = 80000.0;
+    bring_up(12, 10, 10);
+    u_host.set_demand_latency(8, 30);
+    u_emu.set_pace(1, 1);
+
+    // demand reads answered with host errors, then fetched again
+    foreach (lines[i]) begin
+      lines[i] = fresh_line();
+      u_host.error_lines[lines[i]] = 1;
+      u_emu.read(lines[i], FRESH_SOURCE);
+    end
+    settle_emu();
+    u_host.error_lines.delete();
+    foreach (lines[i])
+      u_emu.read(lines[i], FRESH_SOURCE);
+    settle_emu();
+
+    // prefetches answered with errors are never installed
+    stream_init(0, 8'h51, 32'h0310_0000, 1);
+    u_host.error_prefetch = 1;
+    for (int i = 0; i < 4; i++)
+      stream_read(0);
+    settle_emu();
+    wait_ns(500.0);
+    u_host.error_prefetch = 0;
+    for (int i = 0; i < 8; i++)
+      stream_read(0);
+    settle_emu();
+
+    // host latency across the allowance
+    foreach (latencies[i]) begin
+      u_host.next_demand_latency = latencies[i];
+      u_emu.read(fresh_line(), FRESH_SOURCE);
+      settle_emu();
+    end
+
+    // out-of-order responses with errors on demand tags, and a hesitant host
+    u_host.out_of_order  = 1;
+    u_host.ready_percent = 60;
+    u_host.error_percent = 10;
+    u_host.set_prefetch_latency(10, 200);
+    stream_init(1, 8'h52, 32'h0320_0000, 2);
+    for (int i = 0; i < 24; i++) begin
+      stream_read(1);
+      if (i % 3 == 0)
+        u_emu.read(fresh_line(), FRESH_SOURCE);
+    end
+    settle_emu();
+    u_host.error_percent = 0;
+    u_host.ready_percent = 100;
+    u_host.set_prefetch_latency(8, 60);
+    drain(10000.0);
+
+    // a host silent for a while, then answering everything back to back
+    u_host.pause_until = $realtime + 400.0;
+    for (int i = 0; i < 4; i++) begin
+      stream_read(1);
+      u_emu.read(fresh_line(), FRESH_SOURCE);
+    end
+    settle_emu();
+    drain(10000.0);
+
+    // prefetch tags exhausted behind a silent host, then a full burst
+    register_write(REG_PF_TAG_CAP, 32'd127);
+    register_write(REG_PF_DISTANCE, 32'd16);
+    u_host.hold_prefetch = 1;
+    u_host.demand_first  = 1;
+    u_host.set_demand_latency(8, 20);
+    for (int s = 0; s < 4; s++)
+      stream_init(2 + s, 8'h58 + 8'(s), 32'h0330_0000 + 32'h0001_0000 * s, 1);
+    for (int round = 0; round < 4; round++)
+      for (int s = 0; s < 4; s++)
+        stream_read(2 + s);
+    settle_emu();
+    begin
+      realtime give_up = $realtime + 3000.0;
+      while (u_model.prefetch_outstanding < int'(PF_TAG_CAP_MAX) && $realtime < give_up)
+        @(posedge core_clk);
+    end
+    $display("NOTE host silent with %0d prefetch tags held", u_model.prefetch_outstanding);
+    phase_begin();
+    for (int i = 0; i < 12; i++)
+      u_emu.read(fresh_line(), FRESH_SOURCE);
+    settle_emu();
+    u_host.release_held();
+    for (int i = 0; i < 8; i++)
+      u_emu.read(fresh_line(), FRESH_SOURCE);
+    settle_emu();
+    phase_expect_clean("demand reads with prefetch tags exhausted");
+    u_host.demand_first = 0;
+    drain(10000.0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // emu_speed
+  // ==========================================================================
+
+  task automatic mixed_requests(int count, int streams_used);
+    for (int i = 0; i < count; i++) begin
+      int choice = $urandom_range(9, 0);
+      if (choice < 6)
+        stream_read(i % streams_used);
+      else if (choice < 8)
+        u_emu.read(fresh_line(), FRESH_SOURCE);
+      else
+        u_emu.write(WRITE_REGION | ($urandom & 32'hFF), FRESH_SOURCE, u_emu.random_line());
+    end
+    settle_emu();
+  endtask
+
+  task automatic run_emu_speed();
+    realtime accept_edge;
+    time_limit = 80000.0;
+    bring_up(12, 10, 10);
+    u_host.set_demand_latency(8, 40);
+    u_emu.set_pace(1, 1);
+    stream_init(0, 8'h60, 32'h0400_0000, 1);
+    stream_init(1, 8'h61, 32'h0410_0000, -2);
+    mixed_requests(16, 2);
+
+    // 10 MHz leaves the host a longer allowance
+    set_emu_period(100.0);
+    u_host.set_demand_latency(120, 160);
+    mixed_requests(16, 2);
+
+    // emu_clk stopped with a read in flight
+    u_host.set_demand_latency(8, 30);
+    plan_edge(accept_edge);
+    u_emu.read(fresh_line(), FRESH_SOURCE);
+    wait_ns(accept_edge - $realtime + 10.0);
+    u_emu_clock.stop();
+    wait_ns(2000.0);
+    u_emu_clock.start();
+    wait_answered();
+
+    // emu_clk stopped while idle
+    u_emu_clock.stop();
+    wait_ns(1500.0);
+    u_emu_clock.start();
+    mixed_requests(8, 2);
+
+    set_emu_period(57.3);
+    mixed_requests(8, 2);
+
+    // 25 MHz with the host near and past the allowance
+    set_emu_period(EMU_PERIOD);
+    u_host.set_demand_latency(60, 130);
+    mixed_requests(12, 2);
+    u_host.set_demand_latency(8, 30);
+    mixed_requests(8, 2);
+    drain(10000.0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // streams
+  // ==========================================================================
+
+  task automatic run_streams();
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    logic [31:0] issued_before;
+    logic [31:0] issued_after;
+    logic [31:0] used_before;
+    logic [31:0] used_after;
+    int          without_host;
+    time_limit = 150000.0;
+    bring_up(12, 10, 10);
+    u_host.set_demand_latency(8, 30);
+    u_host.set_prefetch_latency(8, 40);
+    u_emu.set_pace(0, 0);
+
+    // loop over 100 lines
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      register_read(REG_PF_USED, used_before);
+      without_host = u_model.reads_without_host_read;
+      for (int i = 0; i < 100; i++)
+        u_emu.read(32'h0500_0000 + 32'(i), 8'h40);
+      u_emu.wait_quiet(40000.0);
+      wait_emu(9);
+      register_read(REG_PF_USED, used_after);
+      $display("NOTE loop iteration %0d: %0d of 100 reads without a host read, PF_USED +%0d",
+               iteration, u_model.reads_without_host_read - without_host, used_after - used_before);
+      if (iteration == 2) begin
+        check_count++;
+        if (u_model.reads_without_host_read - without_host < 90)
+          mismatch($sformatf("loop coverage %0d%% in the third iteration", u_model.reads_without_host_read - without_host));
+      end
+    end
+
+    // stride changes
+    stream_init(0, 8'h41, 32'h0510_0000, 1);
+    for (int i = 0; i < 16; i++)
+      stream_read(0);
+    streams[0].stride = 3;
+    for (int i = 0; i < 16; i++)
+      stream_read(0);
+    streams[0].stride = -2;
+    for (int i = 0; i < 16; i++)
+      stream_read(0);
+    settle_emu();
+
+    // the stream runs ahead, then the emulator catches up
+    stream_init(1, 8'h42, 32'h0520_0000, 1);
+    for (int i = 0; i < 4; i++)
+      stream_read(1);
+    settle_emu();
+    wait_ns(2000.0);
+    register_read(REG_HITS, hits_before);
+    register_read(REG_PF_ISSUED, issued_before);
+    register_read(REG_PF_USED, used_before);
+    for (int i = 0; i < 40; i++)
+      stream_read(1);
+    settle_emu();
+    wait_ns(500.0);
+    register_read(REG_HITS, hits_after);
+    register_read(REG_PF_ISSUED, issued_after);
+    register_read(REG_PF_USED, used_after);
+    $display("NOTE after catching up: HITS +%0d, PF_USED +%0d, PF_ISSUED +%0d over 40 reads",
+             hits_after - hits_before, used_after - used_before, issued_after - issued_before);
+    check_count++;
+    if (issued_after - issued_before < 30 || used_after - used_before < 30)
+      mismatch("prefetch did not continue after the emulator caught up with the stream");
+    drain(10000.0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // registers
+  // ==========================================================================
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [7:0]  addresses[10] = '{8'h06, 8'h0F, 8'h10, 8'h1F, 8'h20, 8'h3F, 8'h40, 8'h7F, 8'h80, 8'hFF};
+    logic [31:0] patterns[4]   = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555};
+    int          sent;
+    bit          done;
+    time_limit = 60000.0;
+    bring_up(12, 10, 10);
+    u_host.set_demand_latency(8, 30);
+    u_emu.set_pace(0, 0);
+
+    // defaults and unlisted addresses
+    for (logic [7:0] address = 8'h00; address <= 8'h0E; address++)
+      register_read(address, value);
+    foreach (addresses[i]) begin
+      register_read(addresses[i], value);
+      register_write(addresses[i], 32'hFFFF_FFFF);
+      register_read(addresses[i], value);
+    end
+
+    // read-write fields and read-only registers
+    foreach (patterns[p]) begin
+      for (logic [7:0] address = REG_CONTROL; address <= REG_STREAM_EN; address++) begin
+        register_write(address, patterns[p]);
+        register_read(address, value);
+      end
+      register_write(REG_ID, patterns[p]);
+      register_read(REG_ID, value);
+      for (logic [7:0] address = REG_STATUS; address <= REG_HOST_ERRORS; address++)
+        register_write(address, patterns[p]);
+    end
+
+    // back-to-back accesses
+    u_reg.align();
+    u_reg.access(1, REG_PF_LEVEL, 32'd17, unused, done);
+    u_reg.access(0, REG_PF_LEVEL, '0, value, done);
+    u_reg.access(1, REG_PF_DISTANCE, 32'd5, unused, done);
+    u_reg.access(0, REG_ID, '0, value, done);
+    u_reg.access(0, REG_PF_DISTANCE, '0, value, done);
+    u_reg.finish();
+
+    // counters with prefetch off
+    register_write(REG_CONTROL, 32'd1);
+    register_write(REG_PF_LEVEL, 32'd31);
+    register_write(REG_PF_DISTANCE, 32'd8);
+    register_write(REG_PF_TAG_CAP, 32'd32);
+    register_write(REG_STREAM_EN, 32'hFFFF_FFFF);
+    register_write(REG_CONTROL, 32'd0);
+    wait_ns(200.0);
+    stream_init(0, 8'h70, 32'h0600_0000, 1);
+    for (int i = 0; i < 12; i++)
+      stream_read(0);
+    u_host.error_lines[32'h0600_0003] = 1;
+    settle_emu();
+    u_host.error_lines.delete();
+    check_count++;
+    if (u_model.prefetch_reads_sent != 0)
+      mismatch("prefetch reads issued with CONTROL bit 0 clear");
+    check_counters();
+
+    // prefetch enabled again
+    sent = u_model.prefetch_reads_sent;
+    register_write(REG_CONTROL, 32'd1);
+    for (int i = 0; i < 6; i++)
+      stream_read(0);
+    settle_emu();
+    wait_ns(500.0);
+    check_count++;
+    if (u_model.prefetch_reads_sent == sent)
+      mismatch("no prefetch read after CONTROL bit 0 was set");
+
+    // distance limits how far the stream runs ahead
+    register_write(REG_PF_DISTANCE, 32'd3);
+    wait_ns(300.0);
+    u_host.prefetch_lines.delete();
+    for (int i = 0; i < 6; i++)
+      stream_read(0);
+    settle_emu();
+    wait_ns(500.0);
+    foreach (u_host.prefetch_lines[i]) begin
+      check_count++;
+      if (u_host.prefetch_lines[i] >= 32'h0600_0000 && u_host.prefetch_lines[i] < 32'h0601_0000 &&
+          u_host.prefetch_lines[i] > streams[0].next - 32'd1 + 32'd3)
+        mismatch($sformatf("prefetch of line %h runs more than 3 lines ahead of line %h",
+                           u_host.prefetch_lines[i], streams[0].next - 32'd1));
+    end
+
+    // distance 0, stream enables 0 and tag cap 0 each stop prefetch
+    register_write(REG_PF_DISTANCE, 32'd0);
+    prefetch_stays_off("PF_DISTANCE 0");
+    register_write(REG_PF_DISTANCE, 32'd8);
+    register_write(REG_STREAM_EN, 32'd0);
+    prefetch_stays_off("STREAM_EN 0");
+    register_write(REG_STREAM_EN, 32'hFFFF_FFFF);
+    register_write(REG_PF_TAG_CAP, 32'd0);
+    prefetch_stays_off("PF_TAG_CAP 0");
+
+    // a small tag cap behind a silent host
+    register_write(REG_PF_TAG_CAP, 32'd2);
+    u_host.hold_prefetch = 1;
+    for (int i = 0; i < 6; i++)
+      stream_read(0);
+    settle_emu();
+    wait_ns(300.0);
+    check_count++;
+    if (u_host.held_count() != 2)
+      mismatch($sformatf("%0d prefetch reads held under a tag cap of 2", u_host.held_count()));
+    u_host.release_held();
+
+    // level 0 still lets a stream issue at a low rate
+    register_write(REG_PF_TAG_CAP, 32'd32);
+    register_write(REG_PF_LEVEL, 32'd0);
+    for (int i = 0; i < 6; i++)
+      stream_read(0);
+    settle_emu();
+    drain(10000.0);
+    check_counters();
+    register_read(REG_STATUS, value);
+  endtask
+
+  task automatic prefetch_stays_off(string setting);
+    int sent;
+    wait_ns(300.0);
+    sent = u_model.prefetch_reads_sent;
+    for (int i = 0; i < 6; i++)
+      stream_read(0);
+    settle_emu();
+    wait_ns(300.0);
+    check_count++;
+    if (u_model.prefetch_reads_sent != sent)
+      mismatch($sformatf("prefetch reads issued with %s", setting));
+  endtask
+
+  // ==========================================================================
+  // reset_core
+  // ==========================================================================
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    time_limit = 80000.0;
+    bring_up(12, 10, 10);
+    u_host.set_demand_latency(8, 60);
+    u_host.ready_percent = 80;
+    u_emu.set_pace(1, 1);
+    for (int s = 0; s < 3; s++)
+      stream_init(s, 8'h30 + 8'(s), 32'h0700_0000 + 32'h0001_0000 * s, s + 1);
+
+    // mid-traffic, with an invalidate and a request waiting through the reset
+    start_traffic(3);
+    wait_ns(3000.0);
+    u_core_reset.hold();
+    u_inv.invalidate(32'h0700_0002);
+    u_emu.read(fresh_line(), FRESH_SOURCE);
+    u_core_reset.release_after(20);
+    wait_ns(3000.0);
+
+    // minimum length
+    u_core_reset.pulse(8);
+    wait_ns(3000.0);
+    stop_traffic();
+    settle_emu();
+    drain(10000.0);
+    check_counters();
+
+    // held long enough for the status to show it
+    u_core_reset.hold();
+    wait_ns(1000.0);
+    register_read(REG_STATUS, value);
+    u_core_reset.release_after(8);
+    wait_ns(1000.0);
+
+    // writes queued behind a stalled host, emu_clk stopped across the reset
+    u_host.stall_forced = 1;
+    u_emu.set_pace(0, 0);
+    for (int i = 0; i < 6; i++)
+      u_emu.write(WRITE_REGION | 32'(i), FRESH_SOURCE, u_emu.random_line());
+    wait_ns(1500.0);
+    u_emu_clock.stop();
+    wait_ns(100.0);
+    u_core_reset.hold();
+    u_host.stall_forced = 0;
+    u_core_reset.release_after(8);
+    wait_ns(500.0);
+    u_emu_clock.start();
+    u_emu.set_pace(1, 1);
+    u_emu.wait_quiet(10000.0);
+    for (int i = 0; i < 6; i++)
+      u_emu.read(WRITE_REGION | 32'(i), FRESH_SOURCE);
+    settle_emu();
+    drain(10000.0);
+    wait_ns(1000.0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // reset_emu
+  // ==========================================================================
+
+  task automatic run_reset_emu();
+    logic [31:0] value;
+    logic [31:0] old_line;
+    realtime     accept_edge;
+    time_limit = 80000.0;
+    bring_up(12, 10, 10);
+    u_host.set_demand_latency(8, 60);
+    u_host.ready_percent = 80;
+    u_emu.set_pace(1, 1);
+    for (int s = 0; s < 3; s++)
+      stream_init(s, 8'h38 + 8'(s), 32'h0710_0000 + 32'h0001_0000 * s, 1);
+
+    // mid-traffic, with a read waiting through the reset
+    start_traffic(3);
+    wait_ns(3000.0);
+    u_emu_reset.hold();
+    u_emu.read(fresh_line(), FRESH_SOURCE);
+    u_emu_reset.release_after(10);
+    wait_ns(3000.0);
+    u_emu_reset.pulse(8);
+    wait_ns(3000.0);
+    stop_traffic();
+    settle_emu();
+    drain(10000.0);
+
+    // a pre-reset line arriving after reads of the new count
+    u_emu.set_pace(0, 0);
+    old_line = fresh_line();
+    u_host.next_demand_latency = 2000;
+    plan_edge(accept_edge);
+    u_emu.read(old_line, FRESH_SOURCE);
+    wait_emu(3);
+    u_emu_reset.pulse(8);
+    for (int i = 0; i < 8; i++)
+      u_emu.read(fresh_line(), FRESH_SOURCE);
+    settle_emu();
+    u_emu.read(old_line, FRESH_SOURCE);
+    settle_emu();
+    drain(10000.0);
+
+    // held long enough for the status to show it
+    u_emu_reset.hold();
+    wait_ns(1000.0);
+    register_read(REG_STATUS, value);
+    u_emu_reset.release_after(8);
+    u_emu.read(fresh_line(), FRESH_SOURCE);
+    settle_emu();
+    for (int i = 0; i < 8; i++)
+      stream_read(0);
+    settle_emu();
+    drain(10000.0);
+    wait_ns(1500.0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // reset_cfg
+  // ==========================================================================
+
+  task automatic run_reset_cfg();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          done;
+    int          sent;
+    time_limit = 60000.0;
+    bring_up(12, 10, 10);
+    u_host.set_demand_latency(8, 30);
+    u_emu.set_pace(1, 1);
+    for (int s = 0; s < 3; s++)
+      stream_init(s, 8'h48 + 8'(s), 32'h0720_0000 + 32'h0001_0000 * s, 1);
+
+    register_write(REG_CONTROL, 32'd0);
+    register_write(REG_PF_TAG_CAP, 32'd5);
+    register_write(REG_PF_LEVEL, 32'd3);
+    phase_begin();
+    start_traffic(3);
+    wait_ns(2000.0);
+
+    // reset during an access
+    u_reg.align();
+    fork
+      u_reg.access(1, REG_PF_DISTANCE, 32'd2, unused, done);
+      begin
+        wait_ns(CFG_PERIOD * 0.5);
+        u_cfg_reset.pulse(8);
+      end
+    join
+    u_reg.finish();
+
+    // an access in the first cycle after
+    u_reg.access(0, REG_CONTROL, '0, value, done);
+    u_reg.finish();
+    for (logic [7:0] address = REG_ID; address <= REG_STREAM_EN; address++)
+      register_read(address, value);
+
+    // the core takes the defaults: prefetch resumes
+    sent = u_model.prefetch_reads_sent;
+    wait_ns(3000.0);
+    check_count++;
+    if (u_model.prefetch_reads_sent == sent)
+      mismatch("no prefetch read after the register reset restored CONTROL");
+
+    u_cfg_reset.pulse(8);
+    register_write(REG_CONTROL, 32'd0);
+    wait_ns(2000.0);
+    stop_traffic();
+    settle_emu();
+    phase_expect_clean("traffic across register resets");
+    drain(10000.0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // reset_sweep
+  // ==========================================================================
+
+  task automatic probe_traffic();
+    u_emu.read(fresh_line(), FRESH_SOURCE);
+    u_emu.write(WRITE_REGION | ($urandom & 32'hFF), FRESH_SOURCE, u_emu.random_line());
+    stream_read(0);
+    u_inv.invalidate(streams[0].next + 32'd2);
+    settle_emu();
+  endtask
+
+  task automatic run_reset_sweep();
+    realtime     accept_edge;
+    logic [31:0] value;
+    int          core_offsets[12]   = '{0, 1, 2, 3, 4, 5, 7, 10, 15, 25, 45, 80};
+    int          config_offsets[17] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 12, 16, 20, 24, 28, 32, 36, 40};
+    time_limit = 120000.0;
+    bring_up(8, 8, 8);
+    u_host.set_demand_latency(8, 30);
+    u_emu.set_pace(0, 0);
+    stream_init(0, 8'h68, 32'h0740_0000, 1);
+    probe_traffic();
+
+    // each alone and together at minimum length
+    u_core_reset.pulse(8);
+    probe_traffic();
+    u_emu_reset.pulse(8);
+    probe_traffic();
+    u_cfg_reset.pulse(8);
+    probe_traffic();
+    fork
+      u_core_reset.pulse(8);
+      u_emu_reset.pulse(8);
+      u_cfg_reset.pulse(8);
+    join
+    probe_traffic();
+    fork
+      u_core_reset.pulse(8);
+      u_emu_reset.pulse(8);
+    join
+    probe_traffic();
+
+    // core reset across a read's crossing and lookup
+    foreach (core_offsets[i]) begin
+      plan_edge(accept_edge);
+      u_emu.read(fresh_line(), FRESH_SOURCE);
+      wait_ns(accept_edge - $realtime + real'(core_offsets[i]));
+      u_core_reset.pulse(8);
+      settle_emu();
+      probe_traffic();
+    end
+
+    // core reset around the two beats of a host response
+    for (int offset = -1; offset <= 1; offset++) begin
+      logic [31:0] line = fresh_line();
+      realtime     last_beat;
+      realtime     give_up = $realtime + 2000.0;
+      u_host.hold_lines[line] = 1;
+      u_emu.read(line, FRESH_SOURCE);
+      while (!u_host.is_owed(line) && $realtime < give_up)
+        @(posedge core_clk);
+      last_beat = $realtime + 10.0;
+      u_host.release_line_at(line, last_beat);
+      wait_ns(last_beat - 1.5 + real'(offset) - $realtime);
+      u_core_reset.pulse(8);
+      settle_emu();
+      probe_traffic();
+    end
+
+    // emulation reset in each cycle of a read
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      plan_edge(accept_edge);
+      u_emu.read(fresh_line(), FRESH_SOURCE);
+      wait_ns(accept_edge - $realtime + 5.0 + real'(cycle) * u_emu_clock.period);
+      u_emu_reset.pulse(8);
+      settle_emu();
+      probe_traffic();
+    end
+
+    // emulation reset again during the acknowledgement
+    for (int cycle = 1; cycle <= 4; cycle++) begin
+      u_emu_reset.pulse(8);
+      wait_emu(cycle);
+      u_emu_reset.pulse(8);
+      probe_traffic();
+    end
+
+    // core reset during the emulation reset's acknowledgement
+    for (int offset = 0; offset <= 60; offset += 20) begin
+      u_emu_reset.pulse(8);
+      wait_ns(real'(offset));
+      u_core_reset.pulse(8);
+      probe_traffic();
+    end
+
+    // register reset in each cycle of a configuration transfer
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      register_write(REG_CONTROL, 32'd0);
+      repeat (cycle) @(posedge cfg_clk);
+      u_cfg_reset.pulse(8);
+      register_read(REG_CONTROL, value);
+      probe_traffic();
+    end
+
+    // core reset during a configuration transfer: the core takes it again
+    foreach (config_offsets[i]) begin
+      register_write(REG_CONTROL, 32'd0);
+      wait_ns(real'(config_offsets[i]));
+      u_core_reset.pulse(8);
+      for (int i = 0; i < 4; i++)
+        stream_read(0);
+      settle_emu();
+      wait_ns(200.0);
+      register_write(REG_CONTROL, 32'd1);
+    end
+    probe_traffic();
+    drain(10000.0);
+    wait_ns(1500.0);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // parity
+  // ==========================================================================
+
+  // A pending prefetch of line A loses its way to a parity error; B of the same
+  // set may take the way, and A's fill must not land in it.
+  task automatic run_parity();
+    int          flip_ns;
+    realtime     flip_at;
+    logic [31:0] line_a;
+    logic [31:0] line_b;
+    time_limit = 60000.0;
+    if (!$value$plusargs("tag_flip_at_ns=%d", flip_ns)) begin
+      mismatch("the parity run needs +tag_flip_at_ns");
+      return;
+    end
+    flip_at = realtime'(flip_ns);
+    bring_up(12, 10, 10);
+    u_host.set_demand_latency(8, 30);
+    u_host.set_prefetch_latency(8, 30);
+    u_emu.set_pace(0, 0);
+
+    // cached lines and hits before the flip
+    for (int s = 0; s < 2; s++)
+      stream_init(s, 8'h78 + 8'(s), 32'h0760_0000 + 32'h0001_0000 * s + 32'(s * 16), 1);
+    while ($realtime < flip_at - 2500.0) begin
+      stream_read(0);
+      stream_read(1);
+      u_emu.wait_quiet(2000.0);
+    end
+    settle_emu();
+
+    // first stream pending behind a silent host, second one half trained
+    u_host.hold_prefetch = 1;
+    stream_init(2, 8'h7A, 32'h0770_0000, 1);
+    stream_init(3, 8'h7B, 32'h0771_0000, 1);
+    for (int i = 0; i < 4; i++)
+      stream_read(2);
+    stream_read(3);
+    stream_read(3);
+    settle_emu();
+    if ($realtime > flip_at - 100.0)
+      mismatch("the parity case was not set up before the flip");
+    wait_ns(flip_at - $realtime + 2.0);
+
+    line_a = 32'h0770_0005;
+    line_b = 32'h0771_0005;
+    u_emu.read(FRESH_REGION | 32'h0001_0005, FRESH_SOURCE);
+    stream_read(3);
+    settle_emu();
+    wait_ns(300.0);
+    u_host.release_line_at(line_a, $realtime + 10.0);
+    wait_ns(100.0);
+    u_host.release_held();
+    wait_ns(300.0);
+    u_emu.read(line_b, RACE_SOURCE);
+    u_emu.read(line_a, RACE_SOURCE);
+    settle_emu();
+
+    for (int i = 0; i < 24; i++) begin
+      stream_read(0);
+      stream_read(1);
+    end
+    settle_emu();
+    drain(10000.0);
+    check_counters();
+  endtask
+
+
+endmodule
