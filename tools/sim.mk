@@ -1,0 +1,84 @@
+# ============================================================================
+# sim.mk : testbench runs in Verilator and in the four-state simulator
+# ============================================================================
+
+# ---------------------------------------------------------------- sources
+SIM_CELL_DIR    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELL_FILES  ?= $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   $(SIM_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                   $(SIM_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                   $(SIM_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+                   $(SIM_CELL_DIR)/asap7sc7p5t_OA_RVT_TT_201020.v
+SIM_RTL_FILES   ?= rtl/sb_pkg.sv $(filter-out rtl/sb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_SRAM_FILES  ?= $(sort $(wildcard model/sram/*.sv))
+SIM_MODEL_FILES := model/sb_ref_pkg.sv \
+                   model/sb_ref_registers.sv \
+                   model/sb_ref_model.sv
+SIM_TB_FILES    := tb/sb_tb_clock.sv \
+                   tb/sb_tb_reset.sv \
+                   tb/sb_tb_emu_master.sv \
+                   tb/sb_tb_host.sv \
+                   tb/sb_tb_invalidate.sv \
+                   tb/sb_tb_reg_master.sv \
+                   tb/guanaco_sb_tb.sv
+SIM_FILES       := $(SIM_RTL_FILES) $(SIM_SRAM_FILES) $(SIM_MODEL_FILES) $(SIM_TB_FILES)
+SIM_TOP         := guanaco_sb_tb
+
+# ---------------------------------------------------------------- runs
+# One run per name; the core clock period comes last, as sign-off adds it.
+SIM_TESTS       := workload coherence host_faults reset_core reset_emu reset_cfg \
+                   reset_sweep emu_speed streams registers parity
+SIM_ARGS_parity := +tag_flip_at_ns=6000
+SIM_PERIOD_NS   ?= 1.0
+SIM_SEED        ?= 1
+
+# ---------------------------------------------------------------- Verilator
+SIM_DIR         ?= build/sim
+SIM_VERILATOR   ?= verilator
+SIM_VFLAGS      ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-SPECIFYIGN -Wno-ZERODLY --top-module $(SIM_TOP)
+SIM_BINARY      := $(SIM_DIR)/verilator/V$(SIM_TOP)
+
+$(SIM_BINARY): $(SIM_FILES)
+	@mkdir -p $(SIM_DIR)/verilator
+	$(SIM_VERILATOR) $(SIM_VFLAGS) -Mdir $(SIM_DIR)/verilator $(SIM_CELL_FILES) $(SIM_FILES) \
+	  > $(SIM_DIR)/verilator/build.log 2>&1 || (tail -40 $(SIM_DIR)/verilator/build.log; exit 1)
+
+.PHONY: sim sim-build sim-four-state
+sim-build: $(SIM_BINARY)
+
+# Each run passes when its last line is BENCH PASS.
+sim: $(SIM_BINARY)
+	@failed=0; \
+	for test in $(SIM_TESTS); do \
+	  case $$test in parity) extra="$(SIM_ARGS_parity)";; *) extra="";; esac; \
+	  start=$$(date +%s.%N); \
+	  $(SIM_BINARY) +test=$$test $$extra +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) \
+	    > $(SIM_DIR)/$$test.log 2>&1; \
+	  wall=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $(SIM_DIR)/$$test.log | tail -1); \
+	  ended=$$(grep -o 'finish at [0-9.]*[a-z]*' $(SIM_DIR)/$$test.log | tail -1); \
+	  printf '%-12s %-10s %-22s wall %5.1f s\n' $$test "$$last" "$$ended" $$wall; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+# ---------------------------------------------------------------- four-state simulator
+SIM_POPPY       ?= poppy
+SIM_POPPY_RUNS  ?= $(SIM_TESTS)
+
+sim-four-state: $(SIM_FILES)
+	@mkdir -p $(SIM_DIR)/four_state
+	@printf '%s\n' $(SIM_CELL_FILES) $(SIM_FILES) > $(SIM_DIR)/four_state/files.f
+	@failed=0; \
+	for test in $(SIM_POPPY_RUNS); do \
+	  case $$test in parity) extra="$(SIM_ARGS_parity)";; *) extra="";; esac; \
+	  $(SIM_POPPY) sim -f $(SIM_DIR)/four_state/files.f --top $(SIM_TOP) --timescale 1ns/1ps -nospecify --threads 1 --build-threads 1 \
+	    --seed $(SIM_SEED) +test=$$test $$extra +period_ns=$(SIM_PERIOD_NS) \
+	    > $(SIM_DIR)/four_state/$$test.log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/four_state/$$test.log | tail -1); \
+	  printf '%-12s %-10s exit %s\n' $$test "$$last" $$status; \
+	  [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed
