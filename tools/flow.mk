@@ -1,0 +1,95 @@
+# ============================================================================
+# flow.mk : gatesyn synthesis and laypnr layout through ORFS
+# ============================================================================
+
+DESIGN_NAME   ?= guanaco_sb
+BUILD_DIR     ?= build
+SYNTH_DIR     ?= $(BUILD_DIR)/synth
+FLOW_DIR      ?= $(BUILD_DIR)/flow
+FLOW_CONFIG   ?= flow/config.mk
+OUTLINE_FILE  ?= flow/outline.mk
+FUNC_SDC      ?= constraints/func.sdc
+RTL_FILES     ?= rtl/sb_pkg.sv $(filter-out rtl/sb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+RESULTS_DIR    = $(abspath $(FLOW_DIR))/results/asap7/$(DESIGN_NAME)/base
+SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+# Threads and the cores they run on.
+SYNTH_THREADS ?= 4
+SYNTH_CPUS    ?= 0-3
+FLOW_THREADS  ?= 8
+FLOW_CPUS     ?= 4-11
+
+# ---------------------------------------------------------------- synthesis
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SYNTH_DIR=$(abspath $(SYNTH_DIR)) \
+	SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(FUNC_SDC)) \
+	taskset -c $(SYNTH_CPUS) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ---------------------------------------------------------------- layout
+# The flow takes the netlist as written and is told that its own synthesis
+# outputs are up to date, or each call would redo every stage. A new netlist
+# therefore clears every stage after it.
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) OUTLINE_FILE=$(abspath $(OUTLINE_FILE)) \
+       WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
+       OPENROAD_EXE=/usr/local/bin/laypnr SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+       -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
+
+$(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
+	rm -rf $(RESULTS_DIR)
+	mkdir -p $(RESULTS_DIR)
+	cp $(SYNTH_NETLIST) $(RESULTS_DIR)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS_DIR)/1_2_yosys.sdc
+
+.PHONY: outline floorplan place cts route final picture
+outline: $(RESULTS_DIR)/1_2_yosys.v
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/outline.tcl) RUN_LOG_NAME_STEM=outline \
+	SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) OUTLINE_FILE=$(abspath $(OUTLINE_FILE))
+
+floorplan: $(RESULTS_DIR)/1_2_yosys.v
+	$(ORFS) floorplan
+
+place: $(RESULTS_DIR)/1_2_yosys.v
+	$(ORFS) $(RESULTS_DIR)/3_3_place_gp.odb
+
+cts: $(RESULTS_DIR)/1_2_yosys.v
+	$(ORFS) cts
+
+route: $(RESULTS_DIR)/1_2_yosys.v
+	$(ORFS) route
+
+final: $(RESULTS_DIR)/1_2_yosys.v
+	$(ORFS) finish
+
+# laypnr draws no pictures, so openroad reads the placed DEF.
+picture:
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
+	RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=picture \
+	PICTURE_DEF=$(RESULTS_DIR)/3_3_place_gp.def PICTURE=$(abspath $(FLOW_DIR))/placed.png
+
+# ---------------------------------------------------------------- floorplan check
+CHECK_DEF ?= $(RESULTS_DIR)/3_3_place_gp.def
+
+.PHONY: check_floorplan check_floorplan_fault
+check_floorplan:
+	$(ORFS) run OPENROAD_EXE=$(shell command -v openroad) RUN_LOG_NAME_STEM=check_floorplan \
+	RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) CHECK_DEF=$(CHECK_DEF)
+
+# The same check on a layout with one host pin on the east edge must fail,
+# and name that pin.
+FAULT_LOG = $(abspath $(FLOW_DIR))/check_floorplan_fault.log
+
+check_floorplan_fault:
+	if $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) RUN_LOG_NAME_STEM=check_floorplan_fault \
+	   RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) CHECK_DEF=$(CHECK_DEF) \
+	   CHECK_EDIT=$(abspath tests/cases/pin_wrong_side.tcl) > $(FAULT_LOG) 2>&1; then \
+	  echo "floorplan check passed a host pin on the east edge"; false; \
+	fi
+	grep "^FAIL" $(FAULT_LOG)
+	grep -q "^FAIL pins_west .*host_req_valid (east)" $(FAULT_LOG)
