@@ -1,0 +1,63 @@
+# ============================================================================
+# config.mk : place and route settings of guanaco_sb
+# ============================================================================
+
+FLOW_SETTINGS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME     = guanaco_sb
+export DESIGN_NICKNAME = guanaco_sb
+export PLATFORM        = asap7
+
+# ---------------------------------------------------------------- libraries
+export ASAP7_USE_VT = LVT RVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_MASTERS = fakeram_256x128 fakeram7_64x28 fakeram7_64x256 fakeram_32x46
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets this list with a plain assignment after reading this
+# file, so only an override holds. DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export LAYER_PARASITICS_FILE = $(FLOW_SETTINGS)/parasitics.tcl
+export FUNC_SDC              = $(FLOW_SETTINGS)/../constraints/func.sdc
+export SDC_FILE              = $(FUNC_SDC)
+
+# ---------------------------------------------------------------- floorplan
+OUTLINE_FILE ?= $(FLOW_SETTINGS)/outline.mk
+-include $(OUTLINE_FILE)
+
+export POST_FLOORPLAN_TCL    = $(FLOW_SETTINGS)/scan_swap.tcl
+export SCAN_EXCLUDE          = *sync_meta*
+
+export MACRO_PLACEMENT_TCL   = $(FLOW_SETTINGS)/macros.tcl
+export MACRO_PLACE_HALO      = 1.08 1.08
+export MACRO_ROWS_HALO_X     = 1.08
+export MACRO_ROWS_HALO_Y     = 1.08
+
+export PDN_TCL               = $(FLOW_SETTINGS)/power_grid.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY                 = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
+export SCAN_CHAINS                   = 16
+export SCAN_LOCKUP_CELL              = DLLx1_ASAP7_75t_L
+export SCAN_BUFFER_CELL              = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT            = 20
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SETTINGS)/pins.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SETTINGS)/placed.tcl
+
+# ---------------------------------------------------------------- clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SETTINGS)/post_cts.tcl

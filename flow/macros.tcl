@@ -1,0 +1,129 @@
+# ============================================================================
+# macros.tcl : macro placement of guanaco_sb by data flow
+# ============================================================================
+
+set block   [ord::get_db_block]
+set core    [$block getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+set core_ux [ord::dbu_to_microns [$core xMax]]
+set core_uy [ord::dbu_to_microns [$core yMax]]
+
+# Neighbours stand three rows of 2.16 um apart, which leaves room for both
+# halos and for the pins that meet between two rows of macros.
+set gap 6.48
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# Snaps a macro to whole sites in x and to whole rows in y, taking the row
+# nearest the wanted place at which its M4 pins lie on the M4 tracks.
+proc place_on_grid {inst x y orientation} {
+  set block  [ord::get_db_block]
+  set master [$inst getMaster]
+  set site   [[lindex [$block getRows] 0] getSite]
+  set origin [[$block getCoreArea] xMin]
+  set track  [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  lassign [$track getGridPatternY 0] track_origin track_count track_pitch
+
+  set pin   [lindex [[lindex [[$master findMTerm clk] getMPins] 0] getGeometry] 0]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {$orientation in {MX R180}} {
+    set pin_y [expr {[$master getHeight] - $pin_y}]
+  }
+
+  set step [$site getWidth]
+  set x    [expr {$origin + round(([ord::microns_to_dbu $x] - $origin) / double($step)) * $step}]
+  set row  [expr {round([ord::microns_to_dbu $y] / double([$site getHeight]))}]
+  foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set y [expr {($row + $shift) * [$site getHeight]}]
+    if {($y + $pin_y - $track_origin) % $track_pitch == 0} break
+  }
+  place_macro -macro_name [$inst getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus LOCKED
+}
+
+# ---------------------------------------------------------------- macros by role
+set rob     [macros_of fakeram7_64x256]
+set data    [macros_of fakeram_256x128]
+set tags    [macros_of fakeram7_64x28]
+set restart [macros_of fakeram_32x46]
+
+lassign [size_of [lindex $rob 0]]     rob_width rob_height
+lassign [size_of [lindex $data 0]]    data_width data_height
+lassign [size_of [lindex $tags 0]]    tag_width tag_height
+lassign [size_of [lindex $restart 0]] restart_width restart_height
+
+# ---------------------------------------------------------------- columns
+# Cell area left between the macros is shared out from west to east: the
+# host band, the channel the reorder buffer pins face, the two halves of the
+# cache channel, and the emulator band.
+set core_width  [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set free_width  [expr {$core_width - $rob_width - 2 * $data_width - $tag_width}]
+
+set host_band     [expr {0.24 * $free_width}]
+set rob_channel   [expr {0.16 * $free_width}]
+set cache_half    [expr {0.19 * $free_width}]
+
+set rob_x         [expr {$core_lx + $host_band}]
+set data_west_x   [expr {$rob_x + $rob_width + $rob_channel}]
+set tag_x         [expr {$data_west_x + $data_width + $cache_half}]
+set data_east_x   [expr {$tag_x + $tag_width + $cache_half}]
+set channel_mid_x [expr {$tag_x + $tag_width / 2}]
+
+# ---------------------------------------------------------------- rows
+# The prefetcher north of the cache cluster needs more room than the
+# register port south of it.
+set cluster_height [expr {2 * $data_height + $gap}]
+set free_height    [expr {$core_height - $cluster_height}]
+set cluster_y      [expr {$core_ly + 0.30 * $free_height}]
+set cluster_mid_y  [expr {$cluster_y + $cluster_height / 2}]
+
+# ---------------------------------------------------------------- reorder buffer
+# Stacked at the cluster's height and mirrored, so that the pins on their
+# west edge face east toward the cache and the replay logic. The north one
+# is also turned upside down, so that both sets of address and control pins
+# meet in the middle.
+set rob_y [expr {$cluster_mid_y - $rob_height - $gap / 2}]
+place_on_grid [lindex $rob 0] $rob_x $rob_y MY
+place_on_grid [lindex $rob 1] $rob_x [expr {$rob_y + $rob_height + $gap}] R180
+
+# ---------------------------------------------------------------- cache data
+# Two rows of two, mirrored so that every data pin faces the channel between
+# the columns. The north row is turned upside down, so that the address and
+# control pins of all four lie near the tag macros and the L1 compare.
+set north_y [expr {$cluster_y + $data_height + $gap}]
+place_on_grid [lindex $data 0] $data_west_x $cluster_y MY
+place_on_grid [lindex $data 1] $data_east_x $cluster_y R0
+place_on_grid [lindex $data 2] $data_west_x $north_y   R180
+place_on_grid [lindex $data 3] $data_east_x $north_y   MX
+
+# ---------------------------------------------------------------- cache tags
+# Stacked in the middle of the channel beside the L1 compare logic, turned
+# in turn toward the west and the east column.
+set tag_gap 4.32
+set tag_y   [expr {$cluster_mid_y - (4 * $tag_height + 3 * $tag_gap) / 2}]
+foreach {west east} $tags {
+  place_on_grid $west $tag_x $tag_y R0
+  set tag_y [expr {$tag_y + $tag_height + $tag_gap}]
+  place_on_grid $east $tag_x $tag_y MY
+  set tag_y [expr {$tag_y + $tag_height + $tag_gap}]
+}
+
+# ---------------------------------------------------------------- restart table
+set restart_y [expr {$cluster_y + $cluster_height + $gap}]
+place_on_grid [lindex $restart 0] [expr {$channel_mid_x - $restart_width / 2}] $restart_y R0

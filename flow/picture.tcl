@@ -1,0 +1,15 @@
+# ============================================================================
+# picture.tcl : picture of a placed layout from its DEF
+# ============================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The supply straps would hide the cells.
+foreach net {VDD VSS} {
+  [[ord::get_db_block] findNet $net] destroySWires
+}
+save_image -resolution 0.1 $::env(PICTURE)

@@ -1,0 +1,388 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ============================================================================
+
+source [file join [file dirname [info script]] .. flow clock_domains.tcl]
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
+}
+
+set block  [ord::get_db_block]
+set misses 0
+
+proc item {name passed detail} {
+  global misses
+  puts [format "%-4s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr misses
+  }
+}
+
+proc um {value} {
+  ord::dbu_to_microns $value
+}
+
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+
+# ---------------------------------------------------------------- outline
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set recorded    [lmap value $::env(CORE_AREA) {expr {double($value)}}]
+set placed      [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set same        1
+foreach a $recorded b $placed {
+  if {abs($a - $b) > 0.001} {
+    set same 0
+  }
+}
+item outline $same "core [join $placed { }] um, recorded [join $recorded { }]"
+
+set aspect [expr {$core_height / $core_width}]
+item aspect [expr {abs($aspect - 1.6) <= 0.02}] [format "height over width %.3f, long sides west and east" $aspect]
+
+set start [expr {100.0 * ($::env(START_CELL_AREA) + $::env(START_MACRO_AREA)) / ($core_width * $core_height)}]
+item start_utilization [expr {abs($start - 52.0) <= 1.0}] [format "%.1f%% of the core from the synthesized netlist" $start]
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set now [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+item placed_utilization [expr {$now <= 70.0}] [format "%.1f%% with scan, taps and buffers (at most 70%%)" $now]
+
+# ---------------------------------------------------------------- macros
+# Each SRAM keeps its pins on a vertical edge, lies on whole sites and rows
+# with its M4 pins on the M4 tracks, is locked, and keeps its halo clear of
+# the other macros.
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
+set site   [[lindex [$block getRows] 0] getSite]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+item macro_count [expr {[llength $macros] == 11}] "[llength $macros] SRAM macros"
+
+proc pin_side {inst} {
+  expr {[$inst getOrient] in {MY R180} ? "east" : "west"}
+}
+
+set track [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+lassign [$track getGridPatternY 0] track_origin track_count track_pitch
+
+proc on_track {inst} {
+  global track_origin track_pitch
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] eq "clk"} {
+      set box [$pin getBBox]
+      return [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch == 0}]
+    }
+  }
+  return 0
+}
+
+foreach inst $macros {
+  set box    [$inst getBBox]
+  set name   [$inst getName]
+  set faults {}
+  if {[$inst getOrient] ni {R0 MY MX R180}} {
+    lappend faults "orientation [$inst getOrient]"
+  }
+  if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0 || [$box yMin] % [$site getHeight] != 0} {
+    lappend faults "off the placement grid"
+  }
+  if {![on_track $inst]} {
+    lappend faults "pins off the M4 tracks"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+    lappend faults "not fixed"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set near [$other getBBox]
+    if {[$near xMin] < [$box xMax] + 2 * $halo_x && [$near xMax] > [$box xMin] - 2 * $halo_x &&
+        [$near yMin] < [$box yMax] + 2 * $halo_y && [$near yMax] > [$box yMin] - 2 * $halo_y} {
+      lappend faults "halo meets [$other getName]"
+    }
+  }
+  item macro_placement [expr {[llength $faults] == 0}] "$name [$inst getOrient] [join $faults {, }]"
+}
+
+# Rows are cut back around each macro, so no legal cell can enter a halo.
+set halo_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMin] < [$keep xMax] + $halo_x && [$box xMax] > [$keep xMin] - $halo_x &&
+        [$box yMin] < [$keep yMax] + $halo_y && [$box yMax] > [$keep yMin] - $halo_y} {
+      incr halo_rows
+    }
+  }
+}
+item halo_rows [expr {$halo_rows == 0}] "$halo_rows rows inside a macro halo of $::env(MACRO_ROWS_HALO_X) by $::env(MACRO_ROWS_HALO_Y) um"
+
+# ---------------------------------------------------------------- macro roles
+proc macros_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc centre_x {inst} {
+  set box [$inst getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+set rob  [macros_of fakeram7_64x256]
+set data [macros_of fakeram_256x128]
+set tags [macros_of fakeram7_64x28]
+set restart [macros_of fakeram_32x46]
+
+set rob_east [expr {[llength $rob] == 2}]
+foreach inst $rob {
+  if {[pin_side $inst] ne "east"} {
+    set rob_east 0
+  }
+}
+item reorder_buffer $rob_east "pins of both reorder buffer macros face east"
+
+set data_x  [lmap inst $data {centre_x $inst}]
+set channel [expr {([tcl::mathfunc::min {*}$data_x] + [tcl::mathfunc::max {*}$data_x]) / 2}]
+set facing  [expr {[llength $data] == 4}]
+foreach inst $data {
+  set side [expr {[centre_x $inst] < $channel ? "east" : "west"}]
+  if {[pin_side $inst] ne $side} {
+    set facing 0
+  }
+}
+item cache_data $facing "pins of the four data macros face the channel between their columns"
+
+set inside [expr {[llength $tags] == 4}]
+foreach inst $tags {
+  set box [$inst getBBox]
+  foreach other $data {
+    set column [$other getBBox]
+    if {[$box xMax] > [$column xMin] && [$box xMin] < [$column xMax]} {
+      set inside 0
+    }
+  }
+  if {[centre_x $inst] < [tcl::mathfunc::min {*}$data_x] || [centre_x $inst] > [tcl::mathfunc::max {*}$data_x]} {
+    set inside 0
+  }
+}
+item cache_tags $inside "the four tag macros stand in the cache channel"
+
+set top_of_data [tcl::mathfunc::max {*}[lmap inst $data {[$inst getBBox] yMax}]]
+item restart_table [expr {[llength $restart] == 1 && [[[lindex $restart 0] getBBox] yMin] >= $top_of_data}] "the restart table stands north of the cache cluster"
+
+# ---------------------------------------------------------------- pins
+proc edge_of {bterm} {
+  global die
+  set box [$bterm getBBox]
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box yMax] == [$die yMax]} { return north }
+  return none
+}
+
+set sides {
+  west  {host_* core_clk rst_core_n}
+  east  {emu_* emu_clk rst_emu_n}
+  south {reg_* scan_* test_mode cfg_clk scan_clk rst_cfg_n}
+}
+dict for {side patterns} $sides {
+  set wrong {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} continue
+    incr count
+    if {[edge_of $bterm] ne $side} {
+      lappend wrong "$name ([edge_of $bterm])"
+    }
+  }
+  item pins_$side [expr {$count > 0 && [llength $wrong] == 0}] "$count pins, [llength $wrong] elsewhere [lrange $wrong 0 4]"
+}
+
+# ---------------------------------------------------------------- routing layers
+set tech       [[ord::get_db] getTech]
+set top_signal [$tech findLayer $::env(MAX_ROUTING_LAYER)]
+item signal_layers [expr {$::env(MAX_ROUTING_LAYER) eq "M7" && $::env(MIN_ROUTING_LAYER) eq "M2"}] \
+  "signals route on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), M1 in the cells"
+
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      set power [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+      if {!$power && [$layer getRoutingLevel] > [$top_signal getRoutingLevel]} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+item signal_pins [expr {[llength $high_pins] == 0}] "[llength $high_pins] signal pins above $::env(MAX_ROUTING_LAYER)"
+
+set supply_layers {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict set supply_layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+set supply_pins 1
+foreach name {VDD VSS} {
+  foreach pin [[$block findBTerm $name] getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M9"} {
+        set supply_pins 0
+      }
+    }
+  }
+}
+item supply_layers [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9] && $supply_pins}] \
+  "supply straps on [lsort [dict keys $supply_layers]], block supply pins on M9"
+
+# ---------------------------------------------------------------- scan chains
+# A chain is followed from its scan_in pin through buffers, inverters and
+# lockup latches to each scan input in turn, and ends at its scan_out pin.
+proc next_stage {net} {
+  set pending [list $net]
+  set found   {}
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend found [list latch $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set domains [clock_domains {core_clk emu_clk cfg_clk}]
+set chained [dict create]
+set ports   [lsort -dictionary [lmap bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  $bterm getName
+}]]
+item scan_ports [expr {[llength $ports] == 16}] "[llength $ports] scan inputs"
+
+foreach port $ports {
+  set net     [[$block findBTerm $port] getNet]
+  set length  0
+  set latches 0
+  set clocks  {}
+  set end     ""
+  set fault   ""
+  while {$net ne "NULL"} {
+    set next [next_stage $net]
+    if {[llength $next] != 1} {
+      set fault "[llength $next] successors after $length flops"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      set end $object
+      break
+    }
+    if {$kind eq "latch"} {
+      incr latches
+      set net [[$object findITerm Q] getNet]
+      continue
+    }
+    set name [$object getName]
+    if {[dict exists $chained $name]} {
+      set fault "$name met twice"
+      break
+    }
+    dict set chained $name $port
+    incr length
+    if {[dict exists $domains $name]} {
+      dict set clocks [dict get $domains $name] 1
+    } else {
+      dict set clocks none 1
+    }
+    set net [[$object findITerm QN] getNet]
+  }
+  set expected [string map {scan_in scan_out} $port]
+  set passed   [expr {$fault eq "" && $end eq $expected && $length > 0 && [dict size $clocks] == 1}]
+  item scan_chain $passed "$port to $end: $length flops, $latches lockup latches, clocks [dict keys $clocks] $fault"
+}
+
+set loose {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+    lappend loose [$inst getName]
+  }
+}
+item scan_coverage [expr {[llength $loose] == 0}] "[dict size $chained] scan flops in chains, [llength $loose] outside [lrange $loose 0 2]"
+
+set plain {}
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]] && ![string match *sync_meta* [$inst getName]]} {
+    lappend plain [$inst getName]
+  }
+}
+item scan_plain_flops [expr {[llength $plain] == 0}] "[llength $plain] plain flops other than synchronizer first stages [lrange $plain 0 2]"
+
+# ---------------------------------------------------------------- verdict
+puts "floorplan check: $misses misses"
+if {$misses} {
+  exit 1
+}
