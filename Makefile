@@ -1,0 +1,38 @@
+# ============================================================================
+# Makefile : build, check and sign-off targets of guanaco_sb
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+BUILD_DIR    ?= build
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 4
+CONFIG       := signoff/guanaco_sb.toml
+
+include tools/flow.mk
+include tools/sim.mk
+include scripts/checks.mk
+include model/murphi/model.mk
+
+.DEFAULT_GOAL := ci
+
+# ---------------------------------------------------------------- landing checks
+# What every landing runs: the function checks on the RTL, the flow through
+# global placement, equivalence of its netlist, the early constraint check
+# and the floorplan check with its planted fault.
+.PHONY: ci ci-function ci-early
+ci: ci-function place equiv ci-early check_floorplan check_floorplan_fault
+	@echo "CI PASS"
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff/function
+
+ci-early: place
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_3_place_gp.def \
+	  --out $(BUILD_DIR)/signoff/early
+
+# ---------------------------------------------------------------- sign-off
+.PHONY: signoff
+signoff: final checks
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
