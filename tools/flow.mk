@@ -93,3 +93,10 @@ check_floorplan_fault:
 	fi
 	grep "^FAIL" $(FAULT_LOG)
 	grep -q "^FAIL pins_west .*host_req_valid (east)" $(FAULT_LOG)
+
+# ---------------------------------------------------------------- tools on this machine
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

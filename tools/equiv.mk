@@ -1,0 +1,60 @@
+# ============================================================================
+# equiv.mk : eqcheck of the placed netlist against the RTL
+# ============================================================================
+
+# eqcheck refuses paths through a symbolic link and inputs in its working
+# folder, so it runs in the real build folder with its inputs one level down.
+EQUIV_DIR      = $(realpath $(BUILD_DIR))/equiv
+EQUIV_NETLIST ?= $(RESULTS_DIR)/3_3_place_gp.v
+EQUIV_WALL_S  ?= 900
+EQUIV_THREADS ?= 4
+
+EQUIV_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS     = $(foreach vt,LVT RVT SLVT, \
+                   $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                   $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+                 $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeram7_64x256 fakeram_32x46, \
+                   $(EQUIV_LIB_DIR)/$(macro).lib)
+
+comma := ,
+
+.PHONY: equiv
+equiv:
+	test -f $(EQUIV_NETLIST) || { echo "no netlist $(EQUIV_NETLIST)"; false; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+
+	# reference without the scan outputs, which the RTL ties low
+	gatesyn ref --top $(DESIGN_NAME) $(EQUIV_LIBS:%=--lib %) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/findings.txt $(abspath $(RTL_FILES)) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; false)
+
+	# netlist copy without taps and with scan_out made internal
+	grep -v '^ *TAPCELL_ASAP7_75t_[A-Z]* [A-Za-z0-9_]* ();' $(EQUIV_NETLIST) \
+	  | tclsh tools/equiv_ports.tcl scan_out > $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS:%='%')))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "control_rule: off"; \
+	  echo "clock: ['core_clk', 'emu_clk', 'cfg_clk', 'scan_clk']"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
+
+	# only exit 0 is a proof; 2 is no answer and fails like a difference
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -E "Verdict|Found difference|diagnosis: points" run.log; exit $$status
