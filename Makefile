@@ -12,6 +12,7 @@ CONFIG       := signoff/guanaco_sb.toml
 include tools/flow.mk
 include tools/sim.mk
 include scripts/checks.mk
+include tools/equiv.mk
 include model/murphi/model.mk
 
 .DEFAULT_GOAL := ci
@@ -20,9 +21,14 @@ include model/murphi/model.mk
 # What every landing runs: the function checks on the RTL, the flow through
 # global placement, equivalence of its netlist, the early constraint check
 # and the floorplan check with its planted fault.
-.PHONY: ci ci-function ci-early
-ci: ci-function place equiv ci-early check_floorplan check_floorplan_fault
+.PHONY: ci ci-function ci-early docs
+ci: docs ci-function place equiv ci-early check_floorplan check_floorplan_fault
 	@echo "CI PASS"
+
+docs:
+	for file in doc/*.rst tools/README.rst; do \
+	  python3 -m docutils --halt=warning $$file /dev/null || exit 1; \
+	done
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
