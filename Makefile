@@ -26,7 +26,7 @@ ci: docs ci-function place equiv ci-early check_floorplan check_floorplan_fault
 	@echo "CI PASS"
 
 docs:
-	for file in doc/*.rst tools/README.rst; do \
+	for file in doc/*.rst runs/*.rst tools/README.rst; do \
 	  python3 -m docutils --halt=warning $$file /dev/null || exit 1; \
 	done
 
