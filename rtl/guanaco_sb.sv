@@ -5,7 +5,7 @@
 module guanaco_sb
   import sb_pkg::*;
 #(
-  parameter int NUM_STREAMS = 24
+  parameter int NUM_STREAMS = 32
 ) (
   input  logic                       core_clk,
   input  logic                       rst_core_n,
