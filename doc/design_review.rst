@@ -70,9 +70,9 @@ changes to the architecture get the same review.
        the restart of a loop from the middle of any run longer than eight
        lines.
      - medium
-     - The table is keyed on the run of correct predictions of the stream,
-       stored at the mispredict, and predicts the restart when the run reaches
-       it (loops up to 255 lines).
+     - The table is keyed on the stream's run of reads trained since its last
+       mispredict or restart, stored at the mispredict, and predicts the
+       restart when the run reaches it (loops up to 255 lines).
      - streams run, a stream looping over 100 lines with prefetch coverage
        printed
    * - DR-6
@@ -82,8 +82,9 @@ changes to the architecture get the same review.
      - No change. Port delays count from the mean register arrival, the clock
        tree of the chip balances the insertion delay of the block, and port
        registers must stay within 30 ps of the mean, so an early port group is
-       not allowed. The specification derives the 320 ps internal budget and
-       places the host port registers at the pins.
+       not allowed. The specification derives the 320 ps internal budget,
+       which the host outputs meet straight from the head register of the
+       host request output queue.
      - sign-off setup on host outputs in func at SS
    * - DR-7
      - Prefetches could hold all 64 tags. A demand hit, which needs a reorder

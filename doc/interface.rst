@@ -11,7 +11,7 @@ Guanaco-SB answers the emulated SoC's coherent 64-byte reads and writes on
 the emulation clock and fetches lines from the host memory controller on the
 core clock. This document specifies what is seen at the ports and in the
 registers, completely enough to verify the block from it. Internal structure is
-in the specification (``spec.rst``).
+in the *Guanaco-SB specification*.
 
 1 Conventions
 =============
@@ -367,7 +367,8 @@ hold at least the number in the prefetch tag cap register.
 ---------------------------
 
 A response answers one read. It is two beats of the same host_rsp_tag, back to
-back, low half ``line[255:0]`` first and host_rsp_last at 1 on the second.
+back, low half ``line[255:0]`` first and host_rsp_last at 1 on the second. The
+block counts the two beats of a response, and host_rsp_last is not checked.
 host_rsp_error on either beat marks the whole response as an error. Responses
 for different tags may arrive in any order, but never for a tag whose header has
 not been taken, and never twice for one header. Writes get no response.

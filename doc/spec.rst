@@ -54,7 +54,7 @@ in the top under the name given.
      - sb_tag_alloc (u_tag_alloc)
      - core_clk
      - 64 host tags, in-flight table with line match and poison bits, demand
-       and prefetch request queues, host request formatter
+       and prefetch request queues, host request formatter and output queue
    * - Reorder buffer
      - sb_reorder (u_reorder)
      - core_clk
@@ -66,7 +66,8 @@ in the top under the name given.
    * - Prefetcher
      - sb_prefetch (u_prefetch)
      - core_clk
-     - stride table in flops, restart table, issue engine with LFSR gate
+     - stride table in flops, training queue and sequencer, restart table,
+       issue engine with LFSR gate
    * - Register port
      - sb_regs (u_regs)
      - cfg_clk and core_clk
@@ -77,10 +78,12 @@ in the top under the name given.
      - the only way in which a macro, clock gate, clock mux or synchronizer
        enters the design
 
-The number of stream entries is the top parameter ``NUM_STREAMS``, from 16 to 32
-and 24 by default. It is set after the first synthesis to the value whose cell
-count lies nearest 50,000. Prefetch coverage follows that choice and throughput
-does not. Nothing else is sized to reach a cell count.
+The number of stream entries is the top parameter ``NUM_STREAMS``, from 16 to
+32, set to 32. Trial synthesis gave 36,309 cells at 16 streams, 37,516 at 24 and
+39,503 at 32, so no value reaches the estimate of 50,000 cells and 32 lies
+nearest. With the output queue of section 2.3 the netlist has 39,610 cells and
+15,078 registers. Prefetch coverage follows that choice and throughput does not.
+Nothing else is sized to reach a cell count.
 
 A read accepted by the emulator link is written into the request queue with its
 sequence number and load count, crosses to the core clock and enters the lookup
@@ -245,7 +248,7 @@ priority first. A user that loses waits for the next cycle.
    * - reorder buffer, two
      - L3 hit write, fill write, replay read
    * - restart table, one
-     - valid sweep after a core reset, training write, training read
+     - clearing sweep after a core reset, training sequencer
 
 A response is assembled from its two 256-bit beats in a one-line fill buffer.
 Its low half is staged separately, so that a fill that waits a cycle is not
@@ -282,11 +285,18 @@ and prefetch reads hold fewer than PF_TAG_CAP tags, or 60 for larger values,
 both counted with the allocations in the pipeline, and while the prefetch host
 queue has room. This leaves four tags for demand reads. Prefetches take no new
 tag while they hold PF_TAG_CAP tags or more, and lowering PF_TAG_CAP takes no
-tag back (AR-5). The demand and the prefetch host queues hold four
-requests each, and demand reads and writes go ahead of waiting prefetch reads on
-the host request channel (DR-7). One write buffer takes the data of a write as
-it enters L0, so a second write waits at the head of the request queue until the
-eighth data beat of the first has been loaded into the host request register.
+tag back (AR-5). The demand and the prefetch host queues hold four requests
+each, and demand reads and writes go ahead of waiting prefetch reads on the host
+request channel (DR-7). Headers and write data leave the block through a
+two-entry output queue. host_req_valid, host_req_data and host_req_last come
+straight from its head register, and host_req_ready reaches only the head
+register and the valid flags of the two entries. The queues above push a beat
+only while a registered flag shows the second entry empty, so the nine beats of
+a write still leave back to back. The head register may reload while
+host_req_valid is low, which *Guanaco-SB interface*, section 1, allows. One
+write buffer takes the data of a write as it enters L0, so a second write waits
+at the head of the request queue until the eighth data beat of the first has
+entered the output queue.
 
 A demand read that attaches to a prefetch whose host read is still queued moves
 that host read to the tail of the demand queue, so that it keeps its place ahead
@@ -399,8 +409,7 @@ the slot data stay stable until the last beat has been read.
 3.1 Stride table
 ----------------
 
-Each stream entry is a group of flops with the fields below, about 105 bits in
-all.
+Each stream entry is a group of flops with the fields below, 106 bits in all.
 
 .. list-table::
    :header-rows: 1
@@ -424,10 +433,13 @@ all.
    * - state (Init, Transient, Steady)
      - 2
      - training
-   * - run of correct predictions
+   * - run of trained reads
      - 8
      - training
    * - restart expected
+     - 1
+     - training
+   * - used, for replacement
      - 1
      - training
    * - next prefetch line
@@ -438,11 +450,13 @@ all.
      - issue and training
 
 Demand reads train the table in the order in which they enter L0, and the entry
-is matched on the source. A read whose source matches no enabled entry takes the
-enabled entry under a replacement pointer, which steps round the enabled
-entries, and starts it in Init. A disabled entry neither trains nor issues. The
-states follow *Performance Potential of Two-level Stride Value Predictor*,
-section 2.2, with line addresses in place of values:
+is matched on the source. A read whose source matches no entry takes the lowest
+entry whose used bit is clear and starts it in Init. Training sets the used bit
+of its entry, and when that would set the last clear bit it clears all the
+others instead (not-recently-used replacement). Entries are freed only by a core
+reset, so free entries are taken first. An entry whose STREAM_EN bit is 0 still
+trains but does not issue. The states follow *Performance Potential of Two-level
+Stride Value Predictor*, section 2.2, with line addresses in place of values:
 
 * In Init, the next read sets the stride to its distance from the last line and
   moves the entry to Transient.
@@ -454,51 +468,100 @@ section 2.2, with line addresses in place of values:
   read, in which case the entry stays in Steady as section 3.2 of the same paper
   prescribes.
 
-A distance that does not fit in 16 signed bits moves the entry to Transient with
-a stride that cannot be matched. The run saturates at 255 and is cleared at each
-mispredict and each restart.
+A distance that does not fit in 16 signed bits sends the entry to Init. A read
+of the same line as the stream's last read leaves the entry unchanged. The run
+counts every read trained since the entry was taken, since its last mispredict
+in Steady or since its last restart, and saturates at 255, so the run at a
+loop's last read is the same on every pass.
 
 3.2 Restart table
 -----------------
 
 The restart table is the initial value table of section 3.2 of the same paper,
-held in one 32x46 macro. The stream's run of correct predictions stands in for
-the branch history, because it tells a loop's restart point from the middle of a
-run (DR-5). An entry holds a valid bit, the run length as history tag (8 bits),
-the restart line (32), a confidence count (2) and a stream check (3), which is
-source bits 7 to 5. The index is source bits 4 to 0, XOR run bits 4 to 0, XOR
-run bits 7 to 5. Given the run and the index, source bits 4 to 0 follow, and a
-matching tag and check then identify the stream.
+held in one 32x46 macro. The stream's run stands in for the branch history,
+because it tells a loop's restart point from the middle of a run (DR-5). An
+entry holds a valid bit, the run length as history tag (8 bits), the restart
+line (32), a confidence count (2) and a stream check (3), which is source bits 7
+to 5. The index is source bits 4 to 0, XOR source bits 7 to 5 at index bits 4 to
+2, XOR run bits 4 to 0, XOR run bits 7 to 5 at index bits 2 to 0. Given the run,
+the check and the index, source bits 4 to 0 follow, so a matching tag and check
+identify the stream.
 
 At a mispredict of a Steady entry that the table did not predict, the table
 stores the run and the actual line at the index of the source and that run, with
 confidence 1. An entry at that index with another key and confidence 2 or more
-is not replaced, and its confidence is lowered by one instead. After each
-correct read the table is read at the index of the source and the new run. A
-valid entry with matching tag and check and confidence 1 or more predicts that
-the next read of the stream is the restart line. As in the paper, the restart is
-selected over the stride when both predict, and only a Steady entry consults the
-table. A correct restart raises the confidence up to 3, and a wrong one clears
-it, which disables the entry until a mispredict writes it again.
+is not replaced, and its confidence is lowered by one instead. After each read
+that leaves its entry in Steady, the table is read at the index of the source
+and the new run. A valid entry with matching tag and check and confidence 1 or
+more predicts that the next read of the stream is the restart line, sets the
+restart expected bit and sends the issue engine to that line. The next read of
+the stream reads the same word again, at the run before its update, to check the
+prediction. As in the paper, the restart is selected over the stride when both
+predict, and only a Steady entry consults the table. A correct restart raises
+the confidence up to 3, and a wrong one clears it, which disables the entry
+until a mispredict writes it again.
 
-The table is read and written at most once each per demand read, and demand
-reads are at least 160 core cycles apart. Its port waits only during the sweep
-of the 32 valid bits after a core reset.
+A four-entry training queue takes each demand read at the end of its L0 cycle,
+and a sequencer trains on one read at a time. A read that finds the queue full
+is not trained on. Demand reads arrive at most once per four emulation cycles,
+so only a burst out of the request queue can fill it. The steps for a read
+that finds the queue empty and the sequencer idle at edge *k* are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Step
+     - Ends at edge
+     - Work
+   * - match
+     - *k+1*
+     - the source is matched, or the victim chosen
+   * - entry read
+     - *k+2*
+     - the entry is copied into working registers
+   * - table read
+     - *k+3*
+     - the restart table is read at the run before the update, and the
+       distance from the last line is registered
+   * - compare
+     - *k+4*
+     - the word read is checked against the key and the line
+   * - decide
+     - *k+5*
+     - the new state, stride, run and confidence are registered
+   * - write
+     - *k+6*
+     - the entry and the issue engine take the update, and the table is
+       written if needed
+   * - second table read
+     - *k+7*
+     - only for an entry left in Steady, the table is read at the new run
+   * - prediction
+     - *k+9*
+     - a predicting word is registered at *k+8*, and the entry and the issue
+       engine take the restart line at *k+9*
+
+A read of the same line as the last read ends after the decide step, and a read
+that leaves its entry outside Steady ends after the write. The table is
+therefore read twice for a read that leaves its entry in Steady and once for
+any other, and written at most once. After a core reset a 32-cycle sweep clears
+every word of the table before training starts.
 
 3.3 Issue engine
 ----------------
 
-Each cycle the issue engine picks one eligible stream by round robin. A stream
-is eligible when prefetching is enabled in CONTROL, its entry is enabled in
-STREAM_EN, it is in Steady, and its count issued ahead is below PF_DISTANCE.
-Values of PF_DISTANCE over 16 are taken as the maximum of 16 lines. A candidate
-that L0 does not take, because the tag rules of section 2.3 stop it, is offered
-again at a later pick. The pick is registered one-hot. The working copy of the
-picked entry sits in an issue register with a bypass. Back-to-back issues of one
-stream then loop through the stride adder and one 2:1 multiplexer. The
-NUM_STREAMS-way read multiplexer and the write-back are register-to-register
-paths that the clock schedule can balance. This loop is the second path that
-sets the schedule.
+In each cycle in which the draw below passes and training updates no stream, the
+issue engine picks one eligible stream by round robin. A stream is eligible when
+prefetching is enabled in CONTROL, its entry is enabled in STREAM_EN, it is in
+Steady, and its count issued ahead is below PF_DISTANCE. Values of PF_DISTANCE
+over 16 are taken as the maximum of 16 lines. A candidate that L0 does not take,
+because the tag rules of section 2.3 stop it, is offered again at a later pick.
+The pick is registered one-hot. The working copy of the picked entry sits in an
+issue register with a bypass. Back-to-back issues of one stream then loop
+through the stride adder and one 2:1 multiplexer. The NUM_STREAMS-way read
+multiplexer and the write-back are register-to-register paths that the clock
+schedule can balance. This loop is the second path that sets the schedule.
 
 The pick is gated by a Bernoulli draw, as in the branch decider of *A Proposal
 of an Architecture with Dynamically Controllable Approximation Level*, section
@@ -703,13 +766,13 @@ tags, and empties the in-flight table, the request queues to the host, the
 lookup pipeline, the fill buffer and the replay scheduler. It clears both slot
 stamps, the counters and the stream entries, but not the slot data, so a read
 whose load edge has passed when the reset takes effect still gets its data.
-After the reset a sweep clears the 32 valid bits of the restart table, and
-host_rsp_ready, host_inv_ready and the core ready flag stay low until it ends.
-The host interface shares this reset, and the host drops the responses still
-owed for requests sent before it. No response can therefore meet a freed tag,
-and a response cut after its first beat by the reset is not written. The core
-then holds the default configuration until the next round of the register
-handshake brings the present values (section 5.3.3).
+After the reset a 32-cycle sweep clears the restart table, and host_rsp_ready,
+host_inv_ready and the core ready flag stay low until it ends. The host
+interface shares this reset, and the host drops the responses still owed for
+requests sent before it. No response can therefore meet a freed tag, and a
+response cut after its first beat by the reset is not written. The core then
+holds the default configuration until the next round of the register handshake
+brings the present values (section 5.3.3).
 
 The request queue is flushed by catching up, never by zeroing one side. The read
 pointer keeps its value through a core reset. In its first cycle out of reset,
@@ -845,8 +908,8 @@ only the stamps.
 8.1 Outline
 -----------
 
-The outline is a 1.6:1 rectangle with the long sides west and east, fixed at RTL
-freeze from a starting utilization of 52%. It is derived below.
+The outline is a 1.6:1 rectangle with the long sides west and east, fixed from
+the synthesized netlist at a starting utilization of 52%. It is derived below.
 
 .. list-table::
    :header-rows: 1
@@ -854,24 +917,26 @@ freeze from a starting utilization of 52%. It is derived below.
 
    * - Item
      - Value
-   * - standard cells, estimate
-     - 7,300 um2
+   * - standard cells, synthesized netlist
+     - 6,942.1 um2
    * - macros (section 4)
-     - 9,150 um2
+     - 9,149.3 um2
    * - cells and macros
-     - 16,450 um2
+     - 16,091.4 um2
    * - core area at 52%
-     - 31,630 um2
-   * - width, the square root of 31,630 / 1.6
-     - 140 um
-   * - height, 1.6 times the width
-     - 225 um
+     - 30,945 um2
+   * - height, the square root of 1.6 times the core area, on the 2.16 um row
+       step
+     - 222.480 um
+   * - width, the core area over the height, in whole sites
+     - 139.104 um
+   * - core, 139.104 x 222.480 um, at 52.0%
+     - 30,947.9 um2
+   * - die, with a margin of 2.16 um on each side
+     - 143.424 x 226.800 um
 
-The core is therefore about 140 um wide and 225 um tall (31,500 um2, 52.2%). The
-cell area is an estimate that rests on the register count of the main
-structures, about 14,000 flops at NUM_STREAMS = 24, of which about 105 are in
-each stream entry, and on the logic around them. The area of the first synthesis
-replaces it, and the outline is then fixed at RTL freeze.
+The cell area of the netlist at NUM_STREAMS = 32 replaces the estimate of
+7,300 um2 made before synthesis.
 
 8.2 Placement
 -------------
@@ -886,8 +951,8 @@ below.
    * - Region
      - Contents
    * - west band
-     - host request and response registers at the pins, the tag allocator and
-       the in-flight table
+     - host port registers (section 10.1), the tag allocator and the in-flight
+       table
    * - west centre
      - the two reorder buffer macros stacked, mirrored so that their pins face
        east toward the cache and the replay scheduler, with host data crossing
@@ -907,7 +972,7 @@ The cache cluster is two data macros wide (2 x 16.72 um) with a channel of about
 20 um for the tag macros (14.63 um wide) and the L1 logic, about 53 um in all,
 and two macros tall (2 x 84.0 = 168 um). The reorder buffer stack is 33.25 um
 wide and 93.6 um tall. Together they leave about 53 um of the width for the west
-and east bands and the gaps between, and 57 um of the height for the prefetcher
+and east bands and the gaps between, and 54 um of the height for the prefetcher
 north of the cluster and the register band south of it.
 
 8.3 Pins
@@ -928,18 +993,18 @@ and on M5 on the south edge.
    * - west
      - host request, response and invalidate, core_clk, rst_core_n
      - 369
-     - 225
+     - 226.8
      - 0.61
    * - east
      - emulator request and answer, emu_clk, rst_emu_n
      - 305
-     - 225
+     - 226.8
      - 0.74
    * - south
      - register port, scan, cfg_clk, scan_clk, rst_cfg_n
      - 112
-     - 140
-     - 1.25
+     - 143.4
+     - 1.28
 
 8.4 Power grid and IR drop
 --------------------------
@@ -988,38 +1053,42 @@ level, and the whole limit applies to it.
 ==============================
 
 The core_clk tree is built for an insertion delay of at most 350 ps, with the
-main register tree at 250 ps or less so that late groups fit. The latest group
-is at +60 ps, and with the 20 ps tolerance on each achieved arrival it ends at
-330 ps, 20 ps under the limit. The first targets of the schedule are listed
-below.
+main register tree at 250 ps or less so that a late group would fit. Offsets
+are set from the placed paths of the trial netlist and kept only where a path
+needs them, because each one costs hold buffers at FF on the paths into the
+later group. Each offset that stays is written with its reason and its
+achieved arrival, each achieved arrival must lie within 20 ps of its target,
+and skew outside the schedule is at most 80 ps. Port registers are balanced to
+the mean arrival, within the 30 ps that sign-off allows. The emu_clk and
+cfg_clk trees carry no schedule.
+
+The placed trial netlist met the cache hit path at L1 with 258 ps to spare and
+missed the stride issue loop by 1.1 ps before any repair, both with ideal
+clocks (run record r03). The macros' offsets change nothing on the issue loop,
+which runs between registers of the issue engine. The schedule therefore holds
+no offset, as listed below. The file ``flow/skew_schedule.tsv`` holds the same
+targets for the flow and the clock checks, and the achieved arrivals are
+written beside them at each run.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 18 42
 
    * - Group
-     - First target
+     - Target
      - Reason
    * - cache tag macros
-     - -80 ps
-     - launch the L1 compare earlier
+     - 0
+     - the L1 hit path meets without an earlier launch
    * - cache data macros and their L1 address register
-     - +60 ps
-     - capture the L1 way select later
+     - 0
+     - the way select is captured in time without a later clock
    * - stride table entries
-     - from the trial paths
-     - balance the read multiplexer against the write-back
+     - 0
+     - the issue loop lies inside the issue engine, so a group offset cannot help it
    * - port registers
      - 0
      - port budgets count from the mean arrival
-
-Offsets are set from the placed paths of the trial netlist and kept only where a
-path needs them, because each one costs hold buffers at FF on the paths into the
-later group. The hit path may close at SS with no offset. Each offset that stays
-is written with its reason and its achieved arrival, each achieved arrival must
-lie within 20 ps of its target, and skew outside the schedule is at most 80 ps.
-Port registers are balanced to the mean arrival, within the 30 ps that sign-off
-allows. The emu_clk and cfg_clk trees carry no schedule.
 
 10 Budgets and targets
 ======================
@@ -1056,8 +1125,13 @@ ps of setup uncertainty.
      - 45% of 10 ns, 4.5 ns
      - 5.5 ns less 30 ps
 
-The host port registers are placed at the pins, because 320 ps holds only the
-clock-to-output of a register, one buffer and a short wire (DR-6).
+The 320 ps holds only the clock-to-output of a register, one buffer and a short
+wire, so host_req_valid, host_req_data and host_req_last leave straight from the
+head register of the output queue (section 2.3), and host_req_ready reaches its
+registers through three logic levels (DR-6). The host port registers are not
+fenced at the pins, and timing-driven placement draws them toward the west edge.
+A band that held them at the pins raised the global-route overflow from 127 to
+1,166 and was dropped.
 
 10.2 Throughput and latency
 ---------------------------

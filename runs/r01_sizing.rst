@@ -40,7 +40,7 @@ so no value in the allowed range reaches the 50,000-cell estimate. 32 lies
 nearest, and NUM_STREAMS was set to 32. Nothing else was sized to reach a
 count. The estimate of 50,000 cells rested on the plan's 7,300 um2 of cells,
 and the synthesized netlist at 32 streams has 6,942 um2, which fixes the
-outline at 139.104 x 222.480 um (section 9 of the specification).
+outline at 139.104 x 222.480 um (section 8.1 of the specification).
 
 The clock estimate is the synthesis tool's own, with a layout estimate of
 wires, tree and port buffers; it is not a placed figure.
