@@ -43,6 +43,15 @@ name  = "fakeram_32x46"
 model = ["model/sram/fakeram_32x46.sv"]
 
 # ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The drop target holds at the slow corner, as every target without a
+# corner of its own.
+[power]
+corner = "SS"
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
@@ -71,3 +80,39 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_emu_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "each domain's reset passes its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_emu_link.emu_count_gray", "u_emu_link.link_ready", "u_lookup.core_ready",
+          "u_regs.xfer_ack", "u_regs.xfer_req", "u_replay.core_ack", "u_replay.u_link_sync.sync_q",
+          "u_req_fifo.rd_gray", "u_req_fifo.rd_open", "u_req_fifo.wr_gray", "u_req_fifo.wr_open"]
+reason = "Gray queue pointers, the Gray emulation count, ready flags and handshake toggles each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_req_fifo.g_word[*].word"]
+reason = "queue words are written before the Gray write pointer moves and read only behind its synchronized copy"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.held"]
+to     = ["u_regs.active"]
+reason = "configuration is held while the toggle handshake moves it and loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snapshot"]
+to     = ["u_regs.shadow"]
+reason = "counter copies are held while the toggle handshake moves them and loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_replay.g_slot[*].data", "u_replay.stamp_error", "u_replay.stamp_seq", "u_replay.stamp_valid"]
+to     = ["u_emu_link.emu_rsp_data", "u_emu_link.emu_rsp_error"]
+reason = "answer slots are written only inside the replay window, which closes at least 10 ns before the load edge, and the link asserts that a slot holding its read stays stable through the answer; set_max_delay bounds the path"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.shadow[156]"]
+to     = ["scan_out"]
+reason = "scan_out carries chain data only in shift mode, where its own budget applies"
