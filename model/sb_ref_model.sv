@@ -58,8 +58,11 @@ module sb_ref_model
   localparam int      CORE_START_LIMIT    = 64;
   localparam int      EMU_START_LIMIT     = 16;
   localparam int      INV_WAIT_LIMIT      = 64;
-  localparam realtime DATA_ALLOWANCE      = 10.0;
-  localparam realtime ERROR_ALLOWANCE     = 30.0;
+  // The replay window sits inside the port allowance of 10 and 30 ns after
+  // t+2T: a line taken up to 20 ns after t+2T reaches its slot, and one
+  // taken more than 26 ns after it cannot.
+  localparam realtime DATA_ALLOWANCE      = 20.0;
+  localparam realtime ERROR_ALLOWANCE     = 26.0;
   localparam realtime SLOT_MARGIN         = 20.0;
   localparam realtime READ_MATCH_AGE      = 5000.0;
   localparam realtime PARITY_WINDOW       = 500.0;
@@ -67,6 +70,8 @@ module sb_ref_model
   localparam realtime CONFIG_RETAKE       = 400.0;
   localparam realtime COUNTER_LOOKBACK    = 250.0;
   localparam realtime COUNTER_LOOKAHEAD   = 100.0;
+  localparam realtime KILL_LOOKBACK       = 500.0;
+  localparam realtime RESERVE_LOOKBACK    = 100.0;
 
   // ---------------------------------------------------------------- register port
   sb_ref_registers u_registers (
@@ -100,6 +105,7 @@ module sb_ref_model
   int       request_order;
   int       version_serial;
   int       write_cursor;
+  int       lost_certain_open;
 
   // ---------------------------------------------------------------- summary counts
   int reads_accepted;
@@ -115,6 +121,7 @@ module sb_ref_model
   int host_error_responses;
   int invalidates_taken;
   int prefetch_outstanding;
+  int source_covered [256];
 
   // ---------------------------------------------------------------- counter histories
   typedef enum int {
@@ -405,6 +412,9 @@ module sb_ref_model
 
   function automatic void emu_reset_fall();
     emu_reset_falls.push_back($realtime);
+    if (core_phase != PHASE_RUN && lost_certain_open > 0)
+      add_count(COUNT_LOST, $realtime, -lost_certain_open, lost_certain_open);
+    lost_certain_open = 0;
     foreach (pending_answers[i]) begin
       reads_never_answered++;
       add_count(COUNT_ERR_ANSWERS, $realtime, 0, 1);
@@ -544,6 +554,8 @@ module sb_ref_model
     end
 
     note_emu_measure();
+    if (core_phase != PHASE_RUN)
+      add_count(COUNT_LOST, now, 0, 1);
     if (e_req_write) begin
       write_t entry;
       entry.order    = request_order++;
@@ -575,6 +587,7 @@ module sb_ref_model
       entry.open         = 1;
       entry.answer       = '0;
       entry.answer_error = 0;
+      entry.judged       = 0;
       reads.push_back(entry);
       pending_answers.push_back(reads.size() - 1);
       open_reads.push_back(reads.size() - 1);
@@ -661,6 +674,7 @@ module sb_ref_model
     data_required  = !reset_required && !reset_free && (any_fetch ? all_good : maybe);
     error_required = reset_required || (!reset_free && !maybe && (!any_fetch || all_bad));
 
+    reads[index].judged = 1;
     check_count++;
     if (request.answer_error) begin
       error_answers++;
@@ -677,6 +691,9 @@ module sb_ref_model
         mismatch($sformatf("read of line %h (source %h, accepted %0.1f ns) returned data %h..., not a version it may see",
                            request.line, request.source, request.accepted, request.answer[63:0]));
     end
+
+    if (!request.header_seen && !request.answer_error)
+      source_covered[request.source]++;
 
     if (!request.header_seen) begin
       reads_without_host_read++;
@@ -724,8 +741,21 @@ module sb_ref_model
 
   always @(posedge core_clk) core_edge();
 
+  // Writes queued behind a busy write buffer are still in the request queue
+  // when the core reset falls, so LOST must count all but the one that may
+  // be in the buffer. The count is exact only while the emulation domain is
+  // out of reset.
+  function automatic int lost_for_certain();
+    int queued = 0;
+    foreach (writes[i])
+      if (writes[i].state == WRITE_QUEUED)
+        queued++;
+    return (emu_phase == PHASE_RUN && queued > 1) ? queued - 1 : 0;
+  endfunction
+
   function automatic void core_reset_fall();
     realtime now = $realtime;
+    int      certain = lost_for_certain();
     core_reset_falls.push_back(core_fall_async <= now ? core_fall_async : now);
     foreach (tag_fetch[i])
       if (tag_fetch[i] >= 0) begin
@@ -751,6 +781,8 @@ module sb_ref_model
     foreach (reads[i])
       if (reads[i].accepted > now - 1000.0)
         add_count(COUNT_LOST, now, 0, 1);
+    add_count(COUNT_LOST, now, certain, -certain);
+    lost_certain_open = certain;
     core_ready_time = NEVER;
   endfunction
 
@@ -792,8 +824,9 @@ module sb_ref_model
       if (c_inv_ready === 1'b1)
         inv_ready_seen = 1;
       if (c_rsp_ready === 1'b1) begin
-        core_phase      = PHASE_RUN;
-        core_ready_time = now;
+        core_phase        = PHASE_RUN;
+        core_ready_time   = now;
+        lost_certain_open = 0;
       end else if (core_high_edges == CORE_START_LIMIT + 1) begin
         check_count++;
         mismatch($sformatf("host_rsp_ready did not rise within %0d cycles of rst_core_n rising", CORE_START_LIMIT));
@@ -967,12 +1000,19 @@ module sb_ref_model
             mismatch($sformatf("demand read of line %h leaves ahead of an earlier emulator write of the line", line));
         end
 
+      // The read was looked up HEADER_AFTER_L0 cycles before its header at
+      // the latest, so a fetch of the line whose last beat came after that
+      // was still in flight at the lookup and the read had to attach to it.
       if (line_fetches.exists(line))
         for (int i = 0; i < line_fetches[line].size(); i++) begin
           fetch_t other = fetches[line_fetches[line][i]];
-          if (other.prefetch && !other.dropped && other.offered < request.accepted && other.done > req_offer_time &&
-              !killed_between(line, other.offered, req_offer_time) && !parity_between(other.offered, req_offer_time))
-            mismatch($sformatf("demand read of line %h sent while a prefetch of the line was in flight", line));
+          if (!other.dropped && other.offered < req_offer_time &&
+              other.done > req_offer_time - real'(HEADER_AFTER_L0) &&
+              !killed_between(line, other.offered - KILL_LOOKBACK, req_offer_time) &&
+              !parity_between(other.offered, req_offer_time))
+            mismatch($sformatf("demand read of line %h sent while a %0s read of the line was in flight%0s",
+                               line, other.prefetch ? "prefetch" : "demand",
+                               other.done == NEVER ? "" : $sformatf(" (its last beat at %0.1f ns)", other.done)));
         end
     end
   endfunction
@@ -989,6 +1029,20 @@ module sb_ref_model
       limit = int'(PF_TAG_CAP_DEFAULT);
     if (prefetch_outstanding + 1 > limit)
       mismatch($sformatf("prefetch reads hold %0d tags, over the cap of %0d", prefetch_outstanding + 1, limit));
+
+    // Demand reads whose headers left well before this one took their tags
+    // before the prefetch was issued, unless the channel stalled meanwhile.
+    if (last_req_stall < req_offer_time - RESERVE_LOOKBACK && core_rise_time < req_offer_time - RESERVE_LOOKBACK) begin
+      int held = prefetch_outstanding + 1;
+      foreach (tag_fetch[i])
+        if (tag_fetch[i] >= 0 && !fetches[tag_fetch[i]].prefetch &&
+            fetches[tag_fetch[i]].offered < req_offer_time - RESERVE_LOOKBACK)
+          held++;
+      check_count++;
+      if (held > int'(NUM_HOST_TAGS - DEMAND_RESERVED_TAGS))
+        mismatch($sformatf("prefetch of line %h leaves %0d host tags free, fewer than the %0d kept for demand reads",
+                           line, int'(NUM_HOST_TAGS) - held, int'(DEMAND_RESERVED_TAGS)));
+    end
   endfunction
 
   // ---------------------------------------------------------------- host responses
@@ -1175,6 +1229,46 @@ module sb_ref_model
       for (int i = 0; i < line_fetches[line].size(); i++)
         if (!fetches[line_fetches[line][i]].prefetch)
           count++;
+    return count;
+  endfunction
+
+  function automatic realtime last_demand_offer(logic [31:0] line);
+    realtime offered = NEVER;
+    if (line_fetches.exists(line))
+      for (int i = 0; i < line_fetches[line].size(); i++)
+        if (!fetches[line_fetches[line][i]].prefetch)
+          offered = fetches[line_fetches[line][i]].offered;
+    return offered;
+  endfunction
+
+  // Answer of the latest judged read of the line: 1 error, 0 data, -1 none.
+  function automatic int last_answer(logic [31:0] line);
+    for (int i = reads.size() - 1; i >= 0; i--)
+      if (reads[i].line == line && reads[i].judged)
+        return reads[i].answer_error;
+    return -1;
+  endfunction
+
+  function automatic realtime accepted_after(logic [31:0] line, realtime from);
+    foreach (reads[i])
+      if (reads[i].line == line && reads[i].accepted > from)
+        return reads[i].accepted;
+    return NEVER;
+  endfunction
+
+  function automatic realtime prefetch_after(logic [31:0] line, realtime from);
+    if (line_fetches.exists(line))
+      for (int i = 0; i < line_fetches[line].size(); i++)
+        if (fetches[line_fetches[line][i]].prefetch && fetches[line_fetches[line][i]].offered > from)
+          return fetches[line_fetches[line][i]].offered;
+    return NEVER;
+  endfunction
+
+  function automatic int demand_outstanding();
+    int count = 0;
+    foreach (tag_fetch[i])
+      if (tag_fetch[i] >= 0 && !fetches[tag_fetch[i]].prefetch)
+        count++;
     return count;
   endfunction
 

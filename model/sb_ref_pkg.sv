@@ -8,6 +8,11 @@ package sb_ref_pkg;
 
   localparam realtime NEVER = 1.0e15;
 
+  // A demand read's header is offered no earlier than this many core cycles
+  // after the edge that loads the read into L0 (L1, L2, demand queue, host
+  // request register, and the edge at which the port is sampled).
+  localparam int HEADER_AFTER_L0 = 5;
+
   // ---------------------------------------------------------------- verdicts
   int error_count = 0;
   int check_count = 0;
@@ -73,6 +78,7 @@ package sb_ref_pkg;
     bit           open;
     logic [511:0] answer;
     bit           answer_error;
+    bit           judged;
   } read_t;
 
   // ---------------------------------------------------------------- host fetches

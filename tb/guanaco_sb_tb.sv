@@ -303,11 +303,25 @@ module guanaco_sb_tb;
     end
   endtask
 
-  // Every reset held from time zero for the given cycles of its own clock.
+  // Every reset is held from time zero for the given cycles of its own clock.
+  // The request queue's read pointer starts unknown, so rst_core_n rises only
+  // after rst_emu_n has been low for five emulation cycles and before
+  // rst_emu_n rises: the core then follows the closed writer without
+  // counting, and LOST starts exact.
+  localparam int POWER_UP_EMU_CYCLES = 5;
+
   task automatic bring_up(int core_cycles, int emu_cycles, int cfg_cycles);
     logic [31:0] value;
+    if (emu_cycles < POWER_UP_EMU_CYCLES + 2)
+      mismatch($sformatf("bench: rst_emu_n held %0d cycles at power-up, too short to release rst_core_n inside it", emu_cycles));
     fork
-      u_core_reset.release_after(core_cycles);
+      begin
+        repeat (POWER_UP_EMU_CYCLES) @(posedge emu_clk);
+        u_core_reset.release_after(core_cycles);
+        check_count++;
+        if (rst_emu_n !== 1'b0)
+          mismatch("bench: rst_core_n did not rise inside the power-up emulation reset");
+      end
       u_emu_reset.release_after(emu_cycles);
       u_cfg_reset.release_after(cfg_cycles);
     join
@@ -366,7 +380,7 @@ module guanaco_sb_tb;
     int          stride;
   } stream_t;
 
-  stream_t streams[16];
+  stream_t streams[32];
 
   function automatic void stream_init(int index, logic [7:0] source, logic [31:0] base, int stride);
     streams[index].source = source;
@@ -530,9 +544,9 @@ module guanaco_sb_tb;
       @(posedge emu_clk);
   endtask
 
-  task automatic train_race_streams(int count);
+  task automatic train_race_streams(int count, logic [7:0] first_source, logic [31:0] base);
     for (int s = 0; s < count; s++)
-      stream_init(s, 8'h20 + 8'(s), 32'h0200_0000 + 32'h0001_0000 * s + 32'(16 * s), 1);
+      stream_init(s, first_source + 8'(s), base + 32'h0001_0000 * s + 32'(16 * s), 1);
     for (int round = 0; round < 4; round++)
       for (int s = 0; s < count; s++)
         stream_read(s);
@@ -651,7 +665,7 @@ module guanaco_sb_tb;
     logic [31:0] line;
     bit          found;
     int          write_offsets[15] = '{-30, -20, -12, -6, -3, -1, 0, 1, 2, 3, 5, 8, 12, 20, 35};
-    time_limit = 80000.0;
+    time_limit = 150000.0;
     bring_up(12, 10, 10);
     register_write(REG_PF_TAG_CAP, 32'd60);
     register_write(REG_PF_DISTANCE, 32'd16);
@@ -659,7 +673,7 @@ module guanaco_sb_tb;
     u_host.set_demand_latency(8, 25);
     u_emu.set_pace(0, 0);
     u_inv.gap_max = 0;
-    train_race_streams(4);
+    train_race_streams(4, 8'h20, 32'h0200_0000);
     $display("NOTE %0d prefetch reads held for the races", u_host.held_count());
 
     foreach (write_offsets[i])
@@ -690,6 +704,7 @@ module guanaco_sb_tb;
     end
 
     run_murphi_cases();
+    run_review_cases();
     $display("NOTE %0d race cases run, %0d could not be set up", race_cases, race_skipped);
     drain(20000.0);
     check_counters();
@@ -804,6 +819,125 @@ module guanaco_sb_tb;
     murphi_tag_exhaustion();
   endtask
 
+  // ---------------------------------------------------------------- second review cases
+  realtime lookup_delay;
+
+  // A miss's header leaves HEADER_AFTER_L0 cycles after its L0 edge, which
+  // places the lookup of a read relative to its accepting edge.
+  task automatic measure_lookup_delay();
+    logic [31:0] line = fresh_line();
+    realtime     accept_edge;
+    realtime     give_up;
+    plan_edge(accept_edge);
+    u_emu.read(line, RACE_SOURCE);
+    give_up = $realtime + 1000.0;
+    while (u_model.last_demand_offer(line) == NEVER && $realtime < give_up)
+      @(posedge core_clk);
+    lookup_delay = u_model.last_demand_offer(line) - real'(HEADER_AFTER_L0) - accept_edge;
+    check_count++;
+    if (lookup_delay < 0.0 || lookup_delay > 20.0)
+      mismatch($sformatf("a miss accepted at %0.1f ns left at %0.1f ns", accept_edge, u_model.last_demand_offer(line)));
+    $display("NOTE a read reaches L0 %0.1f ns after its accepting edge", lookup_delay);
+    wait_answered();
+  endtask
+
+  function automatic string answer_name(int answer);
+    return answer < 0 ? "none" : (answer == 1 ? "error" : "data");
+  endfunction
+
+  // AR-1: a cached line read during a run of invalidates to other lines of its set.
+  task automatic review_invalidate_run();
+    logic [31:0] line;
+    bit          found;
+    int          fetched;
+    realtime     give_up;
+    cached_line(line, found);
+    if (!found)
+      return;
+    fetched = u_model.demand_fetches(line);
+    for (int k = 1; k <= 200; k++)
+      u_inv.invalidate(line + 32'(64 * k));
+    repeat (100) @(posedge core_clk);
+    u_emu.read(line, RACE_SOURCE);
+    wait_answered();
+    check_count++;
+    if (u_model.last_answer(line) != 0 || u_model.demand_fetches(line) != fetched)
+      mismatch($sformatf("AR-1: the read of cached line %h among 200 invalidates of its set was answered with %s after %0d host reads",
+                         line, answer_name(u_model.last_answer(line)), u_model.demand_fetches(line) - fetched));
+    $display("NOTE AR-1: read of a cached line among invalidates of its set answered with %s, %0d invalidates taken by then",
+             answer_name(u_model.last_answer(line)), u_inv.taken);
+    give_up = $realtime + 5000.0;
+    while (!u_inv.quiet() && $realtime < give_up)
+      @(posedge core_clk);
+    break_race_stride();
+    race_cases++;
+  endtask
+
+  // AR-2: the demand fetch of a first read comes too late for it and lands
+  // near the lookup of a second read of the line. The second read must take
+  // that line when it lands after the lookup, without a second host read.
+  task automatic review_refetch(int offset);
+    logic [31:0] line = fresh_line();
+    realtime     second_edge;
+    realtime     give_up;
+    u_host.hold_lines[line] = 1;
+    u_emu.read(line, RACE_SOURCE);
+    give_up = $realtime + 1000.0;
+    while (!u_host.is_held(line) && $realtime < give_up)
+      @(posedge core_clk);
+    u_host.hold_lines.delete(line);
+    wait_emu(2);
+    plan_edge(second_edge);
+    u_host.next_demand_latency = 150;
+    u_emu.read(line, RACE_SOURCE);
+    u_host.release_line_at(line, second_edge + lookup_delay + real'(offset));
+    wait_answered();
+    u_host.next_demand_latency = -1;
+    check_count++;
+    if (offset >= 1 && (u_model.demand_fetches(line) != 1 || u_model.last_answer(line) != 0))
+      mismatch($sformatf("AR-2: a response landing %0d cycles after the lookup of a read left it with %s and %0d host reads",
+                         offset, answer_name(u_model.last_answer(line)), u_model.demand_fetches(line)));
+    $display("NOTE AR-2 at %0d cycles from the lookup: %0d host reads of the line, second read answered with %s",
+             offset, u_model.demand_fetches(line), answer_name(u_model.last_answer(line)));
+    break_race_stride();
+    race_cases++;
+  endtask
+
+  // AR-3: a prefetch fill landing around the lookup of a demand read of its line.
+  task automatic review_prefetch_fill(int offset);
+    logic [31:0] line;
+    bit          found;
+    realtime     accept_edge;
+    int          fetched;
+    held_line(line, found);
+    if (!found)
+      return;
+    fetched = u_model.demand_fetches(line);
+    plan_edge(accept_edge);
+    u_emu.read(line, RACE_SOURCE);
+    u_host.release_line_at(line, accept_edge + lookup_delay + real'(offset));
+    wait_answered();
+    check_count++;
+    if (u_model.last_answer(line) != 0 || u_model.demand_fetches(line) != fetched)
+      mismatch($sformatf("AR-3: a prefetch fill landing %0d cycles from the lookup of a read of line %h left it with %s and %0d host reads",
+                         offset, line, answer_name(u_model.last_answer(line)), u_model.demand_fetches(line) - fetched));
+    $display("NOTE AR-3 at %0d cycles from the lookup: read answered with %s", offset, answer_name(u_model.last_answer(line)));
+    break_race_stride();
+    race_cases++;
+  endtask
+
+  task automatic run_review_cases();
+    u_host.hold_prefetch = 1;
+    train_race_streams(4, 8'h2C, 32'h0240_0000);
+    $display("NOTE %0d prefetch reads held for the review cases", u_host.held_count());
+    measure_lookup_delay();
+    review_invalidate_run();
+    for (int offset = -3; offset <= 3; offset++)
+      review_refetch(offset);
+    for (int offset = -3; offset <= 3; offset++)
+      review_prefetch_fill(offset);
+  endtask
+
   // ==========================================================================
   // host_faults
   // ==========================================================================
@@ -811,7 +945,7 @@ module guanaco_sb_tb;
   task automatic run_host_faults();
     logic [31:0] lines[4];
     int          latencies[12] = '{50, 60, 66, 70, 74, 78, 82, 86, 90, 100, 120, 160};
-    time_limit = 80000.0;
+    time_limit = 150000.0;
     bring_up(12, 10, 10);
     u_host.set_demand_latency(8, 30);
     u_emu.set_pace(1, 1);
@@ -846,6 +980,7 @@ module guanaco_sb_tb;
       u_emu.read(fresh_line(), FRESH_SOURCE);
       settle_emu();
     end
+    last_beat_sweep();
 
     // out-of-order responses with errors on demand tags, and a hesitant host
     u_host.out_of_order  = 1;
@@ -902,7 +1037,112 @@ module guanaco_sb_tb;
     phase_expect_clean("demand reads with prefetch tags exhausted");
     u_host.demand_first = 0;
     drain(10000.0);
+
+    host_tag_walk(62);
+    drain(10000.0);
+    host_hold_everything();
+    drain(10000.0);
     check_counters();
+  endtask
+
+  // The last beat of a miss lands one nanosecond later in each step across
+  // the close of the replay window.
+  task automatic last_beat_sweep();
+    string answers = "";
+    for (int offset = 8; offset <= 28; offset++) begin
+      logic [31:0] line = fresh_line();
+      realtime     accept_edge;
+      realtime     give_up;
+      u_host.hold_lines[line] = 1;
+      plan_edge(accept_edge);
+      u_emu.read(line, FRESH_SOURCE);
+      give_up = $realtime + 1000.0;
+      while (!u_host.is_held(line) && $realtime < give_up)
+        @(posedge core_clk);
+      u_host.hold_lines.delete(line);
+      u_host.release_line_at(line, accept_edge + 2.0 * u_emu_clock.period + real'(offset));
+      settle_emu();
+      answers = {answers, u_model.last_answer(line) == 0 ? "D" : "E"};
+    end
+    $display("NOTE answers with the last beat 8 to 28 ns after t+2T: %s", answers);
+  endtask
+
+  // Each read that the host holds keeps its tag, so the next miss takes the
+  // next tag: every tag up to the given count then carries reads answered on
+  // time, one in each entry of the replay scheduler queue, and a second read
+  // of a line in flight on it, which must attach.
+  task automatic host_tag_walk(int tags);
+    logic [31:0] held_lines[$];
+    u_host.set_demand_latency(8, 20);
+    u_emu.set_pace(0, 0);
+    for (int tag = 0; tag < tags; tag++) begin
+      logic [31:0] line = fresh_line();
+      u_host.hold_lines[line] = 1;
+      held_lines.push_back(line);
+      for (int entry = 0; entry < REPLAY_DEPTH; entry++)
+        u_emu.read(fresh_line(), FRESH_SOURCE);
+      u_emu.read(line, FRESH_SOURCE);
+      u_emu.read(line, FRESH_SOURCE);
+    end
+    u_emu.wait_quiet(80000.0);
+    wait_emu(9);
+    check_count++;
+    if (u_model.demand_outstanding() != tags)
+      mismatch($sformatf("%0d demand reads held by the host, %0d expected", u_model.demand_outstanding(), tags));
+    foreach (held_lines[i]) begin
+      check_count++;
+      if (u_model.demand_fetches(held_lines[i]) != 1)
+        mismatch($sformatf("line %h in flight on a held tag was fetched %0d times", held_lines[i],
+                           u_model.demand_fetches(held_lines[i])));
+    end
+    $display("NOTE tag walk: %0d tags held by demand reads, each after a read answered on time", u_model.demand_outstanding());
+    u_host.release_held();
+  endtask
+
+  // The host holds every response. Prefetches stop at four free tags beside
+  // the demand reads held, further reads queue for a tag, and the held
+  // responses then return back to back while the queued reads enter the
+  // pipeline. The prefetched lines are read afterwards.
+  task automatic host_hold_everything();
+    int      demand_held;
+    int      settled;
+    realtime give_up;
+    register_write(REG_PF_TAG_CAP, 32'd127);
+    register_write(REG_PF_DISTANCE, 32'd0);
+    u_host.hold_prefetch = 1;
+    u_host.hold_demand   = 1;
+    u_emu.set_pace(0, 0);
+    for (int i = 0; i < 6; i++)
+      u_emu.read(fresh_line(), FRESH_SOURCE);
+    for (int s = 0; s < 4; s++)
+      stream_init(6 + s, 8'h5C + 8'(s), 32'h0340_0000 + 32'h0001_0000 * s + 32'(8 * s), 1);
+    for (int round = 0; round < 3; round++)
+      for (int s = 0; s < 4; s++)
+        stream_read(6 + s);
+    settle_emu();
+    register_write(REG_PF_DISTANCE, 32'd16);
+
+    settled  = -1;
+    give_up  = $realtime + 3000.0;
+    while (settled != u_model.prefetch_outstanding && $realtime < give_up) begin
+      settled = u_model.prefetch_outstanding;
+      wait_ns(300.0);
+    end
+    demand_held = u_model.demand_outstanding();
+    check_count++;
+    if (u_model.prefetch_outstanding + demand_held != int'(NUM_HOST_TAGS - DEMAND_RESERVED_TAGS))
+      mismatch($sformatf("host holding all: %0d prefetch and %0d demand reads hold tags, %0d tags expected in all",
+                         u_model.prefetch_outstanding, demand_held, int'(NUM_HOST_TAGS - DEMAND_RESERVED_TAGS)));
+    $display("NOTE host holding all: %0d prefetch reads beside %0d demand reads", u_model.prefetch_outstanding, demand_held);
+
+    for (int i = 0; i < 10; i++)
+      u_emu.read(fresh_line(), FRESH_SOURCE);
+    wait_ns(2000.0);
+    u_host.release_held();
+    for (int i = 0; i < 16; i++)
+      for (int s = 0; s < 4; s++)
+        stream_read(6 + s);
+    settle_emu();
   endtask
 
   // ==========================================================================
@@ -978,11 +1218,12 @@ module guanaco_sb_tb;
     logic [31:0] used_before;
     logic [31:0] used_after;
     int          without_host;
-    time_limit = 150000.0;
+    time_limit = 400000.0;
     bring_up(12, 10, 10);
     u_host.set_demand_latency(8, 30);
     u_host.set_prefetch_latency(8, 40);
     u_emu.set_pace(0, 0);
+    long_loop();
 
     // loop over 100 lines
     for (int iteration = 0; iteration < 3; iteration++) begin
@@ -995,9 +1236,10 @@ module guanaco_sb_tb;
       register_read(REG_PF_USED, used_after);
       $display("NOTE loop iteration %0d: %0d of 100 reads without a host read, PF_USED +%0d",
                iteration, u_model.reads_without_host_read - without_host, used_after - used_before);
+      // The restart table predicts the wrap from the second pass on.
       if (iteration == 2) begin
         check_count++;
-        if (u_model.reads_without_host_read - without_host < 90)
+        if (u_model.reads_without_host_read - without_host < 100)
           mismatch($sformatf("loop coverage %0d%% in the third iteration", u_model.reads_without_host_read - without_host));
       end
     end
@@ -1035,8 +1277,248 @@ module guanaco_sb_tb;
     check_count++;
     if (issued_after - issued_before < 30 || used_after - used_before < 30)
       mismatch("prefetch did not continue after the emulator caught up with the stream");
+
+    one_set_stream();
+    invalidate_whole_cache();
+
+    // a core reset empties the stream table, so entry e takes the e-th new source
+    u_core_reset.pulse(8);
+    wait_ready(5000.0);
+    fill_stream_table(0);
+    u_core_reset.pulse(8);
+    wait_ready(5000.0);
+    fill_stream_table(1);
     drain(10000.0);
     check_counters();
+  endtask
+
+  // A loop longer than the run counter. The run saturates at 255, so the
+  // restart stored at the wrap carries run 255, and in the next pass the
+  // restart line is prefetched when the run reaches 255 again, not earlier.
+  localparam int LONG_LOOP_LINES = 260;
+
+  task automatic long_loop();
+    logic [31:0] base = 32'h0550_0000;
+    realtime     wrap;
+    realtime     saturated;
+    realtime     restart;
+    for (int i = 0; i < LONG_LOOP_LINES; i++)
+      u_emu.read(base + 32'(i), 8'h47);
+
+    // second pass, up to a few lines past the saturation
+    for (int i = 0; i < 258; i++)
+      u_emu.read(base + 32'(i), 8'h47);
+    u_emu.wait_quiet(100000.0);
+    wait_emu(9);
+    wrap      = u_model.accepted_after(base, 0.0);
+    wrap      = u_model.accepted_after(base, wrap);
+    saturated = u_model.accepted_after(base + 32'd255, wrap);
+    restart   = u_model.prefetch_after(base, wrap);
+    check_count++;
+    if (restart == NEVER)
+      mismatch($sformatf("in the second pass of a %0d-line loop the restart line was not prefetched", LONG_LOOP_LINES));
+    else if (restart < saturated || restart > saturated + 2.0 * 4.0 * u_emu_clock.period)
+      mismatch($sformatf("in the second pass of a %0d-line loop the restart line was prefetched at %0.1f ns, the read of line 255 came at %0.1f ns",
+                         LONG_LOOP_LINES, restart, saturated));
+    $display("NOTE %0d-line loop: restart line prefetched %0.1f ns after the read that saturates the run",
+             LONG_LOOP_LINES, restart - saturated);
+  endtask
+
+  // Reads of the source answered with data and without a host read since
+  // the given count was taken.
+  function automatic int covered_since(logic [7:0] source, int covered_before);
+    return u_model.source_covered[source] - covered_before;
+  endfunction
+
+  // After a core reset has emptied the cache, a stream fills every way of
+  // every set, and the host then invalidates all of those lines. A second
+  // stream over the same lines must find every one of them new, and must
+  // prefetch them again: a way cleared by an invalidate keeps its tag in the
+  // macro, and only a valid or pending way may stop a candidate.
+  localparam int SWEEP_LINES = 256;
+
+  task automatic invalidate_whole_cache();
+    logic [31:0] base = 32'h0530_0000;
+    int          covered;
+    u_core_reset.pulse(8);
+    wait_ready(5000.0);
+    register_write(REG_PF_DISTANCE, 32'd16);
+    stream_init(2, 8'h43, base, 1);
+    for (int i = 0; i < SWEEP_LINES - 16; i++)
+      stream_read(2);
+    u_emu.wait_quiet(60000.0);
+    wait_emu(9);
+    wait_ns(500.0);
+    for (int i = 0; i < SWEEP_LINES; i++)
+      u_inv.invalidate(base + 32'(i));
+    while (!u_inv.quiet())
+      @(posedge core_clk);
+    covered = u_model.source_covered[8'h44];
+    stream_init(3, 8'h44, base, 1);
+    for (int i = 0; i < SWEEP_LINES; i++)
+      stream_read(3);
+    u_emu.wait_quiet(60000.0);
+    wait_emu(9);
+    check_count++;
+    if (covered_since(8'h44, covered) != SWEEP_LINES - 3)
+      mismatch($sformatf("%0d of %0d reads over invalidated lines were prefetched again", covered_since(8'h44, covered),
+                         SWEEP_LINES - 3));
+    register_write(REG_PF_DISTANCE, 32'd8);
+  endtask
+
+  // A stream with a stride of one set size keeps every candidate in one set:
+  // behind a silent host exactly four of them take a way, one per way.
+  task automatic one_set_stream();
+    logic [31:0] base = 32'h0540_0011;
+    int          in_set;
+    u_host.hold_prefetch = 1;
+    u_host.prefetch_lines.delete();
+    stream_init(4, 8'h45, base, 64);
+    for (int i = 0; i < 3; i++)
+      stream_read(4);
+    settle_emu();
+    wait_ns(300.0);
+    in_set = 0;
+    foreach (u_host.prefetch_lines[i])
+      if (u_host.prefetch_lines[i][5:0] == base[5:0])
+        in_set++;
+    check_count++;
+    if (in_set != 4)
+      mismatch($sformatf("%0d prefetch reads held in one set of four ways", in_set));
+    u_host.release_held();
+    for (int i = 0; i < 8; i++)
+      stream_read(4);
+    settle_emu();
+  endtask
+
+  // ---------------------------------------------------------------- all stream entries
+  localparam logic [31:0] TABLE_REGION = 32'h0C00_0100;
+
+  function automatic int table_entries();
+    return $countones(u_model.u_registers.stream_mask);
+  endfunction
+
+  function automatic logic [7:0] table_source(int entry, bit complement);
+    logic [7:0] source = 8'hA0 | 8'(entry);
+    return complement ? ~source : source;
+  endfunction
+
+  // One stream per entry, read in turn. Each source bit of each entry is 1
+  // in one call and 0 in the other, and the strides differ between
+  // neighbours, so an entry that loses its source or its state shows as a
+  // stream without prefetch.
+  task automatic fill_stream_table(bit complement);
+    int          entries = table_entries();
+    int          strides[4] = '{1, 2, -1, 3};
+    int          covered[32];
+
+    register_write(REG_PF_DISTANCE, 32'd1);
+    for (int entry = 0; entry < entries; entry++)
+      stream_init(entry, table_source(entry, complement), TABLE_REGION + 32'h0001_0000 * entry + 32'(2 * entry),
+                  strides[entry % 4]);
+    for (int round = 0; round < 3; round++)
+      for (int entry = 0; entry < entries; entry++)
+        stream_read(entry);
+    u_emu.wait_quiet(40000.0);
+    wait_emu(9);
+
+    register_write(REG_PF_DISTANCE, 32'd2);
+    foreach (covered[entry])
+      covered[entry] = u_model.source_covered[table_source(entry, complement)];
+    for (int round = 0; round < 2; round++)
+      for (int entry = 0; entry < entries; entry++)
+        stream_read(entry);
+    u_emu.wait_quiet(40000.0);
+    wait_emu(9);
+    for (int entry = 0; entry < entries; entry++) begin
+      check_count++;
+      if (covered_since(table_source(entry, complement), covered[entry]) < 1)
+        mismatch($sformatf("stream of source %h (stride %0d) was not prefetched with every entry in use",
+                           table_source(entry, complement), streams[entry].stride));
+    end
+
+    if (!complement) begin
+      stream_enable_round(entries, 32'h5555_5555);
+      stream_enable_round(entries, 32'hAAAA_AAAA);
+      register_write(REG_STREAM_EN, u_model.u_registers.stream_mask);
+    end else begin
+      check_pick_order(entries);
+    end
+  endtask
+
+  // A disabled entry still trains but issues nothing: with half the entries
+  // disabled for one round of reads, the streams of the others are still
+  // prefetched and those of the disabled ones get no prefetch read at all.
+  task automatic stream_enable_round(int entries, logic [31:0] enable);
+    int issued[32];
+    int first;
+    register_write(REG_STREAM_EN, enable & u_model.u_registers.stream_mask);
+    wait_ns(300.0);
+    first = u_host.prefetch_lines.size();
+    for (int entry = 0; entry < entries; entry++)
+      stream_read(entry);
+    u_emu.wait_quiet(40000.0);
+    wait_emu(9);
+    for (int i = first; i < u_host.prefetch_lines.size(); i++) begin
+      int entry = int'(u_host.prefetch_lines[i][31:16]) - int'(TABLE_REGION[31:16]);
+      if (entry >= 0 && entry < entries)
+        issued[entry]++;
+    end
+    for (int entry = 0; entry < entries; entry++) begin
+      check_count++;
+      if (enable[entry] && issued[entry] == 0)
+        mismatch($sformatf("stream of enabled entry %0d sent no prefetch read with STREAM_EN 0x%08h", entry, enable));
+      if (!enable[entry] && issued[entry] != 0)
+        mismatch($sformatf("stream of disabled entry %0d sent %0d prefetch reads with STREAM_EN 0x%08h",
+                           entry, issued[entry], enable));
+    end
+  endtask
+
+  // With every stream eligible at once, round robin keeps them abreast:
+  // when the first stream has sent LEAD_READS prefetch reads, every other
+  // stream has sent at least TRAIL_READS. Candidates that L0 refuses only
+  // move a stream's turn to a later pick.
+  localparam int LEAD_READS  = 8;
+  localparam int TRAIL_READS = 3;
+
+  task automatic check_pick_order(int entries);
+    int      issued[32];
+    int      trail;
+    bit      judged;
+    int      seen;
+    realtime give_up;
+    seen = u_host.prefetch_lines.size();
+    register_write(REG_PF_TAG_CAP, 32'd127);
+    register_write(REG_PF_DISTANCE, 32'd16);
+    give_up = $realtime + 5000.0;
+    while (!judged && $realtime < give_up) begin
+      @(posedge core_clk);
+      while (seen < u_host.prefetch_lines.size()) begin
+        int entry = int'(u_host.prefetch_lines[seen][31:16]) - int'(TABLE_REGION[31:16]);
+        seen++;
+        if (entry < 0 || entry >= entries)
+          continue;
+        issued[entry]++;
+        if (issued[entry] == LEAD_READS && !judged) begin
+          judged = 1;
+          trail  = issued[0];
+          for (int other = 1; other < entries; other++)
+            trail = issued[other] < trail ? issued[other] : trail;
+          check_count++;
+          if (trail < TRAIL_READS)
+            mismatch($sformatf("stream %0d sent %0d prefetch reads while another eligible stream had sent %0d",
+                               entry, LEAD_READS, trail));
+          $display("NOTE %0d streams eligible together: at %0d prefetch reads of the first, the last had %0d",
+                   entries, LEAD_READS, trail);
+        end
+      end
+    end
+    check_count++;
+    if (!judged)
+      mismatch($sformatf("no stream sent %0d prefetch reads with %0d streams eligible", LEAD_READS, entries));
+    wait_ns(2000.0);
+    register_write(REG_PF_TAG_CAP, 32'd32);
+    register_write(REG_PF_DISTANCE, 32'd8);
   endtask
 
   // ==========================================================================
@@ -1050,7 +1532,7 @@ module guanaco_sb_tb;
     logic [31:0] patterns[4]   = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555};
     int          sent;
     bit          done;
-    time_limit = 60000.0;
+    time_limit = 100000.0;
     bring_up(12, 10, 10);
     u_host.set_demand_latency(8, 30);
     u_emu.set_pace(0, 0);
@@ -1153,6 +1635,8 @@ module guanaco_sb_tb;
       mismatch($sformatf("%0d prefetch reads held under a tag cap of 2", u_host.held_count()));
     u_host.release_held();
 
+    cap_sweep();
+
     // level 0 still lets a stream issue at a low rate
     register_write(REG_PF_TAG_CAP, 32'd32);
     register_write(REG_PF_LEVEL, 32'd0);
@@ -1162,6 +1646,41 @@ module guanaco_sb_tb;
     drain(10000.0);
     check_counters();
     register_read(REG_STATUS, value);
+  endtask
+
+  // Behind a silent host the prefetch reads hold exactly the cap, which
+  // is raised step by step, and never more than the tags left after the
+  // four kept for demand reads. Lowering the cap takes no tag back.
+  task automatic cap_sweep();
+    int caps[7] = '{1, 3, 17, 59, 60, 61, 127};
+    int sent;
+    register_write(REG_PF_TAG_CAP, 32'd0);
+    register_write(REG_PF_DISTANCE, 32'd16);
+    u_host.hold_prefetch = 1;
+    for (int s = 1; s < 5; s++)
+      stream_init(s, 8'h70 + 8'(s), 32'h0610_0000 + 32'h0001_0000 * s + 32'(4 * s), 1);
+    for (int round = 0; round < 3; round++)
+      for (int s = 1; s < 5; s++)
+        stream_read(s);
+    settle_emu();
+    foreach (caps[i]) begin
+      int expected = caps[i] > int'(PF_TAG_CAP_MAX) ? int'(PF_TAG_CAP_MAX) : caps[i];
+      register_write(REG_PF_TAG_CAP, 32'(caps[i]));
+      wait_ns(500.0);
+      check_count++;
+      if (u_model.prefetch_outstanding != expected)
+        mismatch($sformatf("%0d prefetch reads held under a tag cap of %0d", u_model.prefetch_outstanding, caps[i]));
+    end
+    sent = u_model.prefetch_reads_sent;
+    register_write(REG_PF_TAG_CAP, 32'd5);
+    wait_ns(300.0);
+    check_count++;
+    if (u_model.prefetch_reads_sent != sent || u_model.prefetch_outstanding != int'(PF_TAG_CAP_MAX))
+      mismatch($sformatf("lowering the tag cap changed the prefetch reads held to %0d", u_model.prefetch_outstanding));
+    u_host.release_held();
+    wait_ns(300.0);
+    register_write(REG_PF_TAG_CAP, 32'd32);
+    register_write(REG_PF_DISTANCE, 32'd8);
   endtask
 
   task automatic prefetch_stays_off(string setting);
@@ -1235,6 +1754,12 @@ module guanaco_sb_tb;
     settle_emu();
     drain(10000.0);
     wait_ns(1000.0);
+
+    // the write buffer held the first write, the queue the next four
+    register_read(REG_LOST, value);
+    check_count++;
+    if (value != 32'd4)
+      mismatch($sformatf("LOST reads %0d after a core reset with four writes in the request queue", value));
     check_counters();
   endtask
 
