@@ -58,8 +58,37 @@ sim: $(SIM_BINARY)
 	  wall=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(SIM_DIR)/$$test.log | tail -1); \
 	  ended=$$(grep -o 'finish at [0-9.]*[a-z]*' $(SIM_DIR)/$$test.log | tail -1); \
-	  printf '%-12s %-10s %-22s wall %5.1f s\n' $$test "$$last" "$$ended" $$wall; \
+	  printf '%-14s %-10s %-22s wall %5.1f s\n' $$test "$$last" "$$ended" $$wall; \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+# ---------------------------------------------------------------- random start
+# Flops, memories and bench variables start at random, as in the gate-level
+# runs. Assertions are left out as they are in a netlist: those of the design
+# are gated by a retimed reset that itself starts unknown, so they may fire
+# in the first cycles, before the reset has acted.
+SIM_SEEDS       ?= 11 12 13 14 15 16
+SIM_X_BINARY    := $(SIM_DIR)/verilator_x/V$(SIM_TOP)
+
+$(SIM_X_BINARY): $(SIM_FILES)
+	@mkdir -p $(SIM_DIR)/verilator_x
+	$(SIM_VERILATOR) $(SIM_VFLAGS) --x-initial unique --x-assign unique -Mdir $(SIM_DIR)/verilator_x \
+	  $(SIM_CELL_FILES) $(SIM_FILES) > $(SIM_DIR)/verilator_x/build.log 2>&1 || (tail -40 $(SIM_DIR)/verilator_x/build.log; exit 1)
+
+.PHONY: sim-random
+sim-random: $(SIM_X_BINARY)
+	@failed=0; \
+	for seed in $(SIM_SEEDS); do \
+	  for test in $(SIM_TESTS); do \
+	    case $$test in parity) extra="$(SIM_ARGS_parity)";; *) extra="";; esac; \
+	    log=$(SIM_DIR)/verilator_x/$$test.$$seed.log; \
+	    $(SIM_X_BINARY) +verilator+seed+$$seed +verilator+rand+reset+2 +verilator+noassert \
+	      +test=$$test $$extra +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    printf '%-4s %-14s %s\n' $$seed $$test "$$last"; \
+	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	  done; \
 	done; \
 	exit $$failed
 
@@ -78,7 +107,7 @@ sim-four-state: $(SIM_FILES)
 	    > $(SIM_DIR)/four_state/$$test.log 2>&1; \
 	  status=$$?; \
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/four_state/$$test.log | tail -1); \
-	  printf '%-12s %-10s exit %s\n' $$test "$$last" $$status; \
+	  printf '%-14s %-10s exit %s\n' $$test "$$last" $$status; \
 	  [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
