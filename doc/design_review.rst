@@ -206,8 +206,8 @@ changes to the architecture get the same review.
        output after it was taken, and lets the request already there go
        first. A demand read then waits for at most one invalidate and the set
        interlock.
-     - assertions invalidate_behind_head and invalidate_not_passed. The bench
-       does not reach this race yet.
+     - assertions invalidate_behind_head and invalidate_not_passed, coherence
+       run (200 invalidates of the set around a read of a cached line)
    * - AR-2
      - A read whose demand tag completed its fill in the read's L1 or L2 cycle
        went through the retry register, missed, because demand lines are not
@@ -218,15 +218,15 @@ changes to the architecture get the same review.
      - The read attaches to the matched tag and the fill writes the reorder
        buffer for it (C2). The retry register is removed.
      - assertions attach_in_flight and attach_held, sb_lookup_pipeline model
-       (FIX_ATTACH_ON_FILL). The bench does not reach this race yet.
+       (FIX_ATTACH_ON_FILL). The coherence run reaches this race.
    * - AR-3
      - A retried read that then hit reached the reorder buffer eight cycles
        after its first L0 cycle, beyond the limit of six.
      - low to medium
      - Removed with the retry register (AR-2). Every demand read passes L0
        once, and the six cycles count from that pass.
-     - assertions read_from_queue and hit_within_six. The bench does not
-       reach this race yet.
+     - assertions read_from_queue and hit_within_six, coherence run (prefetch
+       fill swept over -3 to +3 cycles of the read's lookup)
    * - AR-4
      - *Guanaco-SB interface*, section 3.1, said that the request queue is
        never full while the core runs. It fills while the host request
