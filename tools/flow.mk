@@ -100,3 +100,35 @@ tools-present:
 	@for tool in gatesyn laypnr eqcheck poppy; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# ---------------------------------------------------------------- hand-off views
+# One laypnr session for each corner, so that no view takes another
+# corner's delays.
+HANDOFF_DIR   = $(abspath $(BUILD_DIR))/handoff
+HANDOFF_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HANDOFF_SRAMS = $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeram7_64x256 fakeram_32x46,$(HANDOFF_LIB)/$(macro).lib)
+handoff_libs  = $(foreach vt,LVT RVT SLVT, \
+                  $(HANDOFF_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(HANDOFF_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(HANDOFF_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(HANDOFF_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(HANDOFF_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+                $(HANDOFF_SRAMS)
+
+.PHONY: handoff
+handoff:
+	test -f $(RESULTS_DIR)/6_final.odb || { echo "no routed database"; false; }
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow:SS typical:TT fast:FF; do \
+	  name=$${corner%%:*}; tag=$${corner##*:}; \
+	  case $$tag in SS) libs="$(call handoff_libs,SS)";; TT) libs="$(call handoff_libs,TT)";; FF) libs="$(call handoff_libs,FF)";; esac; \
+	  HANDOFF_CORNER=$$name HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBS="$$libs" \
+	  HANDOFF_DB=$(RESULTS_DIR)/6_final.odb FUNC_SDC=$(abspath $(FUNC_SDC)) \
+	  LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  taskset -c $(FLOW_CPUS) laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/$$name.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$$name.log; exit 1; }; \
+	done
+	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/guanaco_sb.gds
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)
