@@ -9,6 +9,9 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 CONFIG       := signoff/guanaco_sb.toml
 
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
 include tools/flow.mk
 include tools/sim.mk
 include scripts/checks.mk
