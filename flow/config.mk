@@ -9,7 +9,8 @@ export DESIGN_NICKNAME = guanaco_sb
 export PLATFORM        = asap7
 
 # ---------------------------------------------------------------- libraries
-export ASAP7_USE_VT = LVT RVT
+# SLVT is loaded for the core clock tree alone; see DONT_USE_CELLS.
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
@@ -21,16 +22,20 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform sets this list with a plain assignment after reading this
-# file, so only an override holds. DFFHQx4 has no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# file, so only an override holds. DFFHQx4 has no scan twin. No step picks
+# an SLVT cell, and the core clock tree is moved to SLVT by post_cts.tcl.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 export LAYER_PARASITICS_FILE = $(FLOW_SETTINGS)/parasitics.tcl
 export FUNC_SDC              = $(FLOW_SETTINGS)/../constraints/func.sdc
+export SHIFT_SDC             = $(FLOW_SETTINGS)/../constraints/shift.sdc
 export SDC_FILE              = $(FUNC_SDC)
 
 # ---------------------------------------------------------------- floorplan
 OUTLINE_FILE ?= $(FLOW_SETTINGS)/outline.mk
 -include $(OUTLINE_FILE)
+
+export PRE_FLOORPLAN_TCL     = $(FLOW_SETTINGS)/dont_use.tcl
 
 export POST_FLOORPLAN_TCL    = $(FLOW_SETTINGS)/scan_swap.tcl
 export SCAN_EXCLUDE          = *sync_meta*
@@ -59,5 +64,22 @@ export IO_PLACER_V                   = M5
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_SETTINGS)/placed.tcl
 
 # ---------------------------------------------------------------- clock tree
+export PRE_CTS_TCL            = $(FLOW_SETTINGS)/clock_tree.tcl
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_GATE_CELL        = ICGx5_ASAP7_75t_L
+export CLOCK_GATE_SINKS       = 20
+export CLOCK_GATE_SPAN        = 40
 export SKIP_CTS_REPAIR_TIMING = 1
+# Routed input port paths at FF read up to 6 ps less hold slack at
+# sign-off than in the flow, whose reference register differs.
+export HOLD_SLACK_MARGIN      = 10
 export POST_CTS_TCL           = $(FLOW_SETTINGS)/post_cts.tcl
+export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_L
+export SCAN_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_L
+
+# ---------------------------------------------------------------- global route
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SETTINGS)/shift_mode.tcl
+
+# ---------------------------------------------------------------- final report
+export POST_FINAL_REPORT_TCL  = $(FLOW_SETTINGS)/final_timing.tcl

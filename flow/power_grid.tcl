@@ -12,14 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------- standard cell grid
 # M1 and M2 follow the rows, and M5 and M6 form the lower mesh. Narrow M7
 # straps carry it up to M8 and M9, which feed from the block pins on M9 and
-# leave M7 to the signals but for one strap pair in 21.6 um.
+# leave M7 to the signals but for one strap pair in 10.8 um. At 21.6 um the
+# drop reached 2.66% at the tag macros in the cache channel.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.4
 
