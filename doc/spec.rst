@@ -1062,9 +1062,19 @@ and skew outside the schedule is at most 80 ps. Port registers are balanced to
 the mean arrival, within the 30 ps that sign-off allows. The emu_clk and
 cfg_clk trees carry no schedule.
 
+The tree is built from the outputs of the three clock muxes, which stand at
+their clock pins. Every clock gate is an ICGx5 cell, copied for each cluster of
+at most 20 registers within 40 um so that a copy drives its cluster directly.
+The SRAM clock pins hang on the register tree. The core_clk tree is built in
+LVT and its cells are then changed to their SLVT twins, which takes about 40 ps
+off the insertion delay; no other cell is SLVT. In shift mode scan_clk reaches
+every register through all three trees, so the layout's repair times the shift
+mode beside the functional one from the tree onwards.
+
 The placed trial netlist met the cache hit path at L1 with 258 ps to spare and
 missed the stride issue loop by 1.1 ps before any repair, both with ideal
-clocks (run record r03). The macros' offsets change nothing on the issue loop,
+clocks (run record r03). After routing, with extracted parasitics at SS, the
+hit path has about 190 ps to spare and the issue loop 68 ps (run record r05). The macros' offsets change nothing on the issue loop,
 which runs between registers of the issue engine. The schedule therefore holds
 no offset, as listed below. The file ``flow/skew_schedule.tsv`` holds the same
 targets for the flow and the clock checks, and the achieved arrivals are

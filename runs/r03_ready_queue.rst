@@ -53,3 +53,7 @@ the RTL was proved in 12 s. The floorplan check passed all items and failed,
 as it must, on the layout with a host pin moved to the east edge. The early
 sign-off check of the placed DEF passed lock, placement taps, constraints,
 exceptions and constrained endpoints in both modes.
+
+These figures come from a netlist with a trial form of the tag allocator's
+free count, which was later reverted. The committed RTL (39,548 cells) places
+with WNS +27.3 ps and TNS 0 in the landing checks' run on a clean checkout.

@@ -53,6 +53,27 @@ file.
      - not routed
      -
      - 7,470 (57.3%)
+   * - r04
+     - GDS, whole sign-off
+     - 32
+     - +34.1 (shift hold -201.3)
+     - 0
+     - -201.3
+     - 178
+     - 0
+     - 9,162 (59.8%)
+   * - r05
+     - GDS, whole sign-off
+     - 32
+     - +8.5
+     - 0
+     - +2.8
+     - 211
+     - 0
+     - 9,240 (59.4%)
+
+From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
+worst over both modes and all corners.
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
-``r03_ready_queue.rst``.
+``r03_ready_queue.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree.rst``.

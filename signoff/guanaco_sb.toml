@@ -66,11 +66,6 @@ what   = "unread_input"
 names  = ["emu_req_last", "host_rsp_last"]
 reason = "the link counts the four beats of a write and the response assembly the two beats of a response, so the last flags carry nothing new"
 
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a chain enters a later-clocked group"
-
 # ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
@@ -110,9 +105,3 @@ scheme = "other"
 from   = ["u_replay.g_slot[*].data", "u_replay.stamp_error", "u_replay.stamp_seq", "u_replay.stamp_valid"]
 to     = ["u_emu_link.emu_rsp_data", "u_emu_link.emu_rsp_error"]
 reason = "answer slots are written only inside the replay window, which closes at least 10 ns before the load edge, and the link asserts that a slot holding its read stays stable through the answer; set_max_delay bounds the path"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_regs.shadow[156]"]
-to     = ["scan_out"]
-reason = "scan_out carries chain data only in shift mode, where its own budget applies"
