@@ -938,6 +938,10 @@ the synthesized netlist at a starting utilization of 52%. It is derived below.
 The cell area of the netlist at NUM_STREAMS = 32 replaces the estimate of
 7,300 um2 made before synthesis.
 
+The RTL is frozen with this outline: die 143.424 x 226.800 um (32,528.6 um2),
+core 139.104 x 222.480 um (30,947.9 um2). A later RTL change needs a reason
+from a report, a review or a failing test, and keeps the outline.
+
 8.2 Placement
 -------------
 

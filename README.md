@@ -17,7 +17,7 @@ The design is **not signed off**. The whole flow runs from the RTL to GDS and
 the hand-off views, and the whole sign-off run of r05 passes every check but
 the static drop and the crossing search (scan outputs in func mode), which
 stand in `signoff/pending` with their figures, as does the four-state reset
-check of the routed netlist. The RTL is frozen at the outline below. The
+check of the routed netlist. The RTL is frozen with a die of 143.424 x 226.800 um (32,528.6 um2) and a core of 139.104 x 222.480 um. The
 table compares the targets of the specification with run r05 (commit of this
 README unless noted), at SS 0.63 V 100 C unless a corner is named.
 
