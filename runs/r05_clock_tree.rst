@@ -84,3 +84,16 @@ reorder buffer channel; the router still finished with no violation.
 
 The flow now takes about three minutes from synthesis to GDS on eight
 threads. The routed picture is ``routed.png``.
+
+The whole run (``signoff run signoff/guanaco_sb.toml --record``) ended as
+follows; ``runs/signoff.csv`` holds its figures.
+
+.. code-block:: text
+
+   figures: synth_cells=39537 core_area_um2=30948 cell_area_um2=9229.3 power_mw=50.35
+            setup_slack_ns=0.008509 hold_slack_ns=0.002794
+   SIGNOFF FAIL guanaco_sb (not signed off): 25 passed; failed: structure, crossings, ir
+
+The structure failure was a lockup-latch allowance that matched nothing once
+the schedule held no offset (the stitch then needs no lockup latch). With it
+removed, ``--only structure`` passes 7 of 7 items.

@@ -70,7 +70,7 @@ file.
      - +2.8
      - 211
      - 0
-     - 9,240 (59.4%)
+     - 9,229 (59.4%)
 
 From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
 worst over both modes and all corners.
