@@ -57,3 +57,7 @@ exceptions and constrained endpoints in both modes.
 These figures come from a netlist with a trial form of the tag allocator's
 free count, which was later reverted. The committed RTL (39,548 cells) places
 with WNS +27.3 ps and TNS 0 in the landing checks' run on a clean checkout.
+With the flow settings of r05, which keep SLVT cells out of the floorplan
+step's repair, the same RTL places with WNS -28.2 ps and TNS -274.3 ps at
+SS in func, within the 5% allowed at placement; the routed layout of r05
+meets setup with +8.5 ps.
