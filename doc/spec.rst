@@ -80,8 +80,10 @@ in the top under the name given.
 
 The number of stream entries is the top parameter ``NUM_STREAMS``, from 16 to
 32, set to 32. Trial synthesis gave 36,309 cells at 16 streams, 37,516 at 24 and
-39,503 at 32, so no value reaches the estimate of 50,000 cells and 32 lies
-nearest. With the output queue of section 2.3 the netlist has 39,610 cells and
+39,503 at 32, so no value reaches the first estimate of 50,000 cells and 32 lies
+nearest. The planned size of the block is therefore about 40,000 cells at
+``NUM_STREAMS`` = 32, with the first estimate of 50,000 cells given beside it,
+and the cell ceiling of sign-off is 80,000, twice the measured size. With the output queue of section 2.3 the netlist has 39,610 cells and
 15,078 registers. Prefetch coverage follows that choice and throughput does not.
 Nothing else is sized to reach a cell count.
 

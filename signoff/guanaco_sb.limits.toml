@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000          # ceiling: twice the estimate of 50,000 cells
+cells = 80000           # ceiling: twice the measured size of about 40,000 cells
 
 [limits]
 ir_drop_pct = 2.5
@@ -96,3 +96,12 @@ max    = 2.0
 [[goal]]
 figure = "bench_emu_cycles_per_line"
 max    = 4.0
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# 52% starting utilization at RTL freeze: 143.424 x 226.800 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 32528.6
