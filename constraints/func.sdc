@@ -81,8 +81,8 @@ set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_input_delay {*}$emu_outside  0 [get_ports rst_emu_n]
 set_input_delay {*}$cfg_outside  0 [get_ports rst_cfg_n]
 
-# Each reset input is asynchronous and reaches only the first stage of its
-# reset synchronizer. One core period keeps that wire short.
+# Each reset input is asynchronous and reaches only the first stage of a
+# synchronizer. One core period keeps that wire short.
 set_max_delay -ignore_clock_latency $core_period -from $resets
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from $resets

@@ -488,9 +488,8 @@ Configuration written in the register domain reaches the core within 16 core
 cycles plus 4 register cycles. The counters count in the core domain, wrap at
 2\ :sup:`32` and are cleared by a core reset. A read returns a copy that is at
 most 8 register cycles old. LOST is exact when core_clk runs at least three
-times as fast as emu_clk, rst_core_n and rst_emu_n are not low at the same time
-after power-up, and at power-up rst_core_n stays low until rst_emu_n has been
-low for five emulation cycles.
+times as fast as emu_clk and rst_core_n and rst_emu_n are not low at the same
+time after power-up.
 
 6 Ordering where requests meet
 ==============================

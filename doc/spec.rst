@@ -781,13 +781,16 @@ pointer keeps its value through a core reset. In its first cycle out of reset,
 with the writer's ready flag high, the reader adds the distance from its read
 pointer to the synchronized write pointer to the lost count (LOST) and sets its
 read pointer to that write pointer. While the writer's flag is low, the reader
-follows the write pointer without counting. Each side ignores the other's
+follows the write pointer without counting. A reader that leaves reset while
+rst_emu_n is low does the same until rst_emu_n rises, because emu_clk may not yet
+have cleared the writer's flag and pointer. rst_emu_n reaches the reader through
+a 2-flop synchronizer of the core domain for this. Each side ignores the other's
 pointer while the other's ready flag is low and for two cycles after it rises,
 and the writer takes no request while the reader's ready flag is low. A core
 reset with emu_clk stopped therefore leaves the emulator side untouched, and no
 old request is sent to the host again (DR-9).
 
-LOST is exact only under the three conditions that *Guanaco-SB interface*,
+LOST is exact only under the two conditions that *Guanaco-SB interface*,
 section 5.2, places on the clocks and resets. Their reasons are listed below.
 
 * core_clk runs at least three times as fast as emu_clk, so that the reader
@@ -795,10 +798,6 @@ section 5.2, places on the clocks and resets. Their reasons are listed below.
 * rst_core_n and rst_emu_n are not low at the same time after power-up, because
   requests left in the queue while both sides are in reset are counted by
   neither.
-* At power-up rst_core_n stays low until rst_emu_n has been low for five
-  emulation cycles. The read pointer is unknown until its first catch-up, and
-  the writer must then be closed so that the reader follows it without
-  counting.
 
 5.3.2 Emulation reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -874,8 +873,8 @@ has no hold check.
      - held data with a toggle handshake
      - one period of the receiving clock
    * - reset inputs
-     - into each domain
-     - reset synchronizer
+     - into each domain, and rst_emu_n into the request queue reader
+     - reset synchronizer, 2-flop synchronizer
      -
 
 A bound of 1 ns keeps the bits of a Gray value within one core cycle of each
@@ -1273,7 +1272,8 @@ The runs are selected with ``+test=NAME`` and listed below.
        after
    * - reset_sweep
      - resets at the minimum length of 8 cycles, alone and together, from a
-       random start state, started in each cycle of a transfer between clocks
+       random start state, from power-up with all three released together, and
+       started in each cycle of a transfer between clocks
    * - emu_speed
      - emu_clk at 25 MHz and at 10 MHz, stopped and restarted
    * - streams

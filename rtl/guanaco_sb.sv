@@ -196,20 +196,21 @@ module guanaco_sb
   );
 
   sb_req_fifo u_req_fifo (
-    .wr_clk        (emu_clk_int),
-    .wr_rst_n      (emu_rst_n),
-    .rd_clk        (core_clk_int),
-    .rd_rst_n      (core_rst_n),
-    .scan_en       (scan_en),
-    .wr_side_ready (link_ready),
-    .wr_valid      (fifo_wr_valid),
-    .wr_ready      (fifo_wr_ready),
-    .wr_word       (fifo_wr_word),
-    .rd_side_ready (core_ready),
-    .rd_valid      (req_valid),
-    .rd_ready      (req_ready),
-    .rd_word       (req_word),
-    .lost_count    (lost_count)
+    .wr_clk         (emu_clk_int),
+    .wr_rst_n       (emu_rst_n),
+    .wr_rst_async_n (rst_emu_n),
+    .rd_clk         (core_clk_int),
+    .rd_rst_n       (core_rst_n),
+    .scan_en        (scan_en),
+    .wr_side_ready  (link_ready),
+    .wr_valid       (fifo_wr_valid),
+    .wr_ready       (fifo_wr_ready),
+    .wr_word        (fifo_wr_word),
+    .rd_side_ready  (core_ready),
+    .rd_valid       (req_valid),
+    .rd_ready       (req_ready),
+    .rd_word        (req_word),
+    .lost_count     (lost_count)
   );
 
   // ==========================================================================

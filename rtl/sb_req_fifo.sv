@@ -7,6 +7,7 @@ module sb_req_fifo
 (
   input  logic                      wr_clk,
   input  logic                      wr_rst_n,
+  input  logic                      wr_rst_async_n,
   input  logic                      rd_clk,
   input  logic                      rd_rst_n,
   input  logic                      scan_en,
@@ -150,6 +151,8 @@ module sb_req_fifo
   logic [1:0]          wr_open_history;
   logic                writer_live;
   logic                writer_was_live;
+  logic                wr_rst_at_rd_n;
+  logic                writer_unknown;
   logic                rd_aligned;
   logic                follow;
   logic [PTR_BITS-1:0] rd_fill;
@@ -171,14 +174,33 @@ module sb_req_fifo
     .q   (wr_open_at_rd)
   );
 
-  assign writer_live = wr_open_at_rd && &wr_open_history;
+  sb_sync #(
+    .WIDTH (1)
+  ) u_wr_rst_sync (
+    .clk (rd_clk),
+    .d   (wr_rst_async_n),
+    .q   (wr_rst_at_rd_n)
+  );
+
+  // A reader that leaves reset while rst_emu_n is low cannot trust the
+  // writer's flag or pointer, which emu_clk may not yet have cleared. It
+  // treats the writer as closed until rst_emu_n has risen.
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_q) begin
+      writer_unknown <= !wr_rst_at_rd_n;
+    end else if (wr_rst_at_rd_n) begin
+      writer_unknown <= 1'b0;
+    end
+  end
+
+  assign writer_live = wr_open_at_rd && &wr_open_history && !writer_unknown;
   assign rd_fill     = from_gray(wr_gray_at_rd) - rd_bin;
   assign rd_valid    = rd_rst_q && rd_open && writer_live && rd_fill != '0;
   assign pop         = rd_valid && rd_ready;
 
   // The read pointer follows the write pointer while the writer is closed,
   // and jumps to it once when the reader leaves reset with the writer open.
-  assign follow = rd_rst_q && (!wr_open_at_rd || !rd_aligned);
+  assign follow = rd_rst_q && (!wr_open_at_rd || !rd_aligned || writer_unknown);
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_q) begin
@@ -194,7 +216,7 @@ module sb_req_fifo
       if (follow) begin
         rd_aligned      <= 1'b1;
         writer_was_live <= 1'b0;
-        if (writer_was_live || (wr_open_at_rd && !rd_aligned)) begin
+        if (!writer_unknown && (writer_was_live || (wr_open_at_rd && !rd_aligned))) begin
           lost_count <= rd_fill;
         end
       end else if (writer_live) begin

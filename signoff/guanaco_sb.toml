@@ -74,7 +74,7 @@ reason = "the link counts the four beats of a write and the response assembly th
 scheme = "reset"
 from   = ["rst_core_n", "rst_emu_n", "rst_cfg_n"]
 modes  = ["func"]
-reason = "each domain's reset passes its own two-flop reset synchronizer"
+reason = "each reset input reaches only two-flop synchronizers: its own domain's reset synchronizer, and for rst_emu_n also a plain synchronizer that tells the request queue reader in core_clk whether the writer is still in reset"
 
 [[crossing]]
 scheme = "synchroniser"

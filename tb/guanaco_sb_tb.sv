@@ -330,6 +330,25 @@ module guanaco_sb_tb;
     register_read(REG_STREAM_EN, value);
   endtask
 
+  // All three resets are released after 8 cycles of their own clocks, so the
+  // core leaves reset long before emu_clk has cleared the emulation side. No
+  // request has been made, so LOST must read 0.
+  task automatic power_up_together();
+    logic [31:0] value;
+    fork
+      u_core_reset.release_after(8);
+      u_emu_reset.release_after(8);
+      u_cfg_reset.release_after(8);
+    join
+    wait_ready(5000.0);
+    register_read(REG_ID, value);
+    register_read(REG_STREAM_EN, value);
+    register_read(REG_LOST, value);
+    check_count++;
+    if (value != 32'd0)
+      mismatch($sformatf("LOST reads %0d after a power-up with the resets released together", value));
+  endtask
+
   task automatic drain(realtime limit);
     realtime give_up = $realtime + limit;
     u_host.release_held();
@@ -1897,7 +1916,7 @@ module guanaco_sb_tb;
     int          core_offsets[12]   = '{0, 1, 2, 3, 4, 5, 7, 10, 15, 25, 45, 80};
     int          config_offsets[17] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 12, 16, 20, 24, 28, 32, 36, 40};
     time_limit = 120000.0;
-    bring_up(8, 8, 8);
+    power_up_together();
     u_host.set_demand_latency(8, 30);
     u_emu.set_pace(0, 0);
     stream_init(0, 8'h68, 32'h0740_0000, 1);
