@@ -102,7 +102,7 @@ tools-present:
 	done
 
 # ---------------------------------------------------------------- hand-off views
-# One laypnr session for each corner, so that no view takes another
+# One laypnr session for each mode and corner, so that no view takes another
 # corner's delays.
 HANDOFF_DIR   = $(abspath $(BUILD_DIR))/handoff
 HANDOFF_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -118,17 +118,19 @@ handoff_libs  = $(foreach vt,LVT RVT SLVT, \
 .PHONY: handoff
 handoff:
 	test -f $(RESULTS_DIR)/6_final.odb || { echo "no routed database"; false; }
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	for corner in slow:SS typical:TT fast:FF; do \
-	  name=$${corner%%:*}; tag=$${corner##*:}; \
-	  case $$tag in SS) libs="$(call handoff_libs,SS)";; TT) libs="$(call handoff_libs,TT)";; FF) libs="$(call handoff_libs,FF)";; esac; \
-	  HANDOFF_CORNER=$$name HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBS="$$libs" \
-	  HANDOFF_DB=$(RESULTS_DIR)/6_final.odb FUNC_SDC=$(abspath $(FUNC_SDC)) \
-	  LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  taskset -c $(FLOW_CPUS) laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/$$name.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/$$name.log; exit 1; }; \
+	for mode in func shift; do \
+	  for corner in slow:SS typical:TT fast:FF; do \
+	    name=$${corner%%:*}; tag=$${corner##*:}; \
+	    case $$tag in SS) libs="$(call handoff_libs,SS)";; TT) libs="$(call handoff_libs,TT)";; FF) libs="$(call handoff_libs,FF)";; esac; \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$name HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBS="$$libs" \
+	    HANDOFF_DB=$(RESULTS_DIR)/6_final.odb HANDOFF_SDC=$(abspath constraints)/$$mode.sdc \
+	    LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    taskset -c $(FLOW_CPUS) laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/$${mode}_$$name.log 2>&1 \
+	      || { tail -20 $(HANDOFF_DIR)/$${mode}_$$name.log; exit 1; }; \
+	  done; \
 	done
 	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/guanaco_sb.gds
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
 	ls $(HANDOFF_DIR)
