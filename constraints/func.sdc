@@ -113,12 +113,20 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # ---------------------------------------------------------------- scan pins
 # Nothing drives or samples the scan pins in this mode, so they have no
 # budget, and are bounded like asynchronous pins. The bound keeps chain
-# ends near their pins.
+# ends near their pins. Chains 0 to 11 hold core_clk flops, 12 to 14
+# emu_clk flops and 15 cfg_clk flops, as the scan stitch allots them, so
+# each scan pin is timed against the clock of its own chain.
 set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 
-set_input_delay  {*}$core_outside 0 $scan_inputs
-set_output_delay {*}$core_outside 0 $scan_outputs
+foreach {outside chains} [list $core_outside {0 1 2 3 4 5 6 7 8 9 10 11} \
+                               $emu_outside  {12 13 14} \
+                               $cfg_outside  {15}] {
+  foreach chain $chains {
+    set_input_delay  {*}$outside 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside 0 [get_ports "scan_out\[$chain\]"]
+  }
+}
 
 # scan_en is 0, so no flop captures scan_in in this mode.
 set_max_delay -ignore_clock_latency $core_period -from $scan_inputs

@@ -55,6 +55,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY                 = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
 export SCAN_CHAINS                   = 16
+# Chains by domain, in order of chain number, near the shares of the scan
+# flops (11,825 core, 2,864 emulator and 365 register port flops). The
+# functional constraints time each scan pin against its chain's clock.
+export SCAN_CHAIN_DOMAINS            = core_clk 12 emu_clk 3 cfg_clk 1
 export SCAN_LOCKUP_CELL              = DLLx1_ASAP7_75t_L
 export SCAN_BUFFER_CELL              = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT            = 20

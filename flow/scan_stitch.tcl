@@ -98,25 +98,22 @@ proc group_offset {name schedule} {
 }
 
 # ---------------------------------------------------------------- chains per domain
-# Every domain gets at least one chain, and the rest follow the flop count
-# by largest remainder.
-set total 0
-dict for {domain insts} $members {
-  incr total [llength $insts]
-}
+# Each domain holds a fixed range of chain numbers, in the order given, so
+# that the functional constraints can time every scan pin against the clock
+# of its own chain.
+set chain_count [dict create]
 set given 0
-set shares {}
-dict for {domain insts} $members {
-  set share [expr {double($::env(SCAN_CHAINS)) * [llength $insts] / $total}]
-  set count [expr {max(1, int($share))}]
+foreach {domain count} $::env(SCAN_CHAIN_DOMAINS) {
+  if {![dict exists $members $domain]} {
+    error "scan stitch: no scan flops in $domain"
+  }
   dict set chain_count $domain $count
   incr given $count
-  lappend shares [list $domain [expr {$share - int($share)}]]
 }
-foreach entry [lsort -real -decreasing -index 1 $shares] {
-  if {$given >= $::env(SCAN_CHAINS)} break
-  dict incr chain_count [lindex $entry 0]
-  incr given
+dict for {domain insts} $members {
+  if {![dict exists $chain_count $domain]} {
+    error "scan stitch: $domain has no chains"
+  }
 }
 if {$given != $::env(SCAN_CHAINS)} {
   error "scan stitch: $given chains for $::env(SCAN_CHAINS) scan ports"
@@ -127,9 +124,9 @@ if {$given != $::env(SCAN_CHAINS)} {
 # chain runs north through the west half of its strip and back south
 # through the east half, so that it starts and ends at the south edge.
 set chains {}
-dict for {domain insts} $members {
+foreach {domain count} $::env(SCAN_CHAIN_DOMAINS) {
+  set insts  [dict get $members $domain]
   set placed [lsort -integer -index 1 [lmap inst $insts {concat [list $inst] [centre $inst]}]]
-  set count  [dict get $chain_count $domain]
   set length [expr {double([llength $placed]) / $count}]
   for {set strip 0} {$strip < $count} {incr strip} {
     set part [lrange $placed [expr {round($strip * $length)}] [expr {round(($strip + 1) * $length) - 1}]]
@@ -140,7 +137,6 @@ dict for {domain insts} $members {
     lappend chains [list $x $domain [lmap entry [concat $up $down] {lindex $entry 0}]]
   }
 }
-set chains [lsort -integer -index 0 $chains]
 
 # ---------------------------------------------------------------- stitching
 # The chains invert at every SDFH, which has QN only. A lockup latch,
