@@ -960,12 +960,13 @@ below.
        table
    * - west centre
      - the two reorder buffer macros stacked, mirrored so that their pins face
-       east toward the cache and the replay scheduler, with host data crossing
-       them on M5 to M7
+       east across a channel toward the cache and the replay scheduler, with
+       host data crossing them on M5 to M7
    * - centre
-     - the cache cluster, two rows of two data macros mirrored in pairs with
-       their pins facing a shared vertical channel, which holds the four tag
-       macros and the L1 compare logic
+     - the cache cluster, two columns of two data macros with every data pin
+       facing west. The west column faces the reorder buffer across its
+       channel, and the east column faces the cache channel, which holds the
+       four tag macros and the L1 compare logic
    * - north of the cluster
      - the prefetcher and the restart table macro
    * - east band
@@ -974,11 +975,22 @@ below.
      - the register port and the scan logic
 
 The cache cluster is two data macros wide (2 x 16.72 um) with a channel of about
-20 um for the tag macros (14.63 um wide) and the L1 logic, about 53 um in all,
-and two macros tall (2 x 84.0 = 168 um). The reorder buffer stack is 33.25 um
-wide and 93.6 um tall. Together they leave about 53 um of the width for the west
-and east bands and the gaps between, and 54 um of the height for the prefetcher
-north of the cluster and the register band south of it.
+18 um for the tag macros (14.63 um wide) and the L1 logic, and two macros tall
+(2 x 84.0 um with 10.8 um between). The reorder buffer stack is 33.25 um wide
+and 104.4 um tall. The cell area left across the width is shared out as follows:
+22% to the host band, 24% to the reorder buffer channel, 14% and 18% to the
+west and east halves of the cache channel, and the rest to the emulator band.
+
+The reorder buffer puts 256 read and 256 write pins on two stretches of 12.2 um
+of its edge, one on every M4 track. Facing the west data column away from the
+reorder buffer, as first planned, sent the 512-bit line from those macros and
+the fill data into them across the column on M6, the only horizontal layer over
+a macro, and global routing overflowed in the reorder buffer channel (run r05).
+With the west column facing the reorder buffer, the wider channel, a placement
+density of 55% and a soft placement blockage of 6.48 um in front of each
+reorder buffer bus and 3.24 um in front of each data macro bus, the overflow
+fell from 211 to 38 (run r06). The decision and the runs behind it are in the
+run record.
 
 8.3 Pins
 --------
@@ -1014,45 +1026,82 @@ and on M5 on the south edge.
 8.4 Power grid and IR drop
 --------------------------
 
-Signals route on M1 to M7. The grid has rails on M1 and M2, a lower mesh that
-joins the rails and the macro supply pins, and straps on M8 and M9 fed at the M9
-supply pins of the block. Static drop must stay within 2.5% of 0.63 V, which is
-15.75 mV on each rail, for macros and cells together. The macro share is listed
-below.
+Signals route on M2 to M7. Static drop must stay within 2.5% of 0.63 V, which
+is 15.75 mV on each rail, at SS, for macros and cells together. The block is
+one flat level, and the whole limit applies to it. The grid is listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 20 25
+   :widths: 18 22 20 40
 
-   * - Macro
-     - Count
-     - Each (mW)
-     - Total (mW)
-   * - fakeram_256x128
-     - 4
-     - 1.5
-     - 6.0
-   * - fakeram7_64x256
-     - 2
-     - 1.5
-     - 3.0
-   * - fakeram7_64x28
-     - 4
-     - 0.4
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - lower mesh, joins the rails and the macro pins
+   * - M5 over tag and restart macros
+     - 0.216
+     - 1.08
+     - macro grid, one pair astride the middle of the pins
+   * - M6
+     - 0.288
+     - 5.4
+     - lower mesh
+   * - M7
+     - 0.544
+     - 10.8
+     - straps to M8, 10.1% of M7
+   * - M8, M9
      - 1.6
-   * - fakeram_32x46
-     - 1
-     - 0.4
-     - 0.4
-   * - Total
-     - 11
-     -
-     - 11.0
+     - 10.8
+     - upper straps, fed at the M9 pins of the block
 
-The macros draw 11.0 mW, about 17.5 mA at 0.63 V, concentrated in the cache
-cluster and the reorder buffer stack. The cell power is taken from the activity
-of the workload run once the first placement exists. The block is one flat
-level, and the whole limit applies to it.
+The macro views give 3.2 mW for each tag and restart macro and 4.3 mW for each
+data and reorder buffer macro at SS, 42.0 mW in all. The drop analysis takes a
+macro's current in at the middle of its M4 supply pins, so a tag macro puts
+about 5.1 mA into 88 um2. That current sets the grid, because the cells draw
+far less per area.
+
+The drop at a tag macro has two parts. The local part runs along the 96 nm M4
+pin to the nearest M5 strap and down the V4 cut of 11.8 ohm. With M5 at 5.4 um
+the pin carried about 0.65 mA for 0.9 um, some 3 mV, and the cut about 0.5 mA.
+The macro grid puts an M5 pair 0.17 and 0.38 um from the middle and more
+straps at 1.08 um, and its straps are wide enough for two cuts at each
+crossing. The position part runs along M7 to the nearest M8 strap. With M8 at
+21.6 um that was up to 10.8 um of M7 carrying up to 2.6 mA, and the four tag
+macros read 14.3 to 18.0 mV by their distance from M8. Signals end at M7, so M8
+and M9 take the M7 pitch of 10.8 um and the run along M7 is at most 5.4 um.
+The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (SS)
+     - r05 grid
+     - present grid (r06)
+   * - worst VDD drop, at a tag macro
+     - 18.0 mV (2.86%)
+     - 10.7 mV (1.69%)
+   * - worst VSS drop, at a tag macro
+     - 14.9 mV (2.36%)
+     - 9.4 mV (1.49%)
+   * - spread over the four tag macros (VDD)
+     - 14.3 to 18.0 mV
+     - 10.61 to 10.67 mV
+   * - worst cell (VDD)
+     - 11.0 mV
+     - 5.4 mV
+
+The remaining drop at the tag macros is local, at the V4 and V5 cuts above
+the pins. The chip must budget its own drop on top of the block's.
 
 9 Clock tree and skew schedule
 ==============================
@@ -1261,7 +1310,8 @@ The runs are selected with ``+test=NAME`` and listed below.
        review cases
    * - host_faults
      - host errors on prefetch and demand tags, a late host with error answers
-       on time, a host pause followed by a full burst
+       on time, the close of the replay window swept in steps of 1 ns, a host
+       pause followed by a full burst, every tag held with one let go
    * - reset_core
      - rst_core_n alone in mid-traffic, emu_clk stopped across a core reset,
        an access in the first cycle after
@@ -1297,10 +1347,10 @@ bits, in-flight table and fill buffer, and only the stalls and bypasses of
 section 2. Both reduce the prefetcher to candidates offered at any time and the
 cache to one set, and leave out the answer timing of section 2.6 and the resets,
 which the bench runs cover. The pipeline model checks the attach of section 2.1
-(C2). It still returns a read that finds no free tag at L2 to L0 through a
-queue of two, whereas the RTL reserves the tag at L0 (C6), so the model does
-not check the reservation. Each counterexample becomes a case of the coherence
-run.
+(C2) and the tag reservation at L0 with its one-cycle-old counts (C6), with
+tags freed at their fill rather than when no queued read refers to them and
+with no tags kept for demand reads. Each counterexample becomes a case of the
+coherence run, or of the host_faults run for the tag reservation.
 
 11.4 Sign-off
 -------------

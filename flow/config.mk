@@ -41,8 +41,10 @@ export POST_FLOORPLAN_TCL    = $(FLOW_SETTINGS)/scan_swap.tcl
 export SCAN_EXCLUDE          = *sync_meta*
 
 export MACRO_PLACEMENT_TCL   = $(FLOW_SETTINGS)/macros.tcl
+# Rows stop 2.16 um short of the macros' east and west edges, so that the
+# wires leaving the pins there do not share their gcells with cell wiring.
 export MACRO_PLACE_HALO      = 1.08 1.08
-export MACRO_ROWS_HALO_X     = 1.08
+export MACRO_ROWS_HALO_X     = 2.16
 export MACRO_ROWS_HALO_Y     = 1.08
 
 export PDN_TCL               = $(FLOW_SETTINGS)/power_grid.tcl
@@ -52,7 +54,11 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # ---------------------------------------------------------------- placement
-export PLACE_DENSITY                 = 0.62
+# Cells spread to 52% leave the macro channels room for the buses that
+# leave the macros (0.62 overflowed global routing there).
+export PLACE_DENSITY                 = 0.52
+export ESCAPE_BAND_ROB               = 6.48
+export ESCAPE_BAND_DATA              = 3.24
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
 export SCAN_CHAINS                   = 16
 # Chains by domain, in order of chain number, near the shares of the scan

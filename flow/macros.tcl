@@ -9,9 +9,10 @@ set core_ly [ord::dbu_to_microns [$core yMin]]
 set core_ux [ord::dbu_to_microns [$core xMax]]
 set core_uy [ord::dbu_to_microns [$core yMax]]
 
-# Neighbours stand three rows of 2.16 um apart, which leaves room for both
-# halos and for the pins that meet between two rows of macros.
-set gap 6.48
+# Neighbours stand five rows of 2.16 um apart, which leaves room for both
+# halos, for the address pins that meet between two macros of a stack and
+# for the wiring that crosses the stack between them.
+set gap 10.8
 
 proc macros_of {master} {
   set found {}
@@ -75,14 +76,15 @@ set core_width  [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 set free_width  [expr {$core_width - $rob_width - 2 * $data_width - $tag_width}]
 
-set host_band     [expr {0.24 * $free_width}]
-set rob_channel   [expr {0.16 * $free_width}]
-set cache_half    [expr {0.19 * $free_width}]
+set host_band     [expr {0.22 * $free_width}]
+set rob_channel   [expr {0.24 * $free_width}]
+set cache_west    [expr {0.14 * $free_width}]
+set cache_east    [expr {0.18 * $free_width}]
 
 set rob_x         [expr {$core_lx + $host_band}]
 set data_west_x   [expr {$rob_x + $rob_width + $rob_channel}]
-set tag_x         [expr {$data_west_x + $data_width + $cache_half}]
-set data_east_x   [expr {$tag_x + $tag_width + $cache_half}]
+set tag_x         [expr {$data_west_x + $data_width + $cache_west}]
+set data_east_x   [expr {$tag_x + $tag_width + $cache_east}]
 set channel_mid_x [expr {$tag_x + $tag_width / 2}]
 
 # ---------------------------------------------------------------- rows
@@ -103,13 +105,15 @@ place_on_grid [lindex $rob 0] $rob_x $rob_y MY
 place_on_grid [lindex $rob 1] $rob_x [expr {$rob_y + $rob_height + $gap}] R180
 
 # ---------------------------------------------------------------- cache data
-# Two rows of two, mirrored so that every data pin faces the channel between
-# the columns. The north row is turned upside down, so that the address and
-# control pins of all four lie near the tag macros and the L1 compare.
+# Two rows of two. The west column faces the reorder buffer across its
+# channel, so that half of the read data and fill data stays out of the
+# single horizontal layer over the macros. The east column faces the tag
+# macros. The north row is turned upside down, so that the address and
+# control pins of each column meet in the middle.
 set north_y [expr {$cluster_y + $data_height + $gap}]
-place_on_grid [lindex $data 0] $data_west_x $cluster_y MY
+place_on_grid [lindex $data 0] $data_west_x $cluster_y R0
 place_on_grid [lindex $data 1] $data_east_x $cluster_y R0
-place_on_grid [lindex $data 2] $data_west_x $north_y   R180
+place_on_grid [lindex $data 2] $data_west_x $north_y   MX
 place_on_grid [lindex $data 3] $data_east_x $north_y   MX
 
 # ---------------------------------------------------------------- cache tags
@@ -127,3 +131,43 @@ foreach {west east} $tags {
 # ---------------------------------------------------------------- restart table
 set restart_y [expr {$cluster_y + $cluster_height + $gap}]
 place_on_grid [lindex $restart 0] [expr {$channel_mid_x - $restart_width / 2}] $restart_y R0
+
+# ---------------------------------------------------------------- pin escape
+# The read and write buses leave the macros on every M4 track of a short
+# stretch of edge (256 pins in 12.2 um on the reorder buffer), which fills
+# the horizontal tracks beside it. Cells are kept out of a band in front
+# of each bus, so that its wires can turn north and south before other
+# wiring joins them. The band is soft, since the row end caps stand in it.
+proc keep_clear {inst bus depth} {
+  set block [ord::get_db_block]
+  set y_min {}
+  set y_max {}
+  foreach iterm [$inst getITerms] {
+    if {![string match "$bus\\\[*" [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    lappend y_min [$box yMin]
+    lappend y_max [$box yMax]
+  }
+  set box    [$inst getBBox]
+  set margin [ord::microns_to_dbu 0.54]
+  set depth  [ord::microns_to_dbu $depth]
+  if {[$inst getOrient] in {MY R180}} {
+    set x_low  [$box xMax]
+    set x_high [expr {[$box xMax] + $depth}]
+  } else {
+    set x_low  [expr {[$box xMin] - $depth}]
+    set x_high [$box xMin]
+  }
+  set blockage [odb::dbBlockage_create $block $x_low [expr {[tcl::mathfunc::min {*}$y_min] - $margin}] \
+                   $x_high [expr {[tcl::mathfunc::max {*}$y_max] + $margin}]]
+  $blockage setSoft
+}
+
+foreach inst $rob {
+  keep_clear $inst rd_out $::env(ESCAPE_BAND_ROB)
+  keep_clear $inst wd_in  $::env(ESCAPE_BAND_ROB)
+}
+foreach inst $data {
+  keep_clear $inst rd_out $::env(ESCAPE_BAND_DATA)
+  keep_clear $inst wd_in  $::env(ESCAPE_BAND_DATA)
+}

@@ -171,16 +171,16 @@ foreach inst $rob {
 }
 item reorder_buffer $rob_east "pins of both reorder buffer macros face east"
 
+# The west column faces the reorder buffer across its channel, and the east
+# column faces the tag macros.
 set data_x  [lmap inst $data {centre_x $inst}]
-set channel [expr {([tcl::mathfunc::min {*}$data_x] + [tcl::mathfunc::max {*}$data_x]) / 2}]
 set facing  [expr {[llength $data] == 4}]
 foreach inst $data {
-  set side [expr {[centre_x $inst] < $channel ? "east" : "west"}]
-  if {[pin_side $inst] ne $side} {
+  if {[pin_side $inst] ne "west"} {
     set facing 0
   }
 }
-item cache_data $facing "pins of the four data macros face the channel between their columns"
+item cache_data $facing "pins of the four data macros face west"
 
 set inside [expr {[llength $tags] == 4}]
 foreach inst $tags {
