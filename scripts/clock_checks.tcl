@@ -325,9 +325,45 @@ if {[catch {
               [lindex $earliest 0] [ps [lindex $earliest 1]] [lindex $latest 0] [ps [lindex $latest 1]]]
     }
 
+    # hard paths of the schedule
+    # The L1 hit path runs from the tag macros' clock pins into the data
+    # macros. Its slack at SS is also how much later the tag macros' data may
+    # arrive before the path needs an offset.
+    set tag_clocks  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_64x28"] -filter "name == clk"]
+    set data_pins   [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "direction == input && name != clk"]
+    set issue_clock {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      if {[string match u_prefetch.u_issue.* [get_full_name $pin]]} {
+        lappend issue_clock $pin
+      }
+    }
+    set issue_data {}
+    foreach pin [all_registers -edge_triggered -data_pins] {
+      if {[string match u_prefetch.u_issue.* [get_full_name $pin]]} {
+        lappend issue_data $pin
+      }
+    }
+    set hard {}
+    foreach {label from to} [list "L1 hit path" $tag_clocks $data_pins "stride issue loop" $issue_clock $issue_data] {
+      set path [lindex [find_timing_paths -from $from -to $to -path_delay max -scenes SS -sort_by_slack] 0]
+      if {$path eq ""} {
+        error "no $label found"
+      }
+      set slack [sta::time_sta_ui [$path slack]]
+      item "$label slack SS" [ps $slack] ">= 0 ps" [expr {$slack >= 0}]
+      lappend hard $label $slack
+    }
+
     # hand-off file
     set handoff [open $::env(CHECK_HANDOFF) w]
-    puts $handoff "group\ttarget_ps\tachieved_ss_ps\tachieved_ff_ps\treason"
+    puts $handoff "# [file tail $::env(CHECK_HANDOFF)] : achieved core_clk arrivals of the skew schedule"
+    puts $handoff "# Written by scripts/clock_checks.tcl from [file tail $::env(CHECK_DESIGN)], parasitics $parasitics."
+    puts $handoff "# Arrivals in ps against the mean arrival at the port registers, at SS and FF."
+    foreach {label slack} $hard {
+      puts $handoff [format "# %s slack at SS: %+.1f ps" $label $slack]
+    }
+    puts $handoff [format "# The tag macros' data may arrive %.1f ps later at SS before the L1 hit path needs an offset." [lindex $hard 1]]
+    puts $handoff "group\tclock\ttarget_ps\tachieved_ss_ps\tachieved_ff_ps\treason"
     foreach group $groups {
       lassign $group group_name patterns target reason
       set figures [lmap corner $corners {
@@ -337,7 +373,7 @@ if {[catch {
           format %+.1f $achieved($group_name,$corner)
         }
       }]
-      puts $handoff [join [list $group_name [format %+.0f $target] {*}$figures $reason] \t]
+      puts $handoff [join [list $group_name $scheduled_clock [format %+.0f $target] {*}$figures $reason] \t]
     }
     close $handoff
     puts "note: $mode achieved arrivals written to $::env(CHECK_HANDOFF)"
