@@ -33,7 +33,7 @@ SIM_PERIOD_NS   ?= 1.0
 SIM_SEED        ?= 1
 
 # ---------------------------------------------------------------- Verilator
-SIM_DIR         ?= build/sim
+SIM_DIR         ?= $(BUILD_DIR)/sim
 SIM_VERILATOR   ?= verilator
 SIM_VFLAGS      ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-SPECIFYIGN -Wno-ZERODLY --top-module $(SIM_TOP)
@@ -65,9 +65,9 @@ sim: $(SIM_BINARY)
 
 # ---------------------------------------------------------------- random start
 # Flops, memories and bench variables start at random, as in the gate-level
-# runs. Assertions are left out as they are in a netlist: those of the design
-# are gated by a retimed reset that itself starts unknown, so they may fire
-# in the first cycles, before the reset has acted.
+# runs, with every assertion on. The bench switches the assertions on only
+# after the fourth edge of each clock, once the resets have passed their
+# synchronizers.
 SIM_SEEDS       ?= 11 12 13 14 15 16
 SIM_X_BINARY    := $(SIM_DIR)/verilator_x/V$(SIM_TOP)
 
@@ -83,7 +83,7 @@ sim-random: $(SIM_X_BINARY)
 	  for test in $(SIM_TESTS); do \
 	    case $$test in parity) extra="$(SIM_ARGS_parity)";; *) extra="";; esac; \
 	    log=$(SIM_DIR)/verilator_x/$$test.$$seed.log; \
-	    $(SIM_X_BINARY) +verilator+seed+$$seed +verilator+rand+reset+2 +verilator+noassert \
+	    $(SIM_X_BINARY) +verilator+seed+$$seed +verilator+rand+reset+2 \
 	      +test=$$test $$extra +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	    last=$$(grep -v '^- ' $$log | tail -1); \
 	    printf '%-4s %-14s %s\n' $$seed $$test "$$last"; \
