@@ -1128,7 +1128,10 @@ mode beside the functional one from the tree onwards.
 The placed trial netlist met the cache hit path at L1 with 258 ps to spare and
 missed the stride issue loop by 1.1 ps before any repair, both with ideal
 clocks (run record r03). After routing, with extracted parasitics at SS, the
-hit path has about 190 ps to spare and the issue loop 68 ps (run record r05). The macros' offsets change nothing on the issue loop,
+hit path had about 190 ps to spare and the issue loop 68 ps (run record r05).
+With the west data column turned to face west (section 8.2) the hit path has
+131.7 ps and the issue loop 80.5 ps (run r07). The macros' offsets change
+nothing on the issue loop,
 which runs between registers of the issue engine. The schedule therefore holds
 no offset, as listed below. The file ``flow/skew_schedule.tsv`` holds the same
 targets for the flow and the clock checks, and the achieved arrivals are
@@ -1286,7 +1289,10 @@ after the error limit, and either between them. The model also checks the host
 request order, the tags, the counters and the ready signals around each reset.
 Internal rules that the ports cannot show, such as single use of each macro
 port, the hit latency, the return path range and slot stability, are assertions
-in the design.
+in the design. Each is disabled while the reset of its own domain is asserted.
+The testbench switches all of them on after the fourth edge of every clock,
+because from a random start the synchronized resets are not yet known at the
+first three, and they then stay on in every run, random-start runs included.
 
 11.2 Bench runs
 ---------------
@@ -1306,8 +1312,8 @@ The runs are selected with ``+test=NAME`` and listed below.
        back-to-back requests, and gives the activity for power.
    * - coherence
      - emulator writes and host invalidates racing fills and in-flight reads,
-       read after write, the counterexamples of the protocol models, the
-       review cases
+       read after write, a read of a cached line queued right behind its
+       write, the counterexamples of the protocol models, the review cases
    * - host_faults
      - host errors on prefetch and demand tags, a late host with error answers
        on time, the close of the replay window swept in steps of 1 ns, a host
@@ -1362,3 +1368,52 @@ the netlists, coverage and mutants, equivalence, the crossings, timing, the port
 budgets and the layout. Scripts of the project cover the scan flush through all
 sixteen chains, a four-state simulation in which no control output is unknown
 after reset, and the targets of section 10.3 that the command does not measure.
+
+11.4.1 Mutant survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The function checks of the whole sign-off run of r07 passed, as did a run of
+the bench, coverage and mutants checks alone on the final testbench. The
+testbench caught 29 of the 30 mutants drawn over
+all modules and 19 of the 20 drawn in control logic, and coverage reached 98.7%
+of lines and 97.7% of branches. The table below lists the two survivors of that
+run and the mutant that survived the run before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 30 42
+
+   * - Mutant
+     - Location
+     - Change
+     - Test that kills it, or reason
+   * - 28
+     - ``sb_line_cache.sv``, line 178, in the logic of l1_pending
+     - The way compare of the L0 allocation bypass is stuck at 1, so an
+       allocation to the set that L0 reads marks every way pending in L1.
+     - Survives. It cannot change an output, because the set interlock of
+       section 2.1 keeps a prefetch issue at L2 off the set that L0 reads, so
+       the bypass acts only when L0 holds no lookup, and the L1 flags are then
+       unused. The proof of the mutants check does not decide this within its
+       time. The bench passes with the mutant applied. The assertion
+       alloc_away_from_l0 checks the interlock in every run, but the mutants
+       check removes assertions.
+   * - 96
+     - ``sb_regs.sv``, line 212, enable of the held clock gate
+     - The reset term is stuck at 1, so the held configuration loads in every
+       cfg_clk cycle instead of on a turn of the handshake.
+     - Survives. A register write may then reach the core one handshake round
+       sooner, where the take comes more than one register cycle after its
+       turn, as after a core reset. *Guanaco-SB interface*, section 5.2, bounds
+       only the latest arrival, so no port check can fail it. The real fault
+       is held data that changes while the handshake carries it, which a
+       simulation without delays cannot show. The assertion held_stable catches
+       the mutant in five of the eleven runs, but the mutants check removes
+       assertions.
+   * - 102
+     - ``sb_replay.sv``, line 132, since_change
+     - Bit 2 of the value loaded on a count change is inverted, so the replay
+       window closes four core cycles early.
+     - Killed by host_faults. The last-beat sweep requires data for a last
+       beat up to 23 core cycles after *t + 2T* with the host idle, and the
+       mutant answers the steps at 21 to 23 ns with error.

@@ -356,4 +356,12 @@ module sb_line_cache
   fill_owner_pending : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     alloc_valid && (fill_install || fill_release) |-> !(fill_set == alloc_set && fill_way == alloc_way));
 
+  // The set interlock keeps allocations and clears off the set that L0 reads,
+  // so of the L1 flag updates only those of the fill buffer act on a lookup.
+  alloc_away_from_l0 : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    alloc_valid && tag_read |-> alloc_set != tag_read_set);
+
+  clear_away_from_l0 : assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    clear_valid && clear_ways != '0 && tag_read |-> clear_set != tag_read_set);
+
 endmodule

@@ -345,4 +345,12 @@ module sb_regs
     assign carries[index]  = carry;
   end
 
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // the configuration crosses as held data, so it changes only on a turn
+  held_stable : assert property (@(posedge cfg_clk) disable iff (cfg_rst_q !== 1'b1)
+    !turn |=> $stable(held));
+
 endmodule

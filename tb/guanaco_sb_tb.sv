@@ -239,6 +239,21 @@ module guanaco_sb_tb;
     finish_run();
   end
 
+  // Every reset port is low from time zero, but from a random start the
+  // synchronized resets still show random levels at the first three edges of
+  // their clocks, so the design's disable iff cannot hold its assertions off
+  // there. They are switched on after the fourth edge of every clock, which
+  // is well inside the shortest power-up reset of 8 cycles.
+  initial begin
+    $assertoff;
+    fork
+      repeat (4) @(posedge core_clk);
+      repeat (4) @(posedge emu_clk);
+      repeat (4) @(posedge cfg_clk);
+    join
+    $asserton;
+  end
+
   // Watchdog and early stop
   initial begin
     forever begin
@@ -659,6 +674,24 @@ module guanaco_sb_tb;
     race_cases++;
   endtask
 
+  // A first write behind a stalled host request channel keeps the write
+  // buffer busy, so a second write waits at the queue head with a read of its
+  // line behind it. Once the channel opens, the read reaches L0 right after
+  // the write unless the set interlock holds it, and a read compared before
+  // the clear would return the cached line from before the write.
+  task automatic race_write_read_queued(logic [31:0] line);
+    u_host.stall_forced = 1;
+    u_emu.write(fresh_line(), RACE_SOURCE, u_emu.random_line());
+    u_emu.write(line, RACE_SOURCE, u_emu.random_line());
+    u_emu.read(line, RACE_SOURCE);
+    u_emu.wait_quiet(2000.0);
+    wait_ns(1.0);
+    u_host.stall_forced = 0;
+    wait_answered();
+    break_race_stride();
+    race_cases++;
+  endtask
+
   // Invalidate taken shortly before or after the read is accepted.
   task automatic race_invalidate_read(logic [31:0] line, int offset);
     realtime accept_edge;
@@ -714,6 +747,10 @@ module guanaco_sb_tb;
     cached_line(line, found);
     if (found)
       race_read_write(line);
+
+    cached_line(line, found);
+    if (found)
+      race_write_read_queued(line);
 
     for (int offset = -6; offset <= 2; offset += 2) begin
       cached_line(line, found);
@@ -1065,13 +1102,23 @@ module guanaco_sb_tb;
   endtask
 
   // The last beat of a miss lands one nanosecond later in each step across
-  // the close of the replay window.
+  // the close of the replay window. With the host otherwise idle the return
+  // path takes its shortest three cycles, and in simulation the count
+  // synchronizer never resolves late, so the close is known to a cycle: a
+  // line taken up to 23 core cycles after t+2T must still be answered with
+  // data, which is tighter than the allowance that holds for any traffic.
+  localparam int SWEEP_DATA_CYCLES = 23;
+
   task automatic last_beat_sweep();
     string answers = "";
     for (int offset = 8; offset <= 28; offset++) begin
       logic [31:0] line = fresh_line();
       realtime     accept_edge;
       realtime     give_up;
+      bit          answer_error;
+      give_up = $realtime + 2000.0;
+      while (!u_host.quiet() && $realtime < give_up)
+        @(posedge core_clk);
       u_host.hold_lines[line] = 1;
       plan_edge(accept_edge);
       u_emu.read(line, FRESH_SOURCE);
@@ -1081,7 +1128,12 @@ module guanaco_sb_tb;
       u_host.hold_lines.delete(line);
       u_host.release_line_at(line, accept_edge + 2.0 * u_emu_clock.period + real'(offset));
       settle_emu();
-      answers = {answers, u_model.last_answer(line) == 0 ? "D" : "E"};
+      answer_error = u_model.last_answer(line) != 0;
+      answers      = {answers, answer_error ? "E" : "D"};
+      check_count++;
+      if (answer_error && real'(offset) <= real'(SWEEP_DATA_CYCLES) * u_core_clock.period)
+        mismatch($sformatf("read of line %h with its last beat %0d ns after t+2T and the host idle not answered with data",
+                           line, offset));
     end
     $display("NOTE answers with the last beat 8 to 28 ns after t+2T: %s", answers);
   endtask
@@ -1123,9 +1175,11 @@ module guanaco_sb_tb;
   // responses then return back to back while the queued reads enter the
   // pipeline. The prefetched lines are read afterwards.
   task automatic host_hold_everything();
-    int      demand_held;
-    int      settled;
-    realtime give_up;
+    int          demand_held;
+    int          settled;
+    realtime     give_up;
+    logic [31:0] line;
+    int          headers;
     register_write(REG_PF_TAG_CAP, 32'd127);
     register_write(REG_PF_DISTANCE, 32'd0);
     u_host.hold_prefetch = 1;
@@ -1157,6 +1211,26 @@ module guanaco_sb_tb;
     for (int i = 0; i < 10; i++)
       u_emu.read(fresh_line(), FRESH_SOURCE);
     wait_ns(2000.0);
+
+    // With every tag held and reads waiting at L0, one held line is let go.
+    // Its tag must go to exactly one read, because the next one reaches the
+    // arbiter while the first one's allocation is still missing from the
+    // registered free count.
+    demand_held = u_model.demand_outstanding();
+    check_count++;
+    if (demand_held + u_model.prefetch_outstanding != int'(NUM_HOST_TAGS))
+      mismatch($sformatf("host holding all: %0d of %0d tags held before one is let go",
+                         demand_held + u_model.prefetch_outstanding, int'(NUM_HOST_TAGS)));
+    if (u_host.pick_held(32'h0, 32'hFFFF_FFFF, line)) begin
+      headers = u_host.headers;
+      u_host.release_line_at(line, $realtime + 10.0);
+      wait_ns(1000.0);
+      check_count++;
+      if (u_host.headers != headers + 1)
+        mismatch($sformatf("one tag let go: %0d host reads sent, 1 expected", u_host.headers - headers));
+    end else begin
+      mismatch("host holding all: no held prefetch line to let go");
+    end
     u_host.release_held();
     for (int i = 0; i < 16; i++)
       for (int s = 0; s < 4; s++)
