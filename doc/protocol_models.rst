@@ -15,11 +15,18 @@ the lookup pipeline, the tag allocator and the line cache are written. The
 message model (``model/murphi/sb_messages.m``) treats each message as one atomic
 step and checks the rules of the interface document, sections 3.4, 4.1 and 6.
 The pipeline model (``model/murphi/sb_lookup_pipeline.m``) steps the lookup
-pipeline one core cycle at a time, with the L0 arbiter, the L1 compare, the L2
-decision, the L3 reorder buffer write, the valid and pending flops, the tag
-macro, the in-flight table with poison, the one-line fill buffer and the set
-interlock. A message that a state does not expect stops either model with an
-error.
+pipeline one core cycle at a time, with the L0 arbiter and its tag
+reservation, the L1 compare, the L2 decision, the L3 reorder buffer write, the
+valid and pending flops, the tag macro, the in-flight table with poison, the
+one-line fill buffer and the set interlock. A message that a state does not
+expect stops either model with an error.
+
+The pipeline model merges L0 and L1 into one step, so an operation admitted in
+one cycle is compared in the next and decided in the one after. The compare
+uses the valid and pending flags as they stood at the start of its cycle,
+because the RTL registers them at the end of L0, and it uses the tag macro
+output of the cycle before. Updates that L2 or the fill buffer make in the
+compare cycle are therefore not seen by it.
 
 Each model carries one boolean constant per ordering rule that it checks. With
 every constant true the model must pass. With one constant false the model must
@@ -53,8 +60,9 @@ Both models check the properties listed below.
        end of a run returns to the start state, so it is not taken for one.
    * - Unexpected message
      - A host response for a free tag, a read attached to a completed or
-       reused tag, a fill that finds its way in a state it cannot own, and an
-       overflow of the fill buffer, replay queue or host queue.
+       reused tag, a read or prefetch that finds no free tag at L2, a fill that
+       finds its way in a state it cannot own, and an overflow of the fill
+       buffer or host queue.
 
 3 Size
 ======
@@ -82,6 +90,10 @@ collide.
      - 2 (1)
      - 2 (2)
      - a demand read and a prefetch, or two reads across a write
+   * - Tags kept for demand reads
+     - 0
+     - 0
+     - a reserve of four of 64 tags does not scale to two
    * - Emulator requests
      - 3
      - 3
@@ -103,7 +115,9 @@ collide.
 ====================================
 
 The models pass only with the rules below. The specification states each of
-them, and each is a bench case in the ``coherence`` run.
+them. Rules 1 to 8 are bench cases in the ``coherence`` run, and rules 9 and 10
+in the ``host_faults`` run, which lets one tag go while every tag is held and
+reads wait at L0.
 
 #. A poisoned in-flight entry leaves the address match. A later read of the
    line takes a new tag, and its host read follows the write on the channel.
@@ -126,6 +140,15 @@ them, and each is a bench case in the ``coherence`` run.
 #. The fill buffer writes a line when neither L1 drives the data macros nor L3
    writes the reorder buffer. At the host rate of one response per two cycles
    the model never finds the buffer full when a response completes.
+#. A demand read enters L0 only while the registered count of free tags
+   exceeds the number of tags that the older reads and prefetches in the
+   pipeline may still take. Every read counts, because a hit also takes a tag
+   for its reorder buffer write. A prefetch enters under the same count and
+   under the prefetch cap, both counted with the pipeline. A read at L2 then
+   always finds a free tag and never goes back to L0.
+#. The tag counts are registered, so they lag by one cycle and miss the
+   allocation that L2 made in the cycle before. The arbiter adds that
+   allocation, which sits in L3 by then.
 
 5 Counterexamples
 =================
@@ -156,7 +179,8 @@ given here.
      - 3
      - Write A enters L0 in cycle n with A valid. Read A enters L0 in cycle
        n+1. In cycle n+2 the write clears the way in L2 while the read compares
-       the old valid flop in L1, hits and returns the old line.
+       the old valid flop in L1, hits and returns the old line. A run may print
+       the same sequence with an invalidate in place of the write.
    * - FIX_ATTACH_ON_FILL (pipeline)
      - 4
      - Prefetch A is pending on tag 0. Read A in L1 misses the pending way and
@@ -179,6 +203,17 @@ given here.
      - Invalidate A in L1 matches the pending way. In the next cycle the clear
        in L2 and the fill of tag 0 from the fill buffer meet, the fill wins,
        and the old line stays valid.
+   * - FIX_TAG_RESERVED_AT_L0 (pipeline)
+     - 9
+     - Read A misses and holds tag 0, and prefetch B holds tag 1. Read B
+       enters L0 with no tag free. A parity error clears the pending way of B
+       and poisons its entry, so read B neither hits nor attaches, and it
+       finds no free tag at L2.
+   * - FIX_COUNT_L3_ALLOCATION (pipeline)
+     - 10
+     - Read A holds tag 0. Prefetch B takes tag 1 at L2 in cycle n. In cycle
+       n+1 the registered count still shows one free tag, read C enters L0,
+       and at L2 it finds no free tag.
 
 6 What the models leave out
 ===========================
@@ -190,16 +225,28 @@ so victim choice among four ways, the shared tag write of two issues and the
 drop of a candidate when all four ways are pending are reduced to one way.
 Host errors are checked only in the message model and parity errors only in the
 pipeline model. The pipeline model keeps one host queue in order and leaves
-the demand-first choice to the message model. A read that finds no free tag at
-L2 returns to L0 through a queue of two in the pipeline model, whereas the RTL
-reserves the tag at L0, so that reservation is not checked here. Resets are
-not modelled.
+the demand-first choice to the message model. Resets are not modelled.
+
+The tag reservation is modelled with the registered free count and the
+allocation in L3 as the RTL has them, but with these differences:
+
+* A tag is freed when its fill completes or, for a hit, at the reorder buffer
+  write. The RTL keeps it until no queued read refers to it. The reservation
+  never counts on a release, but a case that needs a tag held longer is not
+  reached here.
+* No tags are kept for demand reads (four of 64 in the RTL), so a prefetch
+  enters under the same free count as a read. The demand reserve is checked by
+  the host_faults run of the testbench instead.
+* The admission rules that do not concern tags are left out: a single demand
+  read in L0 to L2, room in the replay scheduler queue and in the demand and
+  prefetch host queues, and the write buffer.
 
 7 Runs
 ======
 
-The figures below were printed by ``make model`` on two threads, with the
-fixes on (pass) and with one fix off (fail).
+The figures below were printed by ``make model`` on 2026-12-24, with each
+model searched on two threads, with the fixes on (pass) and with one fix off
+(fail). The whole target took 2 minutes 12 seconds, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -218,48 +265,58 @@ fixes on (pass) and with one fix off (fail).
    * - sb_messages
      - FIX_POISON_LEAVES_MATCH
      - fail
-     - 757
+     - 973
      - 0.0
    * - sb_messages
      - FIX_ATTACH_PROMOTES
      - fail
-     - 3,613
+     - 2,166
      - 0.0
    * - sb_lookup_pipeline
      - none
      - pass
-     - 7,173,873
-     - 50.0
+     - 8,481,132
+     - 72.2
    * - sb_lookup_pipeline
      - FIX_INTERLOCK_ALL_UPDATES
      - fail
-     - 144,585
+     - 127,008
      - 0.6
    * - sb_lookup_pipeline
      - FIX_ATTACH_ON_FILL
      - fail
-     - 10,884
+     - 28,557
      - 0.1
    * - sb_lookup_pipeline
      - FIX_PARITY_POISONS
      - fail
-     - 192,953
-     - 0.7
+     - 56,671
+     - 0.3
    * - sb_lookup_pipeline
      - FIX_POISON_LEAVES_MATCH
      - fail
-     - 69,913
-     - 0.3
+     - 20,746
+     - 0.1
    * - sb_lookup_pipeline
      - FIX_TAG_WRITE_AT_ISSUE
      - fail
-     - 5,809
-     - 0.0
+     - 26,178
+     - 0.1
    * - sb_lookup_pipeline
      - FIX_CLEAR_BEATS_FILL
      - fail
-     - 21,286
+     - 10,951
      - 0.1
+   * - sb_lookup_pipeline
+     - FIX_TAG_RESERVED_AT_L0
+     - fail
+     - 56,574
+     - 0.3
+   * - sb_lookup_pipeline
+     - FIX_COUNT_L3_ALLOCATION
+     - fail
+     - 3,004
+     - 0.0
 
 The state counts of the failing runs vary from run to run because two threads
 search at once.

@@ -3,7 +3,7 @@
 # ============================================================================
 
 MODEL_DIR     := model/murphi
-MODEL_BUILD   := build/model
+MODEL_BUILD   ?= $(BUILD_DIR)/model
 MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
 
@@ -58,3 +58,5 @@ model_pipeline: model_messages
 	$(call model_run,sb_lookup_pipeline,FIX_POISON_LEAVES_MATCH,fail)
 	$(call model_run,sb_lookup_pipeline,FIX_TAG_WRITE_AT_ISSUE,fail)
 	$(call model_run,sb_lookup_pipeline,FIX_CLEAR_BEATS_FILL,fail)
+	$(call model_run,sb_lookup_pipeline,FIX_TAG_RESERVED_AT_L0,fail)
+	$(call model_run,sb_lookup_pipeline,FIX_COUNT_L3_ALLOCATION,fail)

@@ -10,6 +10,8 @@ const
   FIX_POISON_LEAVES_MATCH   : true;
   FIX_TAG_WRITE_AT_ISSUE    : true;
   FIX_CLEAR_BEATS_FILL      : true;
+  FIX_TAG_RESERVED_AT_L0    : true;
+  FIX_COUNT_L3_ALLOCATION   : true;
 
 -- ---------------------------------------------------------------- sizes
   NUM_LINES     : 2;
@@ -20,7 +22,6 @@ const
   NUM_OTHER     : 1;
   NUM_PARITY    : 1;
   QUEUE_DEPTH   : 5;
-  REPLAY_DEPTH  : 2;
 
 type
   Line       : 0..NUM_LINES-1;
@@ -31,8 +32,7 @@ type
   OtherCount : 0..NUM_OTHER;
   QueueIndex : 0..QUEUE_DEPTH-1;
   QueueCount : 0..QUEUE_DEPTH;
-  ReplayIndex: 0..REPLAY_DEPTH-1;
-  ReplayCount: 0..REPLAY_DEPTH;
+  TagCount   : 0..NUM_TAGS;
 
   OpKind     : enum { DemandRead, DemandWrite, Invalidate, Prefetch };
   OpState    : enum { Queued, InPipe, Waiting, Done };
@@ -61,11 +61,13 @@ type
     way_match  : boolean;
     match      : boolean;
     match_tag  : Tag;
+    tag        : Tag;
     data       : LineData;
   end;
 
   Entry : record
     busy      : boolean;
+    fetch     : boolean;
     line      : Line;
     prefetch  : boolean;
     poisoned  : boolean;
@@ -87,8 +89,6 @@ var
   inv_taken       : array [Line] of OtherCount;
   inv_done        : array [Line] of OtherCount;
 
-  replay          : array [ReplayIndex] of OpIndex;
-  replay_count    : ReplayCount;
   candidate_valid : boolean;
   candidate_line  : Line;
   prefetches_done : 0..NUM_PREFETCH;
@@ -96,6 +96,10 @@ var
   l1              : Stage;
   l2              : Stage;
   l3              : Stage;
+  l3_allocated    : boolean;
+  l3_prefetch     : boolean;
+  free_seen       : TagCount;
+  prefetch_seen   : TagCount;
   tag_write_due   : boolean;
   tag_write_line  : Line;
 
@@ -145,22 +149,14 @@ begin
   stage.valid := false;
 end;
 
-procedure PushReplay(index: OpIndex);
-begin
-  assert replay_count < REPLAY_DEPTH "replay queue overflow";
-  replay[replay_count] := index;
-  replay_count := replay_count + 1;
-  ops[index].state := Queued;
-end;
-
 function Live(t: Tag; line: Line): boolean;
 begin
-  return entries[t].busy & entries[t].line = line
+  return entries[t].busy & entries[t].fetch & entries[t].line = line
          & (!entries[t].poisoned | !FIX_POISON_LEAVES_MATCH);
 end;
 
-function PrefetchTags(): 0..NUM_TAGS;
-var count: 0..NUM_TAGS;
+function PrefetchTags(): TagCount;
+var count: TagCount;
 begin
   count := 0;
   for t: Tag do
@@ -171,6 +167,35 @@ begin
     endif;
   endfor;
   return count;
+end;
+
+function FreeTags(): TagCount;
+var count: TagCount;
+begin
+  count := 0;
+  for t: Tag do
+    if !entries[t].busy then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- Every read takes a tag at L2, a hit for its reorder buffer write, so any read may allocate.
+function MayAllocate(stage: Stage): 0..1;
+begin
+  if stage.valid & (stage.kind = DemandRead | stage.kind = Prefetch) then
+    return 1;
+  endif;
+  return 0;
+end;
+
+function IsPrefetch(stage: Stage): 0..1;
+begin
+  if stage.valid & stage.kind = Prefetch then
+    return 1;
+  endif;
+  return 0;
 end;
 
 -- The L1 compare result comes too late for the L0 admission, so a read in L1 blocks as if it allocates.
@@ -268,7 +293,46 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
     admit        : boolean;
     t            : Tag;
     found        : boolean;
+    idle         : array [Tag] of boolean;
+    free_now     : TagCount;
+    prefetch_now : TagCount;
+    claimed      : 0..NUM_TAGS+1;
+    read_room    : boolean;
+    prefetch_room: boolean;
+    allocated    : boolean;
+    allocated_pf : boolean;
+    valid_seen   : boolean;
+    pending_seen : boolean;
+    data_seen    : LineData;
   begin
+
+    -- L1 flags
+    -- The L1 compare uses the flags registered at the end of L0, so updates
+    -- made by L2 or the fill buffer in the L1 cycle come too late for it.
+    valid_seen := way_valid;
+    pending_seen := way_pending;
+    undefine data_seen;
+    if way_valid then
+      data_seen := way_data;
+    endif;
+
+    -- tag reservation at L0
+    -- The counts are registered, so they are a cycle old and miss the
+    -- allocation that L2 made in that cycle. The arbiter adds it from L3.
+    for u: Tag do
+      idle[u] := !entries[u].busy;
+    endfor;
+    free_now := FreeTags();
+    prefetch_now := PrefetchTags();
+    claimed := MayAllocate(l1) + MayAllocate(l2);
+    if FIX_COUNT_L3_ALLOCATION & l3_allocated then
+      claimed := claimed + 1;
+    endif;
+    read_room := free_seen > claimed | !FIX_TAG_RESERVED_AT_L0;
+    prefetch_room := free_seen > claimed
+                     & prefetch_seen + IsPrefetch(l1) + IsPrefetch(l2) + (l3_prefetch ? 1 : 0) < PREFETCH_CAP;
+    allocated := false;
+    allocated_pf := false;
 
     -- fill buffer write
     fill_now := false;
@@ -296,9 +360,13 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
     endif;
 
     -- L3 reorder buffer write
+    -- A hit tag is freed at once, although the RTL keeps it until the answer
+    -- slot is loaded. An earlier release only frees tags sooner.
     if l3.valid then
       if l3.kind = DemandRead & l3.hit then
         Answer(l3.op, l3.data);
+        undefine entries[l3.tag];
+        entries[l3.tag].busy := false;
       endif;
     endif;
 
@@ -333,6 +401,24 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
       switch l2.kind
       case DemandRead:
         if l2.hit then
+          found := false;
+          for u: Tag do
+            if !found & idle[u] then
+              found := true;
+              t := u;
+            endif;
+          endfor;
+          if !found then
+            error "read finds no free tag at L2";
+          endif;
+          entries[t].busy := true;
+          entries[t].fetch := false;
+          entries[t].line := l2.line;
+          entries[t].prefetch := false;
+          entries[t].poisoned := false;
+          entries[t].answered := false;
+          l2.tag := t;
+          allocated := true;
         elsif l2.match then
           t := l2.match_tag;
           if FIX_ATTACH_ON_FILL & fill_now & filled = t then
@@ -349,25 +435,27 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
             ops[l2.op].tag := t;
           endif;
         else
+          -- The tag was reserved at L0, so a miss never goes back.
           found := false;
           for u: Tag do
-            if !found & !entries[u].busy then
+            if !found & idle[u] then
               found := true;
               t := u;
             endif;
           endfor;
-          if found then
-            entries[t].busy := true;
-            entries[t].line := l2.line;
-            entries[t].prefetch := false;
-            entries[t].poisoned := false;
-            entries[t].answered := false;
-            ops[l2.op].state := Waiting;
-            ops[l2.op].tag := t;
-            HostPush(false, l2.line, t);
-          else
-            PushReplay(l2.op);
+          if !found then
+            error "read finds no free tag at L2";
           endif;
+          entries[t].busy := true;
+          entries[t].fetch := true;
+          entries[t].line := l2.line;
+          entries[t].prefetch := false;
+          entries[t].poisoned := false;
+          entries[t].answered := false;
+          ops[l2.op].state := Waiting;
+          ops[l2.op].tag := t;
+          HostPush(false, l2.line, t);
+          allocated := true;
         endif;
 
       case DemandWrite, Invalidate:
@@ -389,30 +477,34 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
         endif;
 
       case Prefetch:
-        if l2.way_match | l2.match | way_pending | PrefetchTags() >= PREFETCH_CAP then
+        if l2.way_match | l2.match | way_pending then
         else
           found := false;
           for u: Tag do
-            if !found & !entries[u].busy then
+            if !found & idle[u] then
               found := true;
               t := u;
             endif;
           endfor;
-          if found then
-            entries[t].busy := true;
-            entries[t].line := l2.line;
-            entries[t].prefetch := true;
-            entries[t].poisoned := false;
-            entries[t].answered := false;
-            way_valid := false;
-            way_pending := true;
-            undefine way_data;
-            if FIX_TAG_WRITE_AT_ISSUE then
-              tag_write_due := true;
-              tag_write_line := l2.line;
-            endif;
-            HostPush(false, l2.line, t);
+          if !found then
+            error "prefetch finds no free tag at L2";
           endif;
+          allocated := true;
+          allocated_pf := true;
+          entries[t].busy := true;
+          entries[t].fetch := true;
+          entries[t].line := l2.line;
+          entries[t].prefetch := true;
+          entries[t].poisoned := false;
+          entries[t].answered := false;
+          way_valid := false;
+          way_pending := true;
+          undefine way_data;
+          if FIX_TAG_WRITE_AT_ISSUE then
+            tag_write_due := true;
+            tag_write_line := l2.line;
+          endif;
+          HostPush(false, l2.line, t);
         endif;
       endswitch;
     endif;
@@ -448,10 +540,10 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
         undefine way_data;
         parity_done := parity_done + 1;
       else
-        next.way_match := (way_valid | way_pending) & tag_seen = l1.line;
-        next.hit := way_valid & tag_seen = l1.line;
+        next.way_match := (valid_seen | pending_seen) & tag_seen = l1.line;
+        next.hit := valid_seen & tag_seen = l1.line;
         if next.hit & l1.kind = DemandRead then
-          next.data := way_data;
+          next.data := data_seen;
         endif;
       endif;
       next.match := false;
@@ -466,6 +558,8 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
     if l3.valid & !(l3.kind = DemandRead & l3.hit) then
       ClearStage(l3);
     endif;
+    l3_allocated := allocated;
+    l3_prefetch := allocated_pf;
     l2 := next;
     if !l2.valid then
       ClearStage(l2);
@@ -486,19 +580,7 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
       tag_write_due := false;
       undefine tag_write_line;
     elsif admit then
-      if replay_count > 0 then
-        next.valid := true;
-        next.kind := DemandRead;
-        next.op := replay[0];
-        next.line := ops[replay[0]].line;
-        if replay_count > 1 then
-          replay[0] := replay[1];
-        else
-          undefine replay[0];
-        endif;
-        undefine replay[1];
-        replay_count := replay_count - 1;
-      elsif fifo_head < accepted then
+      if fifo_head < accepted & (ops[fifo_head].kind != DemandRead | read_room) then
         next.valid := true;
         next.kind := ops[fifo_head].kind;
         next.line := ops[fifo_head].line;
@@ -513,7 +595,7 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
           endif;
         endfor;
         inv_taken[next.line] := inv_taken[next.line] + 1;
-      elsif candidate_valid then
+      elsif candidate_valid & prefetch_room then
         next.valid := true;
         next.kind := Prefetch;
         next.line := candidate_line;
@@ -526,6 +608,8 @@ ruleset response: 0..NUM_TAGS; parity: boolean do
     endif;
     l1 := next;
     tag_seen := way_tag;
+    free_seen := free_now;
+    prefetch_seen := prefetch_now;
 
     -- host response into the fill buffer
     response_gap := 0;
@@ -542,7 +626,7 @@ endruleset;
 
 -- ---------------------------------------------------------------- quiescence
 rule "all traffic done"
-  accepted = NUM_OPS & fifo_head = accepted & replay_count = 0
+  accepted = NUM_OPS & fifo_head = accepted
   & forall i: OpIndex do ops[i].state = Done endforall
   & forall t: Tag do !entries[t].busy endforall
   & !l1.valid & !l2.valid & !l3.valid & !fill_valid & !tag_write_due & !candidate_valid
@@ -566,6 +650,10 @@ begin
   prefetches_done := 0;
   others_done := 0;
   parity_done := 0;
+  l3_allocated := false;
+  l3_prefetch := false;
+  free_seen := NUM_TAGS;
+  prefetch_seen := 0;
   way_valid := false;
   way_pending := false;
   way_tag := 0;
@@ -588,14 +676,16 @@ begin
     memory[l].writes := 0;
     memory[l].others := 0;
   endfor;
-  undefine replay;
-  replay_count := 0;
   candidate_valid := false;
   undefine candidate_line;
   prefetches_done := 0;
   ClearStage(l1);
   ClearStage(l2);
   ClearStage(l3);
+  l3_allocated := false;
+  l3_prefetch := false;
+  free_seen := NUM_TAGS;
+  prefetch_seen := 0;
   tag_write_due := false;
   undefine tag_write_line;
   way_valid := false;
@@ -619,7 +709,8 @@ end;
 -- ---------------------------------------------------------------- ownership and data
 invariant "one live entry per line"
   forall a: Tag do forall b: Tag do
-    (a != b & entries[a].busy & entries[b].busy & entries[a].line = entries[b].line)
+    (a != b & entries[a].busy & entries[b].busy & entries[a].fetch & entries[b].fetch
+     & entries[a].line = entries[b].line)
       -> (entries[a].poisoned | entries[b].poisoned)
   endforall endforall;
 
