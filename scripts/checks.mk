@@ -19,6 +19,7 @@ FINAL_NETLIST  ?= $(RESULTS_DIR)/6_final.v
 CLOCK_SPEF     ?=
 SKEW_SCHEDULE  ?= flow/skew_schedule.tsv
 SKEW_HANDOFF   ?= $(CHECKS_DIR)/skew_achieved.tsv
+RUN_NAME       ?= unnamed
 SCAN_NETLIST   ?= $(FINAL_NETLIST)
 RESET_NETLIST  ?=
 RESET_RTL      ?= rtl/sb_pkg.sv $(filter-out rtl/sb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -77,7 +78,7 @@ expect_failure = if $(1) > $(2) 2>&1; then echo "passed on a bad input, see $(2)
 # ---------------------------------------------------------------- clock tree
 # $(call clock_checks,MODE,SDC,SCHEDULE,HANDOFF,WORK)
 clock_checks = { mkdir -p $(5) && \
-               CHECK_MODE=$(1) CHECK_SDC="$(2)" CHECK_SCHEDULE="$(3)" CHECK_HANDOFF="$(4)" CHECK_WORK=$(5) \
+               CHECK_MODE=$(1) CHECK_RUN=$(RUN_NAME) CHECK_SDC="$(2)" CHECK_SCHEDULE="$(3)" CHECK_HANDOFF="$(4)" CHECK_WORK=$(5) \
                CHECK_DESIGN=$(FINAL_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_SPEF="$(CLOCK_SPEF)" \
                CHECK_SS_LIBS="$(strip $(call corner_libs,SS))" CHECK_FF_LIBS="$(strip $(call corner_libs,FF))" \
                CHECK_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CHECK_RC_SCRIPT=flow/parasitics.tcl \

@@ -357,7 +357,8 @@ if {[catch {
     # hand-off file
     set handoff [open $::env(CHECK_HANDOFF) w]
     puts $handoff "# [file tail $::env(CHECK_HANDOFF)] : achieved core_clk arrivals of the skew schedule"
-    puts $handoff "# Written by scripts/clock_checks.tcl from [file tail $::env(CHECK_DESIGN)], parasitics $parasitics."
+    set run [expr {[info exists ::env(CHECK_RUN)] ? $::env(CHECK_RUN) : "unnamed"}]
+    puts $handoff "# Written by scripts/clock_checks.tcl from [file tail $::env(CHECK_DESIGN)] of run $run, parasitics $parasitics."
     puts $handoff "# Arrivals in ps against the mean arrival at the port registers, at SS and FF."
     foreach {label slack} $hard {
       puts $handoff [format "# %s slack at SS: %+.1f ps" $label $slack]
