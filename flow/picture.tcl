@@ -12,4 +12,5 @@ read_def $::env(PICTURE_DEF)
 foreach net {VDD VSS} {
   [[ord::get_db_block] findNet $net] destroySWires
 }
-save_image -resolution 0.1 $::env(PICTURE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution $::env(PICTURE)
