@@ -71,9 +71,37 @@ file.
      - 211
      - 0
      - 9,229 (59.4%)
+   * - r06
+     - GDS, sign-off of layout checks
+     - 32
+     - +42.4
+     - 0
+     - +4.6
+     - 86
+     - 0
+     - 9,295 (59.6%)
+   * - r06a to r06o
+     - global route, floorplan trials
+     - 32
+     - -12.9 to -1.7 (flow, first GR)
+     -
+     -
+     - 1,347 to 27
+     -
+     -
+   * - r07
+     - GDS, whole sign-off
+     - 32
+     - +55.8
+     - 0
+     - +7.8
+     - 27
+     - 0
+     - 9,275 (59.5%)
 
 From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
 worst over both modes and all corners.
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
-``r03_ready_queue.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree.rst``.
+``r03_ready_queue.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree.rst``,
+``r06_grid_and_channels.rst``, ``r07_closure.rst``.
