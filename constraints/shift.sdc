@@ -79,7 +79,7 @@ set resets [get_ports {rst_core_n rst_emu_n rst_cfg_n}]
 set_input_delay {*}$scan_outside 0 $resets
 
 # The reset synchronizers are bypassed, and each reset input reaches only
-# the first stage of its synchronizer, with the bound of the functional mode.
+# the first stages of synchronizers, with the bound of the functional mode.
 set_max_delay -ignore_clock_latency 1000 -from $resets
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from $resets

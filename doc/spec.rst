@@ -1113,7 +1113,7 @@ needs them, because each one costs hold buffers at FF on the paths into the
 later group. Each offset that stays is written with its reason and its
 achieved arrival, each achieved arrival must lie within 20 ps of its target,
 and skew outside the schedule is at most 80 ps. Port registers are balanced to
-the mean arrival, within the 30 ps that sign-off allows. The emu_clk and
+the mean arrival, within the 50 ps that sign-off allows for core_clk. The emu_clk and
 cfg_clk trees carry no schedule.
 
 The tree is built from the outputs of the three clock muxes, which stand at
@@ -1131,11 +1131,11 @@ clocks (run record r03). After routing, with extracted parasitics at SS, the
 hit path had about 190 ps to spare and the issue loop 68 ps (run record r05).
 With the west data column turned to face west (section 8.2) the hit path has
 131.7 ps and the issue loop 80.5 ps (run r07). The macros' offsets change
-nothing on the issue loop,
-which runs between registers of the issue engine. The schedule therefore holds
-no offset, as listed below. The file ``flow/skew_schedule.tsv`` holds the same
-targets for the flow and the clock checks, and the achieved arrivals are
-written beside them at each run.
+nothing on the issue loop, which runs between registers of the issue engine,
+so no group of the schedule serves it. The schedule therefore holds no offset,
+as listed below. The file ``flow/skew_schedule.tsv`` holds the same targets
+for the flow and the clock checks, and the achieved arrivals are written
+beside them at each run.
 
 .. list-table::
    :header-rows: 1
@@ -1150,9 +1150,6 @@ written beside them at each run.
    * - cache data macros and their L1 address register
      - 0
      - the way select is captured in time without a later clock
-   * - stride table entries
-     - 0
-     - the issue loop lies inside the issue engine, so a group offset cannot help it
    * - port registers
      - 0
      - port budgets count from the mean arrival
