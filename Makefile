@@ -42,6 +42,14 @@ ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_3_place_gp.def \
 	  --out $(BUILD_DIR)/signoff/early
 
+# ---------------------------------------------------------------- port timing
+# The port timing tables of the integration notes, from the func views.
+.PHONY: port-timing
+port-timing:
+	python3 scripts/port_timing.py --sdc constraints/func.sdc --run $(RUN_NAME) \
+	  --unread emu_req_last --unread host_rsp_last --own-wire --output doc/port_timing.inc \
+	  SS=$(BUILD_DIR)/handoff/guanaco_sb_func_slow.lib FF=$(BUILD_DIR)/handoff/guanaco_sb_func_fast.lib
+
 # ---------------------------------------------------------------- sign-off
 # Every stage to GDS, the hand-off views, the own checks with their planted
 # faults, and the whole sign-off run. A failing check does not stop the
