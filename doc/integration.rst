@@ -21,9 +21,10 @@ its own host controller port. Nothing is shared between the instances inside
 the block, so each has its own clocks, resets, register port and scan pins at
 its boundary.
 
-The views handed over come from the routed layout of run r07, and every figure
-in these notes names the run that made it. The main figures of the macro are
-listed below.
+The views handed over come from the routed layout of run r08, the release run
+from a clean checkout, whose layout equals that of run r07 byte for byte.
+Every figure in these notes names the run that made it. The main figures of
+the macro are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -34,25 +35,25 @@ listed below.
      - Run
    * - die (LEF size)
      - 143.424 x 226.800 um, 32,528.6 um2
-     - r07
+     - r08
    * - core
      - 139.104 x 222.480 um
-     - r07
+     - r08
    * - SRAM macros
      - 11, 9,149.3 um2
-     - r07
+     - r08
    * - standard cells, routed
      - 50,260, 9,275.3 um2
-     - r07
+     - r08
    * - cells, synthesized netlist
      - 39,689
-     - r07
+     - r08
    * - registers
      - 15,081
-     - r07
+     - r08
    * - signal pins, west, east and south edges
      - 369, 305 and 112
-     - r07
+     - r08
 
 The host interface lies on the west edge, the emulator link on the east edge,
 and the register port, the scan pins, cfg_clk, scan_clk and rst_cfg_n on the
@@ -67,7 +68,7 @@ The block has four clock inputs, each with a clock multiplexer at its root
 that selects scan_clk when test_mode is 1. The clocks, their sources and the
 constraints that they were closed at are listed below. The uncertainty is that
 of both SDC files. The insertion delay is the mean clock arrival at the port
-registers in the sign-off timing of run r07, with the SDC's driving cell on the
+registers in the sign-off timing of run r08, with the SDC's driving cell on the
 clock input.
 
 .. list-table::
@@ -116,7 +117,7 @@ chip clock tree must therefore balance the insertion delay of each instance
 against the host controller, so that the mean arrival of core_clk at the
 block's registers coincides with the host's own clock. The same holds for
 emu_clk against the emulator connector and for cfg_clk against the board
-controller, where the budgets are wide. In run r07 the port registers of each
+controller, where the budgets are wide. In run r08 the port registers of each
 functional clock lay within 16 ps of their mean at SS and FF (15.3 ps at most,
 on emu_clk at SS), and those of scan_clk within 79 ps at SS. The clock check
 of the project measured a core_clk insertion delay of 208.2 ps at SS against
@@ -220,7 +221,7 @@ because the block counts the beats of writes and responses.
 --------------------
 
 Sign-off times the flat layout with extracted parasitics at every corner. Its
-worst slacks of run r07 are listed below. The worst setup and hold paths of
+worst slacks of run r08 are listed below. The worst setup and hold paths of
 the whole block start at a port, and every port budget was met in both modes.
 
 .. list-table::
@@ -273,7 +274,7 @@ the whole block start at a port, and every port budget was met in both modes.
 4.3 Liberty views
 -----------------
 
-The tables below are generated from the func-mode Liberty views of run r07 at
+The tables below are generated from the func-mode Liberty views of run r08 at
 SS and FF by ``scripts/port_timing.py``. The views were written from the
 routed layout with its extracted parasitics read back, so their arcs and
 insertion delays include the wires of the block. Their insertion delay of
@@ -307,7 +308,7 @@ on host_req_ready.
 
 The power of the block was taken at SS in the func mode from the activity of
 the workload run, a sustained prefetch stream with a demand mix in which the
-host returns a beat every cycle. The figures of run r07 are listed below.
+host returns a beat every cycle. The figures of run r08 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -318,26 +319,26 @@ host returns a beat every cycle. The figures of run r07 are listed below.
      - Run
    * - total, SS, workload
      - 50.27 mW
-     - r07
+     - r08
    * - SRAM macros (estimate)
      - 42.03 mW
-     - r07
+     - r08
    * - of which the macros' own typical views in the workload
      - 31.03 mW
-     - r07
+     - r08
    * - of which the specification's allowance (1.5 mW for each 256x128 or
        64x256 macro, 0.4 mW for each smaller one)
      - 11.0 mW
-     - r07
+     - r08
    * - standard cells, clock tree included
      - 8.24 mW
-     - r07
+     - r08
    * - clock tree
      - 4.84 mW
-     - r07
+     - r08
    * - leakage
      - 2.01 mW
-     - r07
+     - r08
 
 The total draws about 80 mA from each rail at 0.63 V. The macro figures rest
 on the typical-only views of the SRAMs and are estimates. The activity comes
@@ -347,7 +348,7 @@ from a simulation without cell delays, so glitch power is left out.
 ---------------
 
 The block is fed only at its M9 supply pins. The pins are listed below from the
-LEF abstract of run r07.
+LEF abstract of run r08.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +376,7 @@ strap. The chip must feed every strap.
 ---------------
 
 The static drop inside the block was computed at SS with every M9 pin shape
-held at its ideal supply, 13 shapes on each rail. The figures of run r07 are
+held at its ideal supply, 13 shapes on each rail. The figures of run r08 are
 listed below against the specification's limit of 2.5% of 0.63 V (15.75 mV)
 on each rail.
 
@@ -409,7 +410,7 @@ section 5.1.
 
 Signals and clocks of the block route on M2 to M7, and M8 and M9 carry only
 the supply grid. The clock nets are given M4 and above in global routing, but
-detailed routing placed about 20 mm of the 47 mm of clock wire of run r07 on M2
+detailed routing placed about 20 mm of the 47 mm of clock wire of run r08 on M2
 and M3. The use of each layer is listed below.
 
 .. list-table::
@@ -477,7 +478,7 @@ chains are shifted in the shift mode, which the pins below select.
 While the chains shift, the functional clocks must be held low and the
 functional inputs held steady. The scan stitch gives each clock domain a fixed
 range of chains: chains 0 to 11 hold core_clk flops, 12 to 14 emu_clk flops
-and 15 cfg_clk flops. The sixteen chains of run r07 are listed below with
+and 15 cfg_clk flops. The sixteen chains of run r08 are listed below with
 their lengths from the scan stitch of the flow. The polarity is from the scan
 flush simulation of the same run, in which every chain flushed with no
 mismatch.
@@ -573,7 +574,7 @@ listed below.
    :widths: 60 40
 
    * - Figure
-     - Run r07
+     - Run r08
    * - slack of the L1 hit path, tag macro to data macro inputs, SS (clock
        check of the project)
      - +131.7 ps
@@ -592,7 +593,7 @@ empty. The chip must place the real macro layouts in them.
 ===============
 
 The core_clk tree of the block carries a schedule of clock offsets by register
-group (*Guanaco-SB specification*, section 9). The achieved arrivals of run r07
+group (*Guanaco-SB specification*, section 9). The achieved arrivals of run r08
 are handed over in ``doc/skew_achieved.tsv``, which the clock check of the
 project writes. The file is tab-separated. Lines that begin with ``#`` are
 comments, which name the run and give the slack of the L1 hit path and of the
@@ -620,9 +621,9 @@ columns are listed below.
    * - reason
      - the written reason for the target
 
-The schedule of run r07 holds no offset. The routed L1 hit path had +131.7 ps
+The schedule of run r08 holds no offset. The routed L1 hit path had +131.7 ps
 of slack at SS and the stride issue loop +80.5 ps, so an offset would only have
-cost hold buffers at FF. The achieved arrivals of run r07 are listed below, each
+cost hold buffers at FF. The achieved arrivals of run r08 are listed below, each
 within the 20 ps that the specification allows.
 
 .. list-table::
@@ -661,7 +662,7 @@ input or output delay against the clock of its own chain (core_clk for chains
 0 to 11, emu_clk for 12 to 14 and cfg_clk for 15), so the path from the last
 flop of a chain to its scan_out lies within one clock. Every exception of both
 files is listed below with the reason that the SDC gives for it. Sign-off
-counted 26 exceptions in run r07 and found none without a written reason, none
+counted 26 exceptions in run r08 and found none without a written reason, none
 that matches no path and no blanket exception.
 
 .. list-table::
@@ -859,7 +860,7 @@ The sign-off crossing check finds each crossing and holds it to its scheme in
 the sign-off configuration: a two-flop synchronizer for the Gray pointers, the
 Gray emulation count, the ready flags and the handshake toggles, data qualified
 by a synchronized signal for the request queue words and the configuration and
-counter transfers, and a reset synchronizer for each reset. In run r07 it found
+counter transfers, and a reset synchronizer for each reset. In run r08 it found
 no crossing without an entry in that configuration. That check covers
 structure only. One crossing rests on timing rather than on a synchronizer and
 is proven by assertions, as listed below.
@@ -877,7 +878,7 @@ is proven by assertions, as listed below.
        and the assertions of the emulator link that a slot holding the stamp
        of its read keeps its stamp, error flag and data through the load edge
        and until the last beat has been read. They run in every testbench run
-       on the RTL, and all eleven runs passed in run r07. The sign-off crossing
+       on the RTL, and all eleven runs passed in run r08. The sign-off crossing
        check lists this crossing with its reason and does not verify it.
 
 No assertion checks that the Gray pointers and the Gray emulation count change
@@ -886,20 +887,18 @@ by one bit a cycle. That rests on the RTL encoding and the 1,000 ps bound.
 11 Open items
 =============
 
-The whole sign-off of run r07 passed every check except the record check,
-which compares the figures of a run with the recorded figures of run r05.
-Setup slack, wire length and excepted endpoints have moved beyond its
-tolerance since then, and the recorded figures are to be renewed. The
-project's own checks of the clock tree, the cell mix, the scan flush and the
-four-state reset passed on the same layout. The items that remain open after
-run r07 are listed below.
+The whole sign-off of run r08 ended with SIGNOFF PASS, and its release bars
+passed on the same checkout. The project's own checks of the clock tree, the
+cell mix, the scan flush and the four-state reset passed on the same layout.
+The items that remain open after run r08 are listed below. The first stands
+in the pending list of sign-off as a row of the project's own.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - Item
-     - State after run r07
+     - State after run r08
    * - global-route overflow
      - 27 gcell edges stay over the router's adjusted capacity (75% of the
        tracks) after the first global route, and 23 after timing repair, each
