@@ -1369,12 +1369,11 @@ after reset, and the targets of section 10.3 that the command does not measure.
 11.4.1 Mutant survivors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The function checks of the whole sign-off run of r07 passed, as did a run of
-the bench, coverage and mutants checks alone on the final testbench. The
-testbench caught 29 of the 30 mutants drawn over
-all modules and 19 of the 20 drawn in control logic, and coverage reached 98.7%
-of lines and 97.7% of branches. The table below lists the two survivors of that
-run and the mutant that survived the run before it.
+The function checks of the whole sign-off of the release run r08 passed. The
+testbench caught 29 of the 30 mutants drawn over all modules and 19 of the 20
+drawn in control logic, and coverage reached 98.7% of lines and 97.7% of
+branches. The table below lists the two survivors of that run and the mutant
+that survived run r05.
 
 .. list-table::
    :header-rows: 1

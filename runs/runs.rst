@@ -98,10 +98,19 @@ file.
      - 27
      - 0
      - 9,275 (59.5%)
+   * - r08
+     - GDS, whole sign-off and release, clean checkout
+     - 32
+     - +55.8
+     - 0
+     - +7.8
+     - 27
+     - 0
+     - 9,275 (59.5%)
 
 From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
 worst over both modes and all corners.
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_ready_queue.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree.rst``,
-``r06_grid_and_channels.rst``, ``r07_closure.rst``.
+``r06_grid_and_channels.rst``, ``r07_closure.rst``, ``r08_release.rst``.

@@ -9,39 +9,75 @@ ahead of the emulator's streams. The block is hardened once as one flat level,
 `guanaco_sb`, in ASAP7, with eleven SRAM macros, four clocks and two modes
 (functional and scan shift).
 
-![Routed layout, run r05](runs/routed.png)
+![Routed layout, run r08](runs/routed.png)
 
 ## Status
 
-The design is **not signed off**. The whole flow runs from the RTL to GDS and
-the hand-off views, and the whole sign-off run of r05 passes every check but
-the static drop and the crossing search (scan outputs in func mode), which
-stand in `signoff/pending` with their figures, as does the four-state reset
-check of the routed netlist. The RTL is frozen with a die of 143.424 x 226.800 um (32,528.6 um2) and a core of 139.104 x 222.480 um. The
-table compares the targets of the specification with run r05 (commit of this
-README unless noted), at SS 0.63 V 100 C unless a corner is named.
+**Release 1.0 is signed off.** It is commit 5dd32c8, built by run r08 from a
+clean checkout with an empty build folder: `make signoff` ended with SIGNOFF
+PASS and every own check passing, and `signoff run signoff/guanaco_sb.toml
+--release` then passed the release bars with SIGNOFF PASS (29 checks passed,
+5 not applicable: frozen, antenna, rebuilt, levels and faults). The release
+note is `doc/release.rst` and the integration notes `doc/integration.rst`.
+One target of the project's own stays open, the global-route overflow in the
+table below, which `signoff/pending` lists as a row of the project's own;
+sign-off does not judge it.
+
+The RTL is frozen with a die of 143.424 x 226.800 um (32,528.6 um2) and a
+core of 139.104 x 222.480 um. The table compares the targets of the
+specification with run r08, the release run of commit 5dd32c8 from a clean
+checkout with an empty build folder, at SS 0.63 V 100 C unless a corner is
+named. Its layout equals that of run r07 byte for byte, and later commits
+change documents and records only. The figures that involve the SRAM
+macros rest on their typical-only views and are estimates: the macro timing
+(the L1 hit path, every path through a macro) and the macro power (42.0 of
+the 50.27 mW).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup, func | met at SS | +8.5 ps | sign-off slack, r05 |
-| setup, shift | met at SS | +484 ps | sign-off slack, r04 and r05 |
-| hold, func and shift | met at SS and FF | +2.8 ps func FF, +7.4 ps shift FF | sign-off slack, r05 |
-| core_clk insertion delay | at most 350 ps | 209.1 ps (FF 133.8 ps) | own clock check, r05 |
-| skew outside the schedule | at most 80 ps | 22.1 ps (FF 16.1 ps) | own clock check, r05 |
-| achieved arrival against target | within 20 ps | tag macros -1.3 ps, data macros +2.2 ps (no offset scheduled) | own clock check, r05 |
-| hold buffers | under 10% of cell area | 4.29% | own cell mix check, r05 |
-| SLVT cells | at most 25% | 2.50% (clock tree only) | own cell mix check, r05 |
-| starting utilization | 52% | 52.0%, core 139.104 x 222.480 um | own cell mix and floorplan checks |
-| static IR drop | at most 2.5% per rail | **2.86% VDD (missed)** | sign-off ir at SS, r05 |
-| host throughput | at most 2.0 core cycles per line | 2.000 | bench workload run |
-| emulator throughput | at most 4.0 emulation cycles per line | 4.000 | bench workload run |
-| router DRC, DRC, LVS | clean | 0, pass, pass | sign-off, r05 |
-| cells | about 50,000 (ceiling 100,000) | 39,548 at NUM_STREAMS = 32 | synthesis, r01 and r03 |
+| setup, func | met at SS | +55.8 ps (paths through a macro: estimates) | sign-off slack, r08 |
+| setup, shift | met at SS | +617 ps | sign-off slack, r08 |
+| hold, func and shift | met at SS and FF | +7.8 ps func FF, +8.6 ps shift FF | sign-off slack, r08 |
+| core_clk insertion delay | at most 350 ps | 208.2 ps | own clock check, r08 |
+| skew outside the schedule | at most 80 ps | 21.2 ps (FF 18.4 ps) | own clock check, r08 |
+| achieved arrival against target | within 20 ps | tag macros +0.5 ps, data macros -3.7 ps (no offset scheduled) | own clock check, r08 |
+| L1 hit path and stride issue loop | met at SS | +131.7 ps (estimate) and +80.5 ps | own clock check, r08 |
+| hold buffers | under 10% of cell area | 3.67% | own cell mix check, r08 |
+| SLVT cells | at most 25% | 2.58% (clock tree only) | own cell mix check, r08 |
+| starting utilization | 52% | 52.0%, core 139.104 x 222.480 um | own cell mix and floorplan checks, r08 |
+| static IR drop | at most 2.5% per rail | 1.69% VDD, 1.49% VSS (estimate: macro power) | sign-off ir at SS, r08 |
+| power | report | 50.27 mW on the workload run (estimate: macro power) | sign-off power at SS, r08 |
+| host throughput | at most 2.0 core cycles per line | 2.000 | sign-off bench, workload run, r08 |
+| emulator throughput | at most 4.0 emulation cycles per line | 4.000 | sign-off bench, workload run, r08 |
+| router DRC, DRC, LVS | clean | 0, pass, pass | sign-off, r08 |
+| global-route overflow | zero | **27 edges over the adjusted capacity (missed)**, each by one track with free tracks left | flow, r08 |
+| cells | about 40,000 planned (ceiling 80,000) | 39,700 at NUM_STREAMS = 32 | synthesis, r08 |
 
-What is open is listed in `signoff/pending` and in the run records. The
-clock schedule holds no offset: the routed cache hit path has about 190 ps
-to spare and the stride issue loop 68 ps, so each offset would only have cost
-hold buffers (`flow/skew_schedule.tsv`, specification section 9).
+Closed since r05: the static drop (2.86% to 1.69%), the crossing search
+(scan pins now timed against their own chain's clock), the four-state reset
+check of the routed netlist (a design fault in the request queue, fixed) and
+the structure check. Open: the global-route overflow above (run record r06,
+section 3), which stands in `signoff/pending` as a row of the project's own,
+and the two surviving mutants listed in the specification, section 11.4.1.
+
+## Hand-off views
+
+`make handoff` builds the views from the final routed database into
+`build/handoff/`, and `make signoff` builds them too. None is committed.
+
+| View | File in `build/handoff/` |
+|---|---|
+| GDS, with the macro cells merged as the kit gives them (the SRAM macros are abstracts, so their cells are empty) | `guanaco_sb.gds` |
+| LEF abstract: pins on their edges and layers, obstructions over the whole block on M1 to M9, VDD and VSS pins on M9 | `guanaco_sb.lef` |
+| Liberty timing models, func and shift mode, at SS, TT and FF | `guanaco_sb_func_slow.lib`, `guanaco_sb_func_typical.lib`, `guanaco_sb_func_fast.lib`, `guanaco_sb_shift_slow.lib`, `guanaco_sb_shift_typical.lib`, `guanaco_sb_shift_fast.lib` |
+| Verilog netlist | `guanaco_sb.v` |
+| SPEF per corner | `guanaco_sb_slow.spef`, `guanaco_sb_typical.spef`, `guanaco_sb_fast.spef` |
+| SDC per mode, written out resolved | `guanaco_sb_func.sdc`, `guanaco_sb_shift.sdc` |
+
+The skew schedule with its achieved arrivals is written by the clock check to
+`build/checks/skew_achieved.tsv`, and the copy of the release run is committed
+as `doc/skew_achieved.tsv`. The integration notes are `doc/integration.rst`,
+and the release note is `doc/release.rst`.
 
 ## Layout of the repository
 
@@ -49,7 +85,7 @@ hold buffers (`flow/skew_schedule.tsv`, specification section 9).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `guanaco_sb` |
 | `tb/`, `model/` | self-checking testbench, reference model, SRAM models, Murphi protocol models |
-| `doc/` | specification, interface, design review, protocol models (reStructuredText) |
+| `doc/` | specification, interface, design review, protocol models, integration notes, release note, skew hand-off file (reStructuredText) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | place and route settings and hooks: outline, macros, pins, power grid, scan, clock schedule |
 | `scripts/` | own checks of the targets that sign-off does not measure |
@@ -72,4 +108,5 @@ platform in `$FLOW_HOME`, Verilator, and rumur for the protocol models.
 | `make ci` | the test command: function checks on the RTL (bench, coverage, mutants), synthesis and placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
 | `make sim` | the eleven testbench runs in Verilator |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | every stage to GDS, the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode), the own checks and the whole sign-off run |
+| `make signoff` | every stage to GDS, the hand-off views, the own checks with their planted faults and the whole sign-off run |
+| `make handoff` | the hand-off views from the routed database |
