@@ -111,3 +111,31 @@ sim-four-state: $(SIM_FILES)
 	  [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
+
+# ---------------------------------------------------------------- planted faults
+# Each fault of tests/cases/bench_faults.mk is a patch to a copy of the RTL.
+# The bench built from that copy must fail the named run, and its log must
+# show the pattern that names the fault.
+include tests/cases/bench_faults.mk
+
+SIM_FAULT_DIR   ?= $(SIM_DIR)/faults
+SIM_FAULT_JOBS  ?= 4
+
+.PHONY: sim-faults
+sim-faults: $(SIM_FAULTS:%=sim-fault-%)
+
+sim-fault-%: tests/cases/%.patch $(SIM_FILES)
+	@rm -rf $(SIM_FAULT_DIR)/$*
+	@mkdir -p $(SIM_FAULT_DIR)/$*
+	@cp -r rtl $(SIM_FAULT_DIR)/$*/
+	@patch --fuzz=0 -p1 -d $(SIM_FAULT_DIR)/$* < $< > $(SIM_FAULT_DIR)/$*/patch.log 2>&1 \
+	  || { echo "$*: FAIL (patch does not apply)"; cat $(SIM_FAULT_DIR)/$*/patch.log; exit 1; }
+	@$(SIM_VERILATOR) $(SIM_VFLAGS) -j $(SIM_FAULT_JOBS) -Mdir $(SIM_FAULT_DIR)/$*/obj $(SIM_CELL_FILES) \
+	  $(SIM_RTL_FILES:%=$(SIM_FAULT_DIR)/$*/%) $(SIM_SRAM_FILES) $(SIM_MODEL_FILES) $(SIM_TB_FILES) \
+	  > $(SIM_FAULT_DIR)/$*/build.log 2>&1 || { echo "$*: FAIL (build)"; tail -20 $(SIM_FAULT_DIR)/$*/build.log; exit 1; }
+	@log=$(SIM_FAULT_DIR)/$*/run.log; \
+	$(SIM_FAULT_DIR)/$*/obj/V$(SIM_TOP) $(SIM_FAULT_ARGS_$*) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	status=$$?; last=$$(grep -v '^- ' $$log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$*: FAIL (passed on a bad input, see $$log)"; exit 1; fi; \
+	if ! grep -q -E '$(SIM_FAULT_EXPECT_$*)' $$log; then echo "$*: FAIL (no '$(SIM_FAULT_EXPECT_$*)' in $$log)"; exit 1; fi; \
+	echo "$*: PASS (failed as planted: $$(grep -m 1 -E '$(SIM_FAULT_EXPECT_$*)' $$log | cut -c 1-120))"
