@@ -95,7 +95,8 @@
       "+test=emu_speed",
       "+test=streams",
       "+test=registers",
-      "+test=parity +tag_flip_at_ns=6000"
+      "+test=parity +tag_flip_at_ns=6000",
+      "+test=interlock"
     ]
   },
   "spec": "doc/spec.rst",

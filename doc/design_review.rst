@@ -150,7 +150,10 @@ changes to the architecture get the same review.
      - The set interlock holds an operation at L0 while an older operation of
        its set is in L1 to L3. Every operation counts except a demand read
        that has hit at L2 with no parity error in its set.
-     - sb_lookup_pipeline model, coherence run
+     - sb_lookup_pipeline model, coherence run, and the interlock run, in
+       which a host invalidate meets a read, a write and a prefetch candidate
+       of its line at each distance from 0 to 3 in both orders. The planted
+       fault interlock_without_invalidates fails that run.
    * - C2
      - A fill completed between the in-flight match in L1 and the attach in
        L2, and left the read attached to a tag that had already been freed.

@@ -1337,6 +1337,160 @@ The runs are selected with ``+test=NAME`` and listed below.
    * - parity
      - a tag parity error injected through the tag macro model
        (``+tag_flip_at_ns``), on a valid and on a pending way
+   * - interlock
+     - a host invalidate against a demand read, a demand write and a prefetch
+       candidate of the same line, the second of the two offered to L0 from 0
+       to 3 cycles after the first entered it, in both orders. It prints one
+       ``COVER interlock`` line for each kind and order and fails when a
+       reachable meeting was not made.
+
+11.2.1 Set interlock meetings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The set interlock of section 2.1 holds an operation at L0 while an older
+operation of its set is in L1 to L3. The interlock run makes a host invalidate
+meet each other kind of lookup on the same line. The distance of a meeting is
+the number of cycles from the L0 edge of the first operation to the edge at
+which the second one could first have entered L0. At distance 0 both wait at
+the arbiter for the same edge.
+
+The testbench sees these edges only at the ports. A taken invalidate enters L0
+at the edge at which host_inv_ready rises again. A header is offered
+HEADER_AFTER_L0 cycles after the L0 edge of its read, write or prefetch while
+the host request channel is idle. A request with nothing ahead of it reaches L0
+a fixed delay after its accepting edge (the last beat for a write), and a
+waiting prefetch candidate a fixed delay after the fill that frees a tag or
+after the demand read that releases it. The run measures each delay first
+(2.5 ns for reads and writes, 4.0 ns after a freeing fill and 12.0 ns after a
+releasing read) and places every case from them. It counts a meeting
+only at the distance that these edges show.
+
+The cases are listed below. A read is strict when it was accepted after the
+invalidate was taken, so that *Guanaco-SB interface*, section 6, requires the
+new line. Every other read may return either line, and a read of the line
+accepted after both operations follows each such case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 62
+
+   * - Other operation
+     - Order
+     - Distance
+     - Case
+   * - demand read
+     - invalidate first
+     - 0, 1
+     - A prefetch candidate of the line's set that waited for a tag enters L0
+       2 or 3 cycles before the invalidate is taken, so it and its tag write
+       hold the invalidate. The read is strict.
+   * - demand read
+     - invalidate first
+     - 0 to 3
+     - Invalidate taken from 1.5 ns after to 1.5 ns before the accepting
+       edge. The read is strict at distances 2 and 3.
+   * - demand read
+     - read first
+     - 0
+     - An invalidate of another line of the set holds the read, a missing
+       one, at the queue output when the invalidate of its own line is taken.
+   * - demand read
+     - read first
+     - 1 to 3
+     - Invalidate taken 1 to 3 cycles after the L0 edge of a missing read.
+   * - demand write
+     - invalidate first
+     - 0 to 3
+     - Invalidate taken around the edge that accepts the last write beat.
+   * - demand write
+     - write first
+     - 0
+     - As for the read, with an invalidate of another line of the set.
+   * - demand write
+     - write first
+     - 1 to 3
+     - Invalidate taken 1 to 3 cycles after the write's L0 edge.
+   * - prefetch
+     - invalidate first
+     - 0 to 3
+     - A stream at PF_DISTANCE 1 releases one candidate for each read, and the
+       invalidate of the candidate's line is taken around its L0 edge.
+   * - prefetch
+     - candidate first
+     - 1 to 3
+     - As above, with the invalidate taken after the candidate's L0 edge.
+
+A candidate never meets an invalidate at distance 0 with the candidate first.
+A ready invalidate is served ahead of every candidate, and both wait for the
+same set, so the run checks instead that no candidate enters L0 ahead of an
+invalidate of its set that was already at the arbiter.
+
+The outcome of each case is judged by the reference model at the ports: the
+data of every read, the host requests and their order, and the counters read
+at the end of the run. The run also names a strict read that returns the line
+from before the invalidate, and checks that an invalidate of another line of
+the set held the read or write of the distance-0 cases at the queue output.
+
+An invalidate that leaves the interlock changes an output only at distance 0
+and 1 of the strict read. At distance 2 the clear in L2 reaches the read's
+valid flags through the bypass of the line cache, so only the assertion
+clear_away_from_l0 fails, and at distance 3 the invalidate has left L2. The
+planted fault ``tests/cases/interlock_without_invalidates.patch`` removes
+invalidates from the interlock. ``make sim-fault-interlock_without_invalidates``
+fails the interlock run with a read of a cached line, accepted after the
+invalidate was taken, that returns the line from before it (distances 0 and
+1), and then with the assertion clear_away_from_l0 (distance 2).
+
+The coverage counts that the interlock run printed with seed 1 of ``make sim``
+are listed below. The six random-start runs of ``make sim-random`` gave the
+same counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 12 12 12 12
+
+   * - Other operation
+     - Order
+     - 0
+     - 1
+     - 2
+     - 3
+   * - demand read
+     - invalidate first
+     - 2
+     - 2
+     - 1
+     - 1
+   * - demand read
+     - read first
+     - 1
+     - 1
+     - 1
+     - 1
+   * - demand write
+     - invalidate first
+     - 1
+     - 1
+     - 1
+     - 1
+   * - demand write
+     - write first
+     - 1
+     - 1
+     - 1
+     - 1
+   * - prefetch
+     - invalidate first
+     - 1
+     - 1
+     - 1
+     - 1
+   * - prefetch
+     - candidate first
+     - not reachable
+     - 1
+     - 1
+     - 1
 
 11.3 Protocol models
 --------------------

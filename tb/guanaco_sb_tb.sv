@@ -234,6 +234,7 @@ module guanaco_sb_tb;
       "streams":     run_streams();
       "registers":   run_registers();
       "parity":      run_parity();
+      "interlock":   run_interlock();
       default:       mismatch($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2158,6 +2159,527 @@ module guanaco_sb_tb;
       stream_read(1);
     end
     settle_emu();
+    drain(10000.0);
+    check_counters();
+  endtask
+
+
+  // ==========================================================================
+  // interlock
+  // ==========================================================================
+
+  // A host invalidate meets a demand read, a demand write or a prefetch
+  // candidate of its line, the second of the two offered to L0 from 0 to 3
+  // cycles after the first entered it. The bench sees these edges at the
+  // ports only: an invalidate enters L0 at the edge at which host_inv_ready
+  // rises again, a header is offered HEADER_AFTER_L0 cycles after its L0 edge
+  // while the host request channel is idle, and a request with nothing ahead
+  // of it reaches L0 a fixed delay after its accepting edge.
+  localparam int          MEET_READ          = 0;
+  localparam int          MEET_WRITE         = 1;
+  localparam int          MEET_PREFETCH      = 2;
+  localparam int          MEET_FIRST         = 0;
+  localparam int          MEET_BEHIND        = 1;
+  localparam int          MEET_DISTANCES     = 4;
+  localparam logic [31:0] MEET_CACHED_BASE   = 32'h0A00_0000;
+  localparam logic [31:0] MEET_STREAM_BASE   = 32'h0A10_0000;
+  localparam logic [7:0]  MEET_CACHED_SOURCE = 8'h30;
+  localparam logic [7:0]  MEET_STREAM_SOURCE = 8'h31;
+
+  int          meetings [3][2][MEET_DISTANCES];
+  realtime     write_delay;
+  realtime     prefetch_delay;
+  logic [31:0] cached_pool [$];
+  int          meet_sources;
+
+  // ---------------------------------------------------------------- stage edges seen at the ports
+  logic        w_inv_valid;
+  logic        w_inv_ready;
+  logic [31:0] w_inv_line;
+  logic        w_req_valid;
+  logic        w_req_ready;
+  logic [63:0] w_req_data;
+  bit          inv_waiting;
+  logic [31:0] inv_waiting_line;
+  bit          header_holding;
+  int          data_beats_left;
+  realtime     inv_take        [logic [31:0]];
+  realtime     inv_entry       [logic [31:0]];
+  realtime     read_header     [logic [31:0]];
+  realtime     write_header    [logic [31:0]];
+  realtime     prefetch_header [logic [31:0]];
+
+  always @(negedge core_clk) begin
+    w_inv_valid = host_inv_valid;
+    w_inv_ready = host_inv_ready;
+    w_inv_line  = host_inv_line;
+    w_req_valid = host_req_valid;
+    w_req_ready = host_req_ready;
+    w_req_data  = host_req_data;
+  end
+
+  always @(posedge core_clk) begin
+    realtime     now;
+    logic [31:0] line;
+    now  = $realtime;
+    line = w_req_data[HDR_LINE_HI:HDR_LINE_LO];
+    if (rst_core_n !== 1'b1) begin
+      inv_waiting     = 0;
+      header_holding  = 0;
+      data_beats_left = 0;
+    end else begin
+      if (inv_waiting && w_inv_ready === 1'b1) begin
+        inv_entry[inv_waiting_line] = now - u_core_clock.period;
+        inv_waiting = 0;
+      end
+      if (w_inv_valid === 1'b1 && w_inv_ready === 1'b1) begin
+        inv_take[w_inv_line] = now;
+        inv_entry.delete(w_inv_line);
+        inv_waiting      = 1;
+        inv_waiting_line = w_inv_line;
+      end
+
+      if (w_req_valid === 1'b1 && !header_holding && data_beats_left == 0) begin
+        if (w_req_data[HDR_OP_HI:HDR_OP_LO] == HOST_OP_WRITE)
+          write_header[line] = now;
+        else if (w_req_data[HDR_PREFETCH])
+          prefetch_header[line] = now;
+        else
+          read_header[line] = now;
+      end
+      if (w_req_valid === 1'b1 && w_req_ready === 1'b1) begin
+        header_holding = 0;
+        if (data_beats_left > 0)
+          data_beats_left--;
+        else if (w_req_data[HDR_OP_HI:HDR_OP_LO] == HOST_OP_WRITE)
+          data_beats_left = 8;
+      end else begin
+        header_holding = w_req_valid === 1'b1;
+      end
+    end
+  end
+
+  function automatic realtime cycles(int count);
+    return real'(count) * u_core_clock.period;
+  endfunction
+
+  function automatic int cycles_between(realtime from, realtime to);
+    return int'((to - from) / u_core_clock.period);
+  endfunction
+
+  // L0 edge of the latest header of the line, NEVER if none was offered
+  function automatic realtime header_lookup(int kind, logic [31:0] line);
+    realtime offered = NEVER;
+    if (kind == MEET_READ && read_header.exists(line))
+      offered = read_header[line];
+    if (kind == MEET_WRITE && write_header.exists(line))
+      offered = write_header[line];
+    if (kind == MEET_PREFETCH && prefetch_header.exists(line))
+      offered = prefetch_header[line];
+    return offered == NEVER ? NEVER : offered - cycles(HEADER_AFTER_L0);
+  endfunction
+
+  function automatic void forget_line(logic [31:0] line);
+    inv_take.delete(line);
+    inv_entry.delete(line);
+    read_header.delete(line);
+    write_header.delete(line);
+    prefetch_header.delete(line);
+  endfunction
+
+  task automatic wait_entry(logic [31:0] line, output realtime take, output realtime entry);
+    realtime give_up = $realtime + 2000.0;
+    while (!inv_entry.exists(line) && $realtime < give_up)
+      @(posedge core_clk);
+    take  = inv_take.exists(line) ? inv_take[line] : NEVER;
+    entry = inv_entry.exists(line) ? inv_entry[line] : NEVER;
+    // time for the headers of the case to leave
+    wait_ns(cycles(4 * HEADER_AFTER_L0));
+  endtask
+
+  function automatic logic [7:0] meet_source();
+    meet_sources++;
+    return 8'h80 + 8'(meet_sources);
+  endfunction
+
+  function automatic string meet_name(int kind);
+    return kind == MEET_READ ? "demand read" : (kind == MEET_WRITE ? "demand write" : "prefetch");
+  endfunction
+
+  function automatic void count_meeting(int kind, int order, int distance, string what);
+    if (distance >= MEET_DISTANCES) begin
+      $display("NOTE interlock %s: %s met no invalidate in L0 to L3 (%0d cycles)", what, meet_name(kind), distance);
+      return;
+    end
+    meetings[kind][order][distance]++;
+    $display("NOTE interlock %s: %s %s the invalidate, offered %0d cycles after the first entered L0",
+             what, meet_name(kind), order == MEET_FIRST ? "behind" : "ahead of", distance);
+  endfunction
+
+  // The order follows the L0 edges seen. The second operation waited at the
+  // arbiter when the first one entered L0 if its earliest edge was not
+  // later, which counts as distance 0.
+  function automatic void meet(int kind, realtime take, realtime entry, realtime other_earliest,
+                               realtime other_entry, string what);
+    bit first;
+    int distance;
+    if (take == NEVER || entry == NEVER) begin
+      mismatch($sformatf("interlock %s: the invalidate was not taken or did not leave for L0", what));
+      return;
+    end
+    first = other_entry != NEVER ? entry < other_entry : entry <= other_earliest;
+    if (first)
+      distance = cycles_between(entry, other_earliest);
+    else
+      distance = cycles_between(other_entry != NEVER ? other_entry : other_earliest, take + cycles(1));
+    count_meeting(kind, first ? MEET_FIRST : MEET_BEHIND, distance < 0 ? 0 : distance, what);
+  endfunction
+
+  task automatic meet_settle();
+    u_emu.wait_quiet(5000.0);
+    wait_emu(4);
+  endtask
+
+  // ---------------------------------------------------------------- timed cases
+  // The offset is the earliest L0 edge of the invalidate less that of the
+  // other operation, in cycles: at 0 or below the invalidate goes first.
+  task automatic meet_read(logic [31:0] line, int offset);
+    logic [7:0] source = meet_source();
+    realtime    accept;
+    realtime    earliest;
+    realtime    take;
+    realtime    entry;
+    forget_line(line);
+    plan_edge(accept);
+    earliest = accept + lookup_delay;
+    u_inv.invalidate_at(line, earliest + cycles(offset - 1));
+    u_emu.read(line, source);
+    wait_entry(line, take, entry);
+    check_count++;
+    if (u_model.accepted_after(line, accept - 1.0) != accept)
+      mismatch($sformatf("interlock: read of line %h not accepted at %0.1f ns", line, accept));
+    meet(MEET_READ, take, entry, earliest, header_lookup(MEET_READ, line),
+         $sformatf("offset %0d, read %0s the take", offset, take < accept ? "after" : "before"));
+    if (take >= accept)
+      u_emu.read(line, source);
+    meet_settle();
+    if (take < accept)
+      check_fresh_answer(line, accept);
+  endtask
+
+  task automatic meet_write(logic [31:0] line, int offset);
+    logic [7:0] source = meet_source();
+    realtime    first_beat;
+    realtime    earliest;
+    realtime    take;
+    realtime    entry;
+    forget_line(line);
+    plan_edge(first_beat);
+    earliest = first_beat + 3.0 * u_emu_clock.period + write_delay;
+    u_inv.invalidate_at(line, earliest + cycles(offset - 1));
+    u_emu.write(line, source, u_emu.random_line());
+    wait_entry(line, take, entry);
+    meet(MEET_WRITE, take, entry, earliest, header_lookup(MEET_WRITE, line), $sformatf("offset %0d", offset));
+    u_emu.read(line, source);
+    meet_settle();
+  endtask
+
+  // The candidate follows the stream's demand read by a fixed delay.
+  task automatic meet_prefetch(int offset);
+    logic [31:0] line = streams[2].next + 32'd1;
+    realtime     accept;
+    realtime     earliest;
+    realtime     take;
+    realtime     entry;
+    forget_line(line);
+    plan_edge(accept);
+    earliest = accept + lookup_delay + prefetch_delay;
+    u_inv.invalidate_at(line, earliest + cycles(offset - 1));
+    stream_read(2);
+    wait_entry(line, take, entry);
+    meet(MEET_PREFETCH, take, entry, earliest, header_lookup(MEET_PREFETCH, line), $sformatf("offset %0d", offset));
+    meet_settle();
+  endtask
+
+  // ---------------------------------------------------------------- cases behind a held candidate
+  // A candidate that waits for a prefetch tag enters L0 a fixed delay after
+  // the fill that frees one. Placed in the set of a cached line, it holds an
+  // invalidate of that line at the arbiter, with its tag write after it, so
+  // that a read accepted after the take reaches L0 with the invalidate
+  // still ahead of it.
+  realtime     candidate_delay;
+  logic [31:0] waiting_candidate;
+
+  task automatic release_candidate(realtime last_beat, output logic [31:0] candidate);
+    logic [31:0] held;
+    candidate = waiting_candidate;
+    if (!u_host.pick_held(MEET_STREAM_BASE, MEET_STREAM_BASE + 32'hFFFF, held)) begin
+      mismatch("interlock: no held prefetch to free a tag with");
+      return;
+    end
+    forget_line(candidate);
+    u_host.release_line_at(held, last_beat);
+  endtask
+
+  task automatic hold_candidates();
+    logic [31:0] candidate;
+    realtime     last_beat;
+    realtime     give_up;
+    u_host.hold_prefetch = 1;
+    register_write(REG_PF_TAG_CAP, 32'd2);
+    wait_ns(200.0);
+    stream_init(1, MEET_STREAM_SOURCE, MEET_STREAM_BASE + 32'd10, 1);
+    for (int i = 0; i < 3; i++)
+      stream_read(1);
+    meet_settle();
+    wait_ns(200.0);
+    waiting_candidate = MEET_STREAM_BASE + 32'd15;
+    @(posedge core_clk);
+    last_beat = $realtime + cycles(20);
+    release_candidate(last_beat, candidate);
+    give_up = $realtime + 1000.0;
+    while (header_lookup(MEET_PREFETCH, candidate) == NEVER && $realtime < give_up)
+      @(posedge core_clk);
+    candidate_delay = header_lookup(MEET_PREFETCH, candidate) - last_beat;
+    check_count++;
+    if (header_lookup(MEET_PREFETCH, candidate) == NEVER)
+      mismatch($sformatf("interlock: the candidate for line %h did not follow a freed prefetch tag", candidate));
+    $display("NOTE a waiting candidate reaches L0 %0.1f ns after the fill that frees a tag", candidate_delay);
+    waiting_candidate = candidate + 32'd1;
+    wait_ns(100.0);
+  endtask
+
+  // The candidate enters L0 the given number of cycles before the edge at
+  // which the invalidate is taken, which comes just before the read's
+  // accepting edge.
+  task automatic meet_read_behind_candidate(int lead);
+    logic [31:0] candidate = waiting_candidate;
+    logic [31:0] line      = MEET_CACHED_BASE | 32'(candidate[5:0]);
+    logic [7:0]  source    = meet_source();
+    realtime     accept;
+    realtime     take;
+    realtime     entry;
+    int          index[$];
+    index = cached_pool.find_first_index(x) with (x == line);
+    if (index.size() == 0) begin
+      mismatch($sformatf("interlock: line %h of the candidate's set is not cached", line));
+      return;
+    end
+    cached_pool.delete(index[0]);
+    forget_line(line);
+    plan_edge(accept);
+    release_candidate(accept - cycles(lead) - u_core_clock.period / 2.0 - candidate_delay, candidate);
+    u_inv.invalidate_at(line, accept - u_core_clock.period / 2.0);
+    u_emu.read(line, source);
+    wait_entry(line, take, entry);
+    waiting_candidate = candidate + 32'd1;
+    check_count++;
+    if (u_model.accepted_after(line, take) != accept)
+      mismatch($sformatf("interlock: read of line %h not accepted at %0.1f ns, after the take", line, accept));
+    if (header_lookup(MEET_PREFETCH, candidate) == NEVER)
+      mismatch($sformatf("interlock: no candidate for line %h ahead of the invalidate", candidate));
+    meet(MEET_READ, take, entry, accept + lookup_delay, NEVER,
+         $sformatf("candidate %0d cycles ahead, read after the take", cycles_between(header_lookup(MEET_PREFETCH, candidate), take)));
+    meet_settle();
+    check_fresh_answer(line, accept);
+  endtask
+
+  // The model judges every answer. This names the case where a read taken
+  // behind an invalidate of its line returns the line from before it.
+  task automatic check_fresh_answer(logic [31:0] line, realtime accept);
+    int      read_index = -1;
+    int      newest     = -1;
+    realtime give_up    = $realtime + 1000.0;
+    while (read_index < 0 && $realtime < give_up) begin
+      foreach (u_model.reads[i])
+        if (u_model.reads[i].line == line && u_model.reads[i].accepted == accept && u_model.reads[i].judged)
+          read_index = i;
+      if (read_index < 0)
+        @(posedge emu_clk);
+    end
+    check_count++;
+    if (read_index < 0) begin
+      mismatch($sformatf("interlock: read of line %h accepted at %0.1f ns was not answered", line, accept));
+      return;
+    end
+    if (u_model.reads[read_index].answer_error)
+      return;
+    foreach (u_model.versions[line][v])
+      if (u_model.versions[line][v].kind == VERSION_AGENT && u_model.versions[line][v].inv_taken < accept)
+        newest = v;
+    for (int v = 0; v < newest; v++)
+      if (u_model.versions[line][v].data == u_model.reads[read_index].answer)
+        mismatch($sformatf("interlock: read of line %h accepted after the invalidate was taken returned the line from before it",
+                           line));
+  endtask
+
+  // A request held at the queue output by an invalidate of another line of
+  // its set: an invalidate of its own line taken then waits for it.
+  task automatic meet_read_held(logic [31:0] line);
+    logic [7:0]  source = meet_source();
+    logic [31:0] other  = line + 32'h0000_1000;
+    realtime     accept;
+    realtime     earliest;
+    realtime     take;
+    realtime     entry;
+    forget_line(line);
+    forget_line(other);
+    plan_edge(accept);
+    earliest = accept + lookup_delay;
+    u_inv.invalidate_at(other, earliest - cycles(2));
+    u_inv.invalidate_at(line, earliest);
+    u_emu.read(line, source);
+    wait_entry(line, take, entry);
+    check_count++;
+    if (header_lookup(MEET_READ, line) == NEVER || take == NEVER || header_lookup(MEET_READ, line) <= take)
+      mismatch($sformatf("interlock: the invalidate of line %h did not hold the read of line %h of its set", other, line));
+    meet(MEET_READ, take, entry, earliest, header_lookup(MEET_READ, line), "held at the queue output");
+    u_emu.read(line, source);
+    meet_settle();
+  endtask
+
+  task automatic meet_write_held(logic [31:0] line);
+    logic [7:0]  source = meet_source();
+    logic [31:0] other  = line + 32'h0000_1000;
+    realtime     first_beat;
+    realtime     earliest;
+    realtime     take;
+    realtime     entry;
+    forget_line(line);
+    forget_line(other);
+    plan_edge(first_beat);
+    earliest = first_beat + 3.0 * u_emu_clock.period + write_delay;
+    u_inv.invalidate_at(other, earliest - cycles(2));
+    u_inv.invalidate_at(line, earliest);
+    u_emu.write(line, source, u_emu.random_line());
+    wait_entry(line, take, entry);
+    check_count++;
+    if (header_lookup(MEET_WRITE, line) == NEVER || take == NEVER || header_lookup(MEET_WRITE, line) <= take)
+      mismatch($sformatf("interlock: the invalidate of line %h did not hold the write of line %h of its set", other, line));
+    meet(MEET_WRITE, take, entry, earliest, header_lookup(MEET_WRITE, line), "held at the queue output");
+    u_emu.read(line, source);
+    meet_settle();
+  endtask
+
+  // ---------------------------------------------------------------- set-up
+  task automatic meet_cached_lines();
+    stream_init(0, MEET_CACHED_SOURCE, MEET_CACHED_BASE, 1);
+    for (int i = 0; i < 4; i++)
+      stream_read(0);
+    meet_settle();
+    wait_ns(300.0);
+    for (int i = 4; i < 24; i++)
+      if (u_model.maybe_cached(MEET_CACHED_BASE + 32'(i), $realtime))
+        cached_pool.push_back(MEET_CACHED_BASE + 32'(i));
+    $display("NOTE interlock: %0d cached lines for the cases", cached_pool.size());
+  endtask
+
+  task automatic measure_write_delay();
+    logic [31:0] line = fresh_line();
+    realtime     first_beat;
+    realtime     give_up;
+    forget_line(line);
+    plan_edge(first_beat);
+    u_emu.write(line, meet_source(), u_emu.random_line());
+    give_up = $realtime + 1000.0;
+    while (header_lookup(MEET_WRITE, line) == NEVER && $realtime < give_up)
+      @(posedge core_clk);
+    write_delay = header_lookup(MEET_WRITE, line) - first_beat - 3.0 * u_emu_clock.period;
+    check_count++;
+    if (write_delay < 0.0 || write_delay > 20.0)
+      mismatch($sformatf("a write whose first beat was accepted at %0.1f ns left at %0.1f ns", first_beat,
+                         header_lookup(MEET_WRITE, line)));
+    $display("NOTE a write reaches L0 %0.1f ns after the edge that accepts its last beat", write_delay);
+    meet_settle();
+  endtask
+
+  // With PF_DISTANCE at 1 each read of a steady stream releases one
+  // candidate, for the line after the one read.
+  task automatic measure_prefetch_delay();
+    logic [31:0] line;
+    realtime     accept;
+    realtime     give_up;
+    register_write(REG_PF_DISTANCE, 32'd1);
+    wait_ns(200.0);
+    stream_init(2, MEET_STREAM_SOURCE + 8'd1, MEET_STREAM_BASE + 32'h0001_0000, 1);
+    for (int i = 0; i < 4; i++)
+      stream_read(2);
+    meet_settle();
+    wait_ns(200.0);
+    line = streams[2].next + 32'd1;
+    forget_line(line);
+    plan_edge(accept);
+    stream_read(2);
+    give_up = $realtime + 1000.0;
+    while (header_lookup(MEET_PREFETCH, line) == NEVER && $realtime < give_up)
+      @(posedge core_clk);
+    prefetch_delay = header_lookup(MEET_PREFETCH, line) - accept - lookup_delay;
+    check_count++;
+    if (header_lookup(MEET_PREFETCH, line) == NEVER)
+      mismatch($sformatf("no prefetch of line %h after a steady read of the line before it", line));
+    $display("NOTE a candidate reaches L0 %0.1f ns after the read that releases it", prefetch_delay);
+    meet_settle();
+  endtask
+
+  // ---------------------------------------------------------------- coverage
+  // A ready invalidate is served before every candidate, and both wait for
+  // the same set, so a candidate never enters L0 ahead of an invalidate
+  // already at the arbiter.
+  task automatic check_meetings();
+    string row;
+    for (int kind = 0; kind < 3; kind++)
+      for (int order = 0; order < 2; order++) begin
+        row = "";
+        for (int distance = 0; distance < MEET_DISTANCES; distance++) begin
+          row = {row, $sformatf(" %0d", meetings[kind][order][distance])};
+          check_count++;
+          if (kind == MEET_PREFETCH && order == MEET_BEHIND && distance == 0) begin
+            if (meetings[kind][order][distance] != 0)
+              mismatch("interlock: a prefetch candidate entered L0 ahead of a waiting invalidate of its set");
+          end else if (meetings[kind][order][distance] == 0) begin
+            mismatch($sformatf("interlock: no %s %s an invalidate at distance %0d", meet_name(kind),
+                               order == MEET_FIRST ? "behind" : "ahead of", distance));
+          end
+        end
+        $display("COVER interlock %-12s %-7s distance 0 to 3:%s", meet_name(kind),
+                 order == MEET_FIRST ? "behind" : "ahead", row);
+      end
+  endtask
+
+  task automatic run_interlock();
+    time_limit = 40000.0;
+    bring_up(12, 10, 10);
+    register_write(REG_PF_TAG_CAP, 32'd60);
+    register_write(REG_PF_DISTANCE, 32'd16);
+    u_host.set_demand_latency(8, 20);
+    u_host.set_prefetch_latency(2, 6);
+    u_emu.set_pace(0, 0);
+    u_inv.gap_max = 0;
+    meet_cached_lines();
+    measure_lookup_delay();
+    measure_write_delay();
+
+    hold_candidates();
+    meet_read_behind_candidate(2);
+    meet_read_behind_candidate(3);
+    u_host.release_held();
+    register_write(REG_PF_TAG_CAP, 32'd60);
+    for (int offset = -3; offset <= 0; offset++)
+      meet_read(cached_pool.pop_front(), offset);
+    for (int offset = 1; offset <= 3; offset++)
+      meet_read(fresh_line(), offset);
+    meet_read_held(fresh_line());
+
+    for (int offset = -3; offset <= 3; offset++)
+      meet_write(cached_pool.pop_front(), offset);
+    meet_write_held(cached_pool.pop_front());
+
+    measure_prefetch_delay();
+    for (int offset = -3; offset <= 3; offset++)
+      meet_prefetch(offset);
+    stream_read(2);
+
+    check_meetings();
     drain(10000.0);
     check_counters();
   endtask
