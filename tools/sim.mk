@@ -27,7 +27,7 @@ SIM_TOP         := guanaco_sb_tb
 # ---------------------------------------------------------------- runs
 # One run per name; the core clock period comes last, as sign-off adds it.
 SIM_TESTS       := workload coherence host_faults reset_core reset_emu reset_cfg \
-                   reset_sweep emu_speed streams registers parity
+                   reset_sweep emu_speed streams registers parity interlock
 SIM_ARGS_parity := +tag_flip_at_ns=6000
 SIM_PERIOD_NS   ?= 1.0
 SIM_SEED        ?= 1
@@ -118,11 +118,13 @@ sim-four-state: $(SIM_FILES)
 # show the pattern that names the fault.
 include tests/cases/bench_faults.mk
 
-SIM_FAULT_DIR   ?= $(SIM_DIR)/faults
-SIM_FAULT_JOBS  ?= 4
+SIM_FAULT_DIR      ?= $(SIM_DIR)/faults
+SIM_FAULT_JOBS     ?= 4
+SIM_FAULT_PARALLEL ?= 3
 
 .PHONY: sim-faults
-sim-faults: $(SIM_FAULTS:%=sim-fault-%)
+sim-faults:
+	@$(MAKE) --no-print-directory -k -j $(SIM_FAULT_PARALLEL) $(SIM_FAULTS:%=sim-fault-%)
 
 sim-fault-%: tests/cases/%.patch $(SIM_FILES)
 	@rm -rf $(SIM_FAULT_DIR)/$*
@@ -139,3 +141,13 @@ sim-fault-%: tests/cases/%.patch $(SIM_FILES)
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$*: FAIL (passed on a bad input, see $$log)"; exit 1; fi; \
 	if ! grep -q -E '$(SIM_FAULT_EXPECT_$*)' $$log; then echo "$*: FAIL (no '$(SIM_FAULT_EXPECT_$*)' in $$log)"; exit 1; fi; \
 	echo "$*: PASS (failed as planted: $$(grep -m 1 -E '$(SIM_FAULT_EXPECT_$*)' $$log | cut -c 1-120))"
+
+# The bench itself must reject a core clock slower than a third of emu_clk.
+.PHONY: sim-clock-ratio-bad
+sim-clock-ratio-bad: $(SIM_BINARY)
+	@log=$(SIM_DIR)/clock_ratio_bad.log; \
+	$(SIM_BINARY) +test=reset_emu +seed=$(SIM_SEED) +period_ns=15.0 > $$log 2>&1; \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	if [ "$$last" = "BENCH PASS" ]; then echo "clock ratio: FAIL (passed on a bad input, see $$log)"; exit 1; fi; \
+	grep -q 'clock ratio: core_clk period 15.000' $$log || { echo "clock ratio: FAIL (no clock ratio error in $$log)"; exit 1; }; \
+	echo "clock ratio: PASS (failed as planted: $$(grep -m 1 'clock ratio' $$log | cut -c 1-110))"
