@@ -882,6 +882,91 @@ other, and makes a request word arrive before the synchronized pointer can show
 it. A request is written into the queue at the edge that accepts its last beat,
 which for a read is the accepting edge.
 
+6.1 Gray-coded registers
+------------------------
+
+Three registers cross in Gray code: the request queue write pointer (wr_gray)
+into core_clk, the request queue read pointer (rd_gray) into emu_clk, and the
+emulation count (emu_count_gray) into core_clk. Each changes in one bit at an
+edge of its own clock, except in the moves listed below. Assertions in the
+source domain check each register and the conditions of its moves. They have
+no reset term, because the moves happen in and around reset, and they are on
+in every bench run, random-start runs included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Register
+     - Moves in more than one bit
+     - Assertions
+   * - wr_gray
+     - cleared to 0 in an emulation reset, at least one edge after the writer's
+       flag fell; no request is written at the edge at which the flag falls
+     - wr_gray_steps, push_keeps_open
+   * - rd_gray
+     - set to the synchronized write pointer while the reader follows it: in
+       the first cycle out of a core reset, while the writer's flag is seen
+       low, and while rst_emu_n is seen low. With the writer's flag seen high
+       the jump is forward by at most the queue depth of 4.
+     - rd_gray_steps
+   * - emu_count_gray
+     - cleared to 0 in an emulation reset, at the edge at which link_ready
+       falls or later
+     - count_steps
+
+During such a move the receiving synchronizer can capture any mix of old and
+new bits at one edge of its clock. The arguments below show that no such value
+lets the other side overrun, lose or repeat a request. They rest on the 1 ns
+bound of each crossing path, within which a first stage that goes metastable
+settles before the next core edge, and on the condition of *Guanaco-SB
+interface*, section 5.2, that core_clk runs at least three times as fast as
+emu_clk. The testbench asserts that condition on its clock generators whenever
+both clocks run.
+
+*Write pointer clear.* The flag falls at the first edge of an emulation reset,
+and the pointer is cleared at a later edge, so at least one emu_clk period of
+three core cycles lies between the two. The flag reaches the reader's
+synchronizer output within three core edges and the first cleared bit no
+sooner than that. The reader therefore takes LOST from the pointer as it was
+before the clear, in its first cycle with the flag seen low. From then on it
+only copies the write pointer, whatever mix it shows, and reads no word, until
+it sees the flag high again. The writer raises the flag at least one edge after
+the clear and writes its first request at least one edge after that, so the
+reader's last copy is the cleared pointer and its first word is the first one
+written.
+
+*Read pointer jump.* The reader jumps forward to a value that the write
+pointer has held. The writer uses the read pointer for its fill and, while its
+flag is low, for the test that raises the flag.
+
+* Fill. Before the jump from *A*, the writer's copy of the read pointer is a
+  value that the read pointer held at or before *A*, so the write pointer is at
+  most *A* + 4. A mix can decode to any value and may allow one more write,
+  after which the queue holds at most (*A* + 5) - (*A* + 1) = 4 requests. The
+  queue is then full but not overrun. A jump can show as a mix at one
+  emu_clk edge at most, because the read pointer then keeps its new value or
+  steps in one bit, so at the following edge the writer again sees a value that
+  the read pointer has held. The reader moves its own pointer and reads only
+  behind the synchronized write pointer, so it neither loses nor repeats a
+  request because of the jump.
+* Flag. A mix can pass the test early. This is harmless, because the reader
+  keeps following the write pointer until it sees the flag high, and the writer
+  writes no request until one edge after the flag has risen. The reader sees
+  the flag rise at most three core edges after it, and the first write no
+  sooner than one emu_clk period after it, so its last copy is the pointer
+  before the first write.
+
+*Emulation count clear.* The count is cleared at the edge at which link_ready
+falls, or later. The replay scheduler registers the synchronized count one edge
+after its synchronizer (count_seen), and uses that copy only while link_ready
+has been seen high in the present and the two previous cycles. Because the flag
+and the count change at the same edge at the latest, the flag's fall reaches
+its synchronizer output no later than the edge at which a mix of the count
+reaches count_seen, and from that edge the copy is not used. The count then
+steps in one bit from 0 after link_ready rises, and the scheduler uses it again
+only three cycles after it has seen the flag high.
+
 7 Scan and clock gating
 =======================
 

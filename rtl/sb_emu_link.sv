@@ -285,6 +285,10 @@ module sb_emu_link
   // Assertions
   // ==========================================================================
 
+  // Gray count: one bit an edge, cleared only with the ready flag low
+  count_steps : assert property (@(posedge clk)
+    $countones(emu_count_gray ^ $past(emu_count_gray)) <= 1 || !link_ready);
+
   // at most one read between acceptance and load
   assert property (@(posedge clk) disable iff (!rst_q) $onehot0(read_age));
 

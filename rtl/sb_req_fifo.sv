@@ -244,4 +244,22 @@ module sb_req_fifo
   // the synchronized write pointer never runs more than the depth ahead
   assert property (@(posedge rd_clk) disable iff (!rd_rst_q) rd_valid |-> rd_fill <= PTR_BITS'(DEPTH));
 
+  // The Gray pointers are not guarded by reset, because the clear of the
+  // write pointer and the jumps of the read pointer happen in and around
+  // reset. Each moves one bit an edge except where noted.
+
+  // write pointer: a push, or the clear one edge or more after the flag fell
+  wr_gray_steps : assert property (@(posedge wr_clk)
+    $countones(wr_gray ^ $past(wr_gray)) <= 1 || (wr_gray == '0 && !$past(wr_open) && !wr_open));
+
+  // the flag never falls at a push edge
+  push_keeps_open : assert property (@(posedge wr_clk) push |=> wr_open);
+
+  // A read pointer jump lands on the synchronized write pointer. With the
+  // writer's flag seen high it is at most the depth ahead.
+  rd_gray_steps : assert property (@(posedge rd_clk)
+    $countones(rd_gray ^ $past(rd_gray)) <= 1
+    || ($past(follow) && rd_gray == $past(wr_gray_at_rd)
+        && ($past(!wr_open_at_rd || writer_unknown) || $past(rd_fill) <= PTR_BITS'(DEPTH))));
+
 endmodule

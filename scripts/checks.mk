@@ -176,4 +176,4 @@ check-reset-x-bad:
 # ---------------------------------------------------------------- all
 .PHONY: checks checks-bad
 checks: check-clocks check-cell-mix check-scan check-reset-x
-checks-bad: check-clocks-bad check-cell-mix-bad check-scan-bad check-reset-x-bad
+checks-bad: check-clocks-bad check-cell-mix-bad check-scan-bad check-reset-x-bad sim-faults sim-clock-ratio-bad

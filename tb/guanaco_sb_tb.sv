@@ -255,6 +255,15 @@ module guanaco_sb_tb;
     $asserton;
   end
 
+  // The request queue and the Gray emulation count rely on core_clk running
+  // at least three times as fast as emu_clk whenever both run.
+  always @(posedge emu_clk) begin
+    if (u_core_clock.running && u_emu_clock.running
+        && 3.0 * u_core_clock.period > u_emu_clock.period)
+      mismatch($sformatf("clock ratio: core_clk period %0.3f ns is over a third of emu_clk period %0.3f ns",
+                         u_core_clock.period, u_emu_clock.period));
+  end
+
   // Watchdog and early stop
   initial begin
     forever begin

@@ -6,6 +6,20 @@
 # and EXPECT is a pattern of its log that names the fault.
 SIM_FAULTS :=
 
+# Gray-coded crossings
+SIM_FAULTS += gray_write_binary gray_write_clear_early push_at_close gray_read_binary count_binary
+
+SIM_FAULT_ARGS_gray_write_binary        := +test=workload
+SIM_FAULT_EXPECT_gray_write_binary      := Assertion failed in .*u_req_fifo\.wr_gray_steps
+SIM_FAULT_ARGS_gray_write_clear_early   := +test=reset_emu
+SIM_FAULT_EXPECT_gray_write_clear_early := Assertion failed in .*u_req_fifo\.wr_gray_steps
+SIM_FAULT_ARGS_push_at_close            := +test=host_faults
+SIM_FAULT_EXPECT_push_at_close          := Assertion failed in .*u_req_fifo\.push_keeps_open
+SIM_FAULT_ARGS_gray_read_binary         := +test=workload
+SIM_FAULT_EXPECT_gray_read_binary       := Assertion failed in .*u_req_fifo\.rd_gray_steps
+SIM_FAULT_ARGS_count_binary             := +test=workload
+SIM_FAULT_EXPECT_count_binary           := Assertion failed in .*u_emu_link\.count_steps
+
 # Set interlock
 SIM_FAULTS                                      += interlock_without_invalidates
 SIM_FAULT_ARGS_interlock_without_invalidates    := +test=interlock
