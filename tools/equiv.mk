@@ -4,7 +4,7 @@
 
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level down.
-EQUIV_DIR      = $(realpath $(BUILD_DIR))/equiv
+EQUIV_DIR     ?= $(realpath $(BUILD_DIR))/equiv
 EQUIV_NETLIST ?= $(RESULTS_DIR)/3_3_place_gp.v
 EQUIV_WALL_S  ?= 900
 EQUIV_THREADS ?= 4
@@ -58,3 +58,58 @@ equiv:
 	# only exit 0 is a proof; 2 is no answer and fails like a difference
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -E "Verdict|Found difference|diagnosis: points" run.log; exit $$status
+
+# ---------------------------------------------------------------- routed netlist
+# The routed netlist holds about 1,150 copies of the clock gates, made by the
+# clock tree script, which have no partner in the RTL, and the free-register
+# search against the RTL ran out of its budget on them (15 minutes). The
+# routed netlist is therefore proved in two steps: the placed netlist against
+# the RTL (equiv above), then the routed netlist against the placed one,
+# register by register, where the copies of a clock gate stand for it. Both
+# must end with exit 0.
+EQUIV_FINAL_DIR     ?= $(realpath $(BUILD_DIR))/equiv_final
+EQUIV_FINAL_NETLIST ?= $(RESULTS_DIR)/6_final.v
+EQUIV_PLACED        ?= $(RESULTS_DIR)/3_3_place_gp.v
+
+.PHONY: equiv-final equiv-routed equiv-routed-bad
+equiv-final: equiv
+	$(MAKE) --no-print-directory equiv-routed
+
+equiv-routed:
+	test -f $(EQUIV_FINAL_NETLIST) || { echo "no netlist $(EQUIV_FINAL_NETLIST)"; false; }
+	rm -rf $(EQUIV_FINAL_DIR)
+	mkdir -p $(EQUIV_FINAL_DIR)/in
+	for netlist in $(EQUIV_PLACED):placed $(EQUIV_FINAL_NETLIST):routed; do \
+	  grep -v '^ *TAPCELL_ASAP7_75t_[A-Z]* [A-Za-z0-9_]* ();' $${netlist%%:*} \
+	    | tclsh tools/equiv_ports.tcl scan_out > $(EQUIV_FINAL_DIR)/in/$${netlist##*:}.v || exit 1; \
+	done
+
+	{ echo "input_paths: ['in/placed.v', 'in/routed.v']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS:%='%')))]"; \
+	  echo "registers: paired"; \
+	  echo "cloned_gates: allow"; \
+	  echo "coarse_cells: true"; \
+	  echo "control_rule: off"; \
+	  echo "clock: ['core_clk', 'emu_clk', 'cfg_clk', 'scan_clk']"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_FINAL_DIR)/job.yaml
+
+	cd $(EQUIV_FINAL_DIR) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -E "Verdict|Found difference|diagnosis: points" run.log; exit $$status
+
+# The same step must find a gate of the routed netlist turned from AND to OR.
+equiv-routed-bad:
+	mkdir -p $(realpath $(BUILD_DIR))/equiv_bad
+	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(EQUIV_FINAL_NETLIST) > $(realpath $(BUILD_DIR))/equiv_bad/routed.v
+	cmp -s $(EQUIV_FINAL_NETLIST) $(realpath $(BUILD_DIR))/equiv_bad/routed.v && { echo "no gate changed"; exit 1; } || true
+	if $(MAKE) --no-print-directory equiv-routed EQUIV_FINAL_DIR=$(realpath $(BUILD_DIR))/equiv_bad/run \
+	     EQUIV_FINAL_NETLIST=$(realpath $(BUILD_DIR))/equiv_bad/routed.v > $(realpath $(BUILD_DIR))/equiv_bad.log 2>&1; then \
+	  echo "equiv-routed: FAIL (passed on a changed gate)"; exit 1; fi
+	grep -q -E "Verdict: .*differ" $(realpath $(BUILD_DIR))/equiv_bad.log \
+	  || { echo "equiv-routed: FAIL (no difference found, see $(realpath $(BUILD_DIR))/equiv_bad.log)"; exit 1; }
+	echo "equiv-routed: PASS (failed as planted: $$(grep -m 1 -o 'Verdict: .*differ[a-z]*' $(realpath $(BUILD_DIR))/equiv_bad.log | cut -c 1-120))"
