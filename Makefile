@@ -52,11 +52,12 @@ port-timing:
 
 # ---------------------------------------------------------------- sign-off
 # Every stage to GDS, the hand-off views, the own checks with their planted
-# faults, and the whole sign-off run. A failing check does not stop the
-# others; the target fails at the end if any failed.
+# faults, the equivalence of the routed netlist, and the whole sign-off run.
+# A failing check does not stop the others; the target fails at the end if
+# any failed.
 .PHONY: signoff
 signoff: final handoff
 	status=0; \
-	$(MAKE) -k checks checks-bad RESET_NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
+	$(MAKE) -k checks checks-bad equiv-final equiv-routed-bad RESET_NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status

@@ -108,5 +108,5 @@ platform in `$FLOW_HOME`, Verilator, and rumur for the protocol models.
 | `make ci` | the test command: function checks on the RTL (bench, coverage, mutants), synthesis and placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
 | `make sim` | the twelve testbench runs in Verilator |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | every stage to GDS, the hand-off views, the own checks with their planted faults and the whole sign-off run |
+| `make signoff` | every stage to GDS, the hand-off views, the own checks with their planted faults, the equivalence of the routed netlist with the RTL and the whole sign-off run |
 | `make handoff` | the hand-off views from the routed database |
