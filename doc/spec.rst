@@ -1210,6 +1210,15 @@ off the insertion delay; no other cell is SLVT. In shift mode scan_clk reaches
 every register through all three trees, so the layout's repair times the shift
 mode beside the functional one from the tree onwards.
 
+The tree nets above the sinks, from the clock ports down to the last buffers
+and clock gates, are routed on M4 to M7, and only their pin landings may use
+M2 and M3. The global router would otherwise route a net into a clock gate as
+a leaf net on the signal layers, so the flow gives every such net the clock
+layers by name before global routing. The nets from the last buffers and gates
+to the registers may use M2 and M3. The clock wire check reports the wire of
+each level by layer and fails on tree wire below M4 beyond one cell row of
+landing at each pin (run record r09).
+
 The placed trial netlist met the cache hit path at L1 with 258 ps to spare and
 missed the stride issue loop by 1.1 ps before any repair, both with ideal
 clocks (run record r03). After routing, with extracted parasitics at SS, the

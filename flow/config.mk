@@ -89,7 +89,7 @@ export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_L
 export SCAN_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_L
 
 # ---------------------------------------------------------------- global route
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SETTINGS)/shift_mode.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SETTINGS)/pre_global_route.tcl
 
 # ---------------------------------------------------------------- final report
 export POST_FINAL_REPORT_TCL  = $(FLOW_SETTINGS)/final_timing.tcl

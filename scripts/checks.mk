@@ -99,6 +99,24 @@ check-clocks-bad:
 	mkdir -p $(CHECKS_DIR)
 	@$(call expect_failure,$(call clock_checks,func,$(FUNC_SDC) tests/cases/clock_slew_tight.sdc,tests/cases/skew_schedule_unmet.tsv,$(CHECKS_DIR)/skew_unmet.tsv,$(CHECKS_DIR)/clocks_bad),$(CHECKS_DIR)/clocks_bad.log,group.data_macros.SS.*FAIL core_clk.tree.slew.SS.*FAIL)
 
+# ---------------------------------------------------------------- clock wire
+# Tree nets are held to the clock layers of the flow's settings.
+CLOCK_PORTS     ?= core_clk emu_clk cfg_clk scan_clk
+CLOCK_MIN_LAYER  = $(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER *= *//p' flow/config.mk)
+
+# $(call clock_wire,DESIGN,CLOCKS)
+clock_wire = { CHECK_DESIGN=$(1) CHECK_CLOCKS="$(2)" CHECK_MIN_LAYER=$(CLOCK_MIN_LAYER) CHECK_LEFS="$(CHECK_LEFS)" \
+             $(OPENROAD) -no_init -exit scripts/clock_wire.tcl; }
+
+.PHONY: check-clock-wire check-clock-wire-bad
+check-clock-wire:
+	mkdir -p $(CHECKS_DIR)
+	@$(call logged,$(call clock_wire,$(FINAL_DEF),$(CLOCK_PORTS)),$(CHECKS_DIR)/clock_wire.log)
+
+check-clock-wire-bad:
+	mkdir -p $(CHECKS_DIR)
+	@$(call expect_failure,$(call clock_wire,tests/cases/clock_wire_low_tree.def,core_clk),$(CHECKS_DIR)/clock_wire_bad.log,tree.wire.below.M4.*FAIL tree.net.tree_net.has.3)
+
 # ---------------------------------------------------------------- cell mix
 # The starting utilization takes the synthesized netlist into the core of
 # the frozen outline.
@@ -175,5 +193,5 @@ check-reset-x-bad:
 
 # ---------------------------------------------------------------- all
 .PHONY: checks checks-bad
-checks: check-clocks check-cell-mix check-scan check-reset-x
-checks-bad: check-clocks-bad check-cell-mix-bad check-scan-bad check-reset-x-bad sim-faults sim-clock-ratio-bad
+checks: check-clocks check-clock-wire check-cell-mix check-scan check-reset-x
+checks-bad: check-clocks-bad check-clock-wire-bad check-cell-mix-bad check-scan-bad check-reset-x-bad sim-faults sim-clock-ratio-bad
