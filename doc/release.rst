@@ -1,14 +1,59 @@
 ..
    ==========================================================================
-   release.rst : release note of guanaco_sb 1.0
+   release.rst : release notes of guanaco_sb 1.1 and 1.0
    ==========================================================================
 
-=========================
-Guanaco-SB release 1.0
-=========================
+=============================
+Guanaco-SB release notes
+=============================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+Release 1.1 closes four holes found in release 1.0. The layout keeps the
+frozen outline, and no target is relaxed. Its release run is r10, of commit
+ee7aac4, from a clean checkout with an empty build folder (run record r10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Change
+     - Reason and effect
+   * - Gray-coded crossings
+     - The request queue pointers and the emulation count had no assertion
+       that they change in one bit an edge. Each now has one in its source
+       domain, on in every run, with the conditions of the moves in several
+       bits (the write pointer clear, the read pointer jump, the count clear).
+       Specification section 6.1 argues that no value a synchronizer can
+       capture during such a move lets the other side overrun, lose or
+       repeat a request. Five planted faults fail the bench on these
+       assertions.
+   * - set interlock for invalidates
+     - With invalidates taken out of the set interlock every bench run used
+       to pass. The new interlock run makes a host invalidate meet a read, a
+       write and a prefetch candidate of its line at distances 0 to 3 in both
+       orders, and it fails with that fault (specification section 11.2.1).
+   * - clock tree layers
+     - The global router routed the nets into the clock gate copies as leaf
+       nets, with 871.7 um of tree wire on M2 and M3. Every tree net above the
+       sinks is now held to M4 to M7, and the new clock wire check fails on
+       tree wire below M4 beyond the pin landings (0 um in r10). Insertion
+       delay, skew, clock power and slack are unchanged within 1 ps and
+       0.01 mW. The global-route overflow grew from 27 to 53 edges at the
+       first route (run record r09).
+   * - proof of the routed netlist
+     - ``make signoff`` now proves the routed netlist against the RTL, through
+       the placed netlist, with the copies of a clock gate standing for it.
+       Both steps ended with exit 0 in r10.
+
+No RTL logic changed: the RTL gained assertions only, and the synthesized
+netlist of release 1.1 equals that of release 1.0 byte for byte. No
+functional ECO was therefore needed, and the layout was rebuilt by the flow
+from the RTL.
+
+2 Release 1.0
+=============
 
 Release 1.0 hands the hardened block ``guanaco_sb``, one channel of the
 emulator speed bridge in ASAP7 at 1.0 GHz, to chip integration, which places
@@ -67,7 +112,7 @@ main results of run r08 are listed below against the specification's targets.
      - no control output unknown
      - none unknown
 
-2 Contents
+3 Contents
 ==========
 
 Every view is built from a clean checkout by ``make signoff``, which runs the
@@ -132,10 +177,10 @@ mean clock arrival to one reference register and carry no driving cell and no
 comment, so the written reason of every exception stands in the source files
 and in *Guanaco-SB integration notes*, section 10.
 
-3 Known limits
+4 Known limits
 ==============
 
-The limits known at run r08 are listed below. Figures name the run that made
+The limits known at run r10 are listed below. Figures name the run that made
 them.
 
 .. list-table::
@@ -162,17 +207,27 @@ them.
    * - equivalence
      - The routed netlist was compared with scan_en and test_mode at 0, and
        scan_out was not compared. The scan path is covered by the scan flush
-       simulation instead. Against the RTL, 12 of 46,764 compare points
-       (u_tag_alloc.free_count[2:0] and 9 more) rest on 64 random runs of
-       20,000 cycles rather than a proof (r08).
+       simulation instead. Sign-off's own compare against the RTL leaves 12
+       points (u_tag_alloc.free_count[2:0] and 9 more) to random runs (r08).
+       The project's proof covers them: the placed netlist against the RTL
+       with free registers, then the routed netlist against the placed one
+       register by register, where the copies of a clock gate are taken to
+       power up alike (r10). A direct proof of the routed netlist against the
+       RTL ran out of its 15-minute budget on those copies.
    * - parasitics
      - The kit has one set of extraction rules, so the three parasitic files
        carry the same wire capacitance (97.5 pF, r08), and the corners differ
        in their cells only.
    * - global-route overflow
-     - 27 gcell edges stay over the router's adjusted capacity after the
-       first global route, each by one track with free tracks left, and
-       detailed routing ended with no violation (r08).
+     - 53 gcell edges, 44 of them on M6, stay over the router's adjusted
+       capacity after the first global route and 32 after repair, each by one
+       track with free tracks left, and detailed routing ended with no
+       violation (r10). The clock layers of release 1.1 added 26 to the 27 of
+       release 1.0.
+   * - clock wire on M2 and M3
+     - The leaf nets from the last buffers and gates to the registers keep
+       19.2 mm of M2 and M3 wire, 0.93 um a sink at the median, which the
+       router may lay there (r09).
    * - exceptions in the models
      - The layout tool leaves the exceptions given with -to out of the
        models, so they time scan_out in the func models and the functional

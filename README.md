@@ -9,7 +9,7 @@ ahead of the emulator's streams. The block is hardened once as one flat level,
 `guanaco_sb`, in ASAP7, with eleven SRAM macros, four clocks and two modes
 (functional and scan shift).
 
-![Routed layout, run r08](runs/routed.png)
+![Routed layout, run r10](runs/routed.png)
 
 ## Status
 
