@@ -107,10 +107,29 @@ file.
      - 27
      - 0
      - 9,275 (59.5%)
+   * - r09
+     - GDS, clock tree nets held to M4 to M7, sign-off slack only
+     - 32
+     - +56.1
+     - 0
+     - +8.9
+     - 53
+     - 0
+     - 9,271 (59.5%)
+   * - r10
+     - GDS, release 1.1 with the release bars, clean checkout
+     - 32
+     - +56.1
+     - 0
+     - +8.9
+     - 53
+     - 0
+     - 9,271 (59.5%)
 
 From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
 worst over both modes and all corners.
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_ready_queue.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree.rst``,
-``r06_grid_and_channels.rst``, ``r07_closure.rst``, ``r08_release.rst``.
+``r06_grid_and_channels.rst``, ``r07_closure.rst``, ``r08_release.rst``,
+``r09_clock_layers.rst``, ``r10_release.rst``.
