@@ -13,6 +13,11 @@ Guanaco-SB release notes
 Release 1.1 closes four holes found in release 1.0. The layout keeps the
 frozen outline, and no target is relaxed. Its release run is r10, of commit
 ee7aac4, from a clean checkout with an empty build folder (run record r10).
+``make signoff RUN_NAME=r10`` passed every own check, its planted faults and
+the proof of the routed netlist, and ``signoff run signoff/guanaco_sb.toml
+--release`` on the same checkout ended with SIGNOFF PASS (29 checks passed, 5
+not applicable). Setup is +56.1 ps (func SS) and hold +8.9 ps (func FF), and
+the static drop is 1.69% (VDD, SS).
 
 .. list-table::
    :header-rows: 1
