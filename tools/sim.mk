@@ -25,11 +25,11 @@ SIM_FILES       := $(SIM_RTL_FILES) $(SIM_SRAM_FILES) $(SIM_MODEL_FILES) $(SIM_T
 SIM_TOP         := guanaco_sb_tb
 
 # ---------------------------------------------------------------- runs
-# One run per name; the core clock period comes last, as sign-off adds it.
-SIM_TESTS       := workload coherence host_faults reset_core reset_emu reset_cfg \
-                   reset_sweep emu_speed streams registers parity interlock
-SIM_ARGS_parity := +tag_flip_at_ns=6000
+# The runs are the plusargs entries of design.json, as sign-off runs them,
+# and the core clock period comes last, as sign-off adds it.
+SIM_RUN_ARGS    := $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 SIM_PERIOD_NS   ?= 1.0
+SIM_PERIODS     ?= 1.0 0.909
 SIM_SEED        ?= 1
 
 # ---------------------------------------------------------------- Verilator
@@ -49,17 +49,27 @@ sim-build: $(SIM_BINARY)
 
 # Each run passes when its last line is BENCH PASS.
 sim: $(SIM_BINARY)
+	@mkdir -p $(SIM_DIR)/period_$(SIM_PERIOD_NS)
 	@failed=0; \
-	for test in $(SIM_TESTS); do \
-	  case $$test in parity) extra="$(SIM_ARGS_parity)";; *) extra="";; esac; \
+	for args in $(SIM_RUN_ARGS); do \
+	  args=$${args//,/ }; test=$${args%% *}; test=$${test#+test=}; \
+	  log=$(SIM_DIR)/period_$(SIM_PERIOD_NS)/$$test.log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_BINARY) +test=$$test $$extra +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) \
-	    > $(SIM_DIR)/$$test.log 2>&1; \
+	  $(SIM_BINARY) $$args +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  wall=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(grep -v '^- ' $(SIM_DIR)/$$test.log | tail -1); \
-	  ended=$$(grep -o 'finish at [0-9.]*[a-z]*' $(SIM_DIR)/$$test.log | tail -1); \
-	  printf '%-14s %-10s %-22s wall %5.1f s\n' $$test "$$last" "$$ended" $$wall; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  ended=$$(grep -o 'finish at [0-9.]*[a-z]*' $$log | tail -1); \
+	  printf '%-6s %-14s %-10s %-22s wall %5.1f s\n' $(SIM_PERIOD_NS) $$test "$$last" "$$ended" $$wall; \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+# Every run at each core clock period of SIM_PERIODS.
+.PHONY: sim-periods
+sim-periods: $(SIM_BINARY)
+	@failed=0; \
+	for period in $(SIM_PERIODS); do \
+	  $(MAKE) --no-print-directory sim SIM_PERIOD_NS=$$period || failed=1; \
 	done; \
 	exit $$failed
 
@@ -80,11 +90,11 @@ $(SIM_X_BINARY): $(SIM_FILES)
 sim-random: $(SIM_X_BINARY)
 	@failed=0; \
 	for seed in $(SIM_SEEDS); do \
-	  for test in $(SIM_TESTS); do \
-	    case $$test in parity) extra="$(SIM_ARGS_parity)";; *) extra="";; esac; \
+	  for args in $(SIM_RUN_ARGS); do \
+	    args=$${args//,/ }; test=$${args%% *}; test=$${test#+test=}; \
 	    log=$(SIM_DIR)/verilator_x/$$test.$$seed.log; \
 	    $(SIM_X_BINARY) +verilator+seed+$$seed +verilator+rand+reset+2 \
-	      +test=$$test $$extra +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	      $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	    last=$$(grep -v '^- ' $$log | tail -1); \
 	    printf '%-4s %-14s %s\n' $$seed $$test "$$last"; \
 	    [ "$$last" = "BENCH PASS" ] || failed=1; \
@@ -94,16 +104,16 @@ sim-random: $(SIM_X_BINARY)
 
 # ---------------------------------------------------------------- four-state simulator
 SIM_POPPY       ?= poppy
-SIM_POPPY_RUNS  ?= $(SIM_TESTS)
+SIM_POPPY_RUNS  ?= $(SIM_RUN_ARGS)
 
 sim-four-state: $(SIM_FILES)
 	@mkdir -p $(SIM_DIR)/four_state
 	@printf '%s\n' $(SIM_CELL_FILES) $(SIM_FILES) > $(SIM_DIR)/four_state/files.f
 	@failed=0; \
-	for test in $(SIM_POPPY_RUNS); do \
-	  case $$test in parity) extra="$(SIM_ARGS_parity)";; *) extra="";; esac; \
+	for args in $(SIM_POPPY_RUNS); do \
+	  args=$${args//,/ }; test=$${args%% *}; test=$${test#+test=}; \
 	  $(SIM_POPPY) sim -f $(SIM_DIR)/four_state/files.f --top $(SIM_TOP) --timescale 1ns/1ps -nospecify --threads 1 --build-threads 1 \
-	    --seed $(SIM_SEED) +test=$$test $$extra +period_ns=$(SIM_PERIOD_NS) \
+	    --seed $(SIM_SEED) $$args +period_ns=$(SIM_PERIOD_NS) \
 	    > $(SIM_DIR)/four_state/$$test.log 2>&1; \
 	  status=$$?; \
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/four_state/$$test.log | tail -1); \
@@ -121,6 +131,7 @@ include tests/cases/bench_faults.mk
 SIM_FAULT_DIR      ?= $(SIM_DIR)/faults
 SIM_FAULT_JOBS     ?= 4
 SIM_FAULT_PARALLEL ?= 3
+SIM_FAULT_PERIODS  ?= $(SIM_PERIODS)
 
 .PHONY: sim-faults
 sim-faults:
@@ -135,12 +146,20 @@ sim-fault-%: tests/cases/%.patch $(SIM_FILES)
 	@$(SIM_VERILATOR) $(SIM_VFLAGS) -j $(SIM_FAULT_JOBS) -Mdir $(SIM_FAULT_DIR)/$*/obj $(SIM_CELL_FILES) \
 	  $(SIM_RTL_FILES:%=$(SIM_FAULT_DIR)/$*/%) $(SIM_SRAM_FILES) $(SIM_MODEL_FILES) $(SIM_TB_FILES) \
 	  > $(SIM_FAULT_DIR)/$*/build.log 2>&1 || { echo "$*: FAIL (build)"; tail -20 $(SIM_FAULT_DIR)/$*/build.log; exit 1; }
-	@log=$(SIM_FAULT_DIR)/$*/run.log; \
-	$(SIM_FAULT_DIR)/$*/obj/V$(SIM_TOP) $(SIM_FAULT_ARGS_$*) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
-	status=$$?; last=$$(grep -v '^- ' $$log | tail -1); \
-	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$*: FAIL (passed on a bad input, see $$log)"; exit 1; fi; \
-	if ! grep -q -E '$(SIM_FAULT_EXPECT_$*)' $$log; then echo "$*: FAIL (no '$(SIM_FAULT_EXPECT_$*)' in $$log)"; exit 1; fi; \
-	echo "$*: PASS (failed as planted: $$(grep -m 1 -E '$(SIM_FAULT_EXPECT_$*)' $$log | cut -c 1-120))"
+	@failed=0; \
+	for period in $(SIM_FAULT_PERIODS); do \
+	  log=$(SIM_FAULT_DIR)/$*/run_$$period.log; \
+	  $(SIM_FAULT_DIR)/$*/obj/V$(SIM_TOP) $(SIM_FAULT_ARGS_$*) +seed=$(SIM_SEED) +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "$* at $$period ns: FAIL (passed on a bad input, see $$log)"; failed=1; \
+	  elif ! grep -q -E '$(SIM_FAULT_EXPECT_$*)' $$log; then \
+	    echo "$* at $$period ns: FAIL (no '$(SIM_FAULT_EXPECT_$*)' in $$log)"; failed=1; \
+	  else \
+	    echo "$* at $$period ns: PASS (failed as planted: $$(grep -m 1 -E '$(SIM_FAULT_EXPECT_$*)' $$log | cut -c 1-110))"; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # The bench itself must reject a core clock slower than a third of emu_clk.
 .PHONY: sim-clock-ratio-bad
