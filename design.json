@@ -86,17 +86,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=coherence",
+      "+test=coherence +emu_period_ns=41.3",
       "+test=host_faults",
       "+test=reset_core",
       "+test=reset_emu",
       "+test=reset_cfg",
-      "+test=reset_sweep",
+      "+test=reset_sweep +emu_period_ns=41.3",
       "+test=emu_speed",
       "+test=streams",
       "+test=registers",
       "+test=parity +tag_flip_at_ns=6000",
-      "+test=interlock"
+      "+test=interlock +emu_period_ns=41.3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -359,42 +359,57 @@ which the synchronized count first shows the edge before the load edge. The last
 error write of a read therefore lands 25 cycles after the synchronizer output
 changes, and the last data write, which reads the reorder buffer first, 26
 cycles after it. For a read accepted at edge *k* at time *t*, with emulation
-period *T*, the events are placed as below.
+period *T*, the events are placed as below, in core cycles and in nanoseconds
+at the two core clock periods of the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 46 18 18 18
 
-   * - Event
-     - Time after edge *k+2*
+   * - Event after edge *k+2*
+     - Core cycles
+     - At 1.0 ns
+     - At 0.909 ns
    * - Gray count register shows *k+2*
      - 0
+     - 0
+     - 0
    * - count seen in the core after the two-flop synchronizer
+     - 1 to 3
      - 1 to 3 ns
+     - 0.9 to 2.7 ns
    * - window closes, last slot write
+     - 27 to 29
      - 27 to 29 ns
-   * - load edge *k+3*, at *T* = 40 ns
-     - 40 ns
+     - 24.5 to 26.4 ns
+   * - load edge *k+3*
+     -
+     - *T*, at least 40 ns
+     - *T*, at least 40 ns
 
 The first flop of the synchronizer samples the count at the next core edge, or
 one edge later if it resolves late, and the second flop adds one cycle. The last
-slot write therefore lands at least 11 ns before the earliest load edge. The
-rule asks for 10 ns, and the remaining nanosecond covers clock-to-output and the
-difference between the insertion delays of the two clock trees. The paths from
-the slots into the link are bounded at 5 ns, which leaves the other half of the
-10 ns for setup and clock arrival at the link.
+slot write therefore lands at least 11 ns before the earliest load edge at a
+1.0 ns core clock, and 13.6 ns before it at 0.909 ns. The rule asks for 10 ns,
+and the rest covers clock-to-output and the difference between
+the insertion delays of the two clock trees. The paths from the slots into the
+link are bounded at 5 ns, which leaves the other half of the 10 ns for setup
+and clock arrival at the link.
 
 The return path, from the edge that takes the last beat of a response to the
 slot write, takes between 3 and 7 core cycles (fill buffer, reorder buffer
 write, reorder buffer read and slot write, with a wait of at most one cycle for
 the fill and at most three for the replay read). Assertions in the design hold
-both waits. A line whose last beat is taken no later than 20 ns after *t + 2T*
-thus reaches its slot by the earliest close, 27 ns after *t + 2T*. A line taken
-more than 26 ns after *t + 2T* cannot reach its slot before the latest close at
-29 ns. *Guanaco-SB interface*, section 3.3, promises data up to 10 ns after
-*t + 2T* and error later than 30 ns after it, so the RTL keeps 10 ns inside the
-data limit and 4 ns inside the error limit. The close does not depend on *T*,
-and a longer period only widens the margin to the load edge.
+both waits. A line whose last beat is taken no later than 20 core cycles after
+*t + 2T* thus reaches its slot by the earliest close, 27 cycles after *t + 2T*.
+A line taken more than 26 cycles after *t + 2T* cannot reach its slot before
+the latest close at 29 cycles. *Guanaco-SB interface*, section 3.3, promises
+data up to 10 ns after *t + 2T* and error later than 30 ns after it. At a
+1.0 ns core clock the RTL keeps 10 ns inside the data limit (20 ns) and 4 ns
+inside the error limit (26 ns), and at 0.909 ns 8.2 ns (18.2 ns) and 6.4 ns
+(23.6 ns). The reference model holds the design to these counts of core cycles
+at the period of the run. The close does not depend on *T*, and a longer
+period only widens the margin to the load edge.
 
 The window opens when the read reaches the replay scheduler. The same slot was
 last read by the link for the read two sequence numbers earlier, which was
@@ -1388,7 +1403,13 @@ first three, and they then stay on in every run, random-start runs included.
 11.2 Bench runs
 ---------------
 
-The runs are selected with ``+test=NAME`` and listed below.
+The runs are selected with ``+test=NAME`` and listed below. The core clock
+period comes from ``+period_ns`` and the emulation clock period from
+``+emu_period_ns`` (40.0 ns when it is not given). The coherence, reset_sweep
+and interlock runs use an emulation period of 41.3 ns, which is not a whole
+number of core periods at any core clock of the block, so that the phase
+between the two clocks moves through the run (section 11.2.2). The other runs
+keep emu_clk at 40.0 ns and cfg_clk at 20.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1536,8 +1557,9 @@ invalidate was taken, that returns the line from before it (distances 0 and
 1), and then with the assertion clear_away_from_l0 (distance 2).
 
 The coverage counts that the interlock run printed with seed 1 of ``make sim``
-are listed below. The six random-start runs of ``make sim-random`` gave the
-same counts.
+at core clock periods of 1.0 and 0.909 ns (emu_clk 41.3 ns) are listed below.
+At 0.95 ns one read meeting moved from the invalidate-first column at distance
+0 to the read-first column at distance 0, and every count stayed at least 1.
 
 .. list-table::
    :header-rows: 1
@@ -1585,6 +1607,118 @@ same counts.
      - 1
      - 1
      - 1
+
+11.2.2 Clock periods and phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run must pass at any clock relation that *Guanaco-SB interface* allows
+(emu_clk at most 25 MHz and core_clk at least three times emu_clk), and
+``make ci`` runs the bench at core clock periods of 1.0 and 0.909 ns. Every time
+that the bench or the reference model derives from a count of cycles is
+therefore the count times the period that the run applies, and each race case
+is placed on clock edges that the bench has seen. A case is judged by the
+distance in core cycles that it reached, measured from the edges at which the
+ports showed its events (the accepting edge, the request header, the last beat
+of a response, the take of an invalidate), and not by the time that it planned.
+Times are compared within 0.5 ps, because a sum of periods does not fall exactly
+on the 1 ps grid.
+
+The places that count cycles are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Rule
+   * - clock generators (``sb_tb_clock``)
+     - Each clock reads its own period plusarg before its first edge. The low
+       phase is rounded to 1 ps and the high phase takes the rest, so the
+       period is exact (0.909 ns runs as 455 ps and 454 ps, not 0.910 ns).
+   * - cycle counts (bench)
+     - ``cycles(n)`` for core cycles, ``emu_cycles(n)`` for emulation cycles,
+       ``core_edge_after(t)`` for the first core edge after a time. A core edge
+       that coincides with an emulation edge samples the old value of an
+       emulation flop, so it does not count as after it.
+   * - cycle counts (model)
+     - ``core_cycles(n)``, with the core period measured from the last two
+       core edges.
+   * - in-flight window (model)
+     - A demand read must attach to a fetch of its line whose last beat was
+       taken later than HEADER_AFTER_L0 core cycles before the read's header.
+   * - data and error allowances (model)
+     - 20 and 26 core cycles after *t + 2T* (section 2.6), no longer 20 and 26
+       ns.
+   * - start limits (model)
+     - The limits after a core reset, CORE_START_LIMIT, count core cycles.
+   * - host and invalidate agents
+     - A response latency, the lead time of a released line and the lead time
+       of an invalidate count core cycles.
+   * - request placement (``plan_edge``)
+     - Waits until the emulator master is idle and the link has dropped
+       emu_req_ready after the previous request, then takes the edge two
+       emulation cycles after an observed edge. Before, a read still queued by
+       the previous case could take the planned edge, and the race case was
+       accepted two emulation cycles late.
+   * - lookup edges
+     - A read enters L0 a measured number of core cycles (``lookup_cycles``)
+       after the first core edge behind its accepting edge, and a write
+       ``write_cycles`` after the first core edge behind the edge that takes
+       its last beat. A read that misses is placed by its host header, which
+       leaves HEADER_AFTER_L0 cycles after its L0 edge.
+   * - coherence races
+     - The write, invalidate and read races against a fill, the invalidate
+       against a read, the protocol model cases and the review cases AR-2 and
+       AR-3 place the fill or invalidate a number of core cycles from the
+       other operation's L0 edge and judge by the distance reached.
+   * - host_faults
+     - The close of the replay window is still swept in steps of 1 ns, and a
+       response is judged by the core cycles from the first core edge behind
+       *t + 2T* to its last beat.
+   * - reset_sweep
+     - A core reset across a read falls half a cycle before a core edge a
+       number of cycles after the read's first core edge, and one around a
+       response at -2.5 to -0.5 cycles from its last beat. The emulation reset
+       is placed in emulation cycles.
+   * - interlock
+     - The read, write and candidate delays are measured in core cycles, the
+       invalidate of the held-candidate cases is taken at the last core edge
+       before the read's accepting edge, and each meeting is judged from the
+       actual acceptance.
+
+Each race prints a ``COVER`` line with the distances that it reached, and a
+distance that no case of the race reached fails the run. The required
+distances are listed below, in core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Race
+     - Distances required
+   * - AR-2 and AR-3, fill against the L0 edge of a read
+     - -3 to 3
+   * - write against a fill, last beat from the write's L0 edge
+     - -30 to 35
+   * - invalidate against a fill, take less last beat
+     - -8 to 8
+   * - read against a fill, from the read's first core edge
+     - -4 to 14 in steps of 2
+   * - invalidate against a read, from the read's first core edge
+     - -6 to 2 in steps of 2
+   * - invalidate after a prefetch issue, take less header
+     - 2 to 14
+   * - interlock meetings (section 11.2.1)
+     - 0 to 3, both orders
+
+Two further checks keep the bench honest. Every clock edge that a generator
+makes must be seen by the bench, because the simulator's timing mode was found
+to hide an edge of one clock from every process when a process resumed from a
+delay at that edge and then waited for it (reset_sweep at 0.92 ns and
+41.3 ns). The bench's delays end with a zero delay, which removes the hazard.
+A read that the link accepts in the edges after rst_emu_n falls, before its
+synchronizer passes the reset on, may still reach the host, and the model
+counts it as never answered.
 
 11.3 Protocol models
 --------------------

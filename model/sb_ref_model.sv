@@ -58,12 +58,15 @@ module sb_ref_model
   localparam int      CORE_START_LIMIT    = 64;
   localparam int      EMU_START_LIMIT     = 16;
   localparam int      INV_WAIT_LIMIT      = 64;
-  // The replay window sits inside the port allowance of 10 and 30 ns after
-  // t+2T: a line taken up to 20 ns after t+2T reaches its slot, and one
-  // taken more than 26 ns after it cannot.
-  localparam realtime DATA_ALLOWANCE      = 20.0;
-  localparam realtime ERROR_ALLOWANCE     = 26.0;
+  // The replay window closes a count of core cycles after t+2T, inside the
+  // port allowance of 10 and 30 ns: a line taken up to 20 core cycles after
+  // t+2T reaches its slot, and one taken more than 26 cycles after it cannot.
+  localparam int      DATA_ALLOWANCE      = 20;
+  localparam int      ERROR_ALLOWANCE     = 26;
   localparam realtime SLOT_MARGIN         = 20.0;
+  // Times sit on the 1 ps grid, and half of that absorbs the rounding of
+  // sums of periods in comparisons of event times.
+  localparam realtime TIME_SLACK          = 0.0005;
   localparam realtime READ_MATCH_AGE      = 5000.0;
   localparam realtime PARITY_WINDOW       = 500.0;
   localparam realtime CONFIG_SETTLE       = 300.0;
@@ -162,6 +165,8 @@ module sb_ref_model
   longint  core_edges;
   longint  emu_edges;
   realtime emu_edge_times [256];
+  realtime core_edge_time  = 0.0;
+  realtime core_period     = 1.0;
   realtime core_ready_time = NEVER;
   realtime emu_ready_time  = NEVER;
   realtime core_rise_time  = 0.0;
@@ -454,8 +459,11 @@ module sb_ref_model
     end
     emu_previous_rst_n = e_rst_n;
 
-    if (emu_phase == PHASE_TRANSITION)
+    if (emu_phase == PHASE_TRANSITION) begin
+      if (!e_rst_n)
+        note_transition_read(now);
       return;
+    end
 
     check_answer_beat();
 
@@ -518,6 +526,33 @@ module sb_ref_model
       judge_read(index);
       pending_answers.delete(position);
     end
+  endfunction
+
+  // The link may still take a read in the first edges after rst_emu_n falls,
+  // before its synchronizer has passed the reset on. Such a read is never
+  // answered, but it may already have reached the core and its host read
+  // must then match it.
+  function automatic void note_transition_read(realtime now);
+    read_t entry;
+    if (e_req_valid !== 1'b1 || e_req_ready !== 1'b1 || e_req_write !== 1'b0)
+      return;
+    entry.order        = request_order++;
+    entry.line         = e_req_line;
+    entry.source       = e_req_source;
+    entry.accepted     = now;
+    entry.accept_edge  = emu_edges;
+    entry.header_seen  = 0;
+    entry.open         = 1;
+    entry.answer       = '0;
+    entry.answer_error = 0;
+    entry.judged       = 0;
+    reads.push_back(entry);
+    open_reads.push_back(reads.size() - 1);
+    add_count(COUNT_LOST, now, 0, 1);
+    add_count(COUNT_ERR_ANSWERS, now, 0, 1);
+    add_count(COUNT_NO_HOST, now, 0, 1);
+    reads_accepted++;
+    reads_never_answered++;
   endfunction
 
   function automatic void check_request_beat(realtime now);
@@ -627,8 +662,8 @@ module sb_ref_model
   function automatic void judge_read(int index);
     read_t   request        = reads[index];
     realtime now            = $realtime;
-    realtime deadline_data  = emu_time(request.accept_edge + 2) + DATA_ALLOWANCE;
-    realtime deadline_error = emu_time(request.accept_edge + 2) + ERROR_ALLOWANCE;
+    realtime deadline_data  = emu_time(request.accept_edge + 2) + core_cycles(DATA_ALLOWANCE);
+    realtime deadline_error = emu_time(request.accept_edge + 2) + core_cycles(ERROR_ALLOWANCE);
     realtime load_time      = emu_time(request.accept_edge + 3);
     realtime period         = emu_time(request.accept_edge + 1) - emu_time(request.accept_edge);
     bit      reset_required = 0;
@@ -648,7 +683,7 @@ module sb_ref_model
         reset_required = 1;
       else if (fall > load_time - SLOT_MARGIN && fall <= now)
         reset_free = 1;
-      else if (fall < request.accepted && (rise == NEVER || request.accepted <= rise + 64.0 + 5.0 * period + 20.0))
+      else if (fall < request.accepted && (rise == NEVER || request.accepted <= rise + core_cycles(CORE_START_LIMIT) + 5.0 * period + 20.0))
         reset_free = 1;
     end
 
@@ -662,8 +697,8 @@ module sb_ref_model
           continue;
         if (killed_between(request.line, fill.offered, request.accepted))
           continue;
-        good = !fill.error && fill.done <= deadline_data;
-        bad  = fill.error || fill.done > deadline_error;
+        good = !fill.error && fill.done <= deadline_data + TIME_SLACK;
+        bad  = fill.error || fill.done > deadline_error + TIME_SLACK;
         any_fetch = 1;
         all_good &= good;
         all_bad  &= bad;
@@ -741,6 +776,10 @@ module sb_ref_model
 
   always @(posedge core_clk) core_edge();
 
+  function automatic realtime core_cycles(int count);
+    return real'(count) * core_period;
+  endfunction
+
   // Writes queued behind a busy write buffer are still in the request queue
   // when the core reset falls, so LOST must count all but the one that may
   // be in the buffer. The count is exact only while the emulation domain is
@@ -788,6 +827,9 @@ module sb_ref_model
 
   function automatic void core_edge();
     realtime now = $realtime;
+    if (core_edges > 0)
+      core_period = $floor((now - core_edge_time) * 1000.0 + 0.5) / 1000.0;
+    core_edge_time = now;
     core_edges++;
 
     if (!c_rst_n) begin
@@ -838,7 +880,7 @@ module sb_ref_model
       if (!inv_ready_seen) begin
         if (c_inv_ready === 1'b1)
           inv_ready_seen = 1;
-        else if (now > core_rise_time + real'(CORE_START_LIMIT) + 0.5) begin
+        else if (now > core_rise_time + core_cycles(CORE_START_LIMIT) + core_cycles(1) / 2.0) begin
           inv_ready_seen = 1;
           mismatch($sformatf("host_inv_ready did not rise within %0d cycles of rst_core_n rising", CORE_START_LIMIT));
         end
@@ -1007,7 +1049,7 @@ module sb_ref_model
         for (int i = 0; i < line_fetches[line].size(); i++) begin
           fetch_t other = fetches[line_fetches[line][i]];
           if (!other.dropped && other.offered < req_offer_time &&
-              other.done > req_offer_time - real'(HEADER_AFTER_L0) &&
+              other.done > req_offer_time - core_cycles(HEADER_AFTER_L0) + TIME_SLACK &&
               !killed_between(line, other.offered - KILL_LOOKBACK, req_offer_time) &&
               !parity_between(other.offered, req_offer_time))
             mismatch($sformatf("demand read of line %h sent while a %0s read of the line was in flight%0s",
@@ -1253,6 +1295,23 @@ module sb_ref_model
     foreach (reads[i])
       if (reads[i].line == line && reads[i].accepted > from)
         return reads[i].accepted;
+    return NEVER;
+  endfunction
+
+  // Edge of the first last beat of a fetch of the line taken after the given time
+  function automatic realtime fill_done_after(logic [31:0] line, realtime from);
+    realtime done = NEVER;
+    if (line_fetches.exists(line))
+      for (int i = 0; i < line_fetches[line].size(); i++)
+        if (fetches[line_fetches[line][i]].done > from && fetches[line_fetches[line][i]].done < done)
+          done = fetches[line_fetches[line][i]].done;
+    return done;
+  endfunction
+
+  function automatic realtime write_accepted_after(logic [31:0] line, realtime from);
+    foreach (writes[i])
+      if (writes[i].line == line && writes[i].accepted > from)
+        return writes[i].accepted;
     return NEVER;
   endfunction
 

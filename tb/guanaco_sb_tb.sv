@@ -31,9 +31,9 @@ module guanaco_sb_tb;
   logic rst_emu_n;
   logic rst_cfg_n;
 
-  sb_tb_clock #(.PERIOD(1.0))        u_core_clock (.clk(core_clk));
-  sb_tb_clock #(.PERIOD(EMU_PERIOD)) u_emu_clock  (.clk(emu_clk));
-  sb_tb_clock #(.PERIOD(CFG_PERIOD)) u_cfg_clock  (.clk(cfg_clk));
+  sb_tb_clock #(.PERIOD(1.0),        .PERIOD_ARG("period_ns"))     u_core_clock (.clk(core_clk));
+  sb_tb_clock #(.PERIOD(EMU_PERIOD), .PERIOD_ARG("emu_period_ns")) u_emu_clock  (.clk(emu_clk));
+  sb_tb_clock #(.PERIOD(CFG_PERIOD))                                u_cfg_clock  (.clk(cfg_clk));
 
   sb_tb_reset #(.SKEW(0.1)) u_core_reset (.clk(core_clk), .rst_n(rst_core_n));
   sb_tb_reset #(.SKEW(1.0)) u_emu_reset  (.clk(emu_clk),  .rst_n(rst_emu_n));
@@ -213,14 +213,13 @@ module guanaco_sb_tb;
   int      seed = 1;
 
   initial begin
-    real period_ns;
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
       ;
     void'($urandom(seed));
-    if ($value$plusargs("period_ns=%f", period_ns))
-      u_core_clock.set_period(period_ns);
+    @(posedge core_clk);
+    $display("NOTE core_clk period %0.3f ns, emu_clk period %0.3f ns", u_core_clock.period, u_emu_clock.period);
 
     case (test_name)
       "workload":    run_workload();
@@ -264,6 +263,42 @@ module guanaco_sb_tb;
                          u_core_clock.period, u_emu_clock.period));
   end
 
+  // Every edge that a clock generator makes must reach the processes that
+  // wait for it. A fall before the first rise is the clock leaving its
+  // unknown or random start value, which the generator does not count.
+  int core_rises_seen = 0;
+  int core_falls_seen = 0;
+  int emu_rises_seen  = 0;
+  int emu_falls_seen  = 0;
+
+  always @(posedge core_clk) begin
+    core_rises_seen++;
+    if (core_rises_seen != u_core_clock.rises)
+      mismatch($sformatf("bench: %0d rising edges of core_clk made, %0d seen", u_core_clock.rises, core_rises_seen));
+  end
+
+  always @(negedge core_clk) begin
+    if (u_core_clock.rises > 0) begin
+      core_falls_seen++;
+      if (core_falls_seen != u_core_clock.falls)
+        mismatch($sformatf("bench: %0d falling edges of core_clk made, %0d seen", u_core_clock.falls, core_falls_seen));
+    end
+  end
+
+  always @(posedge emu_clk) begin
+    emu_rises_seen++;
+    if (emu_rises_seen != u_emu_clock.rises)
+      mismatch($sformatf("bench: %0d rising edges of emu_clk made, %0d seen", u_emu_clock.rises, emu_rises_seen));
+  end
+
+  always @(negedge emu_clk) begin
+    if (u_emu_clock.rises > 0) begin
+      emu_falls_seen++;
+      if (emu_falls_seen != u_emu_clock.falls)
+        mismatch($sformatf("bench: %0d falling edges of emu_clk made, %0d seen", u_emu_clock.falls, emu_falls_seen));
+    end
+  end
+
   // Watchdog and early stop
   initial begin
     forever begin
@@ -302,9 +337,58 @@ module guanaco_sb_tb;
   // Common steps
   // ==========================================================================
 
+  // A process that resumes from a delay at a clock edge and then waits for
+  // an edge of that clock can hide the edge from every other process in the
+  // simulator, so each delay of the run ends with a zero delay.
   task automatic wait_ns(realtime delay);
     #(delay);
+    #0;
   endtask
+
+  // ---------------------------------------------------------------- cycles and edges
+  realtime core_edge_seen = 0.0;
+
+  always @(posedge core_clk) core_edge_seen = $realtime;
+
+  function automatic realtime cycles(int count);
+    return real'(count) * u_core_clock.period;
+  endfunction
+
+  function automatic realtime emu_cycles(int count);
+    return real'(count) * u_emu_clock.period;
+  endfunction
+
+  localparam int NO_DISTANCE = 1 << 30;
+
+  function automatic int cycles_between(realtime from, realtime to);
+    if (from == NEVER || to == NEVER)
+      return NO_DISTANCE;
+    return int'((to - from) / u_core_clock.period);
+  endfunction
+
+  function automatic string distance_text(int distance);
+    return distance == NO_DISTANCE ? "no" : $sformatf("%0d", distance);
+  endfunction
+
+  function automatic realtime on_grid(realtime at);
+    return $floor(at * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  function automatic bit same_time(realtime first, realtime second);
+    return first - second < 0.0005 && second - first < 0.0005;
+  endfunction
+
+  // A core edge at the time of an emulation edge still samples the old value
+  // of an emulation flop, so the first core edge after it is the next one.
+  function automatic realtime core_edge_after(realtime at);
+    real steps = $floor((at - core_edge_seen) / u_core_clock.period + 0.0001) + 1.0;
+    return on_grid(core_edge_seen + steps * u_core_clock.period);
+  endfunction
+
+  // Time from an emulation edge to the next core edge, in core cycles
+  function automatic real edge_phase(realtime at);
+    return at == NEVER ? -1.0 : (core_edge_after(at) - at) / u_core_clock.period;
+  endfunction
 
   task automatic wait_emu(int cycles);
     repeat (cycles) @(posedge emu_clk);
@@ -400,16 +484,80 @@ module guanaco_sb_tb;
 
   task automatic set_emu_period(realtime period);
     u_emu_clock.stop();
-    wait_ns(u_emu_clock.period + 1.0);
+    wait_ns(emu_cycles(1) + 1.0);
     u_emu_clock.set_period(period);
     u_emu_clock.start();
   endtask
 
   // The request queued now is taken at the returned edge if the link is ready.
+  // A request still queued or in progress would take that edge, so it is let
+  // through first, with the three edges after it at which ready is low.
   task automatic plan_edge(output realtime accept_edge);
+    realtime seen;
+    if (!u_emu.quiet()) begin
+      u_emu.wait_quiet(20000.0);
+      wait_emu(3);
+    end
     @(posedge emu_clk);
+    seen = $realtime;
     wait_ns(1.5);
-    accept_edge = $realtime - 1.5 + 2.0 * u_emu_clock.period;
+    accept_edge = on_grid(seen + emu_cycles(2));
+  endtask
+
+  // A request accepted at the planned edge, else the first one after it
+  function automatic realtime read_accepted(logic [31:0] line, realtime planned);
+    return u_model.accepted_after(line, planned - emu_cycles(1) / 2.0);
+  endfunction
+
+  // ---------------------------------------------------------------- lookup edges
+  // A request with nothing ahead of it reaches L0 a fixed number of core
+  // cycles after the first core edge behind its accepting edge, since the
+  // queue's write pointer passes a two-flop synchronizer. A header leaves
+  // HEADER_AFTER_L0 cycles after its L0 edge while the host channel is idle.
+  int lookup_cycles = 0;
+  int write_cycles  = 0;
+
+  function automatic realtime read_lookup(realtime accept_edge);
+    return core_edge_after(accept_edge) + cycles(lookup_cycles);
+  endfunction
+
+  function automatic realtime write_lookup(realtime first_beat);
+    return core_edge_after(first_beat + emu_cycles(3)) + cycles(write_cycles);
+  endfunction
+
+  function automatic realtime header_to_lookup(realtime offered);
+    return offered == NEVER ? NEVER : offered - cycles(HEADER_AFTER_L0);
+  endfunction
+
+  // ---------------------------------------------------------------- race distances
+  // Each distance that a race names must be reached in some case.
+  int race_reached [string][int];
+
+  function automatic void race_reach(string race, int distance);
+    race_reached[race][distance]++;
+  endfunction
+
+  typedef int distance_list_t [$];
+
+  function automatic distance_list_t span(int low, int high, int step);
+    distance_list_t distances;
+    for (int distance = low; distance <= high; distance += step)
+      distances.push_back(distance);
+    return distances;
+  endfunction
+
+  task automatic race_require(string race, distance_list_t distances);
+    string names = "";
+    string row   = "";
+    foreach (distances[i]) begin
+      int count = race_reached.exists(race) && race_reached[race].exists(distances[i]) ? race_reached[race][distances[i]] : 0;
+      names = {names, $sformatf(" %0d", distances[i])};
+      row   = {row, $sformatf(" %0d", count)};
+      check_count++;
+      if (count == 0)
+        mismatch($sformatf("%s: no case reached %0d cycles", race, distances[i]));
+    end
+    $display("COVER %s distance%s:%s", race, names, row);
   endtask
 
   task automatic settle_emu();
@@ -597,20 +745,29 @@ module guanaco_sb_tb;
     settle_emu();
   endtask
 
-  // Emulator write against the fill of an in-flight prefetch of the line.
+  // Emulator write against the fill of an in-flight prefetch of the line,
+  // the last beat of the fill placed around the write's L0 edge.
   task automatic race_write_fill(int offset);
     logic [31:0] line;
     bit          found;
     realtime     accept_edge;
+    realtime     start;
+    int          distance;
     held_line(line, found);
     if (!found)
       return;
+    forget_line(line);
     plan_edge(accept_edge);
+    start = $realtime;
     u_emu.write(line, RACE_SOURCE, u_emu.random_line());
-    u_host.release_line_at(line, accept_edge + real'(offset) + 0.5);
+    u_host.release_line_at(line, write_lookup(accept_edge) + cycles(offset));
     wait_emu(5);
     u_emu.read(line, RACE_SOURCE);
     wait_answered();
+    distance = cycles_between(header_to_lookup(write_offer(line)), u_model.fill_done_after(line, start));
+    race_reach("write against fill", distance);
+    $display("NOTE write against fill at %0d: last beat %s cycles from the write's L0 edge at phase %0.2f", offset,
+             distance_text(distance), edge_phase(write_accepted(line, accept_edge) + emu_cycles(3)));
     break_race_stride();
     race_cases++;
   endtask
@@ -620,14 +777,19 @@ module guanaco_sb_tb;
     logic [31:0] line;
     bit          found;
     realtime     fill_edge;
+    int          distance;
     held_line(line, found);
     if (!found)
       return;
+    forget_line(line);
     @(posedge core_clk);
-    fill_edge = $realtime + 30.0;
+    fill_edge = $realtime + cycles(30);
     u_host.release_line_at(line, fill_edge);
-    u_inv.invalidate_at(line, fill_edge + real'(offset));
+    u_inv.invalidate_at(line, fill_edge + cycles(offset));
     wait_ns(60.0);
+    distance = cycles_between(u_model.fill_done_after(line, fill_edge - cycles(31)), invalidate_take(line));
+    race_reach("invalidate against fill", distance);
+    $display("NOTE invalidate against fill at %0d: invalidate taken %s cycles after the last beat", offset, distance_text(distance));
     u_emu.read(line, RACE_SOURCE);
     wait_answered();
     u_emu.read(line, RACE_SOURCE);
@@ -642,17 +804,26 @@ module guanaco_sb_tb;
     bit          found;
     realtime     accept_edge;
     int          demand_reads;
+    int          distance;
+    int          placed;
     held_line(line, found);
     if (!found)
       return;
     demand_reads = u_model.demand_fetches(line);
     plan_edge(accept_edge);
     u_emu.read(line, RACE_SOURCE);
-    u_host.release_line_at(line, accept_edge + real'(offset) + 0.5);
+    u_host.release_line_at(line, core_edge_after(accept_edge) + cycles(offset));
     wait_answered();
+    distance = cycles_between(read_lookup(read_accepted(line, accept_edge)),
+                              u_model.fill_done_after(line, accept_edge - emu_cycles(2)));
+    placed = cycles_between(core_edge_after(read_accepted(line, accept_edge)), u_model.fill_done_after(line, accept_edge - emu_cycles(2)));
+    race_reach("read against fill", placed);
     check_count++;
     if (u_model.demand_fetches(line) != demand_reads)
-      mismatch($sformatf("a read of line %h racing its prefetch fill by %0d ns sent a second host read", line, offset));
+      mismatch($sformatf("a read of line %h racing its prefetch fill by %s cycles from its L0 edge sent a second host read",
+                         line, distance_text(distance)));
+    $display("NOTE read against fill at %0d: last beat %s cycles after the read's first core edge, %s from its L0 edge, at phase %0.2f",
+             offset, distance_text(placed), distance_text(distance), edge_phase(read_accepted(line, accept_edge)));
     break_race_stride();
     race_cases++;
   endtask
@@ -663,10 +834,10 @@ module guanaco_sb_tb;
     plan_edge(accept_edge);
     u_emu.write(line, RACE_SOURCE, u_emu.random_line());
     u_emu.read(line, RACE_SOURCE);
-    u_host.stall_from  = accept_edge + 3.0 * u_emu_clock.period + 2.0;
-    u_host.stall_until = u_host.stall_from + 50.0;
+    u_host.stall_from  = accept_edge + emu_cycles(3) + cycles(2);
+    u_host.stall_until = u_host.stall_from + cycles(50);
     if (in_flight)
-      u_host.release_line_at(line, accept_edge + 3.0 * u_emu_clock.period + 60.5);
+      u_host.release_line_at(line, accept_edge + emu_cycles(3) + cycles(60) + cycles(1) / 2.0);
     wait_emu(6);
     wait_answered();
     break_race_stride();
@@ -705,10 +876,17 @@ module guanaco_sb_tb;
   // Invalidate taken shortly before or after the read is accepted.
   task automatic race_invalidate_read(logic [31:0] line, int offset);
     realtime accept_edge;
+    int      placed;
+    forget_line(line);
     plan_edge(accept_edge);
-    u_inv.invalidate_at(line, accept_edge + real'(offset) + 0.5);
+    u_inv.invalidate_at(line, core_edge_after(accept_edge) + cycles(offset));
     u_emu.read(line, RACE_SOURCE);
     wait_answered();
+    placed = cycles_between(core_edge_after(read_accepted(line, accept_edge)), invalidate_take(line));
+    race_reach("invalidate against read", placed);
+    $display("NOTE invalidate against read at %0d: invalidate taken %s cycles after the read's first core edge, %s from its L0 edge, at phase %0.2f",
+             offset, distance_text(placed), distance_text(cycles_between(read_lookup(read_accepted(line, accept_edge)), invalidate_take(line))),
+             edge_phase(read_accepted(line, accept_edge)));
     u_emu.read(line, RACE_SOURCE);
     wait_answered();
     break_race_stride();
@@ -719,14 +897,15 @@ module guanaco_sb_tb;
     held_line(line, found);
     if (!found)
       return;
-    u_host.release_line_at(line, $realtime + 10.0);
+    u_host.release_line_at(line, core_edge_after($realtime) + cycles(10));
     wait_ns(40.0);
   endtask
 
   task automatic run_coherence();
-    logic [31:0] line;
-    bit          found;
-    int          write_offsets[15] = '{-30, -20, -12, -6, -3, -1, 0, 1, 2, 3, 5, 8, 12, 20, 35};
+    logic [31:0]    line;
+    bit             found;
+    int             write_offsets[15] = '{-30, -20, -12, -6, -3, -1, 0, 1, 2, 3, 5, 8, 12, 20, 35};
+    distance_list_t write_distances;
     time_limit = 150000.0;
     bring_up(12, 10, 10);
     register_write(REG_PF_TAG_CAP, 32'd60);
@@ -737,6 +916,8 @@ module guanaco_sb_tb;
     u_inv.gap_max = 0;
     train_race_streams(4, 8'h20, 32'h0200_0000);
     $display("NOTE %0d prefetch reads held for the races", u_host.held_count());
+    measure_lookup_delay();
+    measure_write_delay();
 
     foreach (write_offsets[i])
       race_write_fill(write_offsets[i]);
@@ -744,6 +925,11 @@ module guanaco_sb_tb;
       race_invalidate_fill(offset);
     for (int offset = -4; offset <= 14; offset += 2)
       race_read_fill(offset);
+    foreach (write_offsets[i])
+      write_distances.push_back(write_offsets[i]);
+    race_require("write against fill", write_distances);
+    race_require("invalidate against fill", span(-8, 8, 1));
+    race_require("read against fill", span(-4, 14, 2));
 
     held_line(line, found);
     if (found)
@@ -768,6 +954,7 @@ module guanaco_sb_tb;
         race_invalidate_read(line, offset);
       race_invalidate_read(fresh_line(), offset);
     end
+    race_require("invalidate against read", span(-6, 2, 2));
 
     run_murphi_cases();
     run_review_cases();
@@ -796,8 +983,8 @@ module guanaco_sb_tb;
       @(posedge core_clk);
     wait_ns(20.0);
     u_host.hold_lines.delete(line);
-    u_host.release_line_at(line, $realtime + 4.0);
-    u_host.release_line_at(line, $realtime + 8.0);
+    u_host.release_line_at(line, core_edge_after($realtime) + cycles(4));
+    u_host.release_line_at(line, core_edge_after($realtime) + cycles(8));
     break_race_stride();
     settle_emu();
     race_cases++;
@@ -835,6 +1022,7 @@ module guanaco_sb_tb;
     logic [31:0] line;
     int          headers = u_host.prefetch_headers;
     realtime     give_up = $realtime + 1500.0;
+    realtime     issued;
     stream_read(4);
     while (u_host.prefetch_headers == headers && $realtime < give_up)
       @(posedge core_clk);
@@ -843,9 +1031,14 @@ module guanaco_sb_tb;
       mismatch("no prefetch header to race an invalidate against");
       return;
     end
-    line = u_host.prefetch_lines[u_host.prefetch_lines.size() - 1];
-    u_inv.invalidate_at(line, u_host.last_prefetch_time + real'(offset));
+    line   = u_host.prefetch_lines[u_host.prefetch_lines.size() - 1];
+    issued = u_host.last_prefetch_time;
+    forget_line(line);
+    u_inv.invalidate_at(line, issued + cycles(offset));
     wait_ns(200.0);
+    race_reach("invalidate after prefetch issue", cycles_between(issued, invalidate_take(line)));
+    $display("NOTE invalidate after prefetch issue at %0d: invalidate taken %s cycles after the header", offset,
+             distance_text(cycles_between(issued, invalidate_take(line))));
     u_emu.read(line, RACE_SOURCE);
     break_race_stride();
     settle_emu();
@@ -881,29 +1074,33 @@ module guanaco_sb_tb;
     u_host.set_prefetch_latency(6, 6);
     for (int offset = 2; offset <= 14; offset++)
       murphi_invalidate_after_issue(offset);
+    race_require("invalidate after prefetch issue", span(2, 14, 1));
     u_host.set_prefetch_latency(8, 60);
     murphi_tag_exhaustion();
   endtask
 
   // ---------------------------------------------------------------- second review cases
-  realtime lookup_delay;
-
   // A miss's header leaves HEADER_AFTER_L0 cycles after its L0 edge, which
   // places the lookup of a read relative to its accepting edge.
   task automatic measure_lookup_delay();
     logic [31:0] line = fresh_line();
     realtime     accept_edge;
+    realtime     accepted;
+    realtime     lookup;
     realtime     give_up;
     plan_edge(accept_edge);
     u_emu.read(line, RACE_SOURCE);
     give_up = $realtime + 1000.0;
     while (u_model.last_demand_offer(line) == NEVER && $realtime < give_up)
       @(posedge core_clk);
-    lookup_delay = u_model.last_demand_offer(line) - real'(HEADER_AFTER_L0) - accept_edge;
+    accepted      = read_accepted(line, accept_edge);
+    lookup        = header_to_lookup(u_model.last_demand_offer(line));
+    lookup_cycles = cycles_between(core_edge_after(accepted), lookup);
     check_count++;
-    if (lookup_delay < 0.0 || lookup_delay > 20.0)
-      mismatch($sformatf("a miss accepted at %0.1f ns left at %0.1f ns", accept_edge, u_model.last_demand_offer(line)));
-    $display("NOTE a read reaches L0 %0.1f ns after its accepting edge", lookup_delay);
+    if (accepted == NEVER || lookup == NEVER || lookup < accepted || lookup - accepted > cycles(20))
+      mismatch($sformatf("a miss accepted at %0.1f ns left at %0.1f ns", accepted, u_model.last_demand_offer(line)));
+    $display("NOTE a read reaches L0 %0d cycles after the first core edge behind its accepting edge (%0.3f ns after it)",
+             lookup_cycles, lookup - accepted);
     wait_answered();
   endtask
 
@@ -939,13 +1136,25 @@ module guanaco_sb_tb;
     race_cases++;
   endtask
 
+  // L0 edge of a read: from its header when it sent one after the given
+  // time, else from its accepting edge.
+  function automatic realtime read_lookup_seen(logic [31:0] line, realtime accepted, realtime since);
+    realtime offered = u_model.last_demand_offer(line);
+    if (offered != NEVER && offered > since)
+      return header_to_lookup(offered);
+    return read_lookup(accepted);
+  endfunction
+
   // AR-2: the demand fetch of a first read comes too late for it and lands
   // near the lookup of a second read of the line. The second read must take
   // that line when it lands after the lookup, without a second host read.
+  // The case is judged by the distance that it reached.
   task automatic review_refetch(int offset);
     logic [31:0] line = fresh_line();
     realtime     second_edge;
+    realtime     accepted;
     realtime     give_up;
+    int          distance;
     u_host.hold_lines[line] = 1;
     u_emu.read(line, RACE_SOURCE);
     give_up = $realtime + 1000.0;
@@ -956,15 +1165,19 @@ module guanaco_sb_tb;
     plan_edge(second_edge);
     u_host.next_demand_latency = 150;
     u_emu.read(line, RACE_SOURCE);
-    u_host.release_line_at(line, second_edge + lookup_delay + real'(offset));
+    u_host.release_line_at(line, read_lookup(second_edge) + cycles(offset));
     wait_answered();
     u_host.next_demand_latency = -1;
+    accepted = read_accepted(line, second_edge);
+    distance = cycles_between(read_lookup_seen(line, accepted, accepted),
+                              u_model.fill_done_after(line, second_edge - emu_cycles(2)));
+    race_reach("AR-2", distance);
     check_count++;
-    if (offset >= 1 && (u_model.demand_fetches(line) != 1 || u_model.last_answer(line) != 0))
-      mismatch($sformatf("AR-2: a response landing %0d cycles after the lookup of a read left it with %s and %0d host reads",
-                         offset, answer_name(u_model.last_answer(line)), u_model.demand_fetches(line)));
-    $display("NOTE AR-2 at %0d cycles from the lookup: %0d host reads of the line, second read answered with %s",
-             offset, u_model.demand_fetches(line), answer_name(u_model.last_answer(line)));
+    if (distance >= 1 && (u_model.demand_fetches(line) != 1 || u_model.last_answer(line) != 0))
+      mismatch($sformatf("AR-2: a response landing %s cycles after the lookup of a read left it with %s and %0d host reads",
+                         distance_text(distance), answer_name(u_model.last_answer(line)), u_model.demand_fetches(line)));
+    $display("NOTE AR-2 placed at %0d, reached %s cycles from the lookup at phase %0.2f: %0d host reads of the line, second read answered with %s",
+             offset, distance_text(distance), edge_phase(accepted), u_model.demand_fetches(line), answer_name(u_model.last_answer(line)));
     break_race_stride();
     race_cases++;
   endtask
@@ -974,20 +1187,27 @@ module guanaco_sb_tb;
     logic [31:0] line;
     bit          found;
     realtime     accept_edge;
+    realtime     accepted;
     int          fetched;
+    int          distance;
     held_line(line, found);
     if (!found)
       return;
     fetched = u_model.demand_fetches(line);
     plan_edge(accept_edge);
     u_emu.read(line, RACE_SOURCE);
-    u_host.release_line_at(line, accept_edge + lookup_delay + real'(offset));
+    u_host.release_line_at(line, read_lookup(accept_edge) + cycles(offset));
     wait_answered();
+    accepted = read_accepted(line, accept_edge);
+    distance = cycles_between(read_lookup_seen(line, accepted, accepted),
+                              u_model.fill_done_after(line, accept_edge - emu_cycles(2)));
+    race_reach("AR-3", distance);
     check_count++;
     if (u_model.last_answer(line) != 0 || u_model.demand_fetches(line) != fetched)
-      mismatch($sformatf("AR-3: a prefetch fill landing %0d cycles from the lookup of a read of line %h left it with %s and %0d host reads",
-                         offset, line, answer_name(u_model.last_answer(line)), u_model.demand_fetches(line) - fetched));
-    $display("NOTE AR-3 at %0d cycles from the lookup: read answered with %s", offset, answer_name(u_model.last_answer(line)));
+      mismatch($sformatf("AR-3: a prefetch fill landing %s cycles from the lookup of a read of line %h left it with %s and %0d host reads",
+                         distance_text(distance), line, answer_name(u_model.last_answer(line)), u_model.demand_fetches(line) - fetched));
+    $display("NOTE AR-3 placed at %0d, reached %s cycles from the lookup at phase %0.2f: read answered with %s", offset,
+             distance_text(distance), edge_phase(accepted), answer_name(u_model.last_answer(line)));
     break_race_stride();
     race_cases++;
   endtask
@@ -1002,6 +1222,8 @@ module guanaco_sb_tb;
       review_refetch(offset);
     for (int offset = -3; offset <= 3; offset++)
       review_prefetch_fill(offset);
+    race_require("AR-2", span(-3, 3, 1));
+    race_require("AR-3", span(-3, 3, 1));
   endtask
 
   // ==========================================================================
@@ -1115,16 +1337,20 @@ module guanaco_sb_tb;
   // the close of the replay window. With the host otherwise idle the return
   // path takes its shortest three cycles, and in simulation the count
   // synchronizer never resolves late, so the close is known to a cycle: a
-  // line taken up to 23 core cycles after t+2T must still be answered with
-  // data, which is tighter than the allowance that holds for any traffic.
+  // line taken up to 23 core cycles after the first core edge behind t+2T
+  // must still be answered with data, which is tighter than the allowance
+  // that holds for any traffic.
   localparam int SWEEP_DATA_CYCLES = 23;
 
   task automatic last_beat_sweep();
     string answers = "";
+    string reached = "";
     for (int offset = 8; offset <= 28; offset++) begin
       logic [31:0] line = fresh_line();
       realtime     accept_edge;
+      realtime     accepted;
       realtime     give_up;
+      int          distance;
       bit          answer_error;
       give_up = $realtime + 2000.0;
       while (!u_host.quiet() && $realtime < give_up)
@@ -1136,16 +1362,20 @@ module guanaco_sb_tb;
       while (!u_host.is_held(line) && $realtime < give_up)
         @(posedge core_clk);
       u_host.hold_lines.delete(line);
-      u_host.release_line_at(line, accept_edge + 2.0 * u_emu_clock.period + real'(offset));
+      u_host.release_line_at(line, accept_edge + emu_cycles(2) + real'(offset));
       settle_emu();
+      accepted     = read_accepted(line, accept_edge);
+      distance     = cycles_between(core_edge_after(accepted + emu_cycles(2)), u_model.fill_done_after(line, accepted));
       answer_error = u_model.last_answer(line) != 0;
       answers      = {answers, answer_error ? "E" : "D"};
+      reached      = {reached, $sformatf(" %s", distance_text(distance))};
       check_count++;
-      if (answer_error && real'(offset) <= real'(SWEEP_DATA_CYCLES) * u_core_clock.period)
-        mismatch($sformatf("read of line %h with its last beat %0d ns after t+2T and the host idle not answered with data",
-                           line, offset));
+      if (answer_error && distance <= SWEEP_DATA_CYCLES)
+        mismatch($sformatf("read of line %h with its last beat %0d cycles after t+2T and the host idle not answered with data",
+                           line, distance));
     end
     $display("NOTE answers with the last beat 8 to 28 ns after t+2T: %s", answers);
+    $display("NOTE last beats in cycles after the first core edge behind t+2T:%s", reached);
   endtask
 
   // Each read that the host holds keeps its tag, so the next miss takes the
@@ -1420,7 +1650,7 @@ module guanaco_sb_tb;
     check_count++;
     if (restart == NEVER)
       mismatch($sformatf("in the second pass of a %0d-line loop the restart line was not prefetched", LONG_LOOP_LINES));
-    else if (restart < saturated || restart > saturated + 2.0 * 4.0 * u_emu_clock.period)
+    else if (restart < saturated || restart > saturated + emu_cycles(8))
       mismatch($sformatf("in the second pass of a %0d-line loop the restart line was prefetched at %0.1f ns, the read of line 255 came at %0.1f ns",
                          LONG_LOOP_LINES, restart, saturated));
     $display("NOTE %0d-line loop: restart line prefetched %0.1f ns after the read that saturates the run",
@@ -2025,12 +2255,19 @@ module guanaco_sb_tb;
     join
     probe_traffic();
 
-    // core reset across a read's crossing and lookup
+    // core reset across a read's crossing and lookup, falling half a cycle
+    // before the given core edge after the accepting edge
     foreach (core_offsets[i]) begin
+      logic [31:0] line = fresh_line();
+      realtime     fall;
       plan_edge(accept_edge);
-      u_emu.read(fresh_line(), FRESH_SOURCE);
-      wait_ns(accept_edge - $realtime + real'(core_offsets[i]));
+      u_emu.read(line, FRESH_SOURCE);
+      wait_ns(core_edge_after(accept_edge) + cycles(core_offsets[i]) - cycles(1) / 2.0 - $realtime);
+      fall = $realtime;
       u_core_reset.pulse(8);
+      $display("NOTE core reset at %0d: falls %0.1f cycles after the read's first core edge, %0.3f ns after its accepting edge",
+               core_offsets[i], (fall - core_edge_after(read_accepted(line, accept_edge))) / u_core_clock.period,
+               fall - read_accepted(line, accept_edge));
       settle_emu();
       probe_traffic();
     end
@@ -2044,9 +2281,11 @@ module guanaco_sb_tb;
       u_emu.read(line, FRESH_SOURCE);
       while (!u_host.is_owed(line) && $realtime < give_up)
         @(posedge core_clk);
-      last_beat = $realtime + 10.0;
+      last_beat = core_edge_after($realtime) + cycles(10);
       u_host.release_line_at(line, last_beat);
-      wait_ns(last_beat - 1.5 + real'(offset) - $realtime);
+      wait_ns(last_beat - cycles(1) - cycles(1) / 2.0 + cycles(offset) - $realtime);
+      $display("NOTE core reset at %0d: falls %0.1f cycles from the planned last beat of a response", offset,
+               ($realtime - last_beat) / u_core_clock.period);
       u_core_reset.pulse(8);
       settle_emu();
       probe_traffic();
@@ -2056,7 +2295,7 @@ module guanaco_sb_tb;
     for (int cycle = 0; cycle < 8; cycle++) begin
       plan_edge(accept_edge);
       u_emu.read(fresh_line(), FRESH_SOURCE);
-      wait_ns(accept_edge - $realtime + 5.0 + real'(cycle) * u_emu_clock.period);
+      wait_ns(accept_edge - $realtime + 5.0 + emu_cycles(cycle));
       u_emu_reset.pulse(8);
       settle_emu();
       probe_traffic();
@@ -2196,8 +2435,7 @@ module guanaco_sb_tb;
   localparam logic [7:0]  MEET_STREAM_SOURCE = 8'h31;
 
   int          meetings [3][2][MEET_DISTANCES];
-  realtime     write_delay;
-  realtime     prefetch_delay;
+  int          prefetch_cycles = 0;
   logic [31:0] cached_pool [$];
   int          meet_sources;
 
@@ -2268,14 +2506,6 @@ module guanaco_sb_tb;
     end
   end
 
-  function automatic realtime cycles(int count);
-    return real'(count) * u_core_clock.period;
-  endfunction
-
-  function automatic int cycles_between(realtime from, realtime to);
-    return int'((to - from) / u_core_clock.period);
-  endfunction
-
   // L0 edge of the latest header of the line, NEVER if none was offered
   function automatic realtime header_lookup(int kind, logic [31:0] line);
     realtime offered = NEVER;
@@ -2286,6 +2516,18 @@ module guanaco_sb_tb;
     if (kind == MEET_PREFETCH && prefetch_header.exists(line))
       offered = prefetch_header[line];
     return offered == NEVER ? NEVER : offered - cycles(HEADER_AFTER_L0);
+  endfunction
+
+  function automatic realtime invalidate_take(logic [31:0] line);
+    return inv_take.exists(line) ? inv_take[line] : NEVER;
+  endfunction
+
+  function automatic realtime write_offer(logic [31:0] line);
+    return write_header.exists(line) ? write_header[line] : NEVER;
+  endfunction
+
+  function automatic realtime read_offer(logic [31:0] line);
+    return read_header.exists(line) ? read_header[line] : NEVER;
   endfunction
 
   function automatic void forget_line(logic [31:0] line);
@@ -2360,15 +2602,16 @@ module guanaco_sb_tb;
     realtime    entry;
     forget_line(line);
     plan_edge(accept);
-    earliest = accept + lookup_delay;
+    earliest = read_lookup(accept);
     u_inv.invalidate_at(line, earliest + cycles(offset - 1));
     u_emu.read(line, source);
     wait_entry(line, take, entry);
     check_count++;
-    if (u_model.accepted_after(line, accept - 1.0) != accept)
+    if (!same_time(read_accepted(line, accept), accept))
       mismatch($sformatf("interlock: read of line %h not accepted at %0.1f ns", line, accept));
-    meet(MEET_READ, take, entry, earliest, header_lookup(MEET_READ, line),
-         $sformatf("offset %0d, read %0s the take", offset, take < accept ? "after" : "before"));
+    meet(MEET_READ, take, entry, read_lookup(read_accepted(line, accept)), header_lookup(MEET_READ, line),
+         $sformatf("offset %0d, read %0s the take, phase %0.2f", offset, take < accept ? "after" : "before",
+                   edge_phase(read_accepted(line, accept))));
     if (take >= accept)
       u_emu.read(line, source);
     meet_settle();
@@ -2384,11 +2627,12 @@ module guanaco_sb_tb;
     realtime    entry;
     forget_line(line);
     plan_edge(first_beat);
-    earliest = first_beat + 3.0 * u_emu_clock.period + write_delay;
+    earliest = write_lookup(first_beat);
     u_inv.invalidate_at(line, earliest + cycles(offset - 1));
     u_emu.write(line, source, u_emu.random_line());
     wait_entry(line, take, entry);
-    meet(MEET_WRITE, take, entry, earliest, header_lookup(MEET_WRITE, line), $sformatf("offset %0d", offset));
+    meet(MEET_WRITE, take, entry, write_lookup(write_accepted(line, first_beat)), header_lookup(MEET_WRITE, line),
+         $sformatf("offset %0d, phase %0.2f", offset, edge_phase(write_accepted(line, first_beat) + emu_cycles(3))));
     u_emu.read(line, source);
     meet_settle();
   endtask
@@ -2402,11 +2646,12 @@ module guanaco_sb_tb;
     realtime     entry;
     forget_line(line);
     plan_edge(accept);
-    earliest = accept + lookup_delay + prefetch_delay;
+    earliest = read_lookup(accept) + cycles(prefetch_cycles);
     u_inv.invalidate_at(line, earliest + cycles(offset - 1));
     stream_read(2);
     wait_entry(line, take, entry);
-    meet(MEET_PREFETCH, take, entry, earliest, header_lookup(MEET_PREFETCH, line), $sformatf("offset %0d", offset));
+    meet(MEET_PREFETCH, take, entry, read_lookup(read_accepted(line - 32'd1, accept)) + cycles(prefetch_cycles),
+         header_lookup(MEET_PREFETCH, line), $sformatf("offset %0d, phase %0.2f", offset, edge_phase(read_accepted(line - 32'd1, accept))));
     meet_settle();
   endtask
 
@@ -2416,11 +2661,10 @@ module guanaco_sb_tb;
   // invalidate of that line at the arbiter, with its tag write after it, so
   // that a read accepted after the take reaches L0 with the invalidate
   // still ahead of it.
-  realtime     candidate_delay;
+  int          candidate_cycles = 0;
   logic [31:0] waiting_candidate;
 
-  task automatic release_candidate(realtime last_beat, output logic [31:0] candidate);
-    logic [31:0] held;
+  task automatic release_candidate(realtime last_beat, output logic [31:0] candidate, output logic [31:0] held);
     candidate = waiting_candidate;
     if (!u_host.pick_held(MEET_STREAM_BASE, MEET_STREAM_BASE + 32'hFFFF, held)) begin
       mismatch("interlock: no held prefetch to free a tag with");
@@ -2432,6 +2676,7 @@ module guanaco_sb_tb;
 
   task automatic hold_candidates();
     logic [31:0] candidate;
+    logic [31:0] held;
     realtime     last_beat;
     realtime     give_up;
     u_host.hold_prefetch = 1;
@@ -2445,27 +2690,29 @@ module guanaco_sb_tb;
     waiting_candidate = MEET_STREAM_BASE + 32'd15;
     @(posedge core_clk);
     last_beat = $realtime + cycles(20);
-    release_candidate(last_beat, candidate);
+    release_candidate(last_beat, candidate, held);
     give_up = $realtime + 1000.0;
     while (header_lookup(MEET_PREFETCH, candidate) == NEVER && $realtime < give_up)
       @(posedge core_clk);
-    candidate_delay = header_lookup(MEET_PREFETCH, candidate) - last_beat;
+    candidate_cycles = cycles_between(u_model.fill_done_after(held, last_beat - cycles(1)), header_lookup(MEET_PREFETCH, candidate));
     check_count++;
     if (header_lookup(MEET_PREFETCH, candidate) == NEVER)
       mismatch($sformatf("interlock: the candidate for line %h did not follow a freed prefetch tag", candidate));
-    $display("NOTE a waiting candidate reaches L0 %0.1f ns after the fill that frees a tag", candidate_delay);
+    $display("NOTE a waiting candidate reaches L0 %s cycles after the fill that frees a tag", distance_text(candidate_cycles));
     waiting_candidate = candidate + 32'd1;
     wait_ns(100.0);
   endtask
 
   // The candidate enters L0 the given number of cycles before the edge at
-  // which the invalidate is taken, which comes just before the read's
-  // accepting edge.
+  // which the invalidate is taken, which is the last core edge before the
+  // read's accepting edge.
   task automatic meet_read_behind_candidate(int lead);
     logic [31:0] candidate = waiting_candidate;
     logic [31:0] line      = MEET_CACHED_BASE | 32'(candidate[5:0]);
+    logic [31:0] held;
     logic [7:0]  source    = meet_source();
     realtime     accept;
+    realtime     take_edge;
     realtime     take;
     realtime     entry;
     int          index[$];
@@ -2477,18 +2724,20 @@ module guanaco_sb_tb;
     cached_pool.delete(index[0]);
     forget_line(line);
     plan_edge(accept);
-    release_candidate(accept - cycles(lead) - u_core_clock.period / 2.0 - candidate_delay, candidate);
-    u_inv.invalidate_at(line, accept - u_core_clock.period / 2.0);
+    take_edge = core_edge_after(accept - cycles(1) - 0.001);
+    release_candidate(take_edge - cycles(lead) - cycles(candidate_cycles), candidate, held);
+    u_inv.invalidate_at(line, take_edge);
     u_emu.read(line, source);
     wait_entry(line, take, entry);
     waiting_candidate = candidate + 32'd1;
     check_count++;
-    if (u_model.accepted_after(line, take) != accept)
+    if (!same_time(u_model.accepted_after(line, take), accept))
       mismatch($sformatf("interlock: read of line %h not accepted at %0.1f ns, after the take", line, accept));
     if (header_lookup(MEET_PREFETCH, candidate) == NEVER)
       mismatch($sformatf("interlock: no candidate for line %h ahead of the invalidate", candidate));
-    meet(MEET_READ, take, entry, accept + lookup_delay, NEVER,
-         $sformatf("candidate %0d cycles ahead, read after the take", cycles_between(header_lookup(MEET_PREFETCH, candidate), take)));
+    meet(MEET_READ, take, entry, read_lookup(u_model.accepted_after(line, take)), NEVER,
+         $sformatf("candidate %0d cycles ahead, read after the take, phase %0.2f",
+                   cycles_between(header_lookup(MEET_PREFETCH, candidate), take), edge_phase(u_model.accepted_after(line, take))));
     meet_settle();
     check_fresh_answer(line, accept);
   endtask
@@ -2501,7 +2750,7 @@ module guanaco_sb_tb;
     realtime give_up    = $realtime + 1000.0;
     while (read_index < 0 && $realtime < give_up) begin
       foreach (u_model.reads[i])
-        if (u_model.reads[i].line == line && u_model.reads[i].accepted == accept && u_model.reads[i].judged)
+        if (u_model.reads[i].line == line && same_time(u_model.reads[i].accepted, accept) && u_model.reads[i].judged)
           read_index = i;
       if (read_index < 0)
         @(posedge emu_clk);
@@ -2534,11 +2783,12 @@ module guanaco_sb_tb;
     forget_line(line);
     forget_line(other);
     plan_edge(accept);
-    earliest = accept + lookup_delay;
+    earliest = read_lookup(accept);
     u_inv.invalidate_at(other, earliest - cycles(2));
     u_inv.invalidate_at(line, earliest);
     u_emu.read(line, source);
     wait_entry(line, take, entry);
+    earliest = read_lookup(read_accepted(line, accept));
     check_count++;
     if (header_lookup(MEET_READ, line) == NEVER || take == NEVER || header_lookup(MEET_READ, line) <= take)
       mismatch($sformatf("interlock: the invalidate of line %h did not hold the read of line %h of its set", other, line));
@@ -2557,11 +2807,12 @@ module guanaco_sb_tb;
     forget_line(line);
     forget_line(other);
     plan_edge(first_beat);
-    earliest = first_beat + 3.0 * u_emu_clock.period + write_delay;
+    earliest = write_lookup(first_beat);
     u_inv.invalidate_at(other, earliest - cycles(2));
     u_inv.invalidate_at(line, earliest);
     u_emu.write(line, source, u_emu.random_line());
     wait_entry(line, take, entry);
+    earliest = write_lookup(write_accepted(line, first_beat));
     check_count++;
     if (header_lookup(MEET_WRITE, line) == NEVER || take == NEVER || header_lookup(MEET_WRITE, line) <= take)
       mismatch($sformatf("interlock: the invalidate of line %h did not hold the write of line %h of its set", other, line));
@@ -2586,6 +2837,8 @@ module guanaco_sb_tb;
   task automatic measure_write_delay();
     logic [31:0] line = fresh_line();
     realtime     first_beat;
+    realtime     last_beat;
+    realtime     lookup;
     realtime     give_up;
     forget_line(line);
     plan_edge(first_beat);
@@ -2593,14 +2846,22 @@ module guanaco_sb_tb;
     give_up = $realtime + 1000.0;
     while (header_lookup(MEET_WRITE, line) == NEVER && $realtime < give_up)
       @(posedge core_clk);
-    write_delay = header_lookup(MEET_WRITE, line) - first_beat - 3.0 * u_emu_clock.period;
+    last_beat    = write_accepted(line, first_beat) + emu_cycles(3);
+    lookup       = header_lookup(MEET_WRITE, line);
+    write_cycles = cycles_between(core_edge_after(last_beat), lookup);
     check_count++;
-    if (write_delay < 0.0 || write_delay > 20.0)
+    if (lookup == NEVER || write_accepted(line, first_beat) == NEVER || lookup < last_beat || lookup - last_beat > cycles(20))
       mismatch($sformatf("a write whose first beat was accepted at %0.1f ns left at %0.1f ns", first_beat,
                          header_lookup(MEET_WRITE, line)));
-    $display("NOTE a write reaches L0 %0.1f ns after the edge that accepts its last beat", write_delay);
+    $display("NOTE a write reaches L0 %0d cycles after the first core edge behind the edge that accepts its last beat",
+             write_cycles);
     meet_settle();
   endtask
+
+  // Accepting edge of the first beat of a write, from the model's records
+  function automatic realtime write_accepted(logic [31:0] line, realtime planned);
+    return u_model.write_accepted_after(line, planned - emu_cycles(1) / 2.0);
+  endfunction
 
   // With PF_DISTANCE at 1 each read of a steady stream releases one
   // candidate, for the line after the one read.
@@ -2622,11 +2883,11 @@ module guanaco_sb_tb;
     give_up = $realtime + 1000.0;
     while (header_lookup(MEET_PREFETCH, line) == NEVER && $realtime < give_up)
       @(posedge core_clk);
-    prefetch_delay = header_lookup(MEET_PREFETCH, line) - accept - lookup_delay;
+    prefetch_cycles = cycles_between(read_lookup(read_accepted(line - 32'd1, accept)), header_lookup(MEET_PREFETCH, line));
     check_count++;
     if (header_lookup(MEET_PREFETCH, line) == NEVER)
       mismatch($sformatf("no prefetch of line %h after a steady read of the line before it", line));
-    $display("NOTE a candidate reaches L0 %0.1f ns after the read that releases it", prefetch_delay);
+    $display("NOTE a candidate reaches L0 %s cycles after the L0 edge of the read that releases it", distance_text(prefetch_cycles));
     meet_settle();
   endtask
 

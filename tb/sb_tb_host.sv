@@ -151,7 +151,7 @@ module sb_tb_host #(
         next_demand_latency = -1;
       end else
         latency = $urandom_range(demand_latency_max, demand_latency_min);
-      entry.eligible = now + real'(latency);
+      entry.eligible = now + guanaco_sb_tb.cycles(latency);
       owed.push_back(entry);
       headers++;
       if (entry.prefetch) begin
@@ -267,13 +267,14 @@ module sb_tb_host #(
     return 0;
   endfunction
 
-  // The last beat of this line's response is taken at the given time.
+  // The last beat of this line's response is taken at the first edge from
+  // the given time on. The picosecond of slack keeps rounding off an edge.
   function automatic void release_line_at(logic [31:0] line, realtime last_beat);
     foreach (owed[i])
       if (owed[i].line == line && owed[i].held) begin
         owed[i].held      = 0;
         owed[i].scheduled = 1;
-        owed[i].eligible  = last_beat - 2.0;
+        owed[i].eligible  = last_beat - guanaco_sb_tb.cycles(2) - 0.001;
         return;
       end
   endfunction

@@ -70,7 +70,7 @@ module sb_tb_invalidate #(
 
   // Offered right after the edge before the given time, so it may be taken at that edge.
   function automatic void invalidate_at(logic [31:0] line, realtime edge_time);
-    requests.push_back('{line, edge_time - 1.0});
+    requests.push_back('{line, edge_time - guanaco_sb_tb.cycles(1)});
   endfunction
 
   function automatic bit quiet();

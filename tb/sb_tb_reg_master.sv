@@ -62,6 +62,7 @@ module sb_tb_reg_master #(
         rdata = sampled_rdata;
       end
       #(SKEW);
+      #0;
       if (!rst_cfg_n) begin
         finish();
         abandoned++;
@@ -76,9 +77,12 @@ module sb_tb_reg_master #(
     scramble();
   endfunction
 
+  // The zero delays keep a caller that waits for an edge of another clock at
+  // this time from hiding that edge in the simulator.
   task automatic align();
     @(posedge cfg_clk);
     #(SKEW);
+    #0;
   endtask
 
   task automatic read(logic [7:0] address, output logic [31:0] rdata);

@@ -18,9 +18,12 @@ module sb_tb_reset #(
   endfunction
 
   // Released just after the given number of rising edges have seen it low.
+  // The zero delay keeps a caller that waits for an edge of another clock at
+  // this time from hiding that edge in the simulator.
   task automatic release_after(int cycles);
     repeat (cycles) @(posedge clk);
     #(SKEW) rst_n = 1'b1;
+    #0;
   endtask
 
   task automatic pulse(int cycles);

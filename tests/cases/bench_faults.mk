@@ -22,5 +22,5 @@ SIM_FAULT_EXPECT_count_binary           := Assertion failed in .*u_emu_link\.cou
 
 # Set interlock
 SIM_FAULTS                                      += interlock_without_invalidates
-SIM_FAULT_ARGS_interlock_without_invalidates    := +test=interlock
+SIM_FAULT_ARGS_interlock_without_invalidates    := +test=interlock +emu_period_ns=41.3
 SIM_FAULT_EXPECT_interlock_without_invalidates  := accepted after the invalidate was taken returned the line from before it
