@@ -21,13 +21,14 @@ include model/murphi/model.mk
 .DEFAULT_GOAL := ci
 
 # ---------------------------------------------------------------- landing checks
-# What every landing runs: the function checks on the RTL, the flow through
-# global placement, equivalence of its netlist, the early constraint check
-# and the floorplan check with its planted fault.
+# What every landing runs: the function checks on the RTL, the bench at each
+# core clock period of SIM_PERIODS with the planted RTL faults, the flow
+# through global placement, equivalence of its netlist, the early constraint
+# check and the floorplan check with its planted fault.
 .PHONY: ci ci-function ci-early docs
-ci: docs ci-function place equiv ci-early check_floorplan check_floorplan_fault
+ci: docs ci-function sim-periods sim-faults place equiv ci-early check_floorplan check_floorplan_fault
 	@echo "CI PASS"
-	@echo "7 passed, 0 failed"
+	@echo "9 passed, 0 failed"
 
 docs:
 	for file in doc/*.rst runs/*.rst tools/README.rst; do \
