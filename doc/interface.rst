@@ -284,7 +284,10 @@ are 0 and emu_rsp_data is all zeros. This timing does not depend on the host,
 on the core clock or on any register. The only exception is a reset of the
 emulation domain, after which reads accepted before it are never answered. An
 answer in progress when rst_emu_n falls stops within five emulation cycles,
-and may end without its last beat.
+and may end without its last beat. A read that the link accepts in the edges
+after rst_emu_n falls, before its reset synchronizer passes the reset on, is
+treated as a read accepted before the reset. It is never answered, and its
+host read may still be sent.
 
 A read is answered with its data unless one of these holds, in which case it is
 answered with error:

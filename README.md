@@ -111,8 +111,10 @@ platform in `$FLOW_HOME`, Verilator, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks on the RTL (bench, coverage, mutants), synthesis and placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
-| `make sim` | the twelve testbench runs in Verilator |
+| `make ci` | the test command: function checks on the RTL (bench, coverage, mutants), the bench at core_clk 1.0 and 0.909 ns with the six planted RTL faults failing at both, synthesis and placement, equivalence of the placed netlist, the early constraint check and the floorplan check |
+| `make sim` | the twelve testbench runs of `design.json` in Verilator, at the core clock period `SIM_PERIOD_NS` (default 1.0 ns) |
+| `make sim-periods` | the twelve runs at each period of `SIM_PERIODS` (default 1.0 and 0.909 ns) |
+| `make sim-faults` | the planted RTL faults of `tests/cases/`, each of which must fail its run at each period of `SIM_PERIODS` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make signoff` | every stage to GDS, the hand-off views, the own checks with their planted faults, the equivalence of the routed netlist with the RTL and the whole sign-off run |
 | `make handoff` | the hand-off views from the routed database |
