@@ -1,13 +1,121 @@
 ..
    ==========================================================================
-   release.rst : release notes of guanaco_sb 1.1 and 1.0
+   release.rst : release notes of guanaco_sb 1.2, 1.1 and 1.0
    ==========================================================================
 
 =============================
 Guanaco-SB release notes
 =============================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 makes the testbench hold at every clock relation that
+*Guanaco-SB interface* allows, ahead of a faster speed grade of the block. The
+RTL, the constraints and the layout scripts are those of release 1.1, and no
+target is relaxed. Its release run is r11, of commit 13de9e3, from a clean
+checkout with an empty build folder (run record r11). ``make signoff RUN_NAME=r11`` passed every own check,
+its planted faults, the proof of the routed netlist and its own sign-off step
+(SIGNOFF PASS), and ``signoff run signoff/guanaco_sb.toml --release`` on the
+same checkout ended with SIGNOFF PASS (29 checks passed, 5 not applicable).
+The synthesized netlist and the routed DEF equal those of release 1.1, so
+setup stays +56.1 ps (func SS), hold +8.9 ps (func FF) and the static drop
+1.69% (VDD, SS).
+
+The bench of release 1.1 passed only at core_clk 1.0 ns with emu_clk 40 ns,
+where every emulation edge falls on the same core phase. At core periods of
+0.98 to 0.909 ns the coherence and interlock runs failed, and at emu_clk
+41.3 ns the interlock run failed. Each failure was traced cycle by cycle to
+the bench or the reference model, and none to the design. The causes are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Failure
+     - Cause
+   * - core_clk 0.98 to 0.909 ns, model: a demand read sent while a read of
+       its line was in flight
+     - At 0.95 ns the last beat of the first fetch (tag 0x3c) was taken at the
+       edge at 76102.125 ns, the same edge at which the second read of line
+       0x088637f3 entered L0. At L2, two edges later, the tag had completed
+       and the line was not cached, so the read took a new tag and its header
+       was taken at 76106.875 ns, five cycles after its L0 edge. Specification
+       section 2.1 gives this result for a read whose L1 cycle comes after
+       the fill completed. The model subtracted HEADER_AFTER_L0 (5 cycles) as
+       5 ns, so it placed the lookup at 76101.875 ns and saw the fill land
+       after it. Model error (units).
+   * - core_clk 0.909 ns, AR-2: a response landing 1 cycle after the lookup
+       of a read left it with error and 2 host reads
+     - The bench released the response at the accepting edge (76820.000 ns)
+       plus a lookup delay of 1.4 ns plus 1 ns. The lookup delay had been
+       measured once, at another phase, with five cycles taken as 5 ns. The
+       last beat was taken at the core edge at 76822.655 ns, which was the
+       read's L0 edge, so the case ran at distance 0, where two host reads
+       are the specified result. The error answer follows from the long
+       latency that the bench gives the second fetch. Bench error (units and placement).
+   * - core_clk 0.909 ns, interlock: a read not accepted after the take
+     - The invalidate was offered half a cycle before the read's accepting
+       edge (4100.000 ns) and was taken at the next core edge, 4100.005 ns,
+       5 ps after the read was accepted. The case assumed that a core edge
+       falls between the two, which holds only when the edges coincide. Bench
+       error (placement).
+   * - emu_clk 41.3 ns, interlock: a read not accepted at 5183.2 ns, then
+       not answered
+     - The read was accepted at 5183.150 ns. The bench computed the edge as
+       a sum of periods, 5183.150000000001 ns, and matched it to the model's
+       record by exact equality. Bench error (exact time match).
+
+While the races were moved to observed edges, a new check that fails a race
+whose distances were not all reached showed that four races of the release
+1.1 bench had never met as intended: the fill landed about 80 cycles ahead of
+the read in the read/fill, invalidate/read and AR-3 races, and about 200 cycles
+ahead of the write in the write/fill race, because a read queued by the
+previous case took the planned edge. They now meet at every required distance.
+A simulator fault was also found: in its timing mode, a process that resumed
+from a delay at an edge of another clock and then waited for that edge hid it
+from every process (reset_sweep at 0.92 ns). The bench now ends its delays with
+a zero delay, and a new check fails a run in which any clock edge made was not
+seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Change
+     - Reason and effect
+   * - units
+     - Every count of core or emulation cycles in the bench and the
+       reference model is multiplied by the period of the run. The model's
+       data and error allowances are 20 and 26 core cycles after *t + 2T*, as
+       specification section 2.6 derives them.
+   * - placement
+     - Each race case is placed on clock edges that the bench has seen and is
+       judged by the distance in core cycles that it reached. Each race prints
+       its distances, and one that no case reached fails the run
+       (specification section 11.2.2).
+   * - phase
+     - The coherence, reset_sweep and interlock runs use emu_clk at 41.3 ns,
+       which is not a whole number of core periods, so the phase between the
+       clocks moves through the run. The interlock cases met 10 phases at
+       1.0 ns and 22 at 0.909 ns.
+   * - periods in CI
+     - ``make ci`` runs every bench run at core_clk 1.0 and 0.909 ns, and each
+       of the six planted RTL faults must fail at both.
+
+The checks that follow the bench were run again on it in r11. Coverage stays
+at 98.7% of lines and 97.7% of branches, the mutants at 29 of 30 and 19 of 20
+with the same two survivors (28 and 96, specification section 11.4.1), and
+the gate-level runs passed on the synthesized and the routed netlist (24 of
+24). ``make sim-periods`` passed every run at 1.0, 0.95 and 0.909 ns, and each
+planted RTL fault failed at 1.0 and 0.909 ns.
+
+No design fault was found, so the design review table has no new row and no
+functional ECO was needed. The layout was rebuilt by the flow from the RTL of
+release 1.1.
+
+2 Release 1.1
 =============
 
 Release 1.1 closes four holes found in release 1.0. The layout keeps the
@@ -57,7 +165,7 @@ netlist of release 1.1 equals that of release 1.0 byte for byte. No
 functional ECO was therefore needed, and the layout was rebuilt by the flow
 from the RTL.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 hands the hardened block ``guanaco_sb``, one channel of the
@@ -117,7 +225,7 @@ main results of run r08 are listed below against the specification's targets.
      - no control output unknown
      - none unknown
 
-3 Contents
+4 Contents
 ==========
 
 Every view is built from a clean checkout by ``make signoff``, which runs the
@@ -182,7 +290,7 @@ mean clock arrival to one reference register and carry no driving cell and no
 comment, so the written reason of every exception stands in the source files
 and in *Guanaco-SB integration notes*, section 10.
 
-4 Known limits
+5 Known limits
 ==============
 
 The limits known at run r10 are listed below. Figures name the run that made
@@ -237,3 +345,18 @@ them.
      - The layout tool leaves the exceptions given with -to out of the
        models, so they time scan_out in the func models and the functional
        outputs in the shift models more tightly than the constraints do.
+   * - bench placement
+     - The L0 edge of a read that hits or attaches is derived from its
+       accepting edge and the measured lookup delay in cycles, which assumes
+       that nothing holds it at the arbiter. The review cases hold the
+       prefetches there to keep it so, and a read that misses is placed by its
+       host header instead. At core_clk 1.0 ns some races see few phases (the
+       write/fill race one), because their cases are spaced by multiples of 10
+       emulation cycles; the faster core periods spread them. The model does
+       not follow a write's first beat taken in the edges after rst_emu_n
+       falls, which no run produced.
+   * - simulator timing mode
+     - The simulator can hide a clock edge from every process when a process
+       resumes from a delay at that edge and then waits for it. The bench ends
+       its delays with a zero delay and checks that every edge made was seen
+       (specification section 11.2.2).

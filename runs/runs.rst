@@ -125,6 +125,15 @@ file.
      - 53
      - 0
      - 9,271 (59.5%)
+   * - r11
+     - GDS, release 1.2 (bench at any clock relation) with the release bars, clean checkout
+     - 32
+     - +56.1
+     - 0
+     - +8.9
+     - 53
+     - 0
+     - 9,271 (59.5%)
 
 From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
 worst over both modes and all corners.
@@ -132,4 +141,4 @@ worst over both modes and all corners.
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_ready_queue.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree.rst``,
 ``r06_grid_and_channels.rst``, ``r07_closure.rst``, ``r08_release.rst``,
-``r09_clock_layers.rst``, ``r10_release.rst``.
+``r09_clock_layers.rst``, ``r10_release.rst``, ``r11_release.rst``.

@@ -9,59 +9,62 @@ ahead of the emulator's streams. The block is hardened once as one flat level,
 `guanaco_sb`, in ASAP7, with eleven SRAM macros, four clocks and two modes
 (functional and scan shift).
 
-![Routed layout, run r10](runs/routed.png)
+![Routed layout, run r10 (the layout of r11 is the same DEF)](runs/routed.png)
 
 ## Status
 
-**Release 1.1 is signed off.** It is commit ee7aac4, built by run r10 from a
-clean checkout with an empty build folder: `make signoff RUN_NAME=r10` ran the
-flow, the hand-off views, every own check with its planted faults and the
-proof of the routed netlist against the RTL, all passing, and `signoff run
-signoff/guanaco_sb.toml --release` on the same checkout ended with SIGNOFF
-PASS (29 checks passed, 5 not applicable: frozen, antenna, rebuilt, levels
-and faults). The make target's own sign-off step was stopped for time and the
-release run took its place (run record r10). Release 1.1 adds the Gray
-crossing assertions, the interlock bench run, the clock tree on M4 to M7 and
-the routed netlist proof; the RTL logic and the synthesized netlist are those
-of release 1.0. The release note is `doc/release.rst` and the integration
-notes `doc/integration.rst`. One target of the project's own stays open, the
-global-route overflow in the table below, which `signoff/pending` lists as a
-row of the project's own; sign-off does not judge it.
+**Release 1.2 is signed off.** It is commit 13de9e3, built by run r11 from a
+clean checkout with an empty build folder: `make signoff RUN_NAME=r11` ran the
+flow, the hand-off views, every own check with its planted faults, the proof
+of the routed netlist against the RTL and its own sign-off step, all passing,
+and `signoff run signoff/guanaco_sb.toml --release` on the same checkout ended
+with SIGNOFF PASS (29 checks passed, 5 not applicable: frozen, antenna, rebuilt,
+levels and faults). Release 1.2 makes the testbench and the reference model
+hold at every clock relation that the interface allows: every run passes at
+core_clk 1.0, 0.95 and 0.909 ns, three runs move the phase between the clocks
+with emu_clk at 41.3 ns, and each race is judged by the distance in cycles that
+it reached. No design fault was found, so the RTL, the netlist and the layout
+are those of release 1.1. The release note is `doc/release.rst` and the
+integration notes `doc/integration.rst`. One target of the project's own stays
+open, the global-route overflow in the table below, which `signoff/pending`
+lists as a row of the project's own; sign-off does not judge it.
 
 The RTL is frozen with a die of 143.424 x 226.800 um (32,528.6 um2) and a
 core of 139.104 x 222.480 um. The table compares the targets of the
-specification with run r10 at SS 0.63 V 100 C unless a corner is named. The
+specification with run r11 at SS 0.63 V 100 C unless a corner is named. The
 figures that involve the SRAM macros rest on their typical-only views and are
 estimates: the macro timing (the L1 hit path, every path through a macro) and
 the macro power.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup, func | met at SS | +56.1 ps (paths through a macro: estimates) | sign-off slack, r10 |
-| setup, shift | met at SS | +615 ps | sign-off slack, r10 |
-| hold, func and shift | met at SS and FF | +8.9 ps func FF, +9.0 ps shift FF | sign-off slack, r10 |
-| clock tree wire below M4 above the sinks | pin landings only | 0 um beyond landings (36.3 um of landings) | own clock wire check, r10 |
-| core_clk insertion delay | at most 350 ps | 207.3 ps | own clock check, r10 |
-| skew outside the schedule | at most 80 ps | 21.1 ps (FF 18.4 ps) | own clock check, r10 |
-| achieved arrival against target | within 20 ps | tag macros +0.5 ps, data macros -3.5 ps (no offset scheduled) | own clock check, r10 |
-| L1 hit path and stride issue loop | met at SS | +145.9 ps (estimate) and +79.5 ps | own clock check, r10 |
-| hold buffers | under 10% of cell area | 3.62% | own cell mix check, r10 |
-| SLVT cells | at most 25% | 2.59% (clock tree only) | own cell mix check, r10 |
-| starting utilization | 52% | 52.0%, core 139.104 x 222.480 um | own cell mix and floorplan checks, r10 |
-| static IR drop | at most 2.5% per rail | 1.69% VDD, 1.49% VSS (estimate: macro power) | sign-off ir at SS, r10 |
-| power | report | 50.28 mW on the workload run (estimate: macro power) | sign-off power at SS, r10 |
-| host throughput | at most 2.0 core cycles per line | 2.000 | sign-off bench, workload run, r10 |
-| emulator throughput | at most 4.0 emulation cycles per line | 4.000 | sign-off bench, workload run, r10 |
-| router DRC, DRC, LVS | clean | 0, pass, pass | sign-off, r10 |
-| global-route overflow | zero | **53 edges over the adjusted capacity at the first route, 32 after repair (missed)**, each by one track with free tracks left | flow, r10 |
-| cells | about 40,000 planned (ceiling 80,000) | 39,700 at NUM_STREAMS = 32 | synthesis, r10 |
+| setup, func | met at SS | +56.1 ps (paths through a macro: estimates) | sign-off slack, r11 |
+| setup, shift | met at SS | +615 ps | sign-off slack, r11 |
+| hold, func and shift | met at SS and FF | +8.9 ps func FF, +9.0 ps shift FF | sign-off slack, r11 |
+| clock tree wire below M4 above the sinks | pin landings only | 0 um beyond landings (36.3 um of landings) | own clock wire check, r11 |
+| core_clk insertion delay | at most 350 ps | 207.3 ps | own clock check, r11 |
+| skew outside the schedule | at most 80 ps | 21.1 ps (FF 18.4 ps) | own clock check, r11 |
+| achieved arrival against target | within 20 ps | tag macros +0.5 ps, data macros -3.5 ps (no offset scheduled) | own clock check, r11 |
+| L1 hit path and stride issue loop | met at SS | +145.9 ps (estimate) and +79.5 ps | own clock check, r11 |
+| hold buffers | under 10% of cell area | 3.62% | own cell mix check, r11 |
+| SLVT cells | at most 25% | 2.59% (clock tree only) | own cell mix check, r11 |
+| starting utilization | 52% | 52.0%, core 139.104 x 222.480 um | own cell mix and floorplan checks, r11 |
+| static IR drop | at most 2.5% per rail | 1.69% VDD, 1.49% VSS (estimate: macro power) | sign-off ir at SS, r11 |
+| power | report | 50.28 mW on the workload run (estimate: macro power) | sign-off power at SS, r11 |
+| host throughput | at most 2.0 core cycles per line | 2.000 | sign-off bench, workload run, r11 |
+| emulator throughput | at most 4.0 emulation cycles per line | 4.000 | sign-off bench, workload run, r11 |
+| router DRC, DRC, LVS | clean | 0, pass, pass | sign-off, r11 |
+| global-route overflow | zero | **53 edges over the adjusted capacity at the first route, 32 after repair (missed)**, each by one track with free tracks left | flow, r11 |
+| cells | about 40,000 planned (ceiling 80,000) | 39,700 at NUM_STREAMS = 32 | synthesis, r11 |
 
 Closed since r05: the static drop (2.86% to 1.69%), the crossing search
 (scan pins now timed against their own chain's clock), the four-state reset
 check of the routed netlist (a design fault in the request queue, fixed) and
 the structure check. Closed in release 1.1: the Gray crossing assertions
 (specification section 6.1), the interlock run (section 11.2.1), the clock
-tree layers (run record r09) and the proof of the routed netlist. Open: the
+tree layers (run record r09) and the proof of the routed netlist. Closed in
+release 1.2: the bench at every clock period and phase that the interface
+allows (specification section 11.2.2, run record r11). Open: the
 global-route overflow above (run records r06, section 3, and r09), which
 stands in `signoff/pending` as a row of the project's own, and the two
 surviving mutants listed in the specification, section 11.4.1.
