@@ -11,7 +11,8 @@ OUTLINE_FILE  ?= flow/outline.mk
 FUNC_SDC      ?= constraints/func.sdc
 RTL_FILES     ?= rtl/sb_pkg.sv $(filter-out rtl/sb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-RESULTS_DIR    = $(abspath $(FLOW_DIR))/results/asap7/$(DESIGN_NAME)/base
+FLOW_VARIANT  ?= base
+RESULTS_DIR    = $(abspath $(FLOW_DIR))/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 # Threads and the cores they run on.
@@ -37,7 +38,7 @@ synth: $(SYNTH_NETLIST)
 # therefore clears every stage after it.
 ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) OUTLINE_FILE=$(abspath $(OUTLINE_FILE)) \
-       WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
+       WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
        OPENROAD_EXE=/usr/local/bin/laypnr SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
        -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
@@ -134,3 +135,10 @@ handoff:
 	done
 	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/guanaco_sb.gds
 	ls $(HANDOFF_DIR)
+
+# Placement to its end: global placement, repair and detailed placement.
+.PHONY: placed
+placed: $(RESULTS_DIR)/1_2_yosys.v
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=placed_def \
+	DEF_SOURCE=$(RESULTS_DIR)/3_place.odb DEF_TARGET=$(RESULTS_DIR)/3_place.def
