@@ -14,7 +14,15 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
 # ---------------------------------------------------------------- clocks
-set core_period 1000
+# Both speed grades share these constraints. The core period is the grade's:
+# CORE_PERIOD_PS, in ps, set once in each grade's sign-off configuration
+# (vars of its modes) and passed on from there to synthesis, layout and the
+# checks by the Makefile. Every bound below that follows the core period
+# uses core_period.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "func.sdc: CORE_PERIOD_PS is not set (1000 for the 1.0 GHz grade, 909 for the 1.1 GHz grade)"
+}
+set core_period $::env(CORE_PERIOD_PS)
 set emu_period  40000
 set cfg_period  20000
 

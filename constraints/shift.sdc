@@ -15,6 +15,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports {core_clk emu_clk cfg_clk}]
 
 # ---------------------------------------------------------------- clocks
+# The core period of the grade bounds the asynchronous inputs, as in the
+# functional mode (see func.sdc for CORE_PERIOD_PS).
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "shift.sdc: CORE_PERIOD_PS is not set (1000 for the 1.0 GHz grade, 909 for the 1.1 GHz grade)"
+}
+set core_period $::env(CORE_PERIOD_PS)
 set scan_period 10000
 
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
@@ -80,6 +86,6 @@ set_input_delay {*}$scan_outside 0 $resets
 
 # The reset synchronizers are bypassed, and each reset input reaches only
 # the first stages of synchronizers, with the bound of the functional mode.
-set_max_delay -ignore_clock_latency 1000 -from $resets
+set_max_delay -ignore_clock_latency $core_period -from $resets
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from $resets

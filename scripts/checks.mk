@@ -7,7 +7,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tools/checks.mk
 BUILD_DIR      ?= build
 CHECKS_DIR     ?= $(BUILD_DIR)/checks
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
-RESULTS_DIR    ?= $(BUILD_DIR)/flow/results/asap7/guanaco_sb/base
+RESULTS_DIR    ?= $(BUILD_DIR)/flow/results/asap7/guanaco_sb/$(FLOW_VARIANT)
 SYNTH_NETLIST  ?= $(BUILD_DIR)/synth/guanaco_sb.v
 OUTLINE_FILE   ?= flow/outline.mk
 FUNC_SDC       ?= constraints/func.sdc
@@ -191,7 +191,38 @@ check-reset-x-bad:
 	patch --fuzz=0 -p1 -d $(CHECKS_DIR)/reset_bad < tests/cases/reset_missing_emu_rsp_valid.patch
 	@$(call expect_failure,$(call reset_x,$(RESET_RTL:%=$(CHECKS_DIR)/reset_bad/%) $(MODELS) $(KIT_CELLS),$(CHECKS_DIR)/reset_bad,simulate),$(CHECKS_DIR)/reset_bad.log,emu_rsp_valid.unknown.*FAIL reset_four_state:.FAIL)
 
+# ---------------------------------------------------------------- placed paths
+# Failing endpoints by class at placement, and the host request pairs:
+# for each bit, the host_req_ready input path plus the data output path.
+PLACED_DB ?= $(RESULTS_DIR)/3_place.def
+
+# $(call placed_paths,DESIGN,EDIT)
+placed_paths = { mkdir -p $(CHECKS_DIR)/placed_paths && CHECK_WORK=$(CHECKS_DIR)/placed_paths \
+               CHECK_DESIGN=$(1) CHECK_EDIT=$(2) CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC="$(FUNC_SDC)" CHECK_RC_SCRIPT=flow/parasitics.tcl \
+               CHECK_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+               CHECK_SS_LIBS="$(strip $(call corner_libs,SS))" CHECK_FF_LIBS="$(strip $(call corner_libs,FF))" \
+               PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -exit scripts/placed_paths.tcl; }
+
+.PHONY: check-placed-paths check-placed-paths-bad
+check-placed-paths:
+	mkdir -p $(CHECKS_DIR)
+	@$(call logged,$(call placed_paths,$(PLACED_DB),),$(CHECKS_DIR)/placed_paths.log)
+
+# The same report on the routed layout, where the pairs are only reported.
+.PHONY: check-routed-paths
+check-routed-paths:
+	mkdir -p $(CHECKS_DIR)
+	@$(call logged,$(call placed_paths,$(FINAL_DEF),),$(CHECKS_DIR)/routed_paths.log) || true
+
+# The same check with the head flop of host_req_data[0] moved to the east
+# edge must fail on that bit.
+check-placed-paths-bad:
+	mkdir -p $(CHECKS_DIR)
+	@$(call expect_failure,$(call placed_paths,$(PLACED_DB),tests/cases/head_flop_east.tcl),$(CHECKS_DIR)/placed_paths_bad.log,pair.host_req_data.0.*FAIL)
+
 # ---------------------------------------------------------------- all
 .PHONY: checks checks-bad
 checks: check-clocks check-clock-wire check-cell-mix check-scan check-reset-x
-checks-bad: check-clocks-bad check-clock-wire-bad check-cell-mix-bad check-scan-bad check-reset-x-bad sim-faults sim-clock-ratio-bad
+# The planted RTL faults (sim-faults, sim-clock-ratio-bad) do not depend on
+# the grade, and the top-level sign-off runs them once.
+checks-bad: check-clocks-bad check-clock-wire-bad check-cell-mix-bad check-scan-bad check-reset-x-bad

@@ -14,13 +14,17 @@ gds   = "build/flow/results/asap7/guanaco_sb/base/6_final.gds"
 # Modes
 # ------------------------------------------------------------------
 
+# Both speed grades read the same constraints; CORE_PERIOD_PS, in ps, is
+# the grade's core period, and the Makefile takes it from here.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 # ------------------------------------------------------------------
 # Macros
