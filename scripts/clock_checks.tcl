@@ -273,6 +273,21 @@ if {[catch {
               [llength [dict get $members $reference_group]] $reference_group]
     }
 
+    # The port budgets of sign-off count from the mean arrival over all
+    # registers of the clock, and the schedule from the port registers'
+    # mean: an offset on a large group would move the first from the second.
+    set flops [lmap name [dict keys $sinks] {
+      if {[string match fakeram* [get_property [get_cells -of_objects [dict get $sinks $name]] ref_name]]} continue
+      set name
+    }]
+    foreach corner $corners {
+      set all_mean [mean [lmap name $flops {dict get $arrivals $corner $name}]]
+      item "port registers' mean against all [llength $flops] registers' $corner" \
+        [format "%+.1f ps" [expr {$reference($corner) - $all_mean}]] "report" 1
+      puts [format "note: %s %s mean over all %s registers %s, port registers %s" $mode $corner \
+              $scheduled_clock [ps $all_mean] [ps $reference($corner)]]
+    }
+
     # insertion delay
     foreach corner $corners {
       set all  [dict values [dict get $arrivals $corner]]
