@@ -37,8 +37,11 @@ OUTLINE_FILE ?= $(FLOW_SETTINGS)/outline.mk
 
 export PRE_FLOORPLAN_TCL     = $(FLOW_SETTINGS)/dont_use.tcl
 
-export POST_FLOORPLAN_TCL    = $(FLOW_SETTINGS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_SETTINGS)/post_floorplan.tcl
 export SCAN_EXCLUDE          = *sync_meta*
+# Rows of the request head block (two bits a row) that share one copy of
+# the enable gate from host_req_ready (head_enable.tcl, port_registers.tcl).
+export HEAD_ENABLE_ROWS      = 4
 
 export MACRO_PLACEMENT_TCL   = $(FLOW_SETTINGS)/macros.tcl
 # Rows stop 2.16 um short of the macros' east and west edges, so that the
@@ -90,6 +93,11 @@ export SCAN_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_L
 
 # ---------------------------------------------------------------- global route
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SETTINGS)/pre_global_route.tcl
+
+# ---------------------------------------------------------------- timing ECO
+# The last misses after detailed routing are mended by sizing on the
+# routed database (eco.tcl), which lists every cell that it changed.
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_SETTINGS)/eco.tcl
 
 # ---------------------------------------------------------------- final report
 export POST_FINAL_REPORT_TCL  = $(FLOW_SETTINGS)/final_timing.tcl

@@ -29,3 +29,8 @@ set_io_pin_constraint -region right:[span $height 0.54 0.92] -pin_names {emu_req
 set_io_pin_constraint -region bottom:[span $width 0.30 0.70] -pin_names {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* cfg_clk rst_cfg_n}
 set_io_pin_constraint -region bottom:[span $width 0.45 0.55] -pin_names {scan_clk scan_en test_mode}
 set_io_pin_constraint -region bottom:[span $width 0.02 0.98] -pin_names {scan_in* scan_out*}
+
+# ---------------------------------------------------------------- frozen positions
+# Every pin keeps the position of release 1.2 in both speed grades, so the
+# regions above only record where each interface lies.
+source [file join [file dirname [info script]] pin_placement.tcl]

@@ -4,6 +4,9 @@
 
 set reports $::env(REPORTS_DIR)
 
+# ---------------------------------------------------------------- host port registers
+source [file join [file dirname [info script]] port_registers.tcl]
+
 # ---------------------------------------------------------------- constraints
 # The constraints are read again to see that they read without a warning,
 # such as a name that matches nothing.
