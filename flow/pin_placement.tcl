@@ -4,8 +4,8 @@
 #
 # Generated file. The flow's pin placement step wrote it (3_2_place_iop.tcl)
 # in release run r11 of release 1.2 (commit 13de9e3), within the edge
-# regions of pins.tcl; make frozen-pins FROZEN_PINS_FROM=<that file> writes
-# it again with this header. Both speed grades drop into the same channel
+# regions of pins.tcl; this header was put above that file's lines, less its
+# first (the tool's stamp). Both speed grades drop into the same channel
 # slot of the chip, so pins.tcl places every pin here and the pin placer
 # moves none.
 #Edge: BOTTOM
