@@ -5,7 +5,8 @@
 # The last setup and hold misses after detailed routing are mended here, on
 # the routed database, by sizing alone: the wires are extracted, each corner
 # reads them, and where an end misses, repair_timing changes the cells of
-# the failing paths a few at a time (sizes and threshold flavours; SLVT is
+# the failing paths without new buffers, cloned gates or swapped pins
+# (sizes and threshold flavours; SLVT is
 # allowed here for those cells only, within the SLVT cap that the cell-mix
 # check judges). The changed cells are legalized, their nets lose their
 # wires and are routed again incrementally. Every changed cell is written
@@ -44,7 +45,8 @@ if {$setup < 0 || $hold < 0} {
   log_cmd global_route -start_incremental
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   if {$setup < 0} {
-    log_cmd repair_timing -setup -few_cells -sequence {size vt_swap} -setup_margin 2 -verbose
+    log_cmd repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+      -skip_buffer_removal -skip_last_gasp -verbose
   }
   if {$hold < 0} {
     log_cmd repair_timing -hold -hold_margin 2 -verbose
