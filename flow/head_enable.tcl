@@ -71,7 +71,7 @@ set enable_net [head_enable_output $enable_gate]
 set inverter ""
 foreach iterm [$enable_net getITerms] {
   set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [regexp {^INV} [[$inst getMaster] getName]]} {
+  if {[$iterm isInputSignal] && [regexp {INV} [[$inst getMaster] getName]]} {
     set inverter     $inst
     set inverted_net [head_enable_output $inst]
   }

@@ -114,7 +114,7 @@ foreach bterm [$block getBTerms] {
       # the refill multiplexer and second entry where they serve this bit
       if {[string match u_tag_alloc.u_request.host_req_* [$driver getName]]} {
         set mux [driver_of [input_net $driver D]]
-        if {$mux ne "" && ![is_register $mux] && [serves_only $mux $driver]} {
+        if {$mux ne "" && ![is_register $mux] && ![is_block $mux]} {
           lappend cells $mux
           foreach iterm [$mux getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -192,6 +192,44 @@ foreach inst [$block getInsts] {
   incr moved
   incr copies
 }
+
+# ---------------------------------------------------------------- buffers left behind
+# Timing-driven global placement may have buffered nets of the block while
+# its cells stood elsewhere. Each buffer or inverter that drives a cell of
+# the block, and the chain of such cells before it, moves beside the cell
+# that it drives.
+set block_cells [dict create]
+foreach bit $::port_head_bits {
+  foreach inst $bit {
+    dict set block_cells [$inst getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {_head_enable_[0-9]+$} [$inst getName]]} {
+    dict set block_cells [$inst getName] 1
+  }
+}
+set pulled 0
+foreach name [dict keys $block_cells] {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    set load   $inst
+    set driver [driver_of [$iterm getNet]]
+    set depth  0
+    while {$driver ne "" && $depth < 4 && ![dict exists $block_cells [$driver getName]] \
+             && [regexp {^(BUF|INV)} [[$driver getMaster] getName]] && ![$driver isFixed]} {
+      lassign [$load getLocation] x y
+      $driver setLocation [expr {$x + [[$load getMaster] getWidth]}] $y
+      dict set block_cells [$driver getName] 1
+      incr pulled
+      set load   $driver
+      set driver [driver_of [input_net $driver A]]
+      incr depth
+    }
+  }
+}
+puts "port registers: $pulled buffers and inverters pulled in beside the head block"
 
 # The cells that host_req_ready drives sit east of the block's centre.
 set centre_y [expr {$bottom + $rows * $row_height / 2}]
