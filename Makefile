@@ -76,11 +76,14 @@ ci-early: place
 	  --out $(BUILD_DIR)/signoff/early
 
 # ---------------------------------------------------------------- port timing
-# The port timing tables of the integration notes, from the func views.
+# The port timing tables of the integration notes, from the func views of
+# the grade.
+PORT_TIMING_OUTPUT = $(if $(filter 1100,$(GRADE)),doc/port_timing_1100.inc,doc/port_timing.inc)
+
 .PHONY: port-timing
 port-timing:
 	python3 scripts/port_timing.py --sdc constraints/func.sdc --run $(RUN_NAME) \
-	  --unread emu_req_last --unread host_rsp_last --own-wire --output doc/port_timing.inc \
+	  --unread emu_req_last --unread host_rsp_last --own-wire --output $(PORT_TIMING_OUTPUT) \
 	  SS=$(BUILD_DIR)/handoff/guanaco_sb_func_slow.lib FF=$(BUILD_DIR)/handoff/guanaco_sb_func_fast.lib
 
 # ---------------------------------------------------------------- sign-off
