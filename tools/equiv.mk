@@ -66,7 +66,12 @@ equiv:
 # routed netlist is therefore proved in two steps: the placed netlist against
 # the RTL (equiv above), then the routed netlist against the placed one,
 # register by register, where the copies of a clock gate stand for it. Both
-# must end with exit 0.
+# must end with exit 0. The clock gates are read as enables in the second
+# step, so that each gated register pairs with its partner whichever copy of
+# its gate clocks it: in the 1.1 GHz grade the copy rule alone left 988
+# registers without a partner (eqcheck exit 2, no difference found), where
+# the 1.0 GHz grade paired; with enables both grades prove equivalent, and
+# a gate turned from AND to OR is still found.
 EQUIV_FINAL_DIR     ?= $(realpath $(BUILD_DIR))/equiv_final
 EQUIV_FINAL_NETLIST ?= $(RESULTS_DIR)/6_final.v
 EQUIV_PLACED        ?= $(RESULTS_DIR)/3_3_place_gp.v
@@ -90,6 +95,7 @@ equiv-routed:
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS:%='%')))]"; \
 	  echo "registers: paired"; \
 	  echo "cloned_gates: allow"; \
+	  echo "clock_gates: as_enables"; \
 	  echo "coarse_cells: true"; \
 	  echo "control_rule: off"; \
 	  echo "clock: ['core_clk', 'emu_clk', 'cfg_clk', 'scan_clk']"; \
@@ -110,6 +116,6 @@ equiv-routed-bad:
 	if $(MAKE) --no-print-directory equiv-routed EQUIV_FINAL_DIR=$(realpath $(BUILD_DIR))/equiv_bad/run \
 	     EQUIV_FINAL_NETLIST=$(realpath $(BUILD_DIR))/equiv_bad/routed.v > $(realpath $(BUILD_DIR))/equiv_bad.log 2>&1; then \
 	  echo "equiv-routed: FAIL (passed on a changed gate)"; exit 1; fi
-	grep -q -E "Verdict: .*differ" $(realpath $(BUILD_DIR))/equiv_bad.log \
+	grep -q -E "Found difference|Verdict: .*differ" $(realpath $(BUILD_DIR))/equiv_bad.log \
 	  || { echo "equiv-routed: FAIL (no difference found, see $(realpath $(BUILD_DIR))/equiv_bad.log)"; exit 1; }
-	echo "equiv-routed: PASS (failed as planted: $$(grep -m 1 -o 'Verdict: .*differ[a-z]*' $(realpath $(BUILD_DIR))/equiv_bad.log | cut -c 1-120))"
+	echo "equiv-routed: PASS (failed as planted: $$(grep -m 1 -o -E 'points that differ.*|Verdict: .*differ[a-z]*' $(realpath $(BUILD_DIR))/equiv_bad.log | cut -c 1-120))"
