@@ -11,18 +11,19 @@ SIGNOFF_JOBS ?= 4
 # GRADE picks the speed grade: 1000 (core_clk 1.0 GHz) or 1100 (1.1 GHz).
 # Both build from the same RTL and constraints; each has its own sign-off
 # configuration, core period, clock schedule, flow variant and build
-# folder, so that neither overwrites the other.
+# folder, so that neither overwrites the other. The grade's settings are
+# set with := so that a grade's sub-make does not take the caller's.
 GRADE ?= 1000
 ifeq ($(GRADE),1000)
 CONFIG        := signoff/guanaco_sb.toml
 BUILD_DIR     ?= build
 FLOW_VARIANT  ?= base
-SKEW_SCHEDULE ?= flow/skew_schedule.tsv
+SKEW_SCHEDULE := flow/skew_schedule.tsv
 else ifeq ($(GRADE),1100)
 CONFIG        := signoff/guanaco_sb_1100.toml
 BUILD_DIR     ?= build/grade_1100
 FLOW_VARIANT  ?= grade_1100
-SKEW_SCHEDULE ?= flow/skew_schedule_1100.tsv
+SKEW_SCHEDULE := flow/skew_schedule_1100.tsv
 else
 $(error GRADE is 1000 or 1100, not $(GRADE))
 endif
@@ -33,7 +34,6 @@ export CORE_PERIOD_PS := $(shell sed -n 's/^vars *= *{ *CORE_PERIOD_PS *= *"\([0
 ifneq ($(words $(CORE_PERIOD_PS)),1)
 $(error $(CONFIG) gives no single CORE_PERIOD_PS: '$(CORE_PERIOD_PS)')
 endif
-export SKEW_SCHEDULE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
