@@ -257,3 +257,104 @@ Two points were noted without a failing case. The hit path may close at SS with
 no clock offset, so offsets are set from the trial paths only where a path
 needs them. The main clock tree is held to 250 ps so that late groups fit under
 the insertion limit of 350 ps.
+
+Review of the 1.1 GHz speed grade
+=================================
+
+The plan of the 1.1 GHz grade (core_clk 0.909 ns, *Guanaco-SB specification*,
+section 12) was reviewed against its budgets and across the two grades. Each
+row gives the failing case, the fix, and the test or run that covers it, with
+its result. The figures are those of release run r13 (both grades from one
+clean checkout) unless a row names the trial r12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - G1
+     - Clock offsets cannot close the stride issue loop: its worst paths
+       start and end on one flop (the count ahead through the distance
+       compare and the keep multiplexer, the next line through the stride
+       adder, the last index through the lowest-set pick), and an offset
+       moves launch and capture alike. The plan estimated -11.5 ps at SS.
+     - high
+     - No offset is used for the loop. The trial r12 found the loop closed
+       on the RTL of release 1.2 by the flow's cell choice (+49.6 ps routed
+       at 0.909 ns), so no logic change was needed; SLVT stays at
+       about 2.5% of cells.
+     - The grade's placed and routed timing with the loop's endpoints: the
+       clock check's stride issue loop slack (+34.0 ps routed at SS in
+       r13), the issue loop endpoints of ``make check-routed-paths`` (none
+       within 100 ps of setup), and the bench's stream runs unchanged at
+       0.909 ns in sign-off. Met.
+   * - G2
+     - host_req_ready cannot be registered (a registered ready repeats a
+       beat or halves the rate), and an offset on the head flops only moves
+       margin between the ready input and the data outputs. The trial r12
+       missed by 25.5 ps routed (44.9 ps placed) on ready into the head.
+     - high
+     - host_req_ready stays one gate ahead of the head enable. The head
+       flops, their enable and refill multiplexers and the second entry
+       form one block against the west edge at the host_req_ready pin
+       (``flow/port_registers.tcl``), and the enable gate and its inverter
+       are copied for each four rows of the block, which gives a balanced
+       two-stage enable tree (``flow/head_enable.tcl``).
+     - ``make check-placed-paths GRADE=1100``: each bit's ready input path
+       plus data output path at most 458 ps at placement (worst 434.1 ps,
+       host_req_data[60]), failing on a head flop moved to the east edge
+       (556.0 ps in the trial layout, 726.6 ps in r13); sign-off setup on
+       the host ports at SS (worst of the grade: +10.9 ps, host_req_ready
+       into the head flop of host_req_data[14]; host outputs +46.4 ps); the
+       bench's throughput figure at 0.909 ns (2.000 core cycles per line).
+       Met.
+   * - G3
+     - Port-register offsets cannot rescue host inputs: a late capture at
+       SS is paid back by FF hold buffers, so setup gains about 3 ps
+       whatever the offset. The trial r12 missed by 3.7 ps on
+       host_rsp_data into the fill register.
+     - high
+     - Port registers stay at the mean arrival (+2.7 ps SS, -0.7 ps FF
+       against all core_clk registers). Every host input register and
+       every host output register is moved against its pin after global
+       placement; the FF hold buffers that short input paths then need
+       count in the 10% budget.
+     - Sign-off setup at SS and hold at FF on the host ports (hold at FF
+       +4.1 ps, host_inv_line[11], the worst of the grade; host inputs
+       +14.6 ps setup in the project's routed path check), the cell-mix
+       check's hold buffer share (3.53% of cell area). Met.
+   * - G4
+     - An offset on the stride table (3,392 of about 11,000 core_clk flops)
+       moves the mean arrival that every host port budget counts from.
+     - medium
+     - No offset was needed (G1, and the L1 hit path met with +106.2 ps),
+       so the grade's schedule (``flow/skew_schedule_1100.tsv``) holds
+       none. An offset would be allowed only on small groups.
+     - The clock check prints, per grade, the port registers' mean against
+       the mean over all 11,842 core_clk registers (+2.7 ps SS, -0.7 ps
+       FF), each group's target and achieved arrival at SS and FF (within
+       4 ps of 0), insertion (213.4 ps) and skew outside the schedule
+       (30.6 ps SS, 23.0 ps FF). Met.
+   * - G5
+     - The grade's sign-off runs the bench at 0.909 ns, where the bench of
+       release 1.1 failed its coherence and interlock runs.
+     - high (sequencing)
+     - The grade follows release 1.2, whose bench holds at every period and
+       phase; that bench and its reference model are locked for the grade.
+     - Sign-off's bench, coverage, mutant and gate-level checks of
+       ``signoff/guanaco_sb_1100.toml`` with the locked files (release run
+       r13). Met.
+
+Checked without a failure in the review: the host budget arithmetic (259 ps
+a cycle, 229 ps after the setup uncertainty), the replay window's margin at
+0.909 ns, the crossing bounds that follow the core period, the static drop
+(about 1.9%), insertion with a 40 ps group under 350 ps, and the lockup
+rule. The trial r12 also showed that the plan's estimates for the distance
+configuration path (-35 ps) and the stride issue loop (-11.5 ps) did not
+hold: both met after routing with no change (+32.0 ps and +49.6 ps), so the
+RTL of release 1.2 was kept.
+

@@ -21,10 +21,14 @@ its own host controller port. Nothing is shared between the instances inside
 the block, so each has its own clocks, resets, register port and scan pins at
 its boundary.
 
-The views handed over come from the routed layout of run r08, the release run
-from a clean checkout, whose layout equals that of run r07 byte for byte.
-Every figure in these notes names the run that made it. The main figures of
-the macro are listed below.
+The block comes in two speed grades that fit the same channel slot: core_clk
+at 1.0 GHz and at 1.1 GHz (0.909 ns). Section 11 says which views belong to
+which grade and what differs at the ports, with the figures of both grades in
+release run r13. Sections 1 to 10 describe the 1.0 GHz grade; where they name
+run r08 (release 1.0), the layout has since changed at the host port
+registers (release 1.3), and section 11 gives the figures of run r13 that
+replace them. Every figure in these notes names the run that made it. The main
+figures of the macro in run r08 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +278,10 @@ the whole block start at a port, and every port budget was met in both modes.
 4.3 Liberty views
 -----------------
 
-The tables below are generated from the func-mode Liberty views of run r08 at
-SS and FF by ``scripts/port_timing.py``. The views were written from the
+The tables below are generated from the func-mode Liberty views of run r13
+(1.0 GHz grade; section 11 has those of the 1.1 GHz grade) at SS and FF by
+``scripts/port_timing.py``. The text of this section up to the tables
+describes the views of run r08, whose figures it names. The views were written from the
 routed layout with its extracted parasitics read back, so their arcs and
 insertion delays include the wires of the block. Their insertion delay of
 core_clk at SS spans 185.6 to 220.9 ps, around the sign-off mean of 204.7 ps
@@ -291,12 +297,14 @@ the axis of 73 of the 249 outputs (host_inv_ready has 11.2 fF of its own
 wire), and the script stops there. A chip timer must likewise give the views
 only the load of the chip's net outside the block.
 
-Every margin in the tables is positive. A margin is not a sign-off slack,
-because it takes the bound of the insertion delay that is worse for its check
-and leaves out the driving cell. The worst hold margin at FF is 1.5 ps, on
-emu_req_line, where sign-off has +7.8 ps, and the worst setup margin at SS is
-58.2 ps, on host_rsp_valid, against a worst sign-off setup slack of +55.8 ps
-on host_req_ready.
+A margin is not a sign-off slack, because it takes the bound of the
+insertion delay that is worse for its check and leaves out the driving cell.
+In the views of run r08 every margin was positive. In those of run r13 below,
+the worst setup margin at SS is 48.8 ps, on host_req_ready, against a worst
+sign-off setup slack of +47.4 ps, and one margin is negative: host_rsp_data
+hold at SS, -1.1 ps, where sign-off has +27.5 ps or more (hold at FF: margin
++1.3 ps, sign-off +8.9 ps or more). Section 11.2 gives the same reading for
+the 1.1 GHz grade.
 
 .. include:: port_timing.inc
 
@@ -914,3 +922,109 @@ in the pending list of sign-off as a row of the project's own.
    * - SRAM views
      - all macro timing and power are estimates from typical-only views
        (section 8).
+
+11 Speed grades
+===============
+
+Release 1.3 adds a 1.1 GHz grade (core_clk 0.909 ns) for a host controller at
+DDR5-8800 and 1:4. Both grades drop into the same channel slot and build from
+the same RTL and constraints; the core period is the only difference in the
+constraints (*Guanaco-SB specification*, section 12).
+
+11.1 Views of each grade
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - View
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - GDS, LEF, Liberty (func and shift at SS, TT, FF), netlist, SPEF,
+       resolved SDC
+     - ``build/handoff/``
+     - ``build/grade_1100/handoff/``, same file names
+   * - achieved skew schedule
+     - ``doc/skew_achieved.tsv``
+     - ``doc/skew_achieved_1100.tsv``
+   * - port timing tables
+     - ``doc/port_timing.inc`` (section 4.3)
+     - ``doc/port_timing_1100.inc`` (below)
+   * - sign-off configuration and limits
+     - ``signoff/guanaco_sb.toml``, ``signoff/guanaco_sb.limits.toml``
+     - ``signoff/guanaco_sb_1100.toml``, ``signoff/guanaco_sb_1100.limits.toml``
+
+Both grades have the same die (143.424 x 226.800 um), the same 786 signal
+pins at the same positions on the same layers (the pins are placed from one
+frozen file), the same 13 M9 supply straps for each rail, and the same macro
+placement, so their LEF abstracts have the same pins and outline. The timing
+models, netlists and parasitics are each grade's own: a chip that takes the
+1.1 GHz grade must take all of that grade's views together, and its resolved
+SDC sets core_clk at 909 ps.
+
+11.2 What differs at the ports
+------------------------------
+
+The outside delays are the same in both grades: 650 ps on every host port, 40%
+of emu_clk on the emulator link and 45% of cfg_clk on the register port,
+counted from the mean clock arrival at the block's registers. At 0.909 ns the
+block keeps 259 ps a cycle for each host port path, 229 ps after the setup
+uncertainty, against 350 and 320 ps at 1.0 GHz. host_req_ready is not
+registered and passes one gate and a balanced tree to the request head, whose
+flops sit in one block at the host_req_ready pin; every other host input goes
+straight into a register against its pin, and every host output comes
+straight from one. The host controller must therefore keep its 650 ps on
+each side; the 1.1 GHz grade has no margin to give back to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, run r13
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - setup, func SS (sign-off), worst path
+     - +47.4 ps, distance configuration to the issue engine
+     - +10.9 ps, host_req_ready into the request head
+   * - output setup on the host ports, func SS
+     - +93.9 ps
+     - +46.4 ps
+   * - hold, func FF (sign-off)
+     - +8.9 ps
+     - +4.1 ps, host_inv_line[11] into its register
+   * - output hold on the host ports, func FF
+     - +54.5 ps
+     - +43.6 ps
+   * - core_clk insertion delay in the views, SS (min to max)
+     - 199.3 to 234.2 ps
+     - 182.8 to 226.5 ps
+   * - core_clk insertion SS (own check), skew outside the schedule
+     - 218.7 ps, 20.4 ps
+     - 213.4 ps, 30.6 ps
+   * - port registers from the mean arrival (sign-off, SS)
+     - at most 8.8 ps
+     - at most 16.2 ps
+   * - power on the workload run, SS (estimate: macro power)
+     - 50.11 mW, 42.03 mW of it in the macros
+     - 53.94 mW, 44.99 mW of it in the macros
+   * - static drop VDD / VSS, SS
+     - 1.69% / 1.49%
+     - 1.83% / 1.62%
+   * - standard cells, routed; hold buffers; SLVT
+     - 51,179; 4.65%; 2.30%
+     - 50,304; 3.53%; 2.47%
+
+In both grades the port tables contain negative margins on host_rsp_data hold
+(-1.1 ps at SS in the 1.0 GHz grade; -12.1 ps at SS and -5.3 ps at FF in the
+1.1 GHz grade), because each margin takes the insertion delay bound that is
+worse for its check. Sign-off, which times each register at its own clock
+arrival, has +20.6 ps or more at SS and +4.1 ps or more at FF there. A chip
+timer that reads the views reads each register's own arcs; the tables are a
+bound for a quick check, not a slack.
+
+11.3 Port timing of the 1.1 GHz grade
+-------------------------------------
+
+.. include:: port_timing_1100.inc
+

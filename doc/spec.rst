@@ -1755,7 +1755,9 @@ The function checks of the whole sign-off of the release run r08 passed. The
 testbench caught 29 of the 30 mutants drawn over all modules and 19 of the 20
 drawn in control logic, and coverage reached 98.7% of lines and 97.7% of
 branches. The table below lists the two survivors of that run and the mutant
-that survived run r05.
+that survived run r05. In the release run r13 of release 1.3, with the RTL
+unchanged, the mutant checks of both speed grades ended alike: 29 of 30 and 19 of 20 caught, with the same survivors 28 and 96,
+and no new survivor.
 
 .. list-table::
    :header-rows: 1
@@ -1795,3 +1797,68 @@ that survived run r05.
      - Killed by host_faults. The last-beat sweep requires data for a last
        beat up to 23 core cycles after *t + 2T* with the host idle, and the
        mutant answers the steps at 21 to 23 ns with error.
+
+12 The 1.1 GHz speed grade
+==========================
+
+A second grade of the block serves a host controller at 1.1 GHz: core_clk has
+a period of 0.909 ns, and everything else in sections 1 to 11 holds unchanged,
+the host port budgets of 650 ps included. The grade drops into the same
+channel slot of the chip: the same die (143.424 x 226.800 um), the same pin
+positions, the same supply grid and the same macro placement.
+
+Both grades build from one RTL and one set of constraints. The core period is
+``CORE_PERIOD_PS`` (1000 or 909 ps), set once in each grade's sign-off
+configuration, ``signoff/guanaco_sb.toml`` and ``signoff/guanaco_sb_1100.toml``
+(the vars of their modes), and every bound that follows the core period
+(resets, crossings, scan pins) takes it from there. ``design_1100.json``
+differs from ``design.json`` only in the core_clk period. ``make GRADE=1100``
+builds the grade in ``build/grade_1100`` with the flow variant
+``grade_1100``, and its skew schedule is ``flow/skew_schedule_1100.tsv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - core_clk period
+     - 1.0 ns
+     - 0.909 ns
+   * - host port budget, each side
+     - 350 ps a cycle, 320 ps after uncertainty
+     - 259 ps a cycle, 229 ps after uncertainty
+   * - host request pair (ready in plus data out, each bit, at placement)
+     - at most 640 ps
+     - at most 458 ps
+   * - clock offsets
+     - none
+     - none
+   * - limits
+     - ``signoff/guanaco_sb.limits.toml``
+     - ``signoff/guanaco_sb_1100.limits.toml``
+
+Host ports. host_req_ready cannot be registered: a registered ready would
+repeat a beat or halve the rate. It stays one gate ahead of the load enable of
+the request head register (section 2 and *Guanaco-SB interface*). Every other
+host input goes straight into a register and every host output comes straight
+from one. The layout puts those registers against their pins, and the request
+head flops with their multiplexers and the second entry in one block at the
+host_req_ready pin, with one copy of the enable gate for each four rows of the
+block. Port registers stay at the mean clock arrival, from which the port
+budgets count. The project check of section 11 requires, at placement and for
+each request bit, the host_req_ready input path plus the data output path to
+be at most twice the budget after uncertainty: 458 ps at 0.909 ns.
+
+Internal paths. The trial of the grade on the RTL of release 1.2 (run r12)
+met the distance configuration path, the stride issue loop and the L1 hit path
+after routing, so the RTL is that of release 1.2 and the grade's schedule holds
+no offset. A change made for the faster grade would need a report of the
+grade that asks for it, would keep the function, the latencies and the
+throughput, and would go into both grades.
+
+Closure. The last setup and hold misses after detailed routing are mended by a
+timing ECO on the routed database (``flow/eco.tcl``): sizing only, SLVT allowed
+for the cells it changes, every changed cell listed in ``5_2_eco_cells.tsv``.
+
