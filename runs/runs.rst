@@ -134,6 +134,33 @@ file.
      - 53
      - 0
      - 9,271 (59.5%)
+   * - r12
+     - GDS, trial of the 1.1 GHz grade (0.909 ns) on the release 1.2 RTL, before any fix
+     - 32
+     - -23.7
+     - n/a
+     - ≥ 0
+     - n/a
+     - n/a
+     - 9,206 (59.3%)
+   * - r13
+     - GDS, release 1.3, 1.0 GHz grade, with the release bars, clean checkout
+     - 32
+     - +47.4
+     - 0
+     - +6.8
+     - 114
+     - 0
+     - 9,322 (59.7%)
+   * - r13
+     - GDS, release 1.3, 1.1 GHz grade (0.909 ns), with the release bars, same checkout
+     - 32
+     - +10.9
+     - 0
+     - +4.1
+     - 187
+     - 0
+     - 9,254 (59.5%)
 
 From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
 worst over both modes and all corners.
@@ -141,4 +168,7 @@ worst over both modes and all corners.
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_ready_queue.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree.rst``,
 ``r06_grid_and_channels.rst``, ``r07_closure.rst``, ``r08_release.rst``,
-``r09_clock_layers.rst``, ``r10_release.rst``, ``r11_release.rst``.
+``r09_clock_layers.rst``, ``r10_release.rst``, ``r11_release.rst``,
+``r12_grade_1100_trial.rst``, ``r13_release.rst``. For r12, sign-off ran its
+timing group only (44 endpoints missed, 0.6422 ns in all); its hold at FF
+met in the project's own check.
