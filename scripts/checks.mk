@@ -220,9 +220,27 @@ check-placed-paths-bad:
 	mkdir -p $(CHECKS_DIR)
 	@$(call expect_failure,$(call placed_paths,$(PLACED_DB),tests/cases/head_flop_east.tcl),$(CHECKS_DIR)/placed_paths_bad.log,pair.host_req_data.0.*FAIL)
 
+# ---------------------------------------------------------------- kept nets
+# The nets that a metal-only ECO taps must reach the routed netlist under
+# their own names.
+KEPT_NETS ?= flow/kept_nets.txt
+
+.PHONY: check-kept-nets check-kept-nets-bad
+check-kept-nets:
+	mkdir -p $(CHECKS_DIR)
+	@$(call logged,python3 scripts/kept_nets.py $(SYNTH_NETLIST) $(KEPT_NETS),$(CHECKS_DIR)/kept_nets_synth.log)
+	@$(call logged,python3 scripts/kept_nets.py $(FINAL_NETLIST) $(KEPT_NETS),$(CHECKS_DIR)/kept_nets_final.log)
+
+# The same check on a copy of the netlist in which synthesis has merged
+# read_value[2] into its load must fail on that net.
+check-kept-nets-bad:
+	mkdir -p $(CHECKS_DIR)
+	sed -f tests/cases/kept_net_merged.sed $(SYNTH_NETLIST) > $(CHECKS_DIR)/kept_net_merged.v
+	@$(call expect_failure,python3 scripts/kept_nets.py $(CHECKS_DIR)/kept_net_merged.v $(KEPT_NETS),$(CHECKS_DIR)/kept_nets_bad.log,FAIL.kept_net.u_regs.read_value.2.)
+
 # ---------------------------------------------------------------- all
 .PHONY: checks checks-bad
-checks: check-clocks check-clock-wire check-cell-mix check-scan check-reset-x
+checks: check-clocks check-clock-wire check-cell-mix check-scan check-reset-x check-kept-nets
 # The planted RTL faults (sim-faults, sim-clock-ratio-bad) do not depend on
 # the grade, and the top-level sign-off runs them once.
-checks-bad: check-clocks-bad check-clock-wire-bad check-cell-mix-bad check-scan-bad check-reset-x-bad
+checks-bad: check-clocks-bad check-clock-wire-bad check-cell-mix-bad check-scan-bad check-reset-x-bad check-kept-nets-bad
