@@ -22,12 +22,17 @@ FLOW_THREADS  ?= 8
 FLOW_CPUS     ?= 4-11
 
 # ---------------------------------------------------------------- synthesis
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+# The base build fails if a net of flow/kept_nets.txt did not survive.
+KEPT_NETS_LIST ?= flow/kept_nets.txt
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(KEPT_NETS_LIST)
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SYNTH_DIR=$(abspath $(SYNTH_DIR)) \
 	SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(FUNC_SDC)) \
+	KEPT_NETS=$(abspath $(KEPT_NETS_LIST)) \
 	taskset -c $(SYNTH_CPUS) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	python3 scripts/kept_nets.py $@ $(KEPT_NETS_LIST) || { rm -f $@; false; }
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)

@@ -44,6 +44,17 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical *_clk_mux]
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Combinational nets that a later metal-only ECO taps keep their names
+# and drivers.
+set kept_nets {}
+set kept_file [open $::env(KEPT_NETS)]
+foreach line [split [read $kept_file] \n] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  lappend kept_nets [lindex $line 0]
+}
+close $kept_file
+set_dont_touch [get_nets $kept_nets]
+
 # ---------------------------------------------------------------- synthesis
 synthesize -stages $output_dir/stages
 
