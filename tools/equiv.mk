@@ -67,11 +67,14 @@ equiv:
 # the RTL (equiv above), then the routed netlist against the placed one,
 # register by register, where the copies of a clock gate stand for it. Both
 # must end with exit 0. The clock gates are read as enables in the second
-# step, so that each gated register pairs with its partner whichever copy of
-# its gate clocks it: in the 1.1 GHz grade the copy rule alone left 988
-# registers without a partner (eqcheck exit 2, no difference found), where
-# the 1.0 GHz grade paired; with enables both grades prove equivalent, and
-# a gate turned from AND to OR is still found.
+# step. Under the copy rule alone, every copy of a gate must take its
+# enable from one driver; post-CTS repair_timing in the 1.1 GHz grade of
+# release 1.3 rebuilt the enable of u_tag_alloc.u_request.g_slot[3]
+# .u_demand_gate twice, as an OAI21 and as an OA21 with an inverter (the
+# same function), and two of its 12 copies took the second driver. The
+# rule then dropped all 988 gate copies (exit 2, no difference). As
+# enables, both grades prove equivalent, and a gate turned from AND to OR,
+# or an inverted enable, is found.
 EQUIV_FINAL_DIR     ?= $(realpath $(BUILD_DIR))/equiv_final
 EQUIV_FINAL_NETLIST ?= $(RESULTS_DIR)/6_final.v
 EQUIV_PLACED        ?= $(RESULTS_DIR)/3_3_place_gp.v
@@ -96,6 +99,7 @@ equiv-routed:
 	  echo "registers: paired"; \
 	  echo "cloned_gates: allow"; \
 	  echo "clock_gates: as_enables"; \
+	  $(if $(EQUIV_UNREAD),echo "unread: $(EQUIV_UNREAD)";) \
 	  echo "coarse_cells: true"; \
 	  echo "control_rule: off"; \
 	  echo "clock: ['core_clk', 'emu_clk', 'cfg_clk', 'scan_clk']"; \
