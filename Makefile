@@ -16,11 +16,13 @@ SIGNOFF_JOBS ?= 4
 GRADE ?= 1000
 ifeq ($(GRADE),1000)
 CONFIG        := signoff/guanaco_sb.toml
+ECO_CONFIG    := signoff/guanaco_sb_eco1.toml
 BUILD_DIR     ?= build
 FLOW_VARIANT  ?= base
 SKEW_SCHEDULE := flow/skew_schedule.tsv
 else ifeq ($(GRADE),1100)
 CONFIG        := signoff/guanaco_sb_1100.toml
+ECO_CONFIG    := signoff/guanaco_sb_1100_eco1.toml
 BUILD_DIR     ?= build/grade_1100
 FLOW_VARIANT  ?= grade_1100
 SKEW_SCHEDULE := flow/skew_schedule_1100.tsv
@@ -42,6 +44,7 @@ include tools/flow.mk
 include tools/sim.mk
 include scripts/checks.mk
 include tools/equiv.mk
+include tools/eco.mk
 include model/murphi/model.mk
 
 .DEFAULT_GOAL := ci
@@ -87,36 +90,61 @@ port-timing:
 	  SS=$(BUILD_DIR)/handoff/guanaco_sb_func_slow.lib FF=$(BUILD_DIR)/handoff/guanaco_sb_func_fast.lib
 
 # ---------------------------------------------------------------- sign-off
-# Both speed grades, side by side on their own cores: every stage to GDS,
-# the hand-off views, the own checks with their planted faults, the
-# equivalence of the routed netlist, and the whole sign-off run of each
-# grade; the planted RTL faults once, since both grades share the RTL. A
-# failing check does not stop the others; the target fails at the end if
+# Both speed grades, side by side on their own cores: the base with its
+# spare cells to GDS, its views, own checks with their planted faults,
+# the proof of its routed netlist and its whole sign-off run; beside that
+# the metal-only ECO on the routed base, with its views, checks and
+# proofs, and then the ECO's sign-off run. The planted RTL faults and the
+# patched copy of the sources are made once, since both grades share them.
+# A failing check does not stop the others; the target fails at the end if
 # any failed. Each grade's log is build/signoff_GRADE.log.
 SIGNOFF_CPUS_1000 ?= 0-6
 SIGNOFF_CPUS_1100 ?= 7-13
 
-.PHONY: signoff signoff-grade
+.PHONY: signoff signoff-grade signoff-base eco-prepare eco-checks
 signoff:
 	mkdir -p $(BUILD_DIR)
+	$(MAKE) --no-print-directory eco-src
 	status=0; \
 	$(MAKE) --no-print-directory signoff-grade GRADE=1000 FLOW_CPUS=$(SIGNOFF_CPUS_1000) SYNTH_CPUS=$(SIGNOFF_CPUS_1000) \
 	  > $(BUILD_DIR)/signoff_1000.log 2>&1 & grade_1000=$$!; \
 	$(MAKE) --no-print-directory signoff-grade GRADE=1100 FLOW_CPUS=$(SIGNOFF_CPUS_1100) SYNTH_CPUS=$(SIGNOFF_CPUS_1100) \
 	  > $(BUILD_DIR)/signoff_1100.log 2>&1 & grade_1100=$$!; \
-	$(MAKE) --no-print-directory -k sim-faults sim-clock-ratio-bad || status=1; \
+	$(MAKE) --no-print-directory -k sim-faults sim-clock-ratio-bad sim-eco sim-eco-faults || status=1; \
 	wait $$grade_1000 || { echo "grade 1000: FAIL, see $(BUILD_DIR)/signoff_1000.log"; status=1; }; \
 	wait $$grade_1100 || { echo "grade 1100: FAIL, see $(BUILD_DIR)/signoff_1100.log"; status=1; }; \
 	for grade in 1000 1100; do \
 	  echo "---- grade $$grade"; \
-	  grep -E "^(PASS|FAIL|SIGNOFF)|: (PASS|FAIL)|^clock_checks|^cell_mix|FAIL" $(BUILD_DIR)/signoff_$$grade.log | tail -n 60; \
+	  grep -E "^(PASS|FAIL|SIGNOFF)|: (PASS|FAIL)|^clock_checks|^cell_mix|FAIL" $(BUILD_DIR)/signoff_$$grade.log | tail -n 90; \
 	done; \
 	exit $$status
 
-# One grade (GRADE=1000 or 1100) to its sign-off.
+# One grade (GRADE=1000 or 1100) to its sign-off, base and ECO.
 signoff-grade: placed final handoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base > $(BUILD_DIR)/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory -k eco-prepare || status=1; \
+	wait $$base || status=1; \
+	cat $(BUILD_DIR)/signoff_base.log; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
+signoff-base:
 	status=0; \
 	$(MAKE) -k checks checks-bad check-placed-paths check-placed-paths-bad check-routed-paths \
 	  equiv-final equiv-routed-bad RESET_NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
+
+# The ECO on the routed base: synthesis of the patched RTL, the ECO
+# layout, its views, the project's checks on it (the scan flush and the
+# four-state reset among them) and its proof with the planted fault.
+eco-prepare: eco-synth eco-layout eco-handoff
+	status=0; \
+	$(MAKE) -k eco-checks eco-equiv eco-equiv-bad || status=1; \
+	exit $$status
+
+eco-checks:
+	$(MAKE) -k checks FLOW_VARIANT=$(ECO_VARIANT) CHECKS_DIR=$(ECO_DIR)/checks \
+	  SYNTH_NETLIST=$(ECO_DIR)/synth/$(DESIGN_NAME).v RESET_RTL="$(ECO_RTL)" \
+	  RESET_NETLIST=$(ECO_RESULTS)/6_final.v
