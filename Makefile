@@ -86,6 +86,53 @@ port-timing:
 	  --unread emu_req_last --unread host_rsp_last --own-wire --output $(PORT_TIMING_OUTPUT) \
 	  SS=$(BUILD_DIR)/handoff/guanaco_sb_func_slow.lib FF=$(BUILD_DIR)/handoff/guanaco_sb_func_fast.lib
 
+# ---------------------------------------------------------------- integration figures
+# The figures of the integration notes, sections 1 to 10, for both grades
+# from one release run. A release that hands off an ECO layout gives its
+# flow variant and sign-off report, for example FIGURES_VARIANT_1000=base_eco1
+# FIGURES_REPORT_1000=build/signoff/guanaco_sb_eco1/report.json.
+FIGURES_BUILD       ?= build
+FIGURES_VARIANT_1000 ?= base
+FIGURES_REPORT_1000  ?= $(FIGURES_BUILD)/signoff/guanaco_sb/report.json
+FIGURES_CHECKS_1000  ?= $(FIGURES_BUILD)/checks
+FIGURES_HANDOFF_1000 ?= $(FIGURES_BUILD)/handoff
+FIGURES_VARIANT_1100 ?= grade_1100
+FIGURES_REPORT_1100  ?= $(FIGURES_BUILD)/signoff/guanaco_sb_1100/report.json
+FIGURES_CHECKS_1100  ?= $(FIGURES_BUILD)/grade_1100/checks
+FIGURES_HANDOFF_1100 ?= $(FIGURES_BUILD)/grade_1100/handoff
+FIGURES_OUTPUT      ?= doc/integration_figures.inc
+RUN_COMMIT          ?=
+
+figures_command = python3 scripts/integration_figures.py --build $(FIGURES_BUILD) \
+  --run $(RUN_NAME) --commit $(RUN_COMMIT) --output $(1) \
+  --grade 1000 variant=$(FIGURES_VARIANT_1000) report=$(FIGURES_REPORT_1000) \
+    checks=$(2) handoff=$(FIGURES_HANDOFF_1000) \
+  --grade 1100 variant=$(FIGURES_VARIANT_1100) report=$(FIGURES_REPORT_1100) \
+    checks=$(FIGURES_CHECKS_1100) handoff=$(FIGURES_HANDOFF_1100)
+
+.PHONY: integration-figures integration-figures-bad
+integration-figures:
+	@if [ "$(RUN_NAME)" = unnamed ] || [ -z "$(RUN_COMMIT)" ]; then \
+	  echo "integration-figures: give RUN_NAME and RUN_COMMIT of the release run"; exit 1; fi
+	$(call figures_command,$(FIGURES_OUTPUT),$(FIGURES_CHECKS_1000))
+	python3 -m docutils --halt=warning doc/integration.rst /dev/null
+
+# The same run with the clock check log of the 1.0 GHz grade missing its
+# skew line must stop and name that figure.
+FIGURES_BAD ?= build/integration_figures_bad
+
+integration-figures-bad:
+	rm -rf $(FIGURES_BAD) && mkdir -p $(FIGURES_BAD)/checks
+	cp $(FIGURES_CHECKS_1000)/clocks_func.log $(FIGURES_CHECKS_1000)/clock_wire.log \
+	  $(FIGURES_CHECKS_1000)/scan.log $(FIGURES_CHECKS_1000)/skew_achieved.tsv $(FIGURES_BAD)/checks/
+	sed -i -f tests/cases/clock_log_without_skew.sed $(FIGURES_BAD)/checks/clocks_func.log
+	if $(call figures_command,$(FIGURES_BAD)/figures.inc,$(FIGURES_BAD)/checks) 2> $(FIGURES_BAD)/figures.log; then \
+	  echo "integration-figures-bad: FAIL, the broken clock log was taken"; exit 1; fi
+	cat $(FIGURES_BAD)/figures.log
+	grep -q "skew outside the schedule SS" $(FIGURES_BAD)/figures.log
+	test ! -e $(FIGURES_BAD)/figures.inc
+	@echo "integration-figures-bad: PASS, the missing figure was named and nothing was written"
+
 # ---------------------------------------------------------------- sign-off
 # Both speed grades, side by side on their own cores: every stage to GDS,
 # the hand-off views, the own checks with their planted faults, the
