@@ -7,57 +7,36 @@
 Guanaco-SB integration notes
 ============================
 
+.. include:: integration_figures.inc
+   :end-before: .. tables follow
+
 1 Block
 =======
 
 Guanaco-SB is one channel of the emulator speed bridge. It answers the emulated
 SoC's coherent 64-byte reads and writes on the emulation clock, exactly four
 emulation cycles after each read is accepted, and fetches lines from the host
-memory controller on the 1 GHz core clock. The block is hardened once as the
-flat ASAP7 macro ``guanaco_sb``, and the chip places four instances of it, one
-for each emulated memory port. Every instance has the full port list of
+memory controller on the core clock. The block is hardened once as the flat
+ASAP7 macro ``guanaco_sb``, and the chip places four instances of it, one for
+each emulated memory port. Every instance has the full port list of
 *Guanaco-SB interface*, section 2, and is wired to its own emulator link and
-its own host controller port. Nothing is shared between the instances inside
-the block, so each has its own clocks, resets, register port and scan pins at
-its boundary.
+its own host controller port. The instances have nothing in common inside the
+block, so each has its own clocks, resets, register port and scan pins at its
+boundary.
 
-The block comes in two speed grades that fit the same channel slot: core_clk
-at 1.0 GHz and at 1.1 GHz (0.909 ns). Section 11 says which views belong to
-which grade and what differs at the ports, with the figures of both grades in
-release run r13. Sections 1 to 10 describe the 1.0 GHz grade; where they name
-run r08 (release 1.0), the layout has since changed at the host port
-registers (release 1.3), and section 11 gives the figures of run r13 that
-replace them. Every figure in these notes names the run that made it. The main
-figures of the macro in run r08 are listed below.
+The block comes in two speed grades that fit the same channel slot, with
+core_clk at 1.0 GHz and at 1.1 GHz (0.909 ns). Section 11 says which views
+belong to which grade. These notes describe the views that are handed off,
+and every figure of sections 1 to 10 comes from the release run of those
+views, run |run| (commit |commit|), for each grade. The figures are read from
+the run's sign-off reports, flow reports, project checks and hand-off views
+by ``scripts/integration_figures.py`` (``make integration-figures``), which
+writes ``doc/integration_figures.inc``. The main figures of the macro are
+listed below.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 30 20
-
-   * - Item
-     - Value
-     - Run
-   * - die (LEF size)
-     - 143.424 x 226.800 um, 32,528.6 um2
-     - r08
-   * - core
-     - 139.104 x 222.480 um
-     - r08
-   * - SRAM macros
-     - 11, 9,149.3 um2
-     - r08
-   * - standard cells, routed
-     - 50,260, 9,275.3 um2
-     - r08
-   * - cells, synthesized netlist
-     - 39,689
-     - r08
-   * - registers
-     - 15,081
-     - r08
-   * - signal pins, west, east and south edges
-     - 369, 305 and 112
-     - r08
+.. include:: integration_figures.inc
+   :start-after: .. begin block table
+   :end-before: .. end block table
 
 The host interface lies on the west edge, the emulator link on the east edge,
 and the register port, the scan pins, cfg_clk, scan_clk and rst_cfg_n on the
@@ -70,65 +49,62 @@ and the east edge toward its emulator connector.
 
 The block has four clock inputs, each with a clock multiplexer at its root
 that selects scan_clk when test_mode is 1. The clocks, their sources and the
-constraints that they were closed at are listed below. The uncertainty is that
-of both SDC files. The insertion delay is the mean clock arrival at the port
-registers in the sign-off timing of run r08, with the SDC's driving cell on the
-clock input.
+constraints that they are closed at are listed below. The periods are those
+of the specification, and the uncertainty is that of both SDC files.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 24 12 10 16 13 13
+   :widths: 12 34 22 10 22
 
    * - Clock
      - Source
      - Period
      - Mode
      - Uncertainty, setup and hold
-     - Insertion SS
-     - Insertion FF
    * - core_clk
-     - host controller clock (DDR5-8000 controller at 1:4), synchronous with
-       the host interface
-     - 1.000 ns
+     - host controller clock (DDR5 controller at 1:4), synchronous with the
+       host interface
+     - 1.000 ns, or 0.909 ns in the 1.1 GHz grade
      - func
      - 30 ps and 8 ps
-     - 204.7 ps
-     - 134.2 ps
    * - emu_clk
      - emulator cable, asynchronous to all, may stop
      - 40 ns or longer
      - func
      - 30 ps and 8 ps
-     - 207.2 ps
-     - 121.4 ps
    * - cfg_clk
      - board controller, asynchronous to all
      - 20 ns
      - func
      - 30 ps and 8 ps
-     - 216.7 ps
-     - 128.5 ps
    * - scan_clk
      - tester
      - 10 ns
      - shift
      - 30 ps and 8 ps
-     - 294.7 ps
-     - 195.2 ps
+
+The insertion delay of a clock is its mean arrival at the port registers in
+the sign-off timing, with the SDC's driving cell on the clock input. It is
+listed below for both grades.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin insertion table
+   :end-before: .. end insertion table
 
 Port budgets count from the mean clock arrival at the block's registers. The
 chip clock tree must therefore balance the insertion delay of each instance
 against the host controller, so that the mean arrival of core_clk at the
 block's registers coincides with the host's own clock. The same holds for
 emu_clk against the emulator connector and for cfg_clk against the board
-controller, where the budgets are wide. In run r08 the port registers of each
-functional clock lay within 16 ps of their mean at SS and FF (15.3 ps at most,
-on emu_clk at SS), and those of scan_clk within 79 ps at SS. The clock check
-of the project measured a core_clk insertion delay of 208.2 ps at SS against
-the specification's 350 ps, and skew outside the schedule of 21.2 ps at SS
-and 18.4 ps at FF against 80 ps. Setup is signed off at SS 0.63 V 100 C, and
-hold at SS and FF, with 5% OCV.
+controller, where the budgets are wide. How closely the port registers follow
+their mean, and the clock tree figures that the clock check of the project
+measures against the specification's limits, are listed below.
 
+.. include:: integration_figures.inc
+   :start-after: .. begin clocks table
+   :end-before: .. end clocks table
+
+Setup is signed off at SS 0.63 V 100 C, and hold at SS and FF, with 5% OCV.
 In the func mode test_mode and scan_en are held at 0 and scan_clk is held low.
 In the shift mode the functional clocks are held low and scan_clk clocks every
 register.
@@ -153,7 +129,7 @@ at the ports within five cycles of its own clock.
      - Ports ready after release
    * - rst_core_n
      - core_clk
-     - 8 cycles, 8 ns
+     - 8 cycles, 8 ns at 1.0 GHz and 7.3 ns at 1.1 GHz
      - host_rsp_ready and host_inv_ready within 64 core cycles, after the
        start-up sweep of the restart table
    * - rst_emu_n
@@ -176,9 +152,9 @@ keep them for each instance.
 #. After power-up rst_core_n and rst_emu_n are not low at the same time.
 #. core_clk runs at least three times as fast as emu_clk.
 
-The host shares the core reset and must drop every response that it owes for
-reads sent before a core reset. What each reset alone loses and keeps is given
-in *Guanaco-SB interface*, section 7.
+The host takes the core reset too and must drop every response that it owes
+for reads sent before a core reset. What each reset alone loses and keeps is
+given in *Guanaco-SB interface*, section 7.
 
 4 Port timing
 =============
@@ -186,35 +162,18 @@ in *Guanaco-SB interface*, section 7.
 4.1 Budgets
 -----------
 
-The block was closed against the port delays below, which count from the mean
-clock arrival at its registers (*Guanaco-SB specification*, section 10.1). The
-time left inside the block is the period less the outside delay and the 30 ps
-setup uncertainty.
+The block was closed against the port delays of the specification, which
+count from the mean clock arrival at its registers (*Guanaco-SB
+specification*, section 10.1). They are 650 ps each way on the host interface,
+40% of the emu_clk period on the emulator link, 45% of the cfg_clk period on
+the register port and 45% of the scan_clk period on the scan pins in the shift
+mode. The time left inside the block is the period less the outside delay and
+the setup uncertainty. Both are listed below as the resolved constraints of
+the hand-off views give them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 26 38
-
-   * - Interface
-     - Clock
-     - Delay outside, each way
-     - Left inside
-   * - host interface
-     - core_clk
-     - 650 ps
-     - 320 ps
-   * - emulator link
-     - emu_clk
-     - 40% of 40 ns, 16 ns
-     - 23,970 ps
-   * - register port
-     - cfg_clk
-     - 45% of 20 ns, 9 ns
-     - 10,970 ps
-   * - scan pins, shift mode
-     - scan_clk
-     - 45% of 10 ns, 4.5 ns
-     - 5,470 ps
+.. include:: integration_figures.inc
+   :start-after: .. begin budgets table
+   :end-before: .. end budgets table
 
 Every input is driven by the SDC's driving cell (BUFx4_ASAP7_75t_R), and every
 output carries 10 fF beyond the wire of its own net. The minimum delay outside
@@ -225,86 +184,42 @@ because the block counts the beats of writes and responses.
 --------------------
 
 Sign-off times the flat layout with extracted parasitics at every corner. Its
-worst slacks of run r08 are listed below. The worst setup and hold paths of
-the whole block start at a port, and every port budget was met in both modes.
+worst slacks in each grade are listed below with their paths, named by the
+port or register at each end.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 9 9 12 54
-
-   * - Check
-     - Mode
-     - Corner
-     - Slack
-     - Path
-   * - setup
-     - func
-     - SS
-     - +55.8 ps
-     - host_req_ready to u_tag_alloc.u_request.host_req_data[19]
-   * - output setup
-     - func
-     - SS
-     - +81.1 ps
-     - u_tag_alloc.u_request.host_req_data[58] to host_req_data[58]
-   * - hold
-     - func
-     - SS
-     - +32.3 ps
-     - host_rsp_data[144] to u_tag_alloc.u_response.low_half[144]
-   * - hold
-     - func
-     - FF
-     - +7.8 ps
-     - emu_req_line[27] to u_emu_link.write_line[27]
-   * - output hold
-     - func
-     - FF
-     - +64.3 ps
-     - u_tag_alloc.u_request.host_req_data[53] to host_req_data[53]
-   * - setup
-     - shift
-     - SS
-     - +617.0 ps
-     - rst_cfg_n to u_cfg_rst_sync.sync_meta, against the 1,000 ps bound of
-       the reset inputs
-   * - hold
-     - shift
-     - FF
-     - +8.6 ps
-     - scan path from u_prefetch.u_train.g_entry[28].run[1] to
-       u_prefetch.u_train.g_entry[27].run[1]
+.. include:: integration_figures.inc
+   :start-after: .. begin slacks table
+   :end-before: .. end slacks table
 
 4.3 Liberty views
 -----------------
 
-The tables below are generated from the func-mode Liberty views of run r13
-(1.0 GHz grade; section 11 has those of the 1.1 GHz grade) at SS and FF by
-``scripts/port_timing.py``. The text of this section up to the tables
-describes the views of run r08, whose figures it names. The views were written from the
-routed layout with its extracted parasitics read back, so their arcs and
-insertion delays include the wires of the block. Their insertion delay of
-core_clk at SS spans 185.6 to 220.9 ps, around the sign-off mean of 204.7 ps
-in section 2. The views are written without the SDC's driving cell, so the
+The tables at the end of this section are generated from the func-mode
+Liberty views of the 1.0 GHz grade at SS and FF by ``scripts/port_timing.py``
+and name the run of those views. Section 11.3 holds the same tables for the
+1.1 GHz grade. The views were written from the routed layout with its
+extracted parasitics read back, so their arcs and insertion delays include the
+wires of the block, and their insertion delays lie around the sign-off means
+of section 2. The views are written without the SDC's driving cell, so the
 chip's own drivers are timed in front of them.
 
 The load axis of every output begins at the capacitance of the port's own wire
-inside the block, which the view also gives as the pin capacitance (0.24 fF at
-host_req_data[8] to 25.3 fF at reg_rdata[6]). The SDC's set_load of 10 fF is
-an external load that sign-off adds to that wire, so the tables read each
-output at its own wire plus 10 fF. A reading at 10 fF in all would lie below
-the axis of 73 of the 249 outputs (host_inv_ready has 11.2 fF of its own
-wire), and the script stops there. A chip timer must likewise give the views
-only the load of the chip's net outside the block.
+inside the block, which the view also gives as the pin capacitance. The SDC's
+set_load is an external load that sign-off adds to that wire, so the tables
+read each output at its own wire plus that load. A reading at the SDC's load
+alone would lie below the axis of every output whose own wire is larger, and
+the script stops there. A chip timer must likewise give the views only the
+load of the chip's net outside the block. The output wires of the slow views
+are listed below.
 
-A margin is not a sign-off slack, because it takes the bound of the
-insertion delay that is worse for its check and leaves out the driving cell.
-In the views of run r08 every margin was positive. In those of run r13 below,
-the worst setup margin at SS is 48.8 ps, on host_req_ready, against a worst
-sign-off setup slack of +47.4 ps, and one margin is negative: host_rsp_data
-hold at SS, -1.1 ps, where sign-off has +27.5 ps or more (hold at FF: margin
-+1.3 ps, sign-off +8.9 ps or more). Section 11.2 gives the same reading for
-the 1.1 GHz grade.
+.. include:: integration_figures.inc
+   :start-after: .. begin wires table
+   :end-before: .. end wires table
+
+A margin is not a sign-off slack, because it takes the bound of the insertion
+delay that is worse for its check and leaves out the driving cell. A negative
+margin in the tables can therefore stand against a positive sign-off slack in
+section 4.2, which times each register at its own clock arrival.
 
 .. include:: port_timing.inc
 
@@ -315,98 +230,43 @@ the 1.1 GHz grade.
 ---------
 
 The power of the block was taken at SS in the func mode from the activity of
-the workload run, a sustained prefetch stream with a demand mix in which the
-host returns a beat every cycle. The figures of run r08 are listed below.
+the workload run of the testbench, a sustained prefetch stream with a demand
+mix in which the host returns a beat every cycle. The figures of both grades
+are listed below. The allowance of the specification is 1.5 mW for each
+256x128 or 64x256 macro and 0.4 mW for each smaller one.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
+.. include:: integration_figures.inc
+   :start-after: .. begin power table
+   :end-before: .. end power table
 
-   * - Item
-     - Power
-     - Run
-   * - total, SS, workload
-     - 50.27 mW
-     - r08
-   * - SRAM macros (estimate)
-     - 42.03 mW
-     - r08
-   * - of which the macros' own typical views in the workload
-     - 31.03 mW
-     - r08
-   * - of which the specification's allowance (1.5 mW for each 256x128 or
-       64x256 macro, 0.4 mW for each smaller one)
-     - 11.0 mW
-     - r08
-   * - standard cells, clock tree included
-     - 8.24 mW
-     - r08
-   * - clock tree
-     - 4.84 mW
-     - r08
-   * - leakage
-     - 2.01 mW
-     - r08
-
-The total draws about 80 mA from each rail at 0.63 V. The macro figures rest
-on the typical-only views of the SRAMs and are estimates. The activity comes
-from a simulation without cell delays, so glitch power is left out.
+The macro figures rest on the typical-only views of the SRAMs and are
+estimates. The activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 5.2 Supply pins
 ---------------
 
-The block is fed only at its M9 supply pins. The pins are listed below from the
-LEF abstract of run r08.
+The block is fed only at its M9 supply pins. The pins are listed below from
+the LEF abstract of each grade.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 10 36 44
+.. include:: integration_figures.inc
+   :start-after: .. begin supply table
+   :end-before: .. end supply table
 
-   * - Pin
-     - Layer
-     - Shapes
-     - Positions of the strap centres (x, um)
-   * - VDD
-     - M9
-     - 13 vertical straps, 1.6 um wide, from y = 2.151 to 224.860 um
-     - 8.06, 18.86, 29.66, 40.46, 51.26, 62.06, 72.86, 83.66, 94.46, 105.26,
-       116.06, 126.86, 137.66
-   * - VSS
-     - M9
-     - 13 vertical straps, 1.6 um wide, from y = 2.151 to 224.649 um
-     - 4.86, 15.66, 26.46, 37.26, 48.06, 58.86, 69.66, 80.46, 91.26, 102.06,
-       112.86, 123.66, 134.46
-
-The straps repeat at 10.8 um, with each VSS strap 3.2 um west of its VDD
-strap. The chip must feed every strap.
+The straps repeat at |strap-pitch|, with each VSS strap |strap-vss-offset|
+west of its VDD strap. The chip must feed every strap.
 
 5.3 Static drop
 ---------------
 
-The static drop inside the block was computed at SS with every M9 pin shape
-held at its ideal supply, 13 shapes on each rail. The figures of run r08 are
+The static drop inside the block was computed at SS with every pin shape of
+the supply pins held at its ideal supply. The figures of both grades are
 listed below against the specification's limit of 2.5% of 0.63 V (15.75 mV)
 on each rail.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 18 18 34 16
-
-   * - Rail
-     - Drop
-     - Share of VDD
-     - Worst point
-     - Result
-   * - VDD
-     - 10.7 mV
-     - 1.69%
-     - tag macro u_line_cache.u_tag1
-     - met
-   * - VSS
-     - 9.4 mV
-     - 1.49%
-     - tag macro u_line_cache.u_tag1
-     - met
+.. include:: integration_figures.inc
+   :start-after: .. begin drop table
+   :end-before: .. end drop table
 
 The drop of the chip grid and the drop of the block add. The chip must
 therefore keep its own drop to the M9 pins within its rail budget less the
@@ -418,8 +278,10 @@ section 5.1.
 
 Signals and clocks of the block route on M2 to M7, and M8 and M9 carry only
 the supply grid. The clock nets are given M4 and above in global routing, but
-detailed routing placed about 20 mm of the 47 mm of clock wire of run r08 on M2
-and M3. The use of each layer is listed below.
+detailed routing placed |clock-wire-low-1000| of the |clock-wire-1000| of
+clock wire below M4 in the 1.0 GHz grade, and |clock-wire-low-1100| of
+|clock-wire-1100| in the 1.1 GHz grade (clock wire check of the project, run
+|run|). The use of each layer is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -471,103 +333,36 @@ chains are shifted in the shift mode, which the pins below select.
    * - test_mode
      - 1
      - selects scan_clk at every clock root and bypasses the reset
-       synchronizers; 0 in functional operation
+       synchronizers, 0 in functional operation
    * - scan_en
      - 1
-     - selects the scan input of every flop and opens every clock gate; 0 in
+     - selects the scan input of every flop and opens every clock gate, 0 in
        functional operation
    * - scan_clk
      - 10 ns
-     - shift clock; held low in functional operation
+     - shift clock, held low in functional operation
    * - scan_in[15:0], scan_out[15:0]
      - 4.5 ns each way
      - chain inputs and outputs, 45% of the scan_clk period outside
 
 While the chains shift, the functional clocks must be held low and the
 functional inputs held steady. The scan stitch gives each clock domain a fixed
-range of chains: chains 0 to 11 hold core_clk flops, 12 to 14 emu_clk flops
-and 15 cfg_clk flops. The sixteen chains of run r08 are listed below with
-their lengths from the scan stitch of the flow. The polarity is from the scan
-flush simulation of the same run, in which every chain flushed with no
-mismatch.
+range of chains, so chains 0 to 11 hold core_clk flops, 12 to 14 emu_clk flops
+and 15 cfg_clk flops. The sixteen chains of both grades are listed below, each
+with its domain from the scan stitch of the flow and its length and polarity
+from scan_in to scan_out from the scan flush simulation of the project.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 22 22 42
+.. include:: integration_figures.inc
+   :start-after: .. begin chains table
+   :end-before: .. end chains table
 
-   * - Chain
-     - Domain
-     - Flops
-     - From scan_in to scan_out
-   * - 0
-     - core_clk
-     - 986
-     - not inverting
-   * - 1
-     - core_clk
-     - 985
-     - inverting
-   * - 2
-     - core_clk
-     - 986
-     - not inverting
-   * - 3
-     - core_clk
-     - 985
-     - inverting
-   * - 4
-     - core_clk
-     - 986
-     - not inverting
-   * - 5
-     - core_clk
-     - 985
-     - inverting
-   * - 6
-     - core_clk
-     - 986
-     - not inverting
-   * - 7
-     - core_clk
-     - 985
-     - inverting
-   * - 8
-     - core_clk
-     - 986
-     - not inverting
-   * - 9
-     - core_clk
-     - 985
-     - inverting
-   * - 10
-     - core_clk
-     - 986
-     - not inverting
-   * - 11
-     - core_clk
-     - 985
-     - inverting
-   * - 12
-     - emu_clk
-     - 955
-     - inverting
-   * - 13
-     - emu_clk
-     - 954
-     - not inverting
-   * - 14
-     - emu_clk
-     - 955
-     - inverting
-   * - 15
-     - cfg_clk
-     - 365
-     - inverting
+The totals of the chains, the scan_en buffer tree and the result of the scan
+flush simulation are listed below. In the func mode each scan pin is timed
+against the clock of its own chain (section 10).
 
-The chains hold 15,055 flops with no lockup latch, and scan_en reaches them
-through a tree of 1,092 buffers in three levels. The longest chain takes 986
-shift cycles, 9.86 us at 10 ns. In the func mode each scan pin is timed against
-the clock of its own chain (section 10).
+.. include:: integration_figures.inc
+   :start-after: .. begin scan table
+   :end-before: .. end scan table
 
 8 Estimates from typical-only SRAM views
 ========================================
@@ -577,21 +372,9 @@ early and late instead of 5%. Every figure that rests on them is an estimate
 and must be stated again against the real macro views at chip level. These are
 listed below.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Figure
-     - Run r08
-   * - slack of the L1 hit path, tag macro to data macro inputs, SS (clock
-       check of the project)
-     - +131.7 ps
-   * - every timing path into or out of a macro, both modes, all corners
-     - met at sign-off
-   * - macro power, SS, workload
-     - 42.03 mW
-   * - static drop, both rails
-     - 1.69% VDD, 1.49% VSS
+.. include:: integration_figures.inc
+   :start-after: .. begin estimates table
+   :end-before: .. end estimates table
 
 The four fakeram cells of the GDS hold no layout, because the kit's fakeram
 macros come as abstracts only, so the eleven macro instances of the block are
@@ -601,12 +384,13 @@ empty. The chip must place the real macro layouts in them.
 ===============
 
 The core_clk tree of the block carries a schedule of clock offsets by register
-group (*Guanaco-SB specification*, section 9). The achieved arrivals of run r08
-are handed over in ``doc/skew_achieved.tsv``, which the clock check of the
-project writes. The file is tab-separated. Lines that begin with ``#`` are
+group (*Guanaco-SB specification*, section 9). The achieved arrivals are
+handed over in ``doc/skew_achieved.tsv`` for the 1.0 GHz grade and
+``doc/skew_achieved_1100.tsv`` for the 1.1 GHz grade, which the clock check of
+the project writes. The file is tab-separated. Lines that begin with ``#`` are
 comments, which name the run and give the slack of the L1 hit path and of the
-stride issue loop at SS, and the first other line names the columns. The
-columns are listed below.
+stride loop at SS, and the first other line names the columns. The columns are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -629,31 +413,21 @@ columns are listed below.
    * - reason
      - the written reason for the target
 
-The schedule of run r08 holds no offset. The routed L1 hit path had +131.7 ps
-of slack at SS and the stride issue loop +80.5 ps, so an offset would only have
-cost hold buffers at FF. The achieved arrivals of run r08 are listed below, each
-within the 20 ps that the specification allows.
+An offset costs hold buffers at FF, so the schedule gives one only to a path
+that cannot meet setup without it. The routed slacks at SS of the two paths
+that the schedule serves are listed below.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 25 25
+.. include:: integration_figures.inc
+   :start-after: .. begin paths table
+   :end-before: .. end paths table
 
-   * - Group
-     - Target
-     - Achieved SS
-     - Achieved FF
-   * - cache tag macros
-     - 0
-     - +0.5 ps
-     - +0.3 ps
-   * - cache data macros and their L1 address registers
-     - 0
-     - -3.7 ps
-     - -1.5 ps
-   * - port registers (reference)
-     - 0
-     - 0
-     - 0
+The targets and achieved arrivals of both grades are listed below. The clock
+check of the project holds each achieved arrival within the 20 ps of its
+target that the specification allows.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin schedule table
+   :end-before: .. end schedule table
 
 The chip must keep the block's clock pins free of any offset of its own,
 because the port budgets count from the mean arrival.
@@ -669,9 +443,7 @@ clock group and no disabled arc. In the func mode each scan pin carries a zero
 input or output delay against the clock of its own chain (core_clk for chains
 0 to 11, emu_clk for 12 to 14 and cfg_clk for 15), so the path from the last
 flop of a chain to its scan_out lies within one clock. Every exception of both
-files is listed below with the reason that the SDC gives for it. Sign-off
-counted 26 exceptions in run r08 and found none without a written reason, none
-that matches no path and no blanket exception.
+files is listed below with the reason that the SDC gives for it.
 
 .. list-table::
    :header-rows: 1
@@ -868,10 +640,17 @@ The sign-off crossing check finds each crossing and holds it to its scheme in
 the sign-off configuration: a two-flop synchronizer for the Gray pointers, the
 Gray emulation count, the ready flags and the handshake toggles, data qualified
 by a synchronized signal for the request queue words and the configuration and
-counter transfers, and a reset synchronizer for each reset. In run r08 it found
-no crossing without an entry in that configuration. That check covers
-structure only. One crossing rests on timing rather than on a synchronizer and
-is proven by assertions, as listed below.
+counter transfers, and a reset synchronizer for each reset. That check covers
+structure only. What sign-off found in the exceptions and crossings of each
+grade is listed below, with the testbench runs on the RTL that carry the
+assertions of the next table.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin constraints table
+   :end-before: .. end constraints table
+
+One crossing rests on timing rather than on a synchronizer and is proven by
+assertions, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -886,8 +665,8 @@ is proven by assertions, as listed below.
        and the assertions of the emulator link that a slot holding the stamp
        of its read keeps its stamp, error flag and data through the load edge
        and until the last beat has been read. They run in every testbench run
-       on the RTL, and all eleven runs passed in run r08. The sign-off crossing
-       check lists this crossing with its reason and does not verify it.
+       on the RTL. The sign-off crossing check lists this crossing with its
+       reason and does not verify it.
 
 No assertion checks that the Gray pointers and the Gray emulation count change
 by one bit a cycle. That rests on the RTL encoding and the 1,000 ps bound.
