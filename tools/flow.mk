@@ -79,6 +79,33 @@ picture:
 	RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=picture \
 	PICTURE_DEF=$(RESULTS_DIR)/3_3_place_gp.def PICTURE=$(abspath $(FLOW_DIR))/placed.png
 
+# ---------------------------------------------------------------- floorplan picture
+# Macros, cells and pins of the final layout without its wiring, drawn by the
+# KLayout module, with the cells of PICTURE_MARK in red.
+PYTHON_EXE    ?= /opt/eda/bin/python3
+PICTURE_MARK  ?= spare_*
+PICTURE_LEFS   = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeram7_64x256 fakeram_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+PICTURE        = taskset -c $(FLOW_CPUS) $(PYTHON_EXE) scripts/layout_picture.py $(addprefix --lef ,$(PICTURE_LEFS))
+
+.PHONY: floorplan-picture floorplan-picture-fault
+floorplan-picture:
+	$(PICTURE) --def $(RESULTS_DIR)/6_final.def --mark '$(PICTURE_MARK)' \
+	--title "$(DESIGN_NAME) run $(RUN_NAME), grade $(GRADE)" --output $(abspath $(FLOW_DIR))/floorplan.png
+
+# A layout with a master of no LEF must be refused, and the master named.
+PICTURE_FAULT_LOG = $(abspath $(FLOW_DIR))/floorplan_picture_fault.log
+
+floorplan-picture-fault:
+	mkdir -p $(abspath $(FLOW_DIR))
+	if $(PICTURE) --def tests/cases/picture_unknown_master.def \
+	   --output $(abspath $(FLOW_DIR))/floorplan_fault.png > $(PICTURE_FAULT_LOG) 2>&1; then \
+	  echo "floorplan picture drew a layout with an unknown master"; false; \
+	fi
+	grep "^FAIL" $(PICTURE_FAULT_LOG)
+	grep -q "^FAIL layout_picture: no LEF gives 1 master(s) of the DEF: INVx1_ASAP7_75t_Q$$" $(PICTURE_FAULT_LOG)
+
 # ---------------------------------------------------------------- floorplan check
 CHECK_DEF ?= $(RESULTS_DIR)/3_3_place_gp.def
 
