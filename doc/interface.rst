@@ -449,8 +449,9 @@ reads as 0 and ignores writes. Fields not listed read as 0.
    * - 0x07
      - STATUS
      - RO
-     -
-     - bit 0 core domain ready, bit 1 emulation link ready
+     - bit 2 0 (5.3)
+     - bit 0 core domain ready, bit 1 emulation link ready, bit 2 TAG_PARITY
+       (release 1.4): a tag parity error since the last core reset
    * - 0x08
      - HITS
      - RO
@@ -493,6 +494,48 @@ cycles plus 4 register cycles. The counters count in the core domain, wrap at
 most 8 register cycles old. LOST is exact when core_clk runs at least three
 times as fast as emu_clk and rst_core_n and rst_emu_n are not low at the same
 time after power-up.
+
+5.3 Status flags
+----------------
+
+The three STATUS flags are kept in other clock domains and reach the register
+port through a two-flop synchronizer on cfg_clk, followed by the read data
+register. rst_cfg_n resets neither, so a read in the first cycle after a
+register reset already shows the flags. TAG_PARITY (bit 2) was added in release
+1.4 by a metal-only ECO. It is set in the core domain by the first tag parity
+error after a core reset (section 6) and held until the next core reset. The
+core reset clears it within six core_clk cycles of rst_core_n falling, and it
+stays 0 through the reset and the start-up sweep.
+
+A read returns each flag as it stood at the rising edge of cfg_clk three edges
+before the edge at which the read completes. After a flag changes, the first
+rising edge of cfg_clk loads the first flop, the second edge the second flop,
+and the third edge the read data register, in the cycle in which reg_ack is 1.
+The lag of bit 2 is listed below, with edges counted from the change of the
+core flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Event
+     - Read with reg_ack rising at the first or second edge
+     - Read with reg_ack rising at the third edge or later
+   * - tag parity error
+     - 0
+     - 1
+   * - core reset, with bit 2 at 1
+     - 1
+     - 0
+
+A read whose reg_ack rises at the third edge completes at the fourth. An edge
+less than 1 ns after the change may fall on either side of it, because the
+crossing is bounded at 1 ns and the first flop can resolve either way. Edges
+count only while cfg_clk runs. A core reset with cfg_clk stopped therefore
+leaves bit 2 at 1 in the first reads after cfg_clk restarts, whatever the
+length of the reset, and software that needs the flag of the new core session
+reads STATUS after three cfg_clk edges have passed since rst_core_n rose.
+Bits 0 and 1 follow their flags with the same lag.
 
 6 Ordering where requests meet
 ==============================
