@@ -170,3 +170,68 @@ sim-clock-ratio-bad: $(SIM_BINARY)
 	if [ "$$last" = "BENCH PASS" ]; then echo "clock ratio: FAIL (passed on a bad input, see $$log)"; exit 1; fi; \
 	grep -q 'clock ratio: core_clk period 15.000' $$log || { echo "clock ratio: FAIL (no clock ratio error in $$log)"; exit 1; }; \
 	echo "clock ratio: PASS (failed as planted: $$(grep -m 1 'clock ratio' $$log | cut -c 1-110))"
+
+# ---------------------------------------------------------------- metal-only ECO
+# The ECO's RTL, bench and model changes are patches to a copy of rtl/, tb/
+# and model/, which both grades share. A patch that needs an offset or fuzz
+# fails, so that a patch never lands on lines that have moved.
+ECO_SRC         ?= build/eco/src
+ECO_PATCHES     := eco/rtl.patch eco/bench.patch eco/model.patch
+ECO_SIM_DIR     ?= build/eco/sim
+ECO_SIM_VARS     = SIM_DIR=$(ECO_SIM_DIR) \
+                   SIM_RTL_FILES="$(addprefix $(ECO_SRC)/,$(SIM_RTL_FILES))" \
+                   SIM_SRAM_FILES="$(addprefix $(ECO_SRC)/,$(SIM_SRAM_FILES))" \
+                   SIM_MODEL_FILES="$(addprefix $(ECO_SRC)/,$(SIM_MODEL_FILES))" \
+                   SIM_TB_FILES="$(addprefix $(ECO_SRC)/,$(SIM_TB_FILES))"
+
+.PHONY: eco-src sim-eco sim-eco-faults
+eco-src:
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model $(ECO_SRC)/
+	@for file in $(ECO_PATCHES); do \
+	  log=$(ECO_SRC)/$$(basename $$file .patch).log; \
+	  patch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$file > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || grep -q -E 'Hunk|offset|fuzz|Reversed' $$log; then \
+	    echo "$$file: FAIL (does not apply cleanly)"; cat $$log; exit 1; \
+	  fi; \
+	  echo "$$file: applied to $(ECO_SRC)"; \
+	done
+
+# Every run of the bench on the patched copy, at each core clock period.
+sim-eco: eco-src
+	@$(MAKE) --no-print-directory sim-periods $(ECO_SIM_VARS)
+
+# Each fault of tests/cases/eco_faults.mk is a patch to the patched RTL. The
+# patched bench built on it must fail the named run with the named pattern.
+include tests/cases/eco_faults.mk
+
+ECO_FAULT_DIR   ?= $(ECO_SIM_DIR)/faults
+
+sim-eco-faults: eco-src
+	@$(MAKE) --no-print-directory -k -j $(SIM_FAULT_PARALLEL) $(SIM_ECO_FAULTS:%=sim-eco-fault-%)
+
+sim-eco-fault-%: tests/cases/%.patch
+	@rm -rf $(ECO_FAULT_DIR)/$*
+	@mkdir -p $(ECO_FAULT_DIR)/$*
+	@cp -r $(ECO_SRC)/rtl $(ECO_FAULT_DIR)/$*/
+	@patch --fuzz=0 -p1 -d $(ECO_FAULT_DIR)/$* < $< > $(ECO_FAULT_DIR)/$*/patch.log 2>&1 \
+	  || { echo "$*: FAIL (patch does not apply)"; cat $(ECO_FAULT_DIR)/$*/patch.log; exit 1; }
+	@$(SIM_VERILATOR) $(SIM_VFLAGS) -j $(SIM_FAULT_JOBS) -Mdir $(ECO_FAULT_DIR)/$*/obj $(SIM_CELL_FILES) \
+	  $(SIM_RTL_FILES:%=$(ECO_FAULT_DIR)/$*/%) $(addprefix $(ECO_SRC)/,$(SIM_SRAM_FILES) $(SIM_MODEL_FILES) $(SIM_TB_FILES)) \
+	  > $(ECO_FAULT_DIR)/$*/build.log 2>&1 || { echo "$*: FAIL (build)"; tail -20 $(ECO_FAULT_DIR)/$*/build.log; exit 1; }
+	@failed=0; \
+	for period in $(SIM_FAULT_PERIODS); do \
+	  log=$(ECO_FAULT_DIR)/$*/run_$$period.log; \
+	  $(ECO_FAULT_DIR)/$*/obj/V$(SIM_TOP) $(SIM_ECO_FAULT_ARGS_$*) +seed=$(SIM_SEED) +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "$* at $$period ns: FAIL (passed on a bad input, see $$log)"; failed=1; \
+	  elif ! grep -q -E '$(SIM_ECO_FAULT_EXPECT_$*)' $$log; then \
+	    echo "$* at $$period ns: FAIL (no '$(SIM_ECO_FAULT_EXPECT_$*)' in $$log)"; failed=1; \
+	  else \
+	    echo "$* at $$period ns: PASS (failed as planted: $$(grep -m 1 -E '$(SIM_ECO_FAULT_EXPECT_$*)' $$log | cut -c 1-130))"; \
+	  fi; \
+	done; \
+	exit $$failed
