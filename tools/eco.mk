@@ -33,7 +33,7 @@ eco-layout:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS_DIR)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
-	cp $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc $(ECO_RESULTS)/
+	cp $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc $(RESULTS_DIR)/spare_cells.tsv $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory eco-layout-steps FLOW_VARIANT=$(ECO_VARIANT) \
 	  ECO_BASE_DB=$(RESULTS_DIR)/6_final.odb ECO_RECORD_FILE=$(ECO_RECORD)
 
@@ -67,7 +67,7 @@ eco-equiv-netlist:
 eco-equiv: eco-equiv-netlist
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(ECO_EQUIV_DIR)/rtl SYNTH_DIR=$(abspath $(ECO_DIR))/synth \
 	  EQUIV_NETLIST=$(abspath $(ECO_DIR))/synth/$(DESIGN_NAME).v RTL_FILES="$(ECO_RTL)"
-	$(MAKE) --no-print-directory equiv-routed EQUIV_FINAL_DIR=$(ECO_EQUIV_DIR)/routed EQUIV_UNREAD=spare \
+	$(MAKE) --no-print-directory equiv-routed EQUIV_FINAL_DIR=$(ECO_EQUIV_DIR)/routed \
 	  EQUIV_PLACED=$(abspath $(ECO_DIR))/synth/$(DESIGN_NAME).v EQUIV_FINAL_NETLIST=$(ECO_EQUIV_DIR)/routed_named.v
 
 # The routed step must find the ECO's read OR2 turned into an AND2.
@@ -77,7 +77,7 @@ eco-equiv-bad: eco-equiv-netlist
 	sed -E "s/^( *)OR2x2_ASAP7_75t_R $$cell \(/\1AND2x2_ASAP7_75t_R $$cell (/" $(ECO_EQUIV_DIR)/routed_named.v \
 	  > $(ECO_EQUIV_DIR)/routed_bad.v; \
 	cmp -s $(ECO_EQUIV_DIR)/routed_named.v $(ECO_EQUIV_DIR)/routed_bad.v && { echo "no gate changed"; exit 1; }; \
-	if $(MAKE) --no-print-directory equiv-routed EQUIV_FINAL_DIR=$(ECO_EQUIV_DIR)/bad EQUIV_UNREAD=spare \
+	if $(MAKE) --no-print-directory equiv-routed EQUIV_FINAL_DIR=$(ECO_EQUIV_DIR)/bad \
 	     EQUIV_PLACED=$(abspath $(ECO_DIR))/synth/$(DESIGN_NAME).v EQUIV_FINAL_NETLIST=$(ECO_EQUIV_DIR)/routed_bad.v \
 	     > $(ECO_EQUIV_DIR)/bad.log 2>&1; then \
 	  echo "eco-equiv: FAIL (passed on $$cell turned into an AND2)"; exit 1; fi; \
