@@ -188,8 +188,22 @@ signoff-base:
 # four-state reset among them) and its proof with the planted fault.
 eco-prepare: eco-synth eco-layout eco-handoff
 	status=0; \
-	$(MAKE) -k eco-checks eco-equiv eco-equiv-bad || status=1; \
+	$(MAKE) -k eco-nets eco-nets-bad eco-checks eco-equiv eco-equiv-bad || status=1; \
 	exit $$status
+
+# Every net whose wiring differs from the base is in the ECO record, and a
+# record without the tie nets must fail.
+.PHONY: eco-nets eco-nets-bad
+eco-nets:
+	python3 scripts/eco_nets.py $(RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RECORD)
+
+eco-nets-bad:
+	mkdir -p $(ECO_DIR)
+	sed -f tests/cases/eco_record_without_ties.sed $(ECO_RECORD) > $(ECO_DIR)/record_without_ties.tsv
+	if python3 scripts/eco_nets.py $(RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def \
+	     $(ECO_DIR)/record_without_ties.tsv > $(ECO_DIR)/eco_nets_bad.log; then \
+	  echo "eco-nets: FAIL (passed on a record without the tie nets)"; exit 1; fi
+	grep -m 1 "^FAIL eco_net spare_[0-9]*_tie" $(ECO_DIR)/eco_nets_bad.log
 
 eco-checks:
 	$(MAKE) -k checks FLOW_VARIANT=$(ECO_VARIANT) CHECKS_DIR=$(ECO_DIR)/checks \

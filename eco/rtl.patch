@@ -6,7 +6,7 @@
      .core_ready        (core_ready),
 -    .link_ready_core   (link_ready_core)
 +    .link_ready_core   (link_ready_core),
-+    .tag_parity        (tag_parity)
++    .tag_parity_seen   (tag_parity_seen)
    );
  
    // ==========================================================================
@@ -14,7 +14,7 @@
    logic                        attach_valid;
    logic                        poison_valid;
    logic                        parity_valid;
-+  logic                        tag_parity;
++  logic                        tag_parity_seen;
    logic                        write_push;
    logic                        write_load;
    logic [LINE_BITS-1:0]        write_data;
@@ -22,7 +22,7 @@
      .attach_valid      (attach_valid),
      .poison_valid      (poison_valid),
      .parity_valid      (parity_valid),
-+    .tag_parity        (tag_parity),
++    .tag_parity_seen   (tag_parity_seen),
      .write_push        (write_push),
      .write_load        (write_load),
      .write_data        (write_data),
@@ -32,7 +32,7 @@
    output logic                      attach_valid,
    output logic                      poison_valid,
    output logic                      parity_valid,
-+  output logic                      tag_parity,
++  output logic                      tag_parity_seen,
    output logic                      write_push,
    output logic                      write_load,
    output logic [LINE_BITS-1:0]      write_data,
@@ -43,9 +43,9 @@
 +  // ---------------------------------------------------------------- tag parity flag
 +  always_ff @(posedge clk) begin
 +    if (!rst_q)
-+      tag_parity <= 1'b0;
++      tag_parity_seen <= 1'b0;
 +    else if (parity_valid)
-+      tag_parity <= 1'b1;
++      tag_parity_seen <= 1'b1;
 +  end
 +
    // ---------------------------------------------------------------- training and status
@@ -59,7 +59,7 @@
    input  logic                    core_ready,
 -  input  logic                    link_ready_core
 +  input  logic                    link_ready_core,
-+  input  logic                    tag_parity
++  input  logic                    tag_parity_seen
  );
  
    localparam int NUM_COUNTERS = 7;
@@ -77,7 +77,7 @@
    ) u_status_sync (
      .clk (cfg_clk),
 -    .d   ({link_ready_core, core_ready}),
-+    .d   ({tag_parity, link_ready_core, core_ready}),
++    .d   ({tag_parity_seen, link_ready_core, core_ready}),
      .q   (status_sync)
    );
  
