@@ -529,8 +529,9 @@ core flag.
      - 0
 
 A read whose reg_ack rises at the third edge completes at the fourth. An edge
-less than 1 ns after the change may fall on either side of it, because the
-crossing is bounded at 1 ns and the first flop can resolve either way. Edges
+less than one core_clk period after the change may fall on either side of it,
+because the crossing is bounded by one core period and the first flop can
+resolve either way. Edges
 count only while cfg_clk runs. A core reset with cfg_clk stopped therefore
 leaves bit 2 at 1 in the first reads after cfg_clk restarts, whatever the
 length of the reset, and software that needs the flag of the new core session

@@ -1862,3 +1862,131 @@ Closure. The last setup and hold misses after detailed routing are mended by a
 timing ECO on the routed database (``flow/eco.tcl``): sizing only, SLVT allowed
 for the cells it changes, every changed cell listed in ``5_2_eco_cells.tsv``.
 
+
+13 Spare cells and metal-only ECOs
+==================================
+
+From release 1.4 the base layout of both grades holds spare cells, so that a
+functional fix after tape-out can be made in the metal layers alone. The base
+is built and signed off with its spare cells, and each metal-only ECO is then
+made on a copy of the routed base and signed off against it.
+
+13.1 Spare cells
+----------------
+
+SPARE_CELLS_PLACEHOLDER
+
+13.2 Kept nets
+--------------
+
+An ECO taps registers wherever it can, because registers keep their names
+through synthesis and layout. A combinational net that an ECO must tap is
+kept by name in the base synthesis (``flow/kept_nets.txt``, read by the
+synthesis script). The base build stops if a listed net is missing from the
+synthesized netlist, and ``make check-kept-nets`` checks the synthesized and
+routed netlists; ``check-kept-nets-bad`` must fail on a copy of the netlist
+in which read_value[2] was merged into its load.
+
+The following table lists the kept nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Net
+     - Reason
+   * - u_lookup.parity_valid
+     - The lookup's tag parity strobe: a parity error in a way with valid or
+       pending set, in an L2 operation that clears ways. Rebuilding it from
+       spare cells would take about 26 XOR2 a way, more than all clusters
+       hold.
+   * - u_regs.read_value[2]
+     - Bit 2 of the register read mux, ahead of the read strobe and the
+       read data register. A new read source for bit 2 is ORed in here, so
+       that the existing strobe and reset logic stay in use.
+
+The read strobe and the address decode of STATUS are not kept: the ECO
+decodes reg_addr at its port buffers with six spare gates, which costs fewer
+spare cells than a kept strobe and select would save.
+
+13.3 ECO 1: STATUS bit 2, TAG_PARITY
+------------------------------------
+
+Release 1.4 adds bit 2 of STATUS, TAG_PARITY, as the first metal-only ECO.
+A tag macro parity error reads as a miss and clears the way (*Guanaco-SB
+interface*, section 6), and before this change nothing recorded it, so
+software could not tell a failing tag macro from a falling hit rate.
+
+The bit is built as in the RTL patch ``eco/rtl.patch``. A sticky flag in the
+lookup (tag_parity_seen, core_clk) is set by parity_valid and cleared while
+the lookup's retimed core reset (rst_q) is low. The status synchronizer of the
+register port grows from two to three bits, so that the flag passes two
+cfg_clk flops like bits 0 and 1, and the STATUS read returns it in bit 2. The
+bit's reset value and its lag after a parity error and after a core reset are
+given in *Guanaco-SB interface*, section 5.3.
+
+The layout change is made by ``eco/eco1.tcl`` on the spare cells of the
+routed base of each grade, with no cell added, moved, removed or resized.
+The following table lists the spare cells that it uses; the script picks the
+nearest free spare of each kind and clock by query, so cluster numbers
+differ between the grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Function
+     - Spare kind
+     - Connection
+   * - tag_parity_seen
+     - scan flop, core_clk
+     - D = NOR2(rst_q QN, keep); its QN stays on its scan chain
+   * - true flag
+     - INV
+     - from the flag's QN
+   * - keep
+     - NOR2
+     - NOR2(flag, parity_valid)
+   * - next flag
+     - NOR2
+     - NOR2(rst_q QN, keep), to the flag's D
+   * - synchronizer, first stage
+     - scan flop, cfg_clk
+     - D = flag
+   * - synchronizer, second stage
+     - scan flop, cfg_clk
+     - D = INV(first stage QN), so that both stages hold the true flag
+   * - STATUS decode
+     - 3 NOR2, 3 NAND2, 1 OR2
+     - reg_addr == 8'h07, at the address port buffers
+   * - STATUS read of the flag
+     - NOR2
+     - NOR2(not STATUS, second stage QN)
+   * - read mux
+     - OR2
+     - read_value[2] OR the flag read; the loads of read_value[2] move to
+       its output
+
+The spare flops are clocked from ungated leaves of their domains in the base,
+so the ECO changes no clock net. Nets that lose a pin (the clusters' tie nets,
+read_value[2]) lose their wires and are routed again; nets that only gain a
+pin keep their wires, and the router adds the branch. ``make eco-nets``
+compares the wiring of every net of the ECO layout with the base and fails
+if a rerouted net is missing from the ECO record, so that the router moving
+a neighbour to make way is seen. The changed nets of each grade are listed in
+the ECO record (``eco1_record.tsv`` of the ECO flow variant, copied to
+``eco/record_1000.tsv`` and ``eco/record_1100.tsv``).
+
+Timing. The flag's path into the first synchronizer stage is bounded by the
+set_max_delay of one core period between core_clk and cfg_clk, which the
+constraints already hold for every crossing, and takes the same
+[[crossing]] entry as the other two-flop synchronizers. The inverter between
+the two synchronizer stages also keeps their hold margin.
+
+Proof. ``make eco-equiv`` proves the synthesis of the patched RTL against
+the patched RTL, and then a copy of the ECO's routed netlist against that
+synthesis, register by register. In that copy the three spare flops take the
+names of the RTL registers that they stand for (from the ECO record), and the
+spare cells that the ECO left unused are left out, their outputs read low:
+they drive only scan inputs, which scan_en = 0 holds unread. A copy with the
+read OR2 turned into an AND2 must fail (``eco-equiv-bad``).
