@@ -62,7 +62,16 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY                 = 0.52
 export ESCAPE_BAND_ROB               = 6.48
 export ESCAPE_BAND_DATA              = 3.24
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/first_placement.tcl
+# Spare cell clusters go on a square grid of SPARE_PITCH um, with more
+# clusters wherever a row point lies farther than SPARE_REACH um from
+# every cluster, and the given count of added clusters among the cells of
+# each unit that takes most ECOs.
+export SPARE_PITCH                   = 21
+export SPARE_REACH                   = 15
+export SPARE_EXTRA                   = u_regs.* 3 u_lookup.* 4
+# The macro halo of the rows, which the placement stage does not see.
+export SPARE_MACRO_HALO              = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export SCAN_CHAINS                   = 16
 # Chains by domain, in order of chain number, near the shares of the scan
 # flops (11,825 core, 2,864 emulator and 365 register port flops). The
