@@ -44,9 +44,16 @@ set changed {}
 if {$setup < 0 || $hold < 0} {
   log_cmd global_route -start_incremental
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+  # Spare cells stay as placed. Their logic cells are kept since placement;
+  # the flops are kept for the sizing alone, since a kept flop would bar a
+  # hold buffer on its scan input.
+  set spare_flops [get_cells -quiet -filter "ref_name =~ SDF*" spare_*]
   if {$setup < 0} {
+    set_dont_touch $spare_flops
     log_cmd repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffering \
       -skip_buffer_removal -skip_last_gasp -verbose
+    unset_dont_touch $spare_flops
   }
   if {$hold < 0} {
     log_cmd repair_timing -hold -hold_margin 2 -verbose
