@@ -95,6 +95,21 @@ check_floorplan_fault:
 	grep "^FAIL" $(FAULT_LOG)
 	grep -q "^FAIL pins_west .*host_req_valid (east)" $(FAULT_LOG)
 
+# The same check with spare cluster 00 moved into the halo of a reorder
+# buffer macro must fail on that cluster.
+SPARE_FAULT_LOG = $(abspath $(FLOW_DIR))/check_spare_fault.log
+
+.PHONY: check_spare_fault
+check_spare_fault:
+	if $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) RUN_LOG_NAME_STEM=check_spare_fault \
+	   RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) CHECK_DEF=$(CHECK_DEF) \
+	   CHECK_EDIT=$(abspath tests/cases/spare_in_halo.tcl) > $(SPARE_FAULT_LOG) 2>&1; then \
+	  echo "floorplan check passed a spare cluster in a macro halo"; false; \
+	fi
+	grep "^FAIL" $(SPARE_FAULT_LOG)
+	grep -q "^FAIL spare_keepouts" $(SPARE_FAULT_LOG)
+	grep -q "^note: spare_00_[a-z0-9_]* in the halo of u_reorder.u_rob_hi" $(SPARE_FAULT_LOG)
+
 # ---------------------------------------------------------------- tools on this machine
 .PHONY: tools-present
 tools-present:
@@ -134,6 +149,7 @@ handoff:
 	  done; \
 	done
 	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/guanaco_sb.gds
+	cp $(RESULTS_DIR)/6_final_spare_cells.tsv $(HANDOFF_DIR)/spare_cells.tsv
 	ls $(HANDOFF_DIR)
 
 # Placement to its end: global placement, repair and detailed placement.
