@@ -317,6 +317,7 @@ proc next_stage {net} {
 
 set domains [clock_domains {core_clk emu_clk cfg_clk}]
 set chained [dict create]
+set chain_clock [dict create]
 set ports   [lsort -dictionary [lmap bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
   $bterm getName
@@ -361,6 +362,7 @@ foreach port $ports {
     set net [[$object findITerm QN] getNet]
   }
   set expected [string map {scan_in scan_out} $port]
+  dict set chain_clock $port [lindex [dict keys $clocks] 0]
   set passed   [expr {$fault eq "" && $end eq $expected && $length > 0 && [dict size $clocks] == 1}]
   item scan_chain $passed "$port to $end: $length flops, $latches lockup latches, clocks [dict keys $clocks] $fault"
 }
@@ -380,6 +382,187 @@ foreach inst [$block getInsts] {
   }
 }
 item scan_plain_flops [expr {[llength $plain] == 0}] "[llength $plain] plain flops other than synchronizer first stages [lrange $plain 0 2]"
+
+# ---------------------------------------------------------------- spare cells
+# Clusters are the spare cells that share a number (spare_NN_kind).
+set mix {SDFHx1_ASAP7_75t_R 2 TIELOx1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2
+         NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1
+         XOR2x1_ASAP7_75t_R 1}
+set spares   {}
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> number]} continue
+  lappend spares $inst
+  dict lappend clusters $number $inst
+}
+set incomplete {}
+set loose      {}
+dict for {number insts} $clusters {
+  set counts [dict create]
+  foreach inst $insts {
+    dict incr counts [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend loose [$inst getName]
+    }
+  }
+  if {[lsort -stride 2 $counts] ne [lsort -stride 2 $mix]} {
+    lappend incomplete $number
+  }
+}
+item spare_clusters [expr {[dict size $clusters] >= 50 && ![llength $incomplete] && ![llength $loose]}] \
+  "[dict size $clusters] clusters of [llength $spares] cells, [llength $incomplete] without the full mix [lrange $incomplete 0 2], [llength $loose] not fixed [lrange $loose 0 2]"
+
+# The free rows, less placement blockages, are sampled on every row and
+# every 0.27 um, and each sample takes the distance to the nearest cluster
+# centre.
+set centres {}
+dict for {number insts} $clusters {
+  set x_low  [tcl::mathfunc::min {*}[lmap inst $insts {[$inst getBBox] xMin}]]
+  set x_high [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getBBox] xMax}]]
+  set y_low  [tcl::mathfunc::min {*}[lmap inst $insts {[$inst getBBox] yMin}]]
+  set y_high [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getBBox] yMax}]]
+  lappend centres [list [um [expr {($x_low + $x_high) / 2}]] [um [expr {($y_low + $y_high) / 2}]] $number]
+}
+set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
+set step      0.27
+set farthest  0.0
+set far_point {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y   [expr {[um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  set spans [list [list [um [$box xMin]] [um [$box xMax]]]]
+  foreach blocked $blockages {
+    if {[$blocked yMin] >= [$box yMax] || [$blocked yMax] <= [$box yMin]} continue
+    set low  [um [$blocked xMin]]
+    set high [um [$blocked xMax]]
+    set spans [concat {*}[lmap span $spans {
+      lassign $span a b
+      if {$high <= $a || $low >= $b} {
+        list $span
+      } else {
+        concat [expr {$low > $a ? [list [list $a $low]] : {}}] [expr {$high < $b ? [list [list $high $b]] : {}}]
+      }
+    }]]
+  }
+  set near [lmap centre $centres {
+    if {abs([lindex $centre 1] - $y) > 40} continue
+    set centre
+  }]
+  if {![llength $near]} {
+    set near $centres
+  }
+  foreach span $spans {
+    lassign $span a b
+    for {set x [expr {$a + $step / 2}]} {$x < $b} {set x [expr {$x + $step}]} {
+      set best Inf
+      foreach centre $near {
+        set best [expr {min($best, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+      }
+      if {$best > $farthest} {
+        set farthest  $best
+        set far_point [format "%.2f %.2f" $x $y]
+      }
+    }
+  }
+}
+item spare_reach [expr {[llength $centres] && $farthest <= $::env(SPARE_REACH)}] \
+  [format "farthest row point %.2f um from a cluster, at %s (at most %s um)" $farthest $far_point $::env(SPARE_REACH)]
+
+# Spare flops must lie on a chain of their own clock.
+set on_own  0
+set astray  {}
+foreach inst $spares {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set name  [$inst getName]
+  set clock [expr {[dict exists $domains $name] ? [dict get $domains $name] : "none"}]
+  if {[dict exists $chained $name] && [dict get $chain_clock [dict get $chained $name]] eq $clock} {
+    incr on_own
+  } else {
+    lappend astray "$name ($clock)"
+  }
+}
+item spare_scan [expr {$on_own > 0 && ![llength $astray]}] \
+  "$on_own spare flops on a chain of their own clock, [llength $astray] not [lrange $astray 0 2]"
+
+# Keep-outs: macro halos, the request head block, and the rows from the
+# core edge to each host port register.
+proc driving_cell {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  expr {[[$inst getMaster] findMTerm CLK] ne "NULL" && [[$inst getMaster] findMTerm GCLK] eq "NULL"}
+}
+
+set keepouts {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend keepouts [list "halo of [$inst getName]" [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+set head {}
+foreach inst [$block getInsts] {
+  if {[regexp {_head_enable_[0-9]+$} [$inst getName]]} {
+    lappend head [$inst getBBox]
+  }
+}
+set port_registers 0
+foreach bterm [$block getBTerms] {
+  if {![string match host_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set registers {}
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal] && [is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend registers [$iterm getInst]
+      }
+    }
+  } else {
+    set driver [driving_cell [$bterm getNet]]
+    while {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      set driver [driving_cell [[$driver findITerm A] getNet]]
+    }
+    if {$driver ne "" && [is_register $driver]} {
+      lappend registers $driver
+    }
+  }
+  foreach inst $registers {
+    set box [$inst getBBox]
+    lappend keepouts [list "band of [$bterm getName]" [$core xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[string match u_tag_alloc.u_request.host_req_* [$inst getName]]} {
+      lappend head $box
+    }
+    incr port_registers
+  }
+}
+if {[llength $head]} {
+  lappend keepouts [list "head block" [tcl::mathfunc::min {*}[lmap box $head {$box xMin}]] \
+                      [tcl::mathfunc::min {*}[lmap box $head {$box yMin}]] \
+                      [tcl::mathfunc::max {*}[lmap box $head {$box xMax}]] \
+                      [tcl::mathfunc::max {*}[lmap box $head {$box yMax}]]]
+}
+set inside {}
+foreach inst $spares {
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout what x_low y_low x_high y_high
+    if {[$box xMin] < $x_high && [$box xMax] > $x_low && [$box yMin] < $y_high && [$box yMax] > $y_low} {
+      lappend inside "[$inst getName] in the $what"
+    }
+  }
+}
+foreach line [lrange $inside 0 19] {
+  puts "note: $line"
+}
+item spare_keepouts [expr {[llength $spares] && [llength $head] && $port_registers && ![llength $inside]}] \
+  "[llength $inside] spare cells in a keep-out of [llength $macros] macro halos, the head block and $port_registers port register bands [lrange $inside 0 2]"
 
 # ---------------------------------------------------------------- verdict
 puts "floorplan check: $misses misses"
