@@ -70,6 +70,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/first_placement.tcl
 export SPARE_PITCH                   = 21
 export SPARE_REACH                   = 15
 export SPARE_EXTRA                   = u_regs.* 3 u_lookup.* 4
+export SPARE_PIN_CLEARANCE           = 5.4
 # The macro halo of the rows, which the placement stage does not see.
 export SPARE_MACRO_HALO              = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export SCAN_CHAINS                   = 16

@@ -84,11 +84,12 @@ foreach row_object [$block getRows] {
 set ::spare_row_ys [lsort -integer [dict keys $::spare_segments]]
 
 set ::spare_blocked [dict create]
+set ::spare_avoided [dict create]
 
-proc block_box {x_low y_low x_high y_high} {
+proc block_box {x_low y_low x_high y_high {table spare_blocked}} {
   foreach y $::spare_row_ys {
     if {$y + $::spare_row_height <= $y_low || $y >= $y_high} continue
-    dict lappend ::spare_blocked $y [list $x_low $x_high]
+    dict lappend ::$table $y [list $x_low $x_high]
   }
 }
 
@@ -108,10 +109,15 @@ foreach blockage [$block getBlockages] {
   block_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# Free intervals of one row, the segments less what blocks them.
-proc row_free {y} {
+# Free intervals of one row, the segments less what blocks them, and less
+# what clusters avoid where they can.
+proc row_free {y {avoid 0}} {
   set free {}
-  set blocked [expr {[dict exists $::spare_blocked $y] ? [lsort -integer -index 0 [dict get $::spare_blocked $y]] : {}}]
+  set blocked [expr {[dict exists $::spare_blocked $y] ? [dict get $::spare_blocked $y] : {}}]
+  if {$avoid && [dict exists $::spare_avoided $y]} {
+    lappend blocked {*}[dict get $::spare_avoided $y]
+  }
+  set blocked [lsort -integer -index 0 $blocked]
   foreach segment [dict get $::spare_segments $y] {
     lassign $segment low high
     foreach interval $blocked {
@@ -164,6 +170,24 @@ foreach y $::spare_row_ys {
 }
 
 # ---------------------------------------------------------------- keep-outs
+# pin edges of the macros
+set clearance [to_dbu $::env(SPARE_PIN_CLEARANCE)]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box  [$inst getBBox]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      lappend pins [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    }
+  }
+  if {[tcl::mathop::+ {*}$pins] / double([llength $pins]) < ([$box xMin] + [$box xMax]) / 2} {
+    block_box [expr {[$box xMin] - $halo_x - $clearance}] [$box yMin] [$box xMin] [$box yMax] spare_avoided
+  } else {
+    block_box [$box xMax] [$box yMin] [expr {[$box xMax] + $halo_x + $clearance}] [$box yMax] spare_avoided
+  }
+}
+
 # The pins keep their frozen positions, so they are placed here already.
 # Every host port register is later moved against its pin, the request head
 # bits into one block at host_req_ready (port_registers.tcl). Clusters keep
@@ -267,7 +291,7 @@ puts [format "spare cells: keep-outs for %d port register rows and a head block 
 # The legal spot nearest a point: rows of the cluster all free over a span
 # of at least the given width, on whole sites, within a search radius.
 # Returns {x y distance} with x and y the lower left corner, or {}.
-proc nearest_spot {x y width span rows radius} {
+proc nearest_spot {x y width span rows radius avoid} {
   set best {}
   set height [expr {$rows * $::spare_row_height}]
   set count  [llength $::spare_row_ys]
@@ -276,9 +300,9 @@ proc nearest_spot {x y width span rows radius} {
     set centre_y [expr {$bottom + $height / 2}]
     if {abs($centre_y - $y) > $radius} continue
     if {[lindex $::spare_row_ys [expr {$index + $rows - 1}]] != $bottom + ($rows - 1) * $::spare_row_height} continue
-    set free [row_free $bottom]
+    set free [row_free $bottom $avoid]
     for {set k 1} {$k < $rows} {incr k} {
-      set free [intersect $free [row_free [lindex $::spare_row_ys [expr {$index + $k}]]]]
+      set free [intersect $free [row_free [lindex $::spare_row_ys [expr {$index + $k}]] $avoid]]
     }
     foreach interval $free {
       lassign $interval low high
@@ -297,14 +321,16 @@ proc nearest_spot {x y width span rows radius} {
 
 # A cluster takes at most a third of the free span that it stands in, so
 # that narrow channels, such as those beside the tag macros, keep their
-# room for logic. Only a row point out of reach of every other spot takes
-# a cluster in a narrow span.
+# room for logic, and keeps SPARE_PIN_CLEARANCE um from the macro edges
+# that hold signal pins, where the macro buses and address wires crowd the
+# routing. Only a row point out of reach of every other spot takes a
+# cluster in a narrow span or at a pin edge.
 set clusters {}
 proc add_cluster {x y why} {
   upvar clusters clusters cluster_width width cluster_rows rows
-  set spot [nearest_spot $x $y $width [expr {3 * $width}] $rows $::spare_reach]
+  set spot [nearest_spot $x $y $width [expr {3 * $width}] $rows $::spare_reach 1]
   if {$spot eq "" && $why eq "reach"} {
-    set spot [nearest_spot $x $y $width $width $rows $::spare_reach]
+    set spot [nearest_spot $x $y $width $width $rows $::spare_reach 0]
   }
   if {$spot eq ""} {
     return 0
