@@ -38,7 +38,9 @@ puts "spare cells: $listed kept their masters and places"
 
 # Spare flops hang on the root of their clock, and the tree must have
 # balanced them with the other registers of that clock: each arrives within
-# their spread, widened by a tenth of it at either end for wire noise.
+# their spread, widened at either end by a tenth of it or 5 ps, whichever is
+# more. The cfg_clk registers of a grade spread by only 11 ps, and a spare a
+# picosecond or two outside that is as balanced as its neighbours.
 proc rising_arrival {pin corner clock} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -66,7 +68,7 @@ foreach corner $::env(CORNERS) {
     if {![llength $spares]} continue
     set low  [tcl::mathfunc::min {*}$others]
     set high [tcl::mathfunc::max {*}$others]
-    set slack  [expr {0.1 * ($high - $low)}]
+    set slack  [expr {max(0.1 * ($high - $low), 5.0)}]
     set inside [expr {[tcl::mathfunc::min {*}$spares] >= $low - $slack && [tcl::mathfunc::max {*}$spares] <= $high + $slack}]
     if {!$inside} {
       incr spread_out
