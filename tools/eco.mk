@@ -16,7 +16,7 @@ ECO_RECORD    = $(ECO_RESULTS)/$(ECO_NAME)_record.tsv
 
 # ---------------------------------------------------------------- synthesis of the patched RTL
 .PHONY: eco-synth
-eco-synth: eco-src
+eco-synth: $(ECO_SRC_STAMP)
 	$(MAKE) --no-print-directory $(abspath $(ECO_DIR))/synth/$(DESIGN_NAME).v \
 	  SYNTH_DIR=$(abspath $(ECO_DIR))/synth RTL_FILES="$(ECO_RTL)"
 

@@ -200,7 +200,15 @@ eco-src:
 	done
 
 # Every run of the bench on the patched copy, at each core clock period.
-sim-eco: eco-src
+# The patched copy is made again only when a patch or a source changed, so
+# that runs beside each other (both grades, the benches) share one copy.
+ECO_SRC_STAMP   := $(ECO_SRC)/applied
+
+$(ECO_SRC_STAMP): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv model/sram/*.sv)
+	@$(MAKE) --no-print-directory eco-src
+	@touch $@
+
+sim-eco: $(ECO_SRC_STAMP)
 	@$(MAKE) --no-print-directory sim-periods $(ECO_SIM_VARS)
 
 # Each fault of tests/cases/eco_faults.mk is a patch to the patched RTL. The
@@ -209,7 +217,7 @@ include tests/cases/eco_faults.mk
 
 ECO_FAULT_DIR   ?= $(ECO_SIM_DIR)/faults
 
-sim-eco-faults: eco-src
+sim-eco-faults: $(ECO_SRC_STAMP)
 	@$(MAKE) --no-print-directory -k -j $(SIM_FAULT_PARALLEL) $(SIM_ECO_FAULTS:%=sim-eco-fault-%)
 
 sim-eco-fault-%: tests/cases/%.patch
