@@ -152,7 +152,7 @@ SIGNOFF_CPUS_1100 ?= 7-13
 .PHONY: signoff signoff-grade signoff-base eco-prepare eco-checks
 signoff:
 	mkdir -p $(BUILD_DIR)
-	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory $(ECO_SRC_STAMP)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-grade GRADE=1000 FLOW_CPUS=$(SIGNOFF_CPUS_1000) SYNTH_CPUS=$(SIGNOFF_CPUS_1000) \
 	  > $(BUILD_DIR)/signoff_1000.log 2>&1 & grade_1000=$$!; \
@@ -193,10 +193,13 @@ eco-prepare: eco-synth eco-layout eco-handoff
 	exit $$status
 
 # Every net whose wiring differs from the base is in the ECO record, and a
-# record without the tie nets must fail.
+# record without the tie nets must fail. The record must equal the committed
+# one, whose flag flop and net count the ECO sign-off configuration names.
 .PHONY: eco-nets eco-nets-bad
 eco-nets:
 	python3 scripts/eco_nets.py $(RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RECORD)
+	diff eco/record_$(GRADE).tsv $(ECO_RECORD) \
+	  || { echo "eco-nets: FAIL (the ECO record differs from eco/record_$(GRADE).tsv, which the sign-off configuration follows)"; false; }
 
 eco-nets-bad:
 	mkdir -p $(ECO_DIR)

@@ -7,6 +7,26 @@ set reports $::env(REPORTS_DIR)
 # ---------------------------------------------------------------- host port registers
 source [file join [file dirname [info script]] port_registers.tcl]
 
+# ---------------------------------------------------------------- kept nets
+# The nets that a metal-only ECO taps keep their names to the end. Global
+# placement has buffered them by now, and timing repair after the clock tree
+# would otherwise rebuild their drivers' cones under new net names.
+set kept_file [open [file join [file dirname [info script]] kept_nets.txt]]
+foreach line [split [read $kept_file] \n] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  set name [lindex $line 0]
+  set net  [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "placement: kept net $name is missing"
+  }
+  $net setDoNotTouch 1
+  puts "placement: kept net $name, [$net getITermCount] pins"
+}
+close $kept_file
+
 # ---------------------------------------------------------------- constraints
 # The constraints are read again to see that they read without a warning,
 # such as a name that matches nothing.

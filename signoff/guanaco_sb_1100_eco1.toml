@@ -116,8 +116,8 @@ reason = "answer slots are written only inside the replay window, which closes a
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ECO_FLAG_PLACEHOLDER"]
-reason = "the tag parity flag (STATUS bit 2) passes a two-flop synchronizer of spare flops into cfg_clk"
+from   = ["spare_24_dff0"]
+reason = "spare_24_dff0 is the tag parity flag of STATUS bit 2 (ECO record eco/record_1100.tsv); it passes a two-flop synchronizer of spare flops into cfg_clk"
 
 # ------------------------------------------------------------------
 # ECO
@@ -148,7 +148,7 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Only the nets of the ECO record are routed again (ECO_NETS_PLACEHOLDER).
+# Only the 32 nets of the ECO record (eco/record_1100.tsv) are routed again.
 [[goal]]
 figure = "nets_rerouted"
-max    = ECO_NETS_COUNT
+max    = 32
