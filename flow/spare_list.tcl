@@ -29,7 +29,7 @@ proc spare_chains {} {
           lappend pending [[$inst findITerm QN] getNet]
         } elseif {[string match DLL* $master] && $pin eq "D"} {
           lappend pending [[$inst findITerm Q] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal]} {
               lappend pending [$output getNet]

@@ -303,7 +303,7 @@ proc next_stage {net} {
         lappend found [list flop $inst]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list latch $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
