@@ -399,7 +399,9 @@ foreach {pattern count} $::env(SPARE_EXTRA) {
 
 # ---------------------------------------------------------------- reach
 # Where a row point is still farther than SPARE_REACH from every cluster,
-# the farthest gets a cluster of its own, until none is left.
+# the farthest gets a cluster of its own, until none is left. A row point
+# lies up to 0.71 of a sample step from the nearest sample, so the samples
+# are held to that much less.
 set half_width  [expr {$cluster_width / 2}]
 set half_height [expr {$cluster_rows * $::spare_row_height / 2}]
 set nearest {}
@@ -414,7 +416,7 @@ foreach sample $samples {
 set filled 0
 while 1 {
   set farthest [tcl::mathfunc::max {*}$nearest]
-  if {$farthest <= $::spare_reach} break
+  if {$farthest <= $::spare_reach - 0.71 * $step} break
   set sample [lindex $samples [lsearch -exact -real $nearest $farthest]]
   if {![add_cluster {*}$sample reach]} {
     error "spare cells: no free spot within $::env(SPARE_REACH) um of row point [lmap value $sample {ord::dbu_to_microns $value}]"
