@@ -413,15 +413,16 @@ item spare_clusters [expr {[dict size $clusters] >= 50 && ![llength $incomplete]
   "[dict size $clusters] clusters of [llength $spares] cells, [llength $incomplete] without the full mix [lrange $incomplete 0 2], [llength $loose] not fixed [lrange $loose 0 2]"
 
 # The free rows, less placement blockages, are sampled on every row and
-# every 0.27 um, and each sample takes the distance to the nearest cluster
-# centre.
+# every 0.27 um, and each sample takes the distance to the nearest edge of
+# a cluster.
 set centres {}
 dict for {number insts} $clusters {
   set x_low  [tcl::mathfunc::min {*}[lmap inst $insts {[$inst getBBox] xMin}]]
   set x_high [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getBBox] xMax}]]
   set y_low  [tcl::mathfunc::min {*}[lmap inst $insts {[$inst getBBox] yMin}]]
   set y_high [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getBBox] yMax}]]
-  lappend centres [list [um [expr {($x_low + $x_high) / 2}]] [um [expr {($y_low + $y_high) / 2}]] $number]
+  lappend centres [list [um [expr {($x_low + $x_high) / 2}]] [um [expr {($y_low + $y_high) / 2}]] $number \
+                    [um [expr {($x_high - $x_low) / 2}]] [um [expr {($y_high - $y_low) / 2}]]]
 }
 set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
 set step      0.27
@@ -456,7 +457,8 @@ foreach row [$block getRows] {
     for {set x [expr {$a + $step / 2}]} {$x < $b} {set x [expr {$x + $step}]} {
       set best Inf
       foreach centre $near {
-        set best [expr {min($best, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+        lassign $centre centre_x centre_y number half_x half_y
+        set best [expr {min($best, hypot(max(abs($centre_x - $x) - $half_x, 0), max(abs($centre_y - $y) - $half_y, 0)))}]
       }
       if {$best > $farthest} {
         set farthest  $best
