@@ -399,10 +399,7 @@ foreach {pattern count} $::env(SPARE_EXTRA) {
 
 # ---------------------------------------------------------------- reach
 # Where a row point is still farther than SPARE_REACH from every cluster,
-# the farthest gets a cluster of its own, until none is left. Distances
-# run to the nearest edge of a cluster. A row point lies up to 0.71 of a
-# sample step from the nearest sample, so the samples are held to that much
-# less.
+# the farthest gets a cluster of its own, until none is left.
 set half_width  [expr {$cluster_width / 2}]
 set half_height [expr {$cluster_rows * $::spare_row_height / 2}]
 set nearest {}
@@ -410,23 +407,21 @@ foreach sample $samples {
   lassign $sample x y
   set best Inf
   foreach cluster $clusters {
-    set best [expr {min($best, hypot(max(abs([lindex $cluster 0] + $half_width - $x) - $half_width, 0),
-                                      max(abs([lindex $cluster 1] + $half_height - $y) - $half_height, 0)))}]
+    set best [expr {min($best, hypot([lindex $cluster 0] + $half_width - $x, [lindex $cluster 1] + $half_height - $y))}]
   }
   lappend nearest $best
 }
 set filled 0
 while 1 {
   set farthest [tcl::mathfunc::max {*}$nearest]
-  if {$farthest <= $::spare_reach - 0.71 * $step} break
+  if {$farthest <= $::spare_reach} break
   set sample [lindex $samples [lsearch -exact -real $nearest $farthest]]
   if {![add_cluster {*}$sample reach]} {
     error "spare cells: no free spot within $::env(SPARE_REACH) um of row point [lmap value $sample {ord::dbu_to_microns $value}]"
   }
   lassign [lindex $clusters end] left bottom
   set nearest [lmap distance $nearest sample $samples {
-    expr {min($distance, hypot(max(abs($left + $half_width - [lindex $sample 0]) - $half_width, 0),
-                               max(abs($bottom + $half_height - [lindex $sample 1]) - $half_height, 0)))}
+    expr {min($distance, hypot($left + $half_width - [lindex $sample 0], $bottom + $half_height - [lindex $sample 1]))}
   }]
   incr filled
 }
