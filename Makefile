@@ -6,6 +6,8 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv from the sign-off runs of make signoff.
+SIGNOFF_FLAGS ?=
 
 # ---------------------------------------------------------------- speed grades
 # GRADE picks the speed grade: 1000 (core_clk 1.0 GHz) or 1100 (1.1 GHz).
@@ -174,14 +176,14 @@ signoff-grade: placed final handoff
 	$(MAKE) --no-print-directory -k eco-prepare || status=1; \
 	wait $$base || status=1; \
 	cat $(BUILD_DIR)/signoff_base.log; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 signoff-base:
 	status=0; \
 	$(MAKE) -k checks checks-bad check-placed-paths check-placed-paths-bad check-routed-paths \
 	  equiv-final equiv-routed-bad RESET_NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # The ECO on the routed base: synthesis of the patched RTL, the ECO
