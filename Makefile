@@ -56,11 +56,14 @@ include model/murphi/model.mk
 # core clock period of SIM_PERIODS with the planted RTL faults, the flow
 # through global placement, equivalence of its netlist, the early constraint
 # check and the floorplan check with its planted faults (a host pin on the
-# wrong edge, a spare cluster in a macro halo).
+# wrong edge, a spare cluster in a macro halo), the kept-net check with its
+# planted fault (synthesis itself fails on a missing kept net), and the
+# patched bench of ECO 1 on the patched RTL at both core periods.
 .PHONY: ci ci-function ci-early docs
-ci: docs ci-function sim-periods sim-faults place equiv ci-early check_floorplan check_floorplan_fault check_spare_fault ci-grade-1100
+ci: docs ci-function sim-periods sim-faults place equiv ci-early check_floorplan check_floorplan_fault check_spare_fault \
+    check-kept-nets-bad sim-eco ci-grade-1100
 	@echo "CI PASS"
-	@echo "11 passed, 0 failed"
+	@echo "13 passed, 0 failed"
 
 # The 1.1 GHz grade through placement: its early constraint check, the
 # floorplan check, and the host request pairs with their planted fault.
