@@ -1203,6 +1203,260 @@ The results are listed below.
 The remaining drop at the tag macros is local, at the V4 and V5 cuts above
 the pins. The chip must budget its own drop on top of the block's.
 
+8.5 Spare cells
+---------------
+
+The base of each grade holds spare cells, so that a functional fix after
+tape-out can be made in the metal layers alone. The cells stand in clusters
+over the standard-cell rows. Every cluster holds the same mix, and every
+spare input is tied low by the cluster's own tie cell. The flow places the
+clusters after the first global placement, fixes them, and the global
+placement that follows spreads the logic around them.
+
+The grid follows from the reach. No point of a standard-cell row may be more
+than 15 um from a cluster, and a point of a square grid of pitch *p* is at
+most *p*/sqrt(2) from its nearest grid point, so the pitch is 21 um. The
+figures below derive the count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Item
+     - Value
+   * - core less macros (section 8.1)
+     - 21,799 um2
+   * - rows, outside the macro halos
+     - 19,195 um2
+   * - free rows, less placement blockages and tap cells
+     - 18,490 um2
+   * - clusters by area alone, at 21 x 21 um each
+     - 42
+   * - grid points, 7 x 11 at 21 um, centred on the core
+     - 77
+   * - grid points with a preferred spot within 5.25 um
+     - 55
+   * - clusters added where a row point lay beyond 15 um
+     - 17 (1.0 GHz), 18 (1.1 GHz)
+   * - clusters added among the register port cells (u_regs)
+     - 3
+   * - clusters added among the lookup cells (u_lookup)
+     - 4
+   * - clusters
+     - 79 (1.0 GHz), 80 (1.1 GHz)
+
+The area bound is not reached, because the macros, the halos and the
+keep-outs below cut the rows into channels and bands whose points each need
+a cluster of their own. The register port and the lookup take most fixes, so
+their cells are split into equal shares and each share gets a cluster at its
+centre. A cluster stands on three rows (2.70 x 0.81 um). A preferred spot
+takes at most a third of the free span of its rows, so that narrow channels,
+such as those beside the tag macros, keep their room for logic, and lies at
+least 5.4 um beyond the halo of a macro edge that holds signal pins, where
+the buses and address wires of the macros crowd the routing. Only a row
+point that no preferred spot can reach takes a cluster elsewhere. With the
+preferred spots the first global route overflowed on fewer edges than in
+release 1.3 in both grades (section 8.5.1). The flow measures to cluster
+centres on samples every 1.08 um, and the floorplan check measures every
+row at 0.27 um to the nearest cluster edge.
+
+The mix of a cluster is listed below. Every cell is RVT, and none but the
+scan flop is on the flow's dont-use list. The scan flop is the design's own
+scan type, which the scan swap also creates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 12 14 28
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um2)
+     - Cells, 1.0 / 1.1 GHz
+   * - dff
+     - SDFHx1_ASAP7_75t_R
+     - 2
+     - 0.729
+     - 158 / 160
+   * - inv
+     - INVx1_ASAP7_75t_R
+     - 2
+     - 0.087
+     - 158 / 160
+   * - buf
+     - BUFx2_ASAP7_75t_R
+     - 1
+     - 0.073
+     - 79 / 80
+   * - nand2
+     - NAND2x1_ASAP7_75t_R
+     - 2
+     - 0.175
+     - 158 / 160
+   * - nor2
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - 0.175
+     - 158 / 160
+   * - and2
+     - AND2x2_ASAP7_75t_R
+     - 1
+     - 0.087
+     - 79 / 80
+   * - or2
+     - OR2x2_ASAP7_75t_R
+     - 1
+     - 0.087
+     - 79 / 80
+   * - ao21
+     - AO21x1_ASAP7_75t_R
+     - 1
+     - 0.087
+     - 79 / 80
+   * - oa21
+     - OA21x2_ASAP7_75t_R
+     - 1
+     - 0.102
+     - 79 / 80
+   * - xor2
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - 0.175
+     - 79 / 80
+   * - tielo
+     - TIELOx1_ASAP7_75t_R
+     - 1
+     - 0.044
+     - 79 / 80
+   * - cluster
+     -
+     - 15
+     - 1.823
+     - 1,185 / 1,200
+
+The spare cells take 144.0 um2 in the 1.0 GHz grade and 145.8 um2 in the
+1.1 GHz grade, 0.47% of the core, and are 2.2% of the placed cells. The
+clusters of the two grades differ in a few places, because the two netlists
+differ in the width of the request head block and in the placement of the
+register port and lookup cells, from which the flow derives them.
+
+No cluster stands in a macro halo, in the request head block at the
+host_req_ready pin, or in the rows between a host port register and its pin
+(section 10.1). The pins keep frozen positions, so the flow finds these areas
+from the pins and the cells that will be moved against them, with a margin
+of 1.08 um for legalization.
+
+A spare flop takes its D from the tie cell and its clock from the root of the
+domain of its area, the output of that clock's mux, ahead of every clock gate.
+The domain is that of most of the 16 functional flops nearest the cluster: in
+the 1.0 GHz grade 48 clusters take core_clk, 26 emu_clk and 5 cfg_clk, and in
+the 1.1 GHz grade 54, 21 and 5. The clock tree balances the spare flops with
+the other registers of their clock at zero offset, and the final report fails
+where a spare flop arrives outside their spread by more than a tenth of it.
+Spare flops are scan flops, stitched by location into the chains of their
+clock, so the chains stay balanced within one flop.
+
+Spare logic cells, tie cells and tie nets are kept (dont_touch), so that no
+repair sizes, buffers, moves or removes them. Spare flops stay free, because
+a kept flop stops the clock tree builder and would bar a hold buffer on its
+scan input. They are fixed, and the timing ECO keeps them for its sizing.
+The flow writes the spare cells with their masters, places, clusters, clocks
+and chains to ``spare_cells.tsv`` after placement, and again to
+``6_final_spare_cells.tsv`` from the final database, which goes to the
+hand-off as ``spare_cells.tsv``. The final report fails if a spare cell has
+changed its master or place.
+
+8.5.1 Results
+~~~~~~~~~~~~~
+
+The spare-cell base of both grades was built to GDS on the release 1.3 RTL
+(run r14), beside a build of the same netlists without spare cells, whose
+routed layouts equal those of release 1.3. Timing below is that of the
+flow's final report, with the sign-off timing group where it was run. The
+figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Figure
+     - 1.0 GHz, r13
+     - 1.0 GHz, r14
+     - 1.1 GHz, r13
+     - 1.1 GHz, r14
+   * - clusters, spare cells
+     - none
+     - 79, 1,185
+     - none
+     - 80, 1,200
+   * - core, emulator and register chains (flops)
+     - 985-986, 954-955, 365
+     - 993-994, 972, 375
+     - 985-986, 954-955, 365
+     - 994-995, 968-969, 375
+   * - utilization, placed and final
+     - 57.5%, 59.7%
+     - 57.9%, 60.5%
+     - 57.6%, 59.5%
+     - 58.0%, 60.3%
+   * - global-route overflow, first route and after repair (edges)
+     - 114, 72
+     - 110, 71
+     - 187, 138
+     - 110, 84
+   * - farthest row point from a cluster edge (floorplan check)
+     - none
+     - 13.98 um
+     - none
+     - 13.98 um
+   * - setup, func SS (flow)
+     - +38.6 ps
+     - +48.2 ps
+     - +8.4 ps
+     - +1.9 ps, after the timing ECO
+   * - hold, func FF (flow)
+     - +9.0 ps
+     - +2.7 ps
+     - +6.3 ps
+     - +2.9 ps
+   * - setup and hold, func (sign-off, SS and FF)
+     - +47.4, +8.9 ps
+     - +56.2, +0.0 ps
+     - +10.9, +4.1 ps
+     - -7.7, +0.6 ps
+   * - hold buffers
+     - 4.65%
+     - 4.91%
+     - 3.53%
+     - 4.55%
+   * - core_clk insertion SS, skew outside the schedule SS and FF
+     - 218.7 ps, 20.4 and 15.2 ps
+     - 215.1 ps, 21.7 and 17.2 ps
+     - 213.4 ps, 30.6 and 23.0 ps
+     - 219.4 ps, 31.7 and 24.4 ps
+
+Every spare cell of both final databases has the master and place that it
+was given. Every spare flop arrives within the spread of its clock's
+registers at SS and FF, except one emulator spare flop of the 1.0 GHz grade
+that arrives 1.1 ps after the latest emulator register at FF (spread 14 ps),
+which the final report's tolerance accepts. The placed netlist of the
+1.0 GHz grade proves equal to the RTL with the spare flops in it.
+
+The base is not signed off. In the 1.1 GHz grade 35 host input endpoints
+miss setup at SS by up to 7.7 ps (host_rsp_data[95] to its low half
+register). That path carries three hold buffers for FF, and its register is
+clocked 30 ps before the reference register. The host invalidate path into
+u_lookup.host_inv_ready, which crosses from the west pins to the lookup and
+back, read -20.4 ps after detailed routing, before the timing ECO sized 35
+cells. The margin of both at 0.909 ns is smaller than the change that the
+spare clusters make to the placement. The hold of the emulator request
+inputs at FF (emu_req_line to u_emu_link.write_line) fell to 0.0 ps in the
+1.0 GHz grade and 0.6 ps in the 1.1 GHz grade; in the 1.0 GHz grade the
+capture register is clocked 11 ps after the reference register. Other runs of the flow
+with the clusters placed by other rules gave between 81 and 189 overflowing
+edges and between -26.2 and +2.4 ps of setup in the 1.1 GHz grade, so the
+placement of the clusters is kept as it is until these paths are closed.
+
 9 Clock tree and skew schedule
 ==============================
 
