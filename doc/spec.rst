@@ -1370,10 +1370,10 @@ changed its master or place.
 ~~~~~~~~~~~~~
 
 The spare-cell base of both grades was built to GDS on the release 1.3 RTL
-(run r14), beside a build of the same netlists without spare cells, whose
-routed layouts equal those of release 1.3. Timing below is that of the
-flow's final report, with the sign-off timing group where it was run. The
-figures are listed below.
+in the spare-cell trial run, beside a build of the same netlists without
+spare cells, whose routed layouts equal those of release 1.3 (run r13).
+Timing below is that of the flow's final report, and the sign-off timing
+group of the trial run. The figures are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1381,9 +1381,9 @@ figures are listed below.
 
    * - Figure
      - 1.0 GHz, r13
-     - 1.0 GHz, r14
+     - 1.0 GHz, spare cells
      - 1.1 GHz, r13
-     - 1.1 GHz, r14
+     - 1.1 GHz, spare cells
    * - clusters, spare cells
      - none
      - 79, 1,185
