@@ -2128,7 +2128,11 @@ made on a copy of the routed base and signed off against it.
 13.1 Spare cells
 ----------------
 
-SPARE_CELLS_PLACEHOLDER
+The spare cells, their grid, mix, clocks and scan chains are described in
+section 8.5. An ECO takes a free spare of the kind that it needs, and of the
+clock that it needs for a flop, nearest to the logic that it changes. A spare
+logic cell is free while its output drives nothing, a spare flop while its D
+pin is tied low.
 
 13.2 Kept nets
 --------------
