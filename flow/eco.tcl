@@ -3,14 +3,14 @@
 # ============================================================================
 #
 # The last setup and hold misses after detailed routing are mended here, on
-# the routed database, by sizing alone: the wires are extracted, each corner
-# reads them, and where an end misses, repair_timing changes the cells of
-# the failing paths without new buffers, cloned gates or swapped pins
-# (sizes and threshold flavours; SLVT is
-# allowed here for those cells only, within the SLVT cap that the cell-mix
-# check judges). The changed cells are legalized, their nets lose their
-# wires and are routed again incrementally. Every changed cell is written
-# to REPORTS_DIR/5_2_eco_cells.tsv, and the slacks before and after to the
+# the routed database: the wires are extracted, each corner reads them, and
+# where a setup end misses, repair_timing changes the cells of the failing
+# paths without new buffers, cloned gates or swapped pins (sizes and
+# threshold flavours; SLVT is allowed here for those cells only, within the
+# SLVT cap that the cell-mix check judges); where hold is thin, it adds hold
+# buffers. The changed cells are legalized, their nets lose their wires and
+# are routed again incrementally. Every changed cell is written to
+# REPORTS_DIR/5_2_eco_cells.tsv, and the slacks before and after to the
 # log. With no miss, nothing changes and the list is empty.
 
 set ::eco_report $::env(REPORTS_DIR)/5_2_eco_cells.tsv
@@ -40,8 +40,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Sign-off read up to 2 ps less hold at FF and 4 ps less setup at SS than
+# this stage on host input paths (release 1.4 trials, 1.1 GHz: hold +1.8 ps
+# here and -0.1 ps at sign-off, setup +3.7 ps here and -0.1 ps at sign-off),
+# so hold is mended where it is under 4 ps, to 5 ps, and setup where it is
+# under 6 ps, to 8 ps.
+set hold_floor  4.0
+set setup_floor 6.0
+
 set changed {}
-if {$setup < 0 || $hold < 0} {
+if {$setup < $setup_floor || $hold < $hold_floor} {
   log_cmd global_route -start_incremental
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
@@ -49,14 +57,14 @@ if {$setup < 0 || $hold < 0} {
   # the flops are kept for the sizing alone, since a kept flop would bar a
   # hold buffer on its scan input.
   set spare_flops [get_cells -quiet -filter "ref_name =~ SDF*" spare_*]
-  if {$setup < 0} {
+  if {$setup < $setup_floor} {
     set_dont_touch $spare_flops
-    log_cmd repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    log_cmd repair_timing -setup -setup_margin 8 -skip_pin_swap -skip_gate_cloning -skip_buffering \
       -skip_buffer_removal -skip_last_gasp -verbose
     unset_dont_touch $spare_flops
   }
-  if {$hold < 0} {
-    log_cmd repair_timing -hold -hold_margin 2 -verbose
+  if {$hold < $hold_floor} {
+    log_cmd repair_timing -hold -hold_margin 5 -verbose
   }
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   log_cmd detailed_placement

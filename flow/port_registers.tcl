@@ -241,3 +241,33 @@ foreach iterm [loads_of [$ready getNet]] {
   incr moved
 }
 puts "port registers: $moved cells moved against the host pins, [llength $::port_head_bits] request head bits in a block of $rows rows, $copies enable gate copies"
+
+# ---------------------------------------------------------------- scan enable buffers
+# The scan enable tree was clustered before the port registers moved, so a
+# leaf buffer can be left far from registers now at the pins, with a slow
+# SE edge there. Each tree buffer moves to the centre of its loads, leaves
+# first.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_en_buffer_([0-9]+)_[0-9]+$} [$inst getName] -> level]} {
+    lappend tree_buffers [list $level $inst]
+  }
+}
+set recentred 0
+foreach entry [lsort -integer -index 0 $tree_buffers] {
+  set inst  [lindex $entry 1]
+  set loads [loads_of [output_net $inst]]
+  if {![llength $loads]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}] \
+                    [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
+  incr recentred
+}
+puts "port registers: $recentred scan enable buffers moved to the centre of their loads"
