@@ -10,6 +10,9 @@ Guanaco-SB integration notes
 .. include:: integration_figures.inc
    :end-before: .. tables follow
 
+.. include:: spare_figures.inc
+   :end-before: .. tables follow
+
 1 Block
 =======
 
@@ -27,11 +30,12 @@ boundary.
 The block comes in two speed grades that fit the same channel slot, with
 core_clk at 1.0 GHz and at 1.1 GHz (0.909 ns). Section 11 says which views
 belong to which grade. These notes describe the views that are handed off,
-and every figure of sections 1 to 10 comes from the release run of those
+and every figure of sections 1 to 11 comes from the release run of those
 views, run |run| (commit |commit|), for each grade. The figures are read from
 the run's sign-off reports, flow reports, project checks and hand-off views
 by ``scripts/integration_figures.py`` (``make integration-figures``), which
-writes ``doc/integration_figures.inc``. The main figures of the macro are
+writes ``doc/integration_figures.inc``, and the figures of the spare cells in
+section 12 into ``doc/spare_figures.inc``. The main figures of the macro are
 listed below.
 
 .. include:: integration_figures.inc
@@ -671,37 +675,6 @@ assertions, as listed below.
 No assertion checks that the Gray pointers and the Gray emulation count change
 by one bit a cycle. That rests on the RTL encoding and the 1,000 ps bound.
 
-11 Open items
-=============
-
-The whole sign-off of run r08 ended with SIGNOFF PASS, and its release bars
-passed on the same checkout. The project's own checks of the clock tree, the
-cell mix, the scan flush and the four-state reset passed on the same layout.
-The items that remain open after run r08 are listed below. The first stands
-in the pending list of sign-off as a row of the project's own.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - Item
-     - State after run r08
-   * - global-route overflow
-     - 27 gcell edges stay over the router's adjusted capacity (75% of the
-       tracks) after the first global route, and 23 after timing repair, each
-       by one track and each with free tracks left. Detailed routing ended
-       with no violation. See run record *r06 Supply grid, macro channels and
-       scan*, section 3.
-   * - mutant survivors
-     - mutants 28 and 96 survive the testbench (*Guanaco-SB specification*,
-       section 11.4.1).
-   * - Gray coding
-     - no assertion checks that the Gray pointers and the Gray emulation
-       count change by one bit a cycle (section 10).
-   * - SRAM views
-     - all macro timing and power are estimates from typical-only views
-       (section 8).
-
 11 Speed grades
 ===============
 
@@ -721,9 +694,9 @@ constraints (*Guanaco-SB specification*, section 12).
      - 1.0 GHz grade
      - 1.1 GHz grade
    * - GDS, LEF, Liberty (func and shift at SS, TT, FF), netlist, SPEF,
-       resolved SDC
-     - ``build/handoff/``
-     - ``build/grade_1100/handoff/``, same file names
+       resolved SDC and spare cell list, all of the layout with ECO 1
+     - ``build/eco1/handoff/``
+     - ``build/grade_1100/eco1/handoff/``, same file names
    * - achieved skew schedule
      - ``doc/skew_achieved.tsv``
      - ``doc/skew_achieved_1100.tsv``
@@ -731,16 +704,19 @@ constraints (*Guanaco-SB specification*, section 12).
      - ``doc/port_timing.inc`` (section 4.3)
      - ``doc/port_timing_1100.inc`` (below)
    * - sign-off configuration and limits
-     - ``signoff/guanaco_sb.toml``, ``signoff/guanaco_sb.limits.toml``
-     - ``signoff/guanaco_sb_1100.toml``, ``signoff/guanaco_sb_1100.limits.toml``
+     - ``signoff/guanaco_sb.toml`` (base), ``signoff/guanaco_sb_eco1.toml``
+       (ECO 1), ``signoff/guanaco_sb.limits.toml``
+     - ``signoff/guanaco_sb_1100.toml`` (base),
+       ``signoff/guanaco_sb_1100_eco1.toml`` (ECO 1),
+       ``signoff/guanaco_sb_1100.limits.toml``
 
-Both grades have the same die (143.424 x 226.800 um), the same 786 signal
+Both grades have the same die (|die-size|), the same |signal-pins| signal
 pins at the same positions on the same layers (the pins are placed from one
-frozen file), the same 13 M9 supply straps for each rail, and the same macro
-placement, so their LEF abstracts have the same pins and outline. The timing
-models, netlists and parasitics are each grade's own: a chip that takes the
-1.1 GHz grade must take all of that grade's views together, and its resolved
-SDC sets core_clk at 909 ps.
+frozen file), the same |supply-straps| supply straps for each rail, and the
+same macro placement, so their LEF abstracts have the same pins and outline.
+The timing models, netlists and parasitics are each grade's own: a chip that
+takes the 1.1 GHz grade must take all of that grade's views together, and its
+resolved SDC sets core_clk at |core-period-1100|.
 
 11.2 What differs at the ports
 ------------------------------
@@ -748,62 +724,144 @@ SDC sets core_clk at 909 ps.
 The outside delays are the same in both grades: 650 ps on every host port, 40%
 of emu_clk on the emulator link and 45% of cfg_clk on the register port,
 counted from the mean clock arrival at the block's registers. At 0.909 ns the
-block keeps 259 ps a cycle for each host port path, 229 ps after the setup
-uncertainty, against 350 and 320 ps at 1.0 GHz. host_req_ready is not
-registered and passes one gate and a balanced tree to the request head, whose
-flops sit in one block at the host_req_ready pin; every other host input goes
-straight into a register against its pin, and every host output comes
-straight from one. The host controller must therefore keep its 650 ps on
+block keeps |host-cycle-1100| a cycle for each host port path,
+|host-left-1100| after the setup uncertainty, against |host-cycle-1000| and
+|host-left-1000| at 1.0 GHz. host_req_ready is not registered and passes one
+gate and a balanced tree to the request head, whose flops sit in one block at
+the host_req_ready pin; every other host input goes straight into a register
+against its pin, and every host output comes straight from one. The host controller must therefore keep its 650 ps on
 each side; the 1.1 GHz grade has no margin to give back to it.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+The main figures of the two grades are listed below.
 
-   * - Figure, run r13
-     - 1.0 GHz grade
-     - 1.1 GHz grade
-   * - setup, func SS (sign-off), worst path
-     - +47.4 ps, distance configuration to the issue engine
-     - +10.9 ps, host_req_ready into the request head
-   * - output setup on the host ports, func SS
-     - +93.9 ps
-     - +46.4 ps
-   * - hold, func FF (sign-off)
-     - +8.9 ps
-     - +4.1 ps, host_inv_line[11] into its register
-   * - output hold on the host ports, func FF
-     - +54.5 ps
-     - +43.6 ps
-   * - core_clk insertion delay in the views, SS (min to max)
-     - 199.3 to 234.2 ps
-     - 182.8 to 226.5 ps
-   * - core_clk insertion SS (own check), skew outside the schedule
-     - 218.7 ps, 20.4 ps
-     - 213.4 ps, 30.6 ps
-   * - port registers from the mean arrival (sign-off, SS)
-     - at most 8.8 ps
-     - at most 16.2 ps
-   * - power on the workload run, SS (estimate: macro power)
-     - 50.11 mW, 42.03 mW of it in the macros
-     - 53.94 mW, 44.99 mW of it in the macros
-   * - static drop VDD / VSS, SS
-     - 1.69% / 1.49%
-     - 1.83% / 1.62%
-   * - standard cells, routed; hold buffers; SLVT
-     - 51,179; 4.65%; 2.30%
-     - 50,304; 3.53%; 2.47%
+.. include:: integration_figures.inc
+   :start-after: .. begin grades table
+   :end-before: .. end grades table
 
-In both grades the port tables contain negative margins on host_rsp_data hold
-(-1.1 ps at SS in the 1.0 GHz grade; -12.1 ps at SS and -5.3 ps at FF in the
-1.1 GHz grade), because each margin takes the insertion delay bound that is
-worse for its check. Sign-off, which times each register at its own clock
-arrival, has +20.6 ps or more at SS and +4.1 ps or more at FF there. A chip
-timer that reads the views reads each register's own arcs; the tables are a
-bound for a quick check, not a slack.
+The port tables of either grade can show a negative margin, on a host input
+hold check for example, because each margin takes the insertion delay bound
+that is worse for its check. Sign-off times each register at its own clock
+arrival, and its worst slacks are those of section 4.2. A chip timer that
+reads the views reads each register's own arcs; the tables are a bound for a
+quick check, not a slack.
 
 11.3 Port timing of the 1.1 GHz grade
 -------------------------------------
 
 .. include:: port_timing_1100.inc
 
+
+12 Spare cells and ECOs
+=======================
+
+From release 1.4 the base layout of both grades holds spare cells, and the
+views handed off are those of ECO 1, a metal-only change made on them that
+adds bit 2 of STATUS, TAG_PARITY (*Guanaco-SB interface*, section 5.3). ECO 1
+adds, moves, removes and resizes no cell, so its layout keeps the cells, pins,
+outline and clock tree of its base. The figures of this section come from run
+|spare-run|.
+
+12.1 Placement
+--------------
+
+The spare cells stand in clusters of |spare-per-cluster| RVT cells: two scan
+flip-flops of the design's own scan type, two inverters, a buffer, two NAND2,
+two NOR2, an AND2, an OR2, an AO21, an OA21, an XOR2 and a tie-low cell. The
+clusters are placed after global placement on a square grid over the
+standard-cell rows, with further clusters among the cells of the register
+port (u_regs) and of the lookup (u_lookup), and wherever a row point would
+otherwise lie more than 15 um from a cluster. No cluster stands in a macro
+halo, in the request head block at the west pins, or between the host port
+registers and their pins. The spare cells are then fixed, and timing repair,
+hold repair and the timing ECO stage of the flow neither use nor move them.
+The placement of both grades is listed below.
+
+.. include:: spare_figures.inc
+   :start-after: .. begin spare placement table
+   :end-before: .. end spare placement table
+
+The tie-low cell of each cluster drives every input of the cluster's logic
+spares and the D input of both spare flops, so that no spare input floats.
+A spare flop is clocked from an ungated leaf of the clock of its area:
+cfg_clk by the register port, emu_clk by the emulator link and core_clk
+elsewhere. The clock tree balances it with the other registers of that clock
+at zero offset, so an ECO that uses it changes no clock net. The arrivals in
+the table are those of the final timing of the ECO layout. Each spare flop is
+stitched by its place into a scan chain of its own clock, so a flop that an
+ECO uses stays on its chain and the scan flush covers it (section 7).
+
+The hand-off folder of each grade contains the list of its spare cells
+(``spare_cells.tsv``), one line for each cell with its name, master, lower
+left corner in um, orientation and cluster, and for the flops the clock and
+the scan chain.
+
+12.2 Spare cells by type
+------------------------
+
+The spare cells of each grade are listed below by type: in the base, used by
+ECO 1 as its ECO record lists them, and left for later ECOs. The tie-low
+cells are left out, because an ECO does not use them.
+
+.. include:: spare_figures.inc
+   :start-after: .. begin spare kinds 1000 table
+   :end-before: .. end spare kinds 1000 table
+
+.. include:: spare_figures.inc
+   :start-after: .. begin spare kinds 1100 table
+   :end-before: .. end spare kinds 1100 table
+
+12.3 Making an ECO
+------------------
+
+A later ECO is made as ECO 1 was (``eco/eco1.tcl``): as a script on a copy of
+the routed base of each grade, which make rebuilds from the committed files.
+Changes to the RTL and the testbench are a patch under ``eco/`` that make
+applies to a copy of the sources, and the frozen RTL and scripts stay as they
+are. The script takes these steps on the base database.
+
+#. It finds the nets and registers that it taps by query, by their names.
+   Registers keep their RTL names. A combinational net can be tapped only if
+   the base synthesis kept it by name, so such nets are listed in
+   ``flow/kept_nets.txt`` before a base is built, and the base build stops if
+   one of them is missing.
+#. For each new gate it takes the nearest free spare of that kind, and for
+   each new flop the nearest free spare flop of the flop's clock. A logic
+   spare is free while its output drives nothing, and a spare flop while its
+   D input is tied low. Hold on a new short path is met with spare buffers or
+   inverter pairs, because no cell can be added.
+#. It rewires the pins, moving each from the tie net or its old net to its
+   new net, and writes every cell and net that it changed into the ECO
+   record.
+#. It destroys the wires only of the nets that lost a pin. Nets that only
+   gained a pin keep their wires, and the router adds the branch.
+#. It runs an incremental global route and then detailed routing, and writes
+   the ECO database, from which the flow's final report, the GDS and the
+   hand-off views follow.
+
+The ECO layout is then checked against its base. ``make eco-nets`` compares
+the wiring of every net with the base and fails if a net that the router
+changed is missing from the ECO record, or if the record differs from its
+committed copy (``eco/record_1000.tsv`` and ``eco/record_1100.tsv`` for
+ECO 1). ``make eco-equiv`` proves the ECO's routed netlist against the
+synthesis of the patched RTL, register by register, with the spare flops that
+the ECO uses named after the RTL registers that they stand for. The project's
+checks of the clock tree, the scan flush and the four-state reset run on the
+ECO layout as on the base.
+
+Each ECO is signed off with a configuration of its own that includes the
+grade's limits and holds a ``[frozen]`` table, whose start is the routed base
+of the grade. The table of ECO 1, the same in both grades, is listed below.
+
+.. include:: spare_figures.inc
+   :start-after: .. begin frozen table
+   :end-before: .. end frozen table
+
+13 Open items
+=============
+
+The items that stood open at run |run| are listed below. An item named by a
+key is a row of the pending list of sign-off (``signoff/pending``).
+
+.. include:: integration_figures.inc
+   :start-after: .. begin open table
+   :end-before: .. end open table

@@ -10,6 +10,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import port_timing  # noqa: E402
@@ -20,8 +21,11 @@ class Fault(Exception):
 
 
 GRADES = {"1000": "build", "1100": "build/grade_1100"}
+GRADE_NAMES = {"1000": "1.0 GHz", "1100": "1.1 GHz"}
 FUNCTIONAL_CLOCKS = ("core_clk", "emu_clk", "cfg_clk")
 SUPPLY_VOLTAGE = 0.63
+# Transition at the clock pins for reading the views, that of the port tables.
+VIEW_TRANSITION = 20.0
 
 # Interfaces of the port budgets: port pattern, mode and title.
 INTERFACES = [
@@ -214,6 +218,17 @@ def read_clock_wire(path, variant):
     return total, below
 
 
+def read_cell_mix(path, variant):
+    text = read_text(path, "cell mix")
+    check_layout(text, path, variant, "cell mix")
+    shares = {}
+    for label, pattern in (("hold buffers", r"^final\s+hold buffers \((\d+) cells\)\s+[\d.]+ um2, ([\d.]+) %.*(PASS|FAIL)$"),
+                           ("SLVT cells", r"^final\s+SLVT cells \((\d+) of \d+\)\s+([\d.]+) %.*(PASS|FAIL)$")):
+        found = match_line(text, pattern, path, f"cell mix {label}")
+        shares[label] = (float(found.group(2)), found.group(3))
+    return shares
+
+
 class Lef:
     def __init__(self, path):
         self.path = path
@@ -305,6 +320,7 @@ def grade_figures(name, settings, run):
     checks = settings["checks"]
     handoff = settings.get("handoff", os.path.join(folder, "handoff"))
     logs = os.path.join(flow, "logs", "asap7", "guanaco_sb", variant)
+    base_logs = os.path.join(flow, "logs", "asap7", "guanaco_sb", settings.get("base", variant))
     report = Report(settings["report"], variant)
     figures = {}
 
@@ -336,6 +352,7 @@ def grade_figures(name, settings, run):
         raise Fault(f"macro count: {flow_report} gives {macros!r}")
     figures["macros"] = f"{macros}, {number(report.figure('macro_area_um2'), 1)} um2"
     figures["cells"] = f"{report.figure('placed_cells'):,}, {number(report.figure('cell_area_um2'), 1)} um2"
+    figures["cell_count"] = report.figure("placed_cells")
     figures["synth_cells"] = f"{report.figure('synth_cells'):,}"
     figures["registers"] = f"{report.figure('registers'):,}"
     edges = lef.edges()
@@ -361,6 +378,8 @@ def grade_figures(name, settings, run):
             status, found = report.parse("clocks", f"port_skew/func/{corner}/{clock}",
                                          r"^([\d.e-]+) ns \(at most [\d.e-]+\), .*; (\d+) of (\d+) port registers over$")
             spreads.append((float(found.group(1)) * 1000, clock, corner, status))
+            if (clock, corner) == ("core_clk", "SS"):
+                figures["core_spread"] = spreads[-1][0]
     worst = max(spreads)
     figures["port_spread"] = f"{number(worst[0], 1)} ps ({worst[1]}, {worst[2]})"
     _, found = report.parse("clocks", "port_skew/shift/SS/scan_clk", r"^([\d.e-]+) ns \(at most [\d.e-]+\),")
@@ -375,6 +394,9 @@ def grade_figures(name, settings, run):
     # port budgets
     sdc = {mode: ResolvedSdc(os.path.join(handoff, f"guanaco_sb_{mode}.sdc")) for mode in ("func", "shift")}
     figures["budgets"] = {title: sdc[mode].budget(title, pattern) for title, pattern, mode in INTERFACES}
+    if "core_clk" not in sdc["func"].periods:
+        raise Fault(f"core_clk period: missing from {sdc['func'].path}")
+    figures["sdc_core_period"] = sdc["func"].periods["core_clk"]
     loads = sdc["func"].loads
     if len(loads) != 1:
         raise Fault(f"output load: {len(loads)} different set_load values in {sdc['func'].path}")
@@ -406,6 +428,7 @@ def grade_figures(name, settings, run):
     figures["pin_cap_high"] = f"{outputs[-1][0]:.1f} fF at {outputs[-1][1]}"
     figures["outputs_over_load"] = f"{sum(1 for value, _ in outputs if value > load)} of the {len(outputs)} outputs"
     figures["load"] = f"{load:g} fF"
+    figures["view_insertion"] = port_timing.insertion(library, "core_clk", VIEW_TRANSITION)
 
     # power
     _, found = report.parse("power", "total", r"^[\d.]+ mW on the run (\S+), mode (\S+), corner (\S+)$")
@@ -460,14 +483,19 @@ def grade_figures(name, settings, run):
         raise Fault(f"static drop supplies: the ir notes of {report.path} do not name both rails' pin shapes")
     figures["drop_shapes"] = {rail: f"{count} shapes on {layer}" for rail, count, layer in shapes}
 
+    # cell mix
+    figures["cell_mix"] = read_cell_mix(os.path.join(checks, "cell_mix_final.log"), variant)
+
     # clock wire
     figures["clock_wire"] = read_clock_wire(os.path.join(checks, "clock_wire.log"), variant)
 
     # scan
     scan = read_scan(os.path.join(checks, "scan.log"))
-    stitch = read_stitch(logs, variant)
+    # A metal-only ECO keeps the chains of its base, whose flow logs
+    # report the stitch.
+    stitch = read_stitch(base_logs, settings.get("base", variant))
     if set(stitch["domains"]) != set(scan["chains"]):
-        raise Fault(f"scan chains: the stitch of {logs} and {checks}/scan.log list different chains")
+        raise Fault(f"scan chains: the stitch of {base_logs} and {checks}/scan.log list different chains")
     scan["domains"] = stitch["domains"]
     scan["buffers"] = stitch["buffers"]
     scan["levels"] = stitch["levels"]
@@ -510,6 +538,280 @@ SLACKS = [
 ]
 
 
+# ---------------------------------------------------------------- spare cells
+SPARE_COLUMNS = ["name", "master", "x_um", "y_um", "orient", "cluster", "clock", "chain"]
+SPARE_KINDS = {"SDFH": "scan flip-flop", "INV": "inverter", "BUF": "buffer", "NAND2": "NAND2", "NOR2": "NOR2",
+               "AND2": "AND2", "OR2": "OR2", "AO21": "AO21", "OA21": "OA21", "XOR2": "XOR2", "TIELO": "tie-low"}
+
+
+def spare_kind(master):
+    found = re.match(r"([A-Z]+\d*)x", master)
+    if not found or found.group(1) not in SPARE_KINDS:
+        raise Fault(f"spare cell kind: no kind for master {master}")
+    return found.group(1)
+
+
+def read_spares(path):
+    text = read_text(path, "spare cell list")
+    rows = [line.split("\t") for line in text.splitlines() if line and not line.startswith("#")]
+    if not rows or rows[0] != SPARE_COLUMNS:
+        raise Fault(f"spare cell list: {path} lacks the column line")
+    cells = {}
+    for row in rows[1:]:
+        if len(row) != len(SPARE_COLUMNS):
+            raise Fault(f"spare cell list: cannot read the line {chr(9).join(row)!r} of {path}")
+        cells[row[0]] = dict(zip(SPARE_COLUMNS, row))
+    if not cells:
+        raise Fault(f"spare cell list: {path} holds no cell")
+    return cells
+
+
+def read_record(path):
+    text = read_text(path, "ECO record")
+    record = {"cells": [], "registers": {}, "nets": {}}
+    for line in text.splitlines():
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if fields[0] == "cell" and len(fields) == 6:
+            record["cells"].append((fields[1], fields[2], fields[5]))
+        elif fields[0] == "register" and len(fields) == 3:
+            record["registers"][fields[1]] = fields[2]
+        elif fields[0] == "net" and len(fields) == 4 and fields[2] in ("new", "gained", "stripped"):
+            record["nets"][fields[1]] = fields[2]
+        else:
+            raise Fault(f"ECO record: cannot read the line {line!r} of {path}")
+    if not record["cells"] or not record["nets"]:
+        raise Fault(f"ECO record: {path} lists no cell or no net")
+    names = [name for name, _, _ in record["cells"]]
+    if len(set(names)) != len(names):
+        raise Fault(f"ECO record: {path} uses a spare cell twice")
+    return record
+
+
+def search_logs(folder, pattern, item, many=False):
+    paths = sorted(glob.glob(os.path.join(folder, "*.log")))
+    if not paths:
+        raise Fault(f"{item}: no flow log in {folder}")
+    found = []
+    for path in paths:
+        found += [(path, match) for match in re.finditer(pattern, read_text(path, item), re.M)]
+    if not found or (not many and len(found) != 1):
+        raise Fault(f"{item}: {len(found)} lines of the logs in {folder} match {pattern!r}, expected "
+                    f"{'some' if many else 'one'}")
+    return [match for _, match in found] if many else found[0][1]
+
+
+def spare_figures(name, settings, run):
+    variant = settings["variant"]
+    base = settings["base"]
+    folder = settings.get("dir", os.path.join(run["build"], os.path.relpath(GRADES[name], "build")))
+    flow = settings.get("flow", os.path.join(folder, "flow"))
+    results = os.path.join(flow, "results", "asap7", "guanaco_sb")
+    logs = os.path.join(flow, "logs", "asap7", "guanaco_sb")
+    figures = {}
+
+    # frozen table of the ECO's sign-off configuration
+    config_path = settings["config"]
+    try:
+        with open(config_path, "rb") as handle:
+            config = tomllib.load(handle)
+    except OSError as error:
+        raise Fault(f"ECO sign-off configuration: cannot read {config_path} ({error.strerror or error})")
+    except tomllib.TOMLDecodeError as error:
+        raise Fault(f"ECO sign-off configuration: {config_path} is not TOML ({error})")
+    frozen = config.get("frozen")
+    if not frozen or not frozen.get("start") or not frozen.get("keep"):
+        raise Fault(f"frozen table: missing or without start and keep in {config_path}")
+    if f"/{base}/" not in frozen["start"] or f"/{variant}/" not in config.get("files", {}).get("def", ""):
+        raise Fault(f"frozen table: {config_path} starts from {frozen['start']} and signs off "
+                    f"{config.get('files', {}).get('def')}, not flow variants {base} and {variant}")
+    goals = {goal.get("figure"): goal.get("max") for goal in config.get("goal", [])}
+
+    # spare list of the base and of the ECO
+    spares = read_spares(os.path.join(results, base, "6_final_spare_cells.tsv"))
+    eco_spares = read_spares(os.path.join(results, variant, "6_final_spare_cells.tsv"))
+    for cell in set(spares) | set(eco_spares):
+        first, second = spares.get(cell), eco_spares.get(cell)
+        if first is None or second is None or \
+                [first[key] for key in SPARE_COLUMNS[:6]] != [second[key] for key in SPARE_COLUMNS[:6]]:
+            raise Fault(f"spare cell {cell}: master or place differs between flow variants {base} and {variant}")
+
+    # placement log of the base
+    base_logs = os.path.join(logs, base)
+    grid = search_logs(base_logs, r"^spare cells: (\d+) clusters on a grid of (\d+) x (\d+) points at ([\d.]+) um$",
+                       "spare cluster grid")
+    added = search_logs(base_logs, r"^spare cells: (\d+) clusters added among the (\d+) cells of (\S+)$",
+                        "spare clusters of units", many=True)
+    reach = search_logs(base_logs, r"^spare cells: (\d+) clusters added for reach, farthest row point ([\d.]+) um "
+                        r"from a cluster, (\d+) um2 of free rows$", "spare clusters for reach")
+    summary = search_logs(base_logs, r"^spare cells: (\d+) clusters of (\d+) cells, (\d+) cells, ([\d.]+) um2 "
+                          r"\((.*)\)$", "spare cell summary")
+    clusters = {cell["cluster"] for cell in spares.values()}
+    if int(summary.group(1)) != len(clusters) or int(summary.group(3)) != len(spares):
+        raise Fault(f"spare cell summary: the log gives {summary.group(1)} clusters and {summary.group(3)} cells, "
+                    f"the list {len(clusters)} and {len(spares)}")
+    if int(grid.group(1)) + sum(int(match.group(1)) for match in added) + int(reach.group(1)) != len(clusters):
+        raise Fault(f"spare clusters: grid, unit and reach clusters do not add up to {len(clusters)}")
+    figures["grid"] = (grid.group(2), grid.group(3), float(grid.group(4)), int(grid.group(1)))
+    figures["added"] = [(int(match.group(1)), match.group(3).rstrip(".*")) for match in added]
+    figures["reach"] = (int(reach.group(1)), float(reach.group(2)))
+    figures["clusters"] = len(clusters)
+    figures["cells"] = len(spares)
+    figures["per_cluster"] = int(summary.group(2))
+    figures["area"] = float(summary.group(4))
+
+    # ties
+    ties = {}
+    for cell in spares.values():
+        if spare_kind(cell["master"]) == "TIELO":
+            ties[cell["cluster"]] = ties.get(cell["cluster"], 0) + 1
+    if set(ties) != clusters or set(ties.values()) != {1}:
+        raise Fault(f"spare tie cells: not exactly one tie-low cell in every cluster of grade {name}")
+
+    # flops, their clocks and chains
+    stitch = read_stitch(base_logs, base)
+    by_clock = {}
+    for cell in spares.values():
+        if spare_kind(cell["master"]) != "SDFH":
+            continue
+        try:
+            chain = int(cell["chain"])
+        except ValueError:
+            raise Fault(f"spare flop {cell['name']}: on no scan chain")
+        if cell["clock"] not in FUNCTIONAL_CLOCKS or stitch["domains"].get(chain) != cell["clock"]:
+            raise Fault(f"spare flop {cell['name']}: clock {cell['clock']} on chain {chain} of "
+                        f"{stitch['domains'].get(chain)}")
+        by_clock.setdefault(cell["clock"], set()).add(chain)
+    figures["flop_chains"] = by_clock
+    stated = dict((clock, int(count)) for clock, count in re.findall(r"(\w+_clk) (\d+)", summary.group(5)))
+    counted = {clock: sum(1 for cell in spares.values() if cell["clock"] == clock) for clock in FUNCTIONAL_CLOCKS}
+    for clock in FUNCTIONAL_CLOCKS:
+        if stated.get(clock, 0) * 2 != counted[clock]:
+            raise Fault(f"spare clusters of {clock}: the log gives {stated.get(clock, 0)} clusters, the list "
+                        f"{counted[clock]} flops")
+    figures["cluster_clocks"] = stated
+
+    # balance of the spare flops on the ECO layout
+    balance = search_logs(os.path.join(logs, variant), r"^spare cells: (slow|fast) (\S+) (\d+) spare flops at "
+                          r"([\d.]+) to ([\d.]+) ps, (\d+) registers at ([\d.]+) to ([\d.]+) ps, (\w+)$",
+                          "spare flop arrivals", many=True)
+    if len(balance) != 2 * len(FUNCTIONAL_CLOCKS):
+        raise Fault(f"spare flop arrivals: {len(balance)} lines in the logs of {variant}, expected "
+                    f"{2 * len(FUNCTIONAL_CLOCKS)}")
+    figures["balance"] = {(match.group(1), match.group(2)): (match.group(9), float(match.group(4)),
+                                                             float(match.group(5)), float(match.group(7)),
+                                                             float(match.group(8))) for match in balance}
+    kept = search_logs(os.path.join(logs, variant), r"^spare cells: (\d+) kept their masters and places$",
+                       "spare cells kept by the ECO")
+    if int(kept.group(1)) != len(spares):
+        raise Fault(f"spare cells kept by the ECO: {kept.group(1)} of {len(spares)}")
+
+    # ECO record
+    record = read_record(os.path.join(results, variant, f"{settings.get('eco', 'eco1')}_record.tsv"))
+    used = {}
+    for cell, master, _ in record["cells"]:
+        if cell not in spares or spares[cell]["master"] != master:
+            raise Fault(f"ECO record: {cell} ({master}) is not a spare cell of the base")
+        used[cell] = master
+    for cell in record["registers"]:
+        if cell not in used:
+            raise Fault(f"ECO record: register {cell} is not among the cells that it uses")
+    figures["record"] = record
+
+    # spare cells by kind
+    table = {}
+    for cell in spares.values():
+        kind = spare_kind(cell["master"])
+        if kind == "TIELO":
+            continue
+        key = (cell["master"], cell["clock"] if kind == "SDFH" else "")
+        base_count, used_count = table.get(key, (0, 0))
+        table[key] = (base_count + 1, used_count + (cell["name"] in used))
+    figures["kinds"] = table
+
+    if goals.get("nets_rerouted") != len(record["nets"]):
+        raise Fault(f"goal nets_rerouted: {config_path} allows {goals.get('nets_rerouted')}, "
+                    f"the ECO record lists {len(record['nets'])} nets")
+    figures["frozen"] = (frozen["keep"], goals)
+    return figures
+
+
+def write_spare_inc(grades, run):
+    names = sorted(grades)
+    heads = [f"{GRADE_NAMES[name]}, run {run['name']}" for name in names]
+    per_grade = [60 // len(names)] * len(names)
+    out = [f".. Generated by scripts/integration_figures.py from run {run['name']} (commit {run['commit']}). "
+           "Do not edit: run make integration-figures.", ""]
+    out.append(f".. |spare-run| replace:: {run['name']}")
+    out.append(f".. |spare-per-cluster| replace:: "
+               f"{common(grades, 'cells in a cluster', lambda figures: figures['per_cluster'])}")
+    out.extend(["", ".. tables follow", ""])
+
+    def section(key, header, widths, rows):
+        out.extend([f".. begin {key} table", "", list_table(header, widths, rows), "", f".. end {key} table", ""])
+
+    def row(label, values):
+        return [label] + [values(grades[name]) for name in names]
+
+    def chains(figures):
+        return "; ".join(f"{clock} on chain{'s' if len(found) > 1 else ''} "
+                         f"{', '.join(str(chain) for chain in sorted(found))}"
+                         for clock, found in sorted(figures["flop_chains"].items(),
+                                                    key=lambda item: FUNCTIONAL_CLOCKS.index(item[0])))
+
+    def balance(figures, corner):
+        texts = []
+        for clock in FUNCTIONAL_CLOCKS:
+            state, low, high, register_low, register_high = figures["balance"][(corner, clock)]
+            texts.append(f"{clock} {low:.1f} to {high:.1f} ps against {register_low:.1f} to {register_high:.1f} ps"
+                         + ("" if state == "inside" else f", {state}"))
+        return ", ".join(texts)
+
+    def record_nets(figures):
+        kinds = list(figures["record"]["nets"].values())
+        return (f"{len(kinds)}: {kinds.count('new')} new, {kinds.count('gained')} that gained a pin, "
+                f"{kinds.count('stripped')} that lost a pin")
+
+    section("spare placement", ["Item"] + heads, [40] + per_grade, [
+        row("grid points with a cluster", lambda figures:
+            f"{figures['grid'][3]} of {figures['grid'][0]} x {figures['grid'][1]} at {figures['grid'][2]:g} um pitch"),
+        row("clusters added among the cells of a unit", lambda figures:
+            ", ".join(f"{count} in {unit}" for count, unit in figures["added"])),
+        row("clusters added for reach; farthest row point from a cluster", lambda figures:
+            f"{figures['reach'][0]}; {figures['reach'][1]:.2f} um"),
+        row("clusters, spare cells, area", lambda figures:
+            f"{figures['clusters']}, {figures['cells']:,}, {figures['area']:.1f} um2"),
+        row("clusters by the clock of their flops", lambda figures:
+            ", ".join(f"{clock} {figures['cluster_clocks'].get(clock, 0)}" for clock in FUNCTIONAL_CLOCKS)),
+        row("scan chains of the spare flops", chains),
+        row("spare flop arrivals, SS (the clock's registers)", lambda figures: balance(figures, "slow")),
+        row("spare flop arrivals, FF (the clock's registers)", lambda figures: balance(figures, "fast")),
+        row("nets changed by ECO 1 (ECO record)", record_nets),
+    ])
+
+    for name in names:
+        kinds = grades[name]["kinds"]
+        rows = []
+        for (master, clock), (count, used) in sorted(kinds.items(), key=lambda item: (
+                list(SPARE_KINDS).index(spare_kind(item[0][0])), FUNCTIONAL_CLOCKS.index(item[0][1])
+                if item[0][1] in FUNCTIONAL_CLOCKS else 0)):
+            rows.append([f"{SPARE_KINDS[spare_kind(master)]} ({master})", clock, f"{count:,}", f"{used:,}",
+                         f"{count - used:,}"])
+        total = [sum(value[index] for value in kinds.values()) for index in (0, 1)]
+        rows.append(["total, tie cells left out", "", f"{total[0]:,}", f"{total[1]:,}", f"{total[0] - total[1]:,}"])
+        section(f"spare kinds {name}", [f"Spare cell, {GRADE_NAMES[name]}, run {run['name']}", "Clock",
+                                        "In the base", "Used by ECO 1", "Left after ECO 1"],
+                [40, 15, 15, 15, 15], rows)
+
+    keep = common(grades, "frozen table", lambda figures: tuple(figures["frozen"][0]))
+    goals = common(grades, "goals of the ECO", lambda figures: tuple(sorted(figures["frozen"][1].items())))
+    section("frozen", ["Entry", "Value"], [30, 70],
+            [["kept from the routed base", ", ".join(f"``{item}``" for item in keep)]] +
+            [[f"goal ``{figure}``", f"at most {limit}"] for figure, limit in goals])
+    return "\n".join(out).rstrip() + "\n"
+
+
 # ---------------------------------------------------------------- output
 def result(status):
     return "met" if status in ("PASS", "pass") else "not met"
@@ -519,7 +821,37 @@ def checked(value, status):
     return f"{number(value, 1)} ps" + ("" if status == "PASS" else ", fails its limit")
 
 
-def write_inc(grades, run):
+def escape(text):
+    text = text.replace("\\", "\\\\")
+    text = re.sub(r"([*`|])", r"\\\1", text)
+    return re.sub(r"(?<=\w)_(?=\W|$)", r"\\_", text)
+
+
+def common(grades, item, values):
+    found = {values(figures) for figures in grades.values()}
+    if len(found) != 1:
+        raise Fault(f"{item}: the grades differ ({', '.join(sorted(map(str, found)))})")
+    return found.pop()
+
+
+def read_pending(path):
+    items = []
+    for line_number, line in enumerate(read_text(path, "pending list").splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        if line[0].isspace():
+            if not items:
+                raise Fault(f"pending list: line {line_number} of {path} continues no row")
+            items[-1][1] += " " + line.strip()
+            continue
+        key, _, text = line.partition(" ")
+        if not text.strip():
+            raise Fault(f"pending list: row {key} of {path} gives no reason")
+        items.append([key, text.strip()])
+    return items
+
+
+def write_inc(grades, run, open_items):
     names = sorted(grades)
     heads = [f"{grades[name]['grade']}, run {run['name']}" for name in names]
     out = [f".. Generated by scripts/integration_figures.py from run {run['name']} (commit {run['commit']}). "
@@ -537,6 +869,18 @@ def write_inc(grades, run):
         if len(values) != 1:
             raise Fault(f"supply strap {key}: the grades differ ({', '.join(f'{value:g}' for value in values)} um)")
         out.append(f".. |strap-{key.replace('_', '-')}| replace:: {values.pop():g} um")
+    out.append(f".. |die-size| replace:: {common(grades, 'die size', lambda figures: figures['die'].split(',')[0])}")
+    out.append(f".. |signal-pins| replace:: {common(grades, 'signal pins', lambda figures: figures['pin_total'])}")
+    straps = common(grades, "supply straps", lambda figures: (
+        len(figures["straps"]["VDD"]["centres"]), len(figures["straps"]["VSS"]["centres"]),
+        figures["straps"]["VDD"]["layer"]))
+    if straps[0] != straps[1]:
+        raise Fault(f"supply straps: {straps[0]} VDD and {straps[1]} VSS straps")
+    out.append(f".. |supply-straps| replace:: {straps[0]} {straps[2]}")
+    define("core-period", lambda figures: f"{number(figures['sdc_core_period'], 0)} ps")
+    define("host-cycle", lambda figures:
+           f"{number(figures['period_ns'] * 1000 - figures['budgets']['host interface'][1], 0)} ps")
+    define("host-left", lambda figures: f"{number(figures['budgets']['host interface'][2], 0)} ps")
     define("clock-wire", lambda figures: f"{figures['clock_wire'][0] / 1000:.1f} mm")
     define("clock-wire-low", lambda figures: f"{figures['clock_wire'][1] / 1000:.1f} mm")
     out.append("")
@@ -723,7 +1067,39 @@ def write_inc(grades, run):
         row("crossings without an entry in the configuration", lambda figures: f"{figures['unlisted']}"),
         row("testbench runs on the RTL that passed", lambda figures: f"{figures['bench'][0]} of {figures['bench'][1]}"),
     ]))
+    # speed grades
+    def path_slack(figures, check, ends):
+        slack, start, end, status = figures["slacks"][(check, "func", "SS" if "setup" in check else "FF")]
+        where = f", {start} to {end}" if ends == 2 else f" at {end}"
+        return f"{signed(slack)} ps{where}" + ("" if status == "pass" else ", not met")
+
+    section("grades", ([f"Figure, run {run['name']}"] + [grades[name]["grade"] for name in names],
+                       [40] + per_grade, [
+        row("setup, func SS (sign-off), worst path", lambda figures: path_slack(figures, "setup", 2)),
+        row("output setup, func SS (sign-off), worst output", lambda figures: path_slack(figures, "output_setup", 1)),
+        row("hold, func FF (sign-off), worst path", lambda figures: path_slack(figures, "hold", 2)),
+        row("output hold, func FF (sign-off), worst output", lambda figures: path_slack(figures, "output_hold", 1)),
+        row("core_clk insertion delay in the views, SS (min to max)",
+            lambda figures: f"{number(figures['view_insertion'][0], 1)} to {number(figures['view_insertion'][1], 1)} ps"),
+        row("core_clk insertion delay and skew outside the schedule, SS (clock check)",
+            lambda figures: f"{number(figures['tree_insertion'][0], 1)} ps, {number(figures['skew_ss'][0], 1)} ps"),
+        row("core_clk port registers from their mean arrival, SS (sign-off)",
+            lambda figures: f"at most {number(figures['core_spread'], 1)} ps"),
+        row("power on the workload run, SS (estimate: macro power)",
+            lambda figures: f"{figures['power'][0]:.2f} mW, {figures['power'][1]:.2f} mW of it in the macros"),
+        row("static drop VDD / VSS, SS",
+            lambda figures: f"{figures['drops']['VDD'][0]:.2f}% / {figures['drops']['VSS'][0]:.2f}%"),
+        row("standard cells, routed; hold buffers; SLVT (cell mix check)",
+            lambda figures: f"{figures['cell_count']:,}; {figures['cell_mix']['hold buffers'][0]:.2f}%; "
+                            f"{figures['cell_mix']['SLVT cells'][0]:.2f}%"),
+    ]))
+
+    # open items
+    section("open", (["Item", "State"], [26, 74], open_items))
     return "\n".join(out).rstrip() + "\n"
+
+
+GRADE_KEYS = ("variant", "base", "report", "checks", "config", "dir", "flow", "handoff")
 
 
 def parse_grade(words):
@@ -732,12 +1108,9 @@ def parse_grade(words):
     settings = {}
     for word in words[1:]:
         key, separator, value = word.partition("=")
-        if not separator or key not in ("variant", "report", "checks", "dir", "flow", "handoff") or not value:
+        if not separator or key not in GRADE_KEYS or not value:
             raise Fault(f"--grade {words[0]}: cannot read {word!r}")
         settings[key] = value
-    for key in ("variant", "report", "checks"):
-        if key not in settings:
-            raise Fault(f"--grade {words[0]}: no {key}=")
     return words[0], settings
 
 
@@ -748,10 +1121,17 @@ def main():
     parser.add_argument("--commit", required=True, help="commit that the run built")
     parser.add_argument("--grade", nargs="+", action="append", required=True,
                         metavar="GRADE KEY=VALUE",
-                        help="grade (1000 or 1100) with variant=, report= and checks=, and optionally dir=, "
-                             "flow= and handoff=")
-    parser.add_argument("--output", required=True, help="file to write, only when every figure was found")
+                        help="grade (1000 or 1100) with variant=, and for --output report= and checks=, for "
+                             "--spare-output base= and config=; optionally dir=, flow= and handoff=")
+    parser.add_argument("--output", help="figures of sections 1 to 11 and the open items, written only when "
+                                         "every figure was found")
+    parser.add_argument("--spare-output", help="figures of the spare cells and ECOs, written likewise")
+    parser.add_argument("--pending", default="signoff/pending", help="pending list of sign-off")
+    parser.add_argument("--open", nargs=2, action="append", default=[], metavar=("ITEM", "TEXT"),
+                        help="open item that is not on the pending list")
     options = parser.parse_args()
+    if not options.output and not options.spare_output:
+        raise Fault("give --output, --spare-output or both")
 
     run = {"name": options.run, "commit": options.commit, "build": options.build}
     grades = {}
@@ -759,24 +1139,45 @@ def main():
         name, settings = parse_grade(words)
         if name in grades:
             raise Fault(f"grade {name} is given twice")
+        required = ["variant"] + (["report", "checks"] if options.output else []) + \
+                   (["base", "config"] if options.spare_output else [])
+        for key in required:
+            if key not in settings:
+                raise Fault(f"--grade {name}: no {key}=")
         grades[name] = settings
     if set(grades) != set(GRADES):
         raise Fault(f"grades {', '.join(sorted(GRADES))} are needed, got {', '.join(sorted(grades))}")
 
-    figures = {}
-    for name, settings in sorted(grades.items()):
-        try:
-            figures[name] = grade_figures(name, settings, run)
-        except port_timing.Fault as error:
-            raise Fault(f"grade {name}: Liberty view: {error}")
-        except Fault as error:
-            raise Fault(f"grade {name}: {error}")
-    text = write_inc(figures, run)
-    temporary = options.output + ".part"
-    with open(temporary, "w") as handle:
-        handle.write(text)
-    os.replace(temporary, options.output)
-    print(f"integration_figures: wrote {options.output} from run {options.run}")
+    texts = {}
+    for output, collect, write in ((options.output, grade_figures, None),
+                                   (options.spare_output, spare_figures, write_spare_inc)):
+        if not output:
+            continue
+        figures = {}
+        for name, settings in sorted(grades.items()):
+            try:
+                figures[name] = collect(name, settings, run)
+            except port_timing.Fault as error:
+                raise Fault(f"grade {name}: Liberty view: {error}")
+            except Fault as error:
+                raise Fault(f"grade {name}: {error}")
+        if write is None:
+            # Pending rows are plain text; --open items are written as reStructuredText.
+            open_items = [[escape(key), escape(text)] for key, text in read_pending(options.pending)]
+            open_items += [list(item) for item in options.open]
+            if not open_items:
+                raise Fault("open items: the pending list is empty and no --open item is given")
+            texts[output] = write_inc(figures, run, open_items)
+        else:
+            texts[output] = write(figures, run)
+
+    # Nothing is written unless every output is complete.
+    for output, text in texts.items():
+        temporary = output + ".part"
+        with open(temporary, "w") as handle:
+            handle.write(text)
+        os.replace(temporary, output)
+        print(f"integration_figures: wrote {output} from run {options.run}")
 
 
 if __name__ == "__main__":
