@@ -406,7 +406,8 @@ def grade_figures(name, settings, run):
     slacks = {}
     for check, mode, corner in SLACKS:
         status, found = report.parse("slack", f"{check}/{mode}/{corner}",
-                                     r"^(-?[\d.e-]+) ns \(at least [-\d.e]+\), (\S+) to (\S+)$")
+                                     r"^(-?[\d.e-]+) ns \(at least [-\d.e]+\), (\S+) to (\S+?)"
+                                     r"(?:; \d+ of \d+ endpoints miss, by [\d.e-]+ ns in all)?$")
         slacks[(check, mode, corner)] = (float(found.group(1)) * 1000, strip_pin(found.group(2)),
                                          strip_pin(found.group(3)), status)
     figures["slacks"] = slacks
