@@ -44,6 +44,7 @@ eco-layout-steps:
 	cp $(RESULTS_DIR)/6_0_base.sdc $(RESULTS_DIR)/6_1_fill.sdc
 	cp $(RESULTS_DIR)/6_0_base.sdc $(RESULTS_DIR)/6_final.sdc
 	$(ORFS) do-6_report do-gds
+	python3 scripts/eco_nets.py $(dir $(ECO_BASE_DB))6_final.def $(RESULTS_DIR)/6_final.def $(ECO_RECORD_FILE) --append-moved
 
 # ---------------------------------------------------------------- views
 .PHONY: eco-handoff
