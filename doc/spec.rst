@@ -2224,16 +2224,31 @@ differ between the grades.
      - OR2
      - read_value[2] OR the flag read; the loads of read_value[2] move to
        its output
+   * - repeaters
+     - 8 BUF
+     - about every 40 um on the flag's wire to the first synchronizer stage
+       and on the STATUS select's wire to the read mux (5 and 3 in the
+       1.0 GHz grade, 4 and 4 in the 1.1 GHz grade)
 
-The spare flops are clocked from ungated leaves of their domains in the base,
-so the ECO changes no clock net. Nets that lose a pin (the clusters' tie nets,
-read_value[2]) lose their wires and are routed again; nets that only gain a
-pin keep their wires, and the router adds the branch. ``make eco-nets``
-compares the wiring of every net of the ECO layout with the base and fails
-if a rerouted net is missing from the ECO record, so that the router moving
-a neighbour to make way is seen. The changed nets of each grade are listed in
-the ECO record (``eco1_record.tsv`` of the ECO flow variant, copied to
-``eco/record_1000.tsv`` and ``eco/record_1100.tsv``).
+In each grade the ECO takes 24 spare cells: 3 scan flops, 2 inverters,
+6 NOR2, 3 NAND2, 2 OR2 and 8 buffers. The spare flops are clocked from
+ungated leaves of their domains in the base, so the ECO changes no clock net.
+A single spare cell drove the flag's wire across the block (about 230 um in
+the 1.0 GHz grade) with a slew of 0.53 ns at the synchronizer's D, over the
+0.32 ns limit, so both wires that cross the block get spare buffers on their
+way.
+
+Nets that lose a pin (the clusters' tie nets, read_value[2]) lose their wires
+and are routed again; nets that only gain a pin keep their wires, and the
+router adds the branch. The router may still move a neighbour's wires to make
+way. After the ECO's final report the wiring of every net is compared with
+the base (``scripts/eco_nets.py``), and the nets that the router moved are
+added to the ECO record as moved: 9 in the 1.0 GHz grade and 1 in the
+1.1 GHz grade, beside the 47 nets that the ECO changed. The record of each
+grade (``eco1_record.tsv`` of the ECO flow variant) must equal its committed
+copy, ``eco/record_1000.tsv`` or ``eco/record_1100.tsv``, whose flag flop and
+net count the ECO's sign-off configuration names; ``make eco-nets`` fails
+otherwise, and also on a record without the tie nets.
 
 Timing. The flag's path into the first synchronizer stage is bounded by the
 set_max_delay of one core period between core_clk and cfg_clk, which the
