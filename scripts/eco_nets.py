@@ -41,8 +41,6 @@ def main():
     parser.add_argument("base_def")
     parser.add_argument("eco_def")
     parser.add_argument("record")
-    parser.add_argument("--append-moved", action="store_true",
-                        help="add the rerouted nets that the record lacks to it, as moved by the router")
     args = parser.parse_args()
 
     listed = set()
@@ -61,14 +59,6 @@ def main():
     removed = set(base) - set(eco)
     unlisted = sorted(rerouted - listed)
     unchanged = sorted(listed - rerouted)
-
-    if args.append_moved:
-        with open(args.record, "a") as record:
-            for name in unlisted:
-                record.write(f"net\t{name}\tmoved\t-\n")
-        print(f"eco_nets: {len(unlisted)} nets moved by the router added to {args.record}")
-        listed.update(unlisted)
-        unlisted = []
 
     print(f"eco_nets: {len(rerouted)} nets rerouted or new, {len(listed)} listed, {len(removed)} removed")
     failed = 0
