@@ -21,9 +21,11 @@ eco-synth: $(ECO_SRC_STAMP)
 	  SYNTH_DIR=$(abspath $(ECO_DIR))/synth RTL_FILES="$(ECO_RTL)"
 
 # ---------------------------------------------------------------- layout
-# The ECO script reads a copy of the routed base and writes 6_1_fill.odb of
-# the ECO variant; the flow's final report and GDS steps follow as for
-# the base.
+# The ECO script reads a copy of the routed base, rewires the spare cells
+# and writes the patched DEF. A second session routes the changed nets
+# alone, with every other net held as a special net, and their wiring is
+# spliced into the patched DEF, from which 6_1_fill.odb of the ECO variant
+# is read. The flow's final report and GDS steps follow as for the base.
 .PHONY: eco-layout eco-layout-steps
 eco-layout:
 	test -f $(RESULTS_DIR)/6_final.odb || { echo "no routed base in $(RESULTS_DIR)"; false; }
@@ -39,12 +41,20 @@ eco-layout:
 
 eco-layout-steps:
 	$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=$(ECO_NAME) \
-	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_RECORD=$(ECO_RECORD_FILE)
+	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_RECORD=$(ECO_RECORD_FILE) ECO_PATCHED_DEF=$(RESULTS_DIR)/6_0_patched.def
+	test -f $(RESULTS_DIR)/6_0_patched.def
+	$(ORFS) run RUN_SCRIPT=$(abspath eco/route_changed.tcl) RUN_LOG_NAME_STEM=$(ECO_NAME)_route \
+	  ECO_RECORD=$(ECO_RECORD_FILE) ECO_PATCHED_DEF=$(RESULTS_DIR)/6_0_patched.def \
+	  ECO_ROUTED_DEF=$(RESULTS_DIR)/6_0_routed.def
+	test -f $(RESULTS_DIR)/6_0_routed.def
+	python3 eco/splice_nets.py $(RESULTS_DIR)/6_0_patched.def $(RESULTS_DIR)/6_0_routed.def \
+	  $(ECO_RECORD_FILE) $(RESULTS_DIR)/6_0_spliced.def
+	$(ORFS) run RUN_SCRIPT=$(abspath eco/load_spliced.tcl) RUN_LOG_NAME_STEM=$(ECO_NAME)_splice \
+	  ECO_SPLICED_DEF=$(RESULTS_DIR)/6_0_spliced.def
 	test -f $(RESULTS_DIR)/6_1_fill.odb
 	cp $(RESULTS_DIR)/6_0_base.sdc $(RESULTS_DIR)/6_1_fill.sdc
 	cp $(RESULTS_DIR)/6_0_base.sdc $(RESULTS_DIR)/6_final.sdc
 	$(ORFS) do-6_report do-gds
-	python3 scripts/eco_nets.py $(dir $(ECO_BASE_DB))6_final.def $(RESULTS_DIR)/6_final.def $(ECO_RECORD_FILE) --append-moved
 
 # ---------------------------------------------------------------- views
 .PHONY: eco-handoff
