@@ -2238,17 +2238,34 @@ the 1.0 GHz grade) with a slew of 0.53 ns at the synchronizer's D, over the
 0.32 ns limit, so both wires that cross the block get spare buffers on their
 way.
 
-Nets that lose a pin (the clusters' tie nets, read_value[2]) lose their wires
-and are routed again; nets that only gain a pin keep their wires, and the
-router adds the branch. The router may still move a neighbour's wires to make
-way. After the ECO's final report the wiring of every net is compared with
-the base (``scripts/eco_nets.py``), and the nets that the router moved are
-added to the ECO record as moved: 9 in the 1.0 GHz grade and 1 in the
-1.1 GHz grade, beside the 47 nets that the ECO changed. The record of each
-grade (``eco1_record.tsv`` of the ECO flow variant) must equal its committed
-copy, ``eco/record_1000.tsv`` or ``eco/record_1100.tsv``, whose flag flop and
-net count the ECO's sign-off configuration names; ``make eco-nets`` fails
-otherwise, and also on a record without the tie nets.
+Only the 47 nets that the ECO changed are routed, in both grades, and every
+other net keeps the wiring of the base. Nets that lose a pin (the clusters'
+tie nets, read_value[2]) lose their wires; nets that only gain a pin keep
+their wires, and the router adds the branch. Routed on the patched database,
+the router also moved the wires of neighbouring nets to make way (9 nets in
+the 1.0 GHz grade and 1 in the 1.1 GHz grade, a clock leaf among them), and
+neither a FIXED wire type nor dont_touch holds them. The ECO is therefore
+laid out in three steps:
+
+1. ``eco/eco1.tcl`` rewires the spare cells on a copy of the routed base and
+   writes the patched DEF.
+2. ``eco/route_changed.tcl`` reads the patched DEF in a session of its own,
+   makes every net outside the record a special net with its wiring as
+   special wires, and routes the changed nets. It stops if violations
+   remain.
+3. ``eco/splice_nets.py`` puts the changed nets' wiring into the patched DEF
+   and fails if the routing session wired any other net.
+   ``eco/load_spliced.tcl`` reads the spliced DEF, checks the whole layout
+   for opens, spacing and antennas, stops on any fault, and writes
+   6_1_fill.odb, which the flow's final report and GDS steps then read.
+
+After the ECO's final report the wiring of every net is compared with the
+base (``scripts/eco_nets.py``). Every net whose wiring differs must be in the
+ECO record. The record of each grade (``eco1_record.tsv`` of the ECO flow
+variant) must equal its committed copy, ``eco/record_1000.tsv`` or
+``eco/record_1100.tsv``, whose flag flop and net count the ECO's sign-off
+configuration names; ``make eco-nets`` fails otherwise, and also on a record
+without the tie nets.
 
 Timing. The flag's path into the first synchronizer stage is bounded by the
 set_max_delay of one core period between core_clk and cfg_clk, which the

@@ -148,8 +148,9 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Only the 48 nets of the ECO record (eco/record_1100.tsv) are routed again:
-# 47 that the ECO changed, and 1 that the router moved to make way.
+# Only the 47 nets that the ECO changed, those of its record
+# (eco/record_1100.tsv), are routed again. Every other net keeps the
+# wiring of the base.
 [[goal]]
 figure = "nets_rerouted"
-max    = 48
+max    = 47
