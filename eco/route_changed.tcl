@@ -59,8 +59,44 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $changed] nets to route, $held held as special nets"
 
+# ---------------------------------------------------------------- long nets
+# A changed net whose pins lie more than 40 um apart is routed on M6 and M7,
+# at the double spacing of the clock rule. With its neighbours held, the
+# router put most of the flag's reset net (130 um) on M5, and its slew at SS
+# rose from 0.31 ns to 0.44 ns, over the 0.32 ns limit. On M6 and M7 at
+# single spacing the held wires beside it still added 3 fF of coupling in
+# the 1.1 GHz grade (0.33 ns).
+set long {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {$span > [ord::microns_to_dbu 40]} {
+    lappend long $name
+  }
+}
+puts "eco: [llength $long] changed nets on M6 and M7"
+
 # ---------------------------------------------------------------- routing
 source $::env(FASTROUTE_TCL)
+set spaced [$block findNonDefaultRule CTS_NDR_0]
+if {$spaced eq "NULL"} {
+  error "eco: no rule CTS_NDR_0 in the patched DEF"
+}
+foreach name $long {
+  [$block findNet $name] setNonDefaultRule $spaced
+}
+if {[llength $long]} {
+  set_net_routing -layers M6-M7 [get_nets $long]
+}
 global_route
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1

@@ -32,7 +32,7 @@ def statements(lines, start, end):
 def connections(statement):
     whole = " ".join(line.strip() for line in statement)
     cut = len(whole)
-    for keyword in ("+ ROUTED", "+ FIXED", "+ COVER", "+ NOSHIELD"):
+    for keyword in ("+ ROUTED", "+ FIXED", "+ COVER", "+ NOSHIELD", "+ NONDEFAULTRULE"):
         where = whole.find(keyword)
         if where >= 0:
             cut = min(cut, where)
