@@ -2251,8 +2251,12 @@ laid out in three steps:
    writes the patched DEF.
 2. ``eco/route_changed.tcl`` reads the patched DEF in a session of its own,
    makes every net outside the record a special net with its wiring as
-   special wires, and routes the changed nets. It stops if violations
-   remain.
+   special wires, and routes the changed nets. A changed net whose pins lie
+   more than 40 um apart is routed on M6 and M7 at double spacing (the
+   clock tree's non-default rule). Without that, the router put most of the
+   flag's reset net (130 um) on M5 or beside held wires, and its slew at SS
+   (0.44 ns, and 0.33 ns on M6 and M7 alone) broke the 0.32 ns limit. The
+   step stops if violations remain.
 3. ``eco/splice_nets.py`` puts the changed nets' wiring into the patched DEF
    and fails if the routing session wired any other net.
    ``eco/load_spliced.tcl`` reads the spliced DEF, checks the whole layout
