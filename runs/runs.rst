@@ -169,6 +169,9 @@ Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_ready_queue.rst``, ``r04_first_full_pass.rst``, ``r05_clock_tree.rst``,
 ``r06_grid_and_channels.rst``, ``r07_closure.rst``, ``r08_release.rst``,
 ``r09_clock_layers.rst``, ``r10_release.rst``, ``r11_release.rst``,
-``r12_grade_1100_trial.rst``, ``r13_release.rst``. For r12, sign-off ran its
+``r12_grade_1100_trial.rst``, ``r13_release.rst``,
+``r14_eco_route.rst`` (the routing of ECO 1's changed nets alone, both
+grades, judged by sign-off's electrical, slack, frozen and crossings groups
+only, so it has no row above). For r12, sign-off ran its
 timing group only (44 endpoints missed, 0.6422 ns in all); its hold at FF
 met in the project's own check.
