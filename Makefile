@@ -86,14 +86,15 @@ ci-early: place
 
 # ---------------------------------------------------------------- port timing
 # The port timing tables of the integration notes, from the func views of
-# the grade.
+# the grade. Release 1.4 hands off the views of ECO 1.
 PORT_TIMING_OUTPUT = $(if $(filter 1100,$(GRADE)),doc/port_timing_1100.inc,doc/port_timing.inc)
+PORT_TIMING_VIEWS ?= $(BUILD_DIR)/eco1/handoff
 
 .PHONY: port-timing
 port-timing:
 	python3 scripts/port_timing.py --sdc constraints/func.sdc --run $(RUN_NAME) \
 	  --unread emu_req_last --unread host_rsp_last --own-wire --output $(PORT_TIMING_OUTPUT) \
-	  SS=$(BUILD_DIR)/handoff/guanaco_sb_func_slow.lib FF=$(BUILD_DIR)/handoff/guanaco_sb_func_fast.lib
+	  SS=$(PORT_TIMING_VIEWS)/guanaco_sb_func_slow.lib FF=$(PORT_TIMING_VIEWS)/guanaco_sb_func_fast.lib
 
 # ---------------------------------------------------------------- integration figures
 # The figures of the integration notes for both grades from one release
