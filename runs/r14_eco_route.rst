@@ -118,7 +118,7 @@ Unchecked
 =========
 
 Only the sign-off groups named above ran, and the base layouts were copied
-from the build of the release 1.4 run, not rebuilt. Of the ECO's own steps,
+from the build of run r14, not rebuilt. Of the ECO's own steps,
 ``eco-nets``, ``eco-nets-bad``, ``eco-handoff``, ``eco-equiv`` and
 ``eco-equiv-bad`` passed in both grades; ``eco-checks`` did not run. The
 splice was seen to fail on a routed DEF that wires a held net, and the read
