@@ -834,12 +834,17 @@ are. The script takes these steps on the base database.
    record.
 #. It destroys the wires only of the nets that lost a pin. Nets that only
    gained a pin keep their wires, and the router adds the branch.
-#. It runs an incremental global route and then detailed routing, and writes
-   the ECO database, from which the flow's final report, the GDS and the
-   hand-off views follow.
+#. It writes the patched layout as DEF. A second session
+   (``eco/route_changed.tcl``) reads it, holds every net outside the ECO
+   record as a special net, so that the router cannot move its wires, and
+   routes the changed nets alone; nets whose pins lie more than 40 um apart
+   go on M6 and M7 at double spacing. Their wiring is spliced into the
+   patched DEF (``eco/splice_nets.py``), which is checked as a whole for
+   opens, spacing and antennas and read into the ECO database, from which
+   the flow's final report, the GDS and the hand-off views follow.
 
 The ECO layout is then checked against its base. ``make eco-nets`` compares
-the wiring of every net with the base and fails if a net that the router
+the wiring of every net with the base and fails if a net whose wiring
 changed is missing from the ECO record, or if the record differs from its
 committed copy (``eco/record_1000.tsv`` and ``eco/record_1100.tsv`` for
 ECO 1). ``make eco-equiv`` proves the ECO's routed netlist against the

@@ -1369,11 +1369,10 @@ changed its master or place.
 8.5.1 Results
 ~~~~~~~~~~~~~
 
-The spare-cell base of both grades was built to GDS on the release 1.3 RTL
-in the spare-cell trial run, beside a build of the same netlists without
-spare cells, whose routed layouts equal those of release 1.3 (run r13).
-Timing below is that of the flow's final report, and the sign-off timing
-group of the trial run. The figures are listed below.
+The spare-cell base of both grades was built to GDS and signed off on the
+release 1.3 RTL in release run r15. The table compares it with release 1.3
+(run r13). Timing is sign-off's, and the spare-cell figures are those of the
+project's floorplan check.
 
 .. list-table::
    :header-rows: 1
@@ -1381,81 +1380,73 @@ group of the trial run. The figures are listed below.
 
    * - Figure
      - 1.0 GHz, r13
-     - 1.0 GHz, spare cells
+     - 1.0 GHz, r15
      - 1.1 GHz, r13
-     - 1.1 GHz, spare cells
+     - 1.1 GHz, r15
    * - clusters, spare cells
      - none
-     - 79, 1,185
+     - 77, 1,155
      - none
      - 80, 1,200
-   * - core, emulator and register chains (flops)
+   * - spare flops on core, emulator and register chains
+     - none
+     - 98, 46, 10
+     - none
+     - 120, 32, 8
+   * - flops a chain, core, emulator and register
      - 985-986, 954-955, 365
-     - 993-994, 972, 375
+     - 993-994, 970, 375
      - 985-986, 954-955, 365
-     - 994-995, 968-969, 375
-   * - utilization, placed and final
-     - 57.5%, 59.7%
-     - 57.9%, 60.5%
-     - 57.6%, 59.5%
-     - 58.0%, 60.3%
+     - 995-996, 965-966, 373
+   * - farthest row point from a cluster
+     - none
+     - 14.06 um
+     - none
+     - 13.98 um
+   * - utilization, starting and final
+     - 52.0%, 59.7%
+     - 52.0%, 60.2%
+     - 52.1%, 59.5%
+     - 52.1%, 60.6%
    * - global-route overflow, first route and after repair (edges)
      - 114, 72
-     - 110, 71
+     - 78, 66
      - 187, 138
-     - 110, 84
-   * - farthest row point from a cluster edge (floorplan check)
-     - none
-     - 13.98 um
-     - none
-     - 13.98 um
-   * - setup, func SS (flow)
-     - +38.6 ps
-     - +48.2 ps
-     - +8.4 ps
-     - +1.9 ps, after the timing ECO
-   * - hold, func FF (flow)
-     - +9.0 ps
-     - +2.7 ps
-     - +6.3 ps
-     - +2.9 ps
-   * - setup and hold, func (sign-off, SS and FF)
-     - +47.4, +8.9 ps
-     - +56.2, +0.0 ps
-     - +10.9, +4.1 ps
-     - -7.7, +0.6 ps
+     - 158, 142
+   * - setup, func SS
+     - +47.4 ps
+     - +54.6 ps
+     - +10.9 ps
+     - +1.7 ps
+   * - hold, func FF
+     - +8.9 ps
+     - +6.9 ps
+     - +4.1 ps
+     - +6.6 ps
    * - hold buffers
      - 4.65%
-     - 4.91%
+     - 4.43%
      - 3.53%
-     - 4.55%
+     - 4.06%
    * - core_clk insertion SS, skew outside the schedule SS and FF
      - 218.7 ps, 20.4 and 15.2 ps
-     - 215.1 ps, 21.7 and 17.2 ps
+     - 210.4 ps, 26.2 and 21.2 ps
      - 213.4 ps, 30.6 and 23.0 ps
-     - 219.4 ps, 31.7 and 24.4 ps
+     - 229.9 ps, 25.1 and 18.3 ps
 
 Every spare cell of both final databases has the master and place that it
-was given. Every spare flop arrives within the spread of its clock's
-registers at SS and FF, except one emulator spare flop of the 1.0 GHz grade
-that arrives 1.1 ps after the latest emulator register at FF (spread 14 ps),
-which the final report's tolerance accepts. The placed netlist of the
-1.0 GHz grade proves equal to the RTL with the spare flops in it.
+was given, and every spare flop arrives within the spread of its clock's
+registers at SS and FF. In the 1.1 GHz grade the earliest cfg_clk spare flop
+arrives 0.8 ps before the earliest cfg_clk register at SS (214.2 against
+215.0 ps), inside the final report's tolerance of 5 ps. The spare cells count in the
+cell area and the utilization, and not as hold buffers.
 
-The base is not signed off. In the 1.1 GHz grade 35 host input endpoints
-miss setup at SS by up to 7.7 ps (host_rsp_data[95] to its low half
-register). That path carries three hold buffers for FF, and its register is
-clocked 30 ps before the reference register. The host invalidate path into
-u_lookup.host_inv_ready, which crosses from the west pins to the lookup and
-back, read -20.4 ps after detailed routing, before the timing ECO sized 35
-cells. The margin of both at 0.909 ns is smaller than the change that the
-spare clusters make to the placement. The hold of the emulator request
-inputs at FF (emu_req_line to u_emu_link.write_line) fell to 0.0 ps in the
-1.0 GHz grade and 0.6 ps in the 1.1 GHz grade; in the 1.0 GHz grade the
-capture register is clocked 11 ps after the reference register. Other runs of the flow
-with the clusters placed by other rules gave between 81 and 189 overflowing
-edges and between -26.2 and +2.4 ps of setup in the 1.1 GHz grade, so the
-placement of the clusters is kept as it is until these paths are closed.
+The 1.1 GHz base meets setup by only +1.7 ps, on a host_rsp_data input into
+the fill register. The flow's own timing reads host input paths 2 to 5 ps
+better than sign-off, so the timing ECO stage after routing mends any setup
+end within 6 ps of its 8 ps margin and any hold end within 4 ps of its 5 ps
+margin (``flow/eco.tcl``). The global-route overflow at the first route fell
+in both grades; after repair it rose by 4 edges in the 1.1 GHz grade.
 
 9 Clock tree and skew schedule
 ==============================
