@@ -161,6 +161,42 @@ file.
      - 187
      - 0
      - 9,254 (59.5%)
+   * - r14
+     - GDS, spare-cell base and ECO 1, 1.0 GHz grade, clean checkout (base / ECO)
+     - 32
+     - +54.6 / +54.6
+     - 0
+     - +6.9 / +6.9
+     - 78
+     - 0
+     - 9,476 (60.2%)
+   * - r14
+     - GDS, spare-cell base and ECO 1, 1.1 GHz grade, same checkout (base / ECO)
+     - 32
+     - +1.7 / +2.4
+     - 0
+     - +6.6 / +7.0
+     - 158
+     - 0
+     - 9,593 (60.6%)
+   * - r15
+     - GDS, release 1.4, 1.0 GHz grade, base and ECO 1, with the release bars on the ECO, clean checkout (base / ECO)
+     - 32
+     - +54.6 / +54.6
+     - 0
+     - +6.9 / +6.6
+     - 78
+     - 0
+     - 9,476 (60.2%)
+   * - r15
+     - GDS, release 1.4, 1.1 GHz grade, base and ECO 1, with the release bars on the ECO, same checkout (base / ECO)
+     - 32
+     - +1.7 / +1.5
+     - 0
+     - +6.6 / +6.9
+     - 158
+     - 0
+     - 9,593 (60.6%)
 
 From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
 worst over both modes and all corners.
@@ -170,8 +206,8 @@ Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r06_grid_and_channels.rst``, ``r07_closure.rst``, ``r08_release.rst``,
 ``r09_clock_layers.rst``, ``r10_release.rst``, ``r11_release.rst``,
 ``r12_grade_1100_trial.rst``, ``r13_release.rst``,
-``r14_eco_route.rst`` (the routing of ECO 1's changed nets alone, both
+``r14_spare_base.rst``, ``r14_eco_route.rst`` (the routing of ECO 1's changed nets alone, both
 grades, judged by sign-off's electrical, slack, frozen and crossings groups
-only, so it has no row above). For r12, sign-off ran its
+only, so it has no row above), ``r15_release.rst``. For r12, sign-off ran its
 timing group only (44 endpoints missed, 0.6422 ns in all); its hold at FF
 met in the project's own check.
