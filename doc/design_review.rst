@@ -358,3 +358,131 @@ configuration path (-35 ps) and the stride issue loop (-11.5 ps) did not
 hold: both met after routing with no change (+32.0 ps and +49.6 ps), so the
 RTL of release 1.2 was kept.
 
+
+Review of spare cells and the first metal-only ECO
+==================================================
+
+The plan of the spare cells and of ECO 1 (*Guanaco-SB specification*,
+section 13) was reviewed for failures in ordinary operation, at limits and
+mode changes, and against its budgets. The table gives each failing case,
+the fix, and the test or run that covers it, with its result in release run
+r15 (both grades from one clean checkout) unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - E1
+     - Every register group is clock-gated. An ECO flop hung on the
+       nearest leaf may sit behind the gate of one configuration register,
+       which pulses only when that register is written: the synchronizer
+       then sees no edge after a parity error, and a gated core leaf misses
+       the one-cycle parity strobe and the clear in reset.
+     - high
+     - Spare flops are clocked in the base from an ungated leaf of the
+       domain of their area (cfg_clk at the register port, emu_clk at the
+       emulator link, core_clk elsewhere), and the clock tree balances them
+       at zero offset. The ECO changes no clock net.
+     - The ECO sign-off's frozen check keeps the clock tree of the base
+       (clock_tree: 0 changes in both grades); the final report checks each spare flop's arrival
+       against its clock's registers (every spare flop inside its clock's spread at SS and FF; in the 1.1 GHz grade the earliest cfg_clk spare flop 0.8 ps before the earliest register, inside the 5 ps tolerance); the patched parity run
+       reads STATUS bit 2 as 1 with no register write between the flip and
+       the read, on the RTL and on the ECO netlists in sign-off's bench and
+       gate-level checks (the bench 12 of 12, the gate-level runs 24 of 24 in each grade). Met.
+   * - E2
+     - STATUS read just after a core reset. The sticky flag clears about
+       3 ns into the reset, but the second synchronizer stage shows 0 only
+       at the third cfg_clk edge, so the first reads after a reset return
+       bit 2 = 1; with cfg_clk stopped in the reset, whatever its length.
+     - medium
+     - The register map (*Guanaco-SB interface*, section 5.3) states that
+       bit 2 follows the core flag from the third cfg_clk edge, after a
+       parity error and after a core reset.
+     - The patched bench reads STATUS in the first cfg_clk cycle after
+       each reset of every run and checks bit 2 against that lag; the parity
+       run checks 0 before the flip, 1 from the third edge after the error
+       and 0 from the third edge after the core reset. ``make sim-eco``
+       (24 of 24 runs at 1.0 and 0.909 ns) and sign-off's bench of each ECO configuration; the planted
+       faults ``eco_flag_never_set``, ``eco_flag_kept_in_reset`` and
+       ``eco_status_first_stage`` each fail the parity run (``make
+       sim-eco-faults``). Met.
+   * - E3
+     - Flat synthesis can merge the combinational parity strobe into the
+       hit and clear logic, and rebuilding it from spares takes about
+       26 XOR2 a way, more than all clusters hold. The read strobe and the
+       select of read data bit 2 can vanish alike.
+     - high
+     - The ECO taps registers where it can. Two nets are kept by name in
+       the base synthesis (u_lookup.parity_valid, u_regs.read_value[2];
+       specification, section 13.2) and held with dont_touch from global
+       placement on; the base build stops if one is missing. The STATUS
+       decode is rebuilt from reg_addr with six spare gates, so no strobe
+       or select is kept.
+     - ``make check-kept-nets`` on the synthesized and routed netlists of
+       both grades, and ``check-kept-nets-bad``, which must fail with
+       read_value[2] merged into its load (both nets found in the synthesized, base and ECO netlists of both grades; the merged case fails on read_value[2]); the ECO proof
+       ``make eco-equiv`` of each grade against the patched RTL, with a
+       planted AND2 in place of the read OR2 that must fail (both steps EQUIVALENT in both grades; the planted gate fails the routed step).
+       Met. The kept-net hold after global placement was added when the
+       first ECO build of the 1.0 GHz grade found parity_valid's driver
+       rebuilt by post-CTS repair.
+   * - E4
+     - Non-scan ECO flops leave stuck-at faults on the new set, reset and
+       read logic untested.
+     - medium
+     - The spare flops are the design's scan flops (SDFH), stitched by
+       location into the chains of their clock; the ECO rewires only their
+       D pin and adds loads on their output.
+     - The scan flush through every chain on the ECO netlist of both
+       grades (``make eco-checks``, 15,209 scan flops on 16 chains, flushed with no mismatch); the floorplan check's chain
+       figures with the spare flops in them (154 and 160 spare flops each on a chain of its own clock, none off one). Met.
+   * - E5
+     - About 22,000 um2 of rows with no point more than 15 um from a
+       cluster needs at least 50 clusters on a square grid, but 1% of the
+       cells makes only 29 to 36 clusters.
+     - medium
+     - The count follows from the grid (specification, section 8.5):
+       clusters of 15 cells on a pitch derived from the 15 um reach, more
+       around the register port and the lookup.
+     - The flow's spare-cell list and the floorplan check's largest
+       distance from a row point to a cluster (77 and 80 clusters of 15 cells; farthest row point 14.06 and 13.98 um, against about 15 um). Met.
+
+The review of release 1.3 gave three further findings, each dealt with in
+release 1.4 as the table lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Finding
+     - What was done
+   * - The integration notes gave run r08's figures for the 1.0 GHz grade in
+       sections 1 to 10.
+     - Every figure of *Guanaco-SB integration notes* is now generated
+       from the release run's reports, checks and views for each grade
+       (``scripts/integration_figures.py``, ``make integration-figures``),
+       and names that run. Release 1.4's notes describe the ECO layouts,
+       which are the hand-off views.
+   * - The proof of the 1.1 GHz routed netlist left 988 registers without a
+       partner under the clock gate copy rule, with no cause found.
+     - Post-CTS repair had rebuilt the enable of one clock gate
+       (u_tag_alloc.u_request.g_slot[3].u_demand_gate) twice, once as an
+       OAI21 and once as an OA21 with an inverter, the same function, and
+       two of its 12 copies took the second driver. The pairing rule wants
+       one driver for all copies of a gate, so it dropped every copy of the
+       netlist. With those two copies tied back to the first driver the
+       copy rule proved the netlist, so the two netlists do not differ
+       there, and the step keeps reading clock gates as enables, which
+       finds a planted inverted enable. The cause is written in the flow
+       tools' notes and the release note.
+   * - The routed pictures show a wash of signal wires, so the floorplan
+       cannot be read from them.
+     - ``make floorplan-picture`` draws the macros, the placed cells with
+       the spare clusters marked, and the pins from the final DEF, without
+       the routing (``runs/floorplan.png``, run r15). The routed pictures
+       stay in the run records.

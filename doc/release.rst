@@ -1,13 +1,269 @@
 ..
    ==========================================================================
-   release.rst : release notes of guanaco_sb 1.3, 1.2, 1.1 and 1.0
+   release.rst : release notes of guanaco_sb 1.4 to 1.0
    ==========================================================================
 
 =============================
 Guanaco-SB release notes
 =============================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 adds spare cells to the base layout of both speed grades and
+makes the first functional change after the base as a metal-only ECO: STATUS
+bit 2, TAG_PARITY, a sticky flag of tag macro parity errors (*Guanaco-SB
+interface*, section 5.3). Before it a parity error read as a miss and cleared
+the way with nothing recorded, so software could not tell a failing tag macro
+from a falling hit rate. The base keeps the RTL, constraints, pins, supply
+grid and macro placement of release 1.3 and adds 77 (1.0 GHz) and 80
+(1.1 GHz) clusters of 15 spare cells; the ECO then rewires 24 of those cells
+on a copy of each grade's routed base and changes no other cell. The plan is
+*Guanaco-SB specification*, sections 8.5 and 13, and its review rows E1 to E5
+are in *Guanaco-SB design review*. The release run is r15, of commit
+64ec74a, from a clean checkout with an empty build folder (run record r15):
+``make signoff RUN_NAME=r15`` built and signed off the base and the ECO of
+both grades, and ``signoff run
+signoff/guanaco_sb_eco1.toml --release`` and ``signoff run
+signoff/guanaco_sb_1100_eco1.toml --release`` ran on the same checkout. The
+hand-off views of release 1.4 are those of the ECO layouts.
+
+What was found
+--------------
+
+The findings below came from the builds that led to the release, and each
+was fixed before r15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Finding
+     - Cause and fix
+   * - kept net rebuilt by repair
+     - The first ECO build of the 1.0 GHz grade found no driver named for
+       u_lookup.parity_valid: post-CTS repair had rebuilt it, although the
+       synthesis kept it. The kept nets now get dont_touch again after
+       global placement (``flow/placed.tcl``), and ``make check-kept-nets``
+       reads the routed netlist as well as the synthesized one.
+   * - scan enable slew at the port registers
+     - In the first 1.1 GHz spare-cell base, seven host port registers saw
+       a scan_en slew of 0.343 ns against the 0.32 ns limit, because the
+       port registers moved against their pins after the scan_en tree had
+       been buffered. ``flow/port_registers.tcl`` now moves each scan_en
+       tree buffer to the centre of its loads after the moves.
+   * - flow against sign-off on host inputs
+     - The flow's last timing read 2 to 5 ps better than sign-off on host
+       input paths, which left one 1.1 GHz hold end at -0.09 ps at
+       sign-off. The timing ECO stage after routing now mends setup that
+       is within 6 ps of its margin to 8 ps, and hold within 4 ps to 5 ps
+       (``flow/eco.tcl``).
+   * - a single spare cell on a long wire
+     - The flag's wire from the lookup to the synchronizer at the register
+       port is about 230 um long. Driven by one spare inverter it reached
+       the synchronizer's D with a slew of 0.53 ns against 0.32 ns. The ECO
+       now puts a spare buffer about every 40 um on the two wires that cross
+       the block (8 buffers in each grade).
+   * - the router moves neighbours
+     - The incremental route of the changed nets moved the wires of 9 other
+       nets in the 1.0 GHz grade (a core_clk leaf net among them) and of 1
+       in the 1.1 GHz grade, although only changed nets were opened (run
+       r14). The ECO now routes its changed nets in a session of their own,
+       with every other net held as a special net, and splices their wiring
+       into the patched layout (run record r14_eco_route). No other net
+       moves, and ``make eco-nets`` fails on any net whose wiring changed
+       outside the ECO record.
+   * - slew of the long ECO nets with their neighbours held
+     - With the neighbours held, the router put most of the flag's reset
+       net (about 130 um) on M5, and its slew at SS rose to 0.441 ns
+       (1.0 GHz) and 0.351 ns (1.1 GHz). Changed nets whose pins lie more
+       than 40 um apart now go on M6 and M7 at the double spacing of the
+       clock rule: 0.306 and 0.296 ns in r15.
+   * - name clash in the patch
+     - A flag register named tag_parity in the lookup clashed with the
+       function of that name in the package, so the register is
+       tag_parity_seen.
+   * - shared patched copy
+     - Both grades applied the patches to one copy of the sources at the
+       same time and could read a half-patched file. The copy is now made
+       once, behind a stamp, before the grades start.
+
+The three findings of the review of release 1.3 were dealt with as follows.
+The integration notes now take every figure from the release run's reports
+and views of each grade (``make integration-figures``). The 988 unpaired
+registers of the 1.1 GHz routed proof in release 1.3 came from post-CTS
+repair rebuilding the enable of one clock gate
+(u_tag_alloc.u_request.g_slot[3].u_demand_gate) twice, once as an OAI21 and
+once as an OA21 with an inverter, the same function; two of its 12 copies
+took the second driver, and the copy rule, which wants one driver for all
+copies of a gate, dropped every gate copy of the netlist. Tied back to one
+driver, the copy rule proved the netlist, so it is not a defect, and the
+routed step keeps reading clock gates as enables. The README's picture is
+now the floorplan picture of the final layout (``make floorplan-picture``),
+with the macros, placed cells, spare clusters and pins and no routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Change
+     - Reason and effect
+   * - spare cells in the base
+     - ``flow/spare_cells.tcl`` places clusters of 15 cells (two scan flops,
+       two inverters, a buffer, two NAND2, two NOR2, AND2, OR2, AO21, OA21,
+       XOR2 and a tie-low cell) in free row space after the first global
+       placement, fixes them and keeps them from repair and the timing ECO.
+       The spare flops take an ungated leaf of the clock of their area and
+       join the scan chains of that clock.
+   * - kept nets
+     - u_lookup.parity_valid and u_regs.read_value[2] are kept by name in
+       synthesis and from global placement on (specification, section 13.2).
+   * - floorplan check
+     - The project's floorplan check reports the cluster count, the
+       farthest row point from a cluster, the spare flops on their chains
+       and the spare cells in keep-outs, and fails on a cluster moved into
+       a macro halo.
+   * - ECO 1
+     - ``eco/`` holds the RTL, bench and model patches, which make applies
+       to a copy of the sources, the ECO scripts (rewiring, the routing
+       session of the changed nets and the splice), the committed ECO
+       records of both grades and the patched design files. ``make signoff`` runs
+       the ECO on a copy of each grade's routed base, its final report,
+       GDS and views, the project's checks on it, its proof against the
+       patched RTL with a planted fault, and its sign-off configuration
+       (``signoff/guanaco_sb_eco1.toml``,
+       ``signoff/guanaco_sb_1100_eco1.toml``) with a frozen table against
+       the base.
+   * - figures of the notes
+     - ``scripts/integration_figures.py`` writes the figures of the
+       integration notes from the release run, and
+       ``scripts/layout_picture.py`` draws the floorplan picture.
+
+RTL changes: none in the frozen RTL. STATUS bit 2 is made by the patch
+``eco/rtl.patch`` on a copy, and the bench and reference model take it by
+``eco/bench.patch`` and ``eco/model.patch``.
+
+Figures of r15
+--------------
+
+The base of each grade is compared below with release 1.3 (run r13). Timing
+is sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 17 17 16 16
+
+   * - Target
+     - 1.0 GHz, r13
+     - 1.0 GHz, r15 base
+     - 1.1 GHz, r13
+     - 1.1 GHz, r15 base
+   * - setup, func SS
+     - +47.4 ps
+     - +54.6 ps
+     - +10.9 ps
+     - +1.7 ps
+   * - hold, func FF / shift FF
+     - +8.9 / +6.8 ps
+     - +6.9 / +7.1 ps
+     - +4.1 / +9.1 ps
+     - +6.6 / +9.4 ps
+   * - core_clk insertion SS, skew outside the schedule SS
+     - 218.7 ps, 20.4 ps
+     - 210.4 ps, 26.2 ps
+     - 213.4 ps, 30.6 ps
+     - 229.9 ps, 25.1 ps
+   * - hold buffers, SLVT cells
+     - 4.65%, 2.30%
+     - 4.43%, 2.45%
+     - 3.53%, 2.47%
+     - 4.06%, 2.69%
+   * - starting and final utilization
+     - 52.0%, 59.7%
+     - 52.0%, 60.2%
+     - 52.1%, 59.5%
+     - 52.1%, 60.6%
+   * - static drop VDD / VSS
+     - 1.69% / 1.49%
+     - 1.69% / 1.49%
+     - 1.83% / 1.62%
+     - 1.84% / 1.62%
+   * - power on the workload run
+     - 50.11 mW
+     - 50.85 mW
+     - 53.94 mW
+     - 55.16 mW
+   * - cells placed, synthesized
+     - 51,179, 39,689
+     - 52,545, 39,786
+     - 50,304, 40,065
+     - 52,812, 40,062
+   * - global-route overflow, first route / after repair
+     - 114 / 72 edges
+     - 78 / 66 edges
+     - 187 / 138 edges
+     - 158 / 142 edges
+   * - spare clusters, cells, farthest row point
+     - none
+     - 77, 1,155, 14.06 um
+     - none
+     - 80, 1,200, 13.98 um
+
+The spare cells count in the placed cells, the cell area and the
+utilization, and not as hold buffers. Both grades' setup moved with the new
+placement: the 1.0 GHz grade's worst path is now a tag macro read into the
+victim way (+54.6 ps), and the 1.1 GHz grade's a host_rsp_data input into the
+fill register (+1.7 ps), which is within the flow-to-sign-off gap above and
+is the thinnest margin of the release. The overflow at the first route fell
+in both grades, and after repair it fell in the 1.0 GHz grade and rose by 4
+edges in the 1.1 GHz grade; detailed routing ended with no violation in both.
+
+The ECO of each grade reads as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 GHz, ECO 1
+     - 1.1 GHz, ECO 1
+   * - spare cells used
+     - 24 (flag spare_04_dff0)
+     - 24 (flag spare_24_dff0)
+   * - nets rerouted: new, gained a pin, lost a pin
+     - 47: 21, 13, 13
+     - 47: 21, 13, 13
+   * - cells added, moved, removed, resized; base layers, pins, clock tree
+     - none; kept
+     - none; kept
+   * - setup, func SS
+     - +54.6 ps
+     - +1.5 ps
+   * - hold, func FF / shift FF
+     - +6.9 / +6.6 ps
+     - +6.9 / +9.4 ps
+   * - worst slew at SS (limit 0.32 ns)
+     - 0.306 ns, the flag's reset NOR2
+     - 0.296 ns, the flag's reset NOR2
+   * - flag to the first synchronizer stage (set_max_delay of one core period)
+     - met
+     - met
+   * - wire length
+     - 589.4 mm (base 588.6 mm)
+     - 649.7 mm (base 649.0 mm)
+   * - power on the workload run
+     - 50.85 mW
+     - 55.16 mW
+
+The ECO took 0.2 ps from the 1.1 GHz grade's worst setup path, and added
+0.8 mm of wire in the 1.0 GHz grade and 0.7 mm in the 1.1 GHz grade. The
+synchronizer's first stage is the one new crossing, listed in each ECO
+configuration and passed by sign-off's crossing check. The patched bench,
+the scan flush through every chain and the four-state reset simulation passed
+on the ECO netlists, and the proof of each routed ECO netlist against the
+patched RTL found them equivalent and found the planted AND2.
+
+2 Release 1.3
 =============
 
 Release 1.3 adds a second speed grade of the block, with core_clk at 1.1 GHz
@@ -137,7 +393,7 @@ one point, and the global-route overflow doubled, from cells packed at the
 west pins; detailed routing still ended with no violation, and the overflow
 stays a row of the project's own in ``signoff/pending``.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 makes the testbench hold at every clock relation that
@@ -245,7 +501,7 @@ No design fault was found, so the design review table has no new row and no
 functional ECO was needed. The layout was rebuilt by the flow from the RTL of
 release 1.1.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 closes four holes found in release 1.0. The layout keeps the
@@ -295,7 +551,7 @@ netlist of release 1.1 equals that of release 1.0 byte for byte. No
 functional ECO was therefore needed, and the layout was rebuilt by the flow
 from the RTL.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 hands the hardened block ``guanaco_sb``, one channel of the
@@ -355,7 +611,7 @@ main results of run r08 are listed below against the specification's targets.
      - no control output unknown
      - none unknown
 
-5 Contents
+6 Contents
 ==========
 
 Every view is built from a clean checkout by ``make signoff``, which runs the
@@ -426,10 +682,10 @@ mean clock arrival to one reference register and carry no driving cell and no
 comment, so the written reason of every exception stands in the source files
 and in *Guanaco-SB integration notes*, section 10.
 
-6 Known limits
+7 Known limits
 ==============
 
-The limits known at run r13 are listed below. Figures name the run that made
+The limits known at run r15 are listed below. Figures name the run that made
 them.
 
 .. list-table::
@@ -446,13 +702,14 @@ them.
    * - typical-only SRAM views
      - The macros have a typical timing and power view only. Every figure that
        rests on them is an estimate: macro timing, derated by 10% instead of
-       5%, the L1 hit path slack (+180.5 ps at 1.0 GHz and +106.2 ps at
-       1.1 GHz, SS, r13), the macro power (42.03 mW of 50.11 mW and
-       44.99 mW of 53.94 mW at SS, r13) and the static drop.
+       5%, the L1 hit path slack (+138.3 ps at 1.0 GHz and +110.7 ps at
+       1.1 GHz, SS, r15), the macro power (42.03 mW of 50.85 mW and
+       44.99 mW of 55.16 mW at SS, r15) and the static drop.
    * - DRC and LVS
-     - The DRC deck ran on 69 of the 345 windows of the die, and 51,447
-       (1.0 GHz) and 50,836 (1.1 GHz) markers in 15 rules that stock ASAP7
-       blocks also break were not judged (r13). The kit has no LVS deck and
+     - The DRC deck ran on 69 of the 345 windows of the die, and 51,297
+       (1.0 GHz, in 15 rules) and 52,648 (1.1 GHz, in 14 rules) markers in
+       rules that stock ASAP7 blocks also break were not judged (ECO
+       layouts, r15). The kit has no LVS deck and
        no antenna rules, so LVS traced the metal and vias of the GDS to the
        cell pins without extracting devices.
    * - equivalence
@@ -466,30 +723,39 @@ them.
        power up alike and, since release 1.3, the library clock gates are
        read as enables (r13, both grades). A direct proof of the routed
        netlist against the RTL ran out of its 15-minute budget on those
-       copies (r10).
+       copies (r10). The ECO's routed netlist is proved against the
+       synthesis of the patched RTL in a copy in which the used spare flops
+       carry the names of their RTL registers and the unused spare cells
+       are left out with their outputs read low; they drive only scan
+       inputs, which scan_en at 0 leaves unread (r15, both grades).
    * - parasitics
      - The kit has one set of extraction rules, so the three parasitic files
-       carry the same wire capacitance (94.9 pF at 1.0 GHz, 93.8 pF at
-       1.1 GHz, r13), and the corners differ in their cells only.
+       carry the same wire capacitance (95.0 pF at 1.0 GHz, 106.1 pF at
+       1.1 GHz, ECO layouts, r15), and the corners differ in their cells
+       only.
    * - global-route overflow
      - Gcell edges over the router's adjusted capacity after the first
-       global route and after repair: 114 and 72 in the 1.0 GHz grade, 187
-       and 138 in the 1.1 GHz grade (r13), most on M6, each by one or two
+       global route and after repair: 78 and 66 in the 1.0 GHz grade, 158
+       and 142 in the 1.1 GHz grade (r15), most on M6, each by one or two
        tracks with free tracks left; detailed routing ended with no
-       violation in both. Release 1.2 had 53 and 32 (r10); the port
-       registers packed at the west pins doubled it.
-   * - thin hold in the 1.1 GHz grade
-     - Hold at FF is +4.1 ps (host_inv_line[11] into its register, r13),
-       against +8.9 ps in the 1.0 GHz grade. A chip that times the block
-       flat should expect 4 to 6 ps less hold inside the block than the
-       block alone shows.
+       violation in both. Release 1.3 had 114 and 72, and 187 and 138 (r13);
+       release 1.2 had 53 and 32 (r10).
+   * - thin setup in the 1.1 GHz grade
+     - Setup at SS is +1.5 ps in the ECO layout and +1.7 ps in the base
+       (host_rsp_data[42] into the fill register, r15), against +54.6 ps in
+       the 1.0 GHz grade. The flow's own timing reads such host input paths
+       2 to 5 ps better than sign-off. Hold at FF is +6.9 ps in both
+       grades; a chip that times the block flat should expect 4 to 6 ps
+       less hold inside the block than the block alone shows.
    * - port table margins
      - The port tables take the insertion delay bound that is worse for each
-       check, so they are not sign-off slacks. Two margins are negative:
-       host_rsp_data hold in the 1.0 GHz grade at SS (-1.1 ps) and in the
-       1.1 GHz grade at SS (-12.1 ps) and FF (-5.3 ps) (r13), where sign-off,
-       which times each register at its own clock arrival, has +20.6 ps or
-       more at SS and +4.1 ps or more at FF.
+       check, so they are not sign-off slacks. Four margins are negative
+       (ECO layouts, r15): in the 1.0 GHz grade host_inv_line hold at FF
+       (-0.3 ps) and host_rsp_data hold at SS (-0.1 ps), and in the 1.1 GHz
+       grade host_rsp_data setup at SS (-1.1 ps) and hold at SS (-4.2 ps).
+       Sign-off, which times each register at its own clock arrival, has
+       +1.5 ps of setup at SS, +20.0 ps of hold at SS and +6.9 ps of hold
+       at FF or more on those inputs.
    * - clock wire on M2 and M3
      - The leaf nets from the last buffers and gates to the registers keep
        19.2 mm of M2 and M3 wire, 0.93 um a sink at the median, which the
@@ -513,3 +779,21 @@ them.
        resumes from a delay at that edge and then waits for it. The bench ends
        its delays with a zero delay and checks that every edge made was seen
        (specification section 11.2.2).
+   * - ECO database
+     - The ECO database is read from the spliced DEF, not from the base
+       database, so it lacks what a DEF does not carry, such as the
+       dont_touch marks of the base. Its changed nets that span more than
+       40 um carry the clock tree's non-default rule (double spacing), and
+       the routing session stops if that rule is missing. The splice and
+       the read of the spliced layout were seen to fail on bad inputs once
+       (run record r14_eco_route); neither case is a make target.
+   * - spare flop arrivals
+     - The final report accepts a spare flop whose clock arrival lies up to
+       5 ps outside the spread of its clock's registers. In the 1.1 GHz grade
+       the earliest cfg_clk spare flop arrives 0.8 ps before the earliest
+       cfg_clk register at SS (r15).
+   * - ECO bench
+     - The patched bench flips a tag macro's parity once in the parity run,
+       at 6,000 ns; sign-off's bench runs it once, and its gate-level
+       check from three random start states and from all ones. The lag of STATUS
+       bit 2 after each reset is checked in every run that applies a reset.
