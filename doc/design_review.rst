@@ -389,11 +389,14 @@ r15 (both grades from one clean checkout) unless a row names another run.
        emulator link, core_clk elsewhere), and the clock tree balances them
        at zero offset. The ECO changes no clock net.
      - The ECO sign-off's frozen check keeps the clock tree of the base
-       (clock_tree: 0 changes in both grades); the final report checks each spare flop's arrival
-       against its clock's registers (every spare flop inside its clock's spread at SS and FF; in the 1.1 GHz grade the earliest cfg_clk spare flop 0.8 ps before the earliest register, inside the 5 ps tolerance); the patched parity run
-       reads STATUS bit 2 as 1 with no register write between the flip and
-       the read, on the RTL and on the ECO netlists in sign-off's bench and
-       gate-level checks (the bench 12 of 12, the gate-level runs 24 of 24 in each grade). Met.
+       (clock_tree: 0 changes in both grades); the final report checks each
+       spare flop's arrival against its clock's registers (every spare flop
+       inside its clock's spread at SS and FF; in the 1.1 GHz grade the
+       earliest cfg_clk spare flop 0.8 ps before the earliest register, inside
+       the 5 ps tolerance); the patched parity run reads STATUS bit 2 as 1
+       with no register write between the flip and the read, on the RTL and on
+       the ECO netlists in sign-off's bench and gate-level checks (the bench
+       12 of 12, the gate-level runs 24 of 24 in each grade). Met.
    * - E2
      - STATUS read just after a core reset. The sticky flag clears about
        3 ns into the reset, but the second synchronizer stage shows 0 only
@@ -403,14 +406,14 @@ r15 (both grades from one clean checkout) unless a row names another run.
      - The register map (*Guanaco-SB interface*, section 5.3) states that
        bit 2 follows the core flag from the third cfg_clk edge, after a
        parity error and after a core reset.
-     - The patched bench reads STATUS in the first cfg_clk cycle after
-       each reset of every run and checks bit 2 against that lag; the parity
-       run checks 0 before the flip, 1 from the third edge after the error
-       and 0 from the third edge after the core reset. ``make sim-eco``
-       (24 of 24 runs at 1.0 and 0.909 ns) and sign-off's bench of each ECO configuration; the planted
-       faults ``eco_flag_never_set``, ``eco_flag_kept_in_reset`` and
-       ``eco_status_first_stage`` each fail the parity run (``make
-       sim-eco-faults``). Met.
+     - The patched bench reads STATUS in the first cfg_clk cycle after each
+       reset of every run and checks bit 2 against that lag; the parity run
+       checks 0 before the flip, 1 from the third edge after the error and 0
+       from the third edge after the core reset. ``make sim-eco`` (24 of 24
+       runs at 1.0 and 0.909 ns) and sign-off's bench of each ECO
+       configuration; the planted faults ``eco_flag_never_set``,
+       ``eco_flag_kept_in_reset`` and ``eco_status_first_stage`` each fail the
+       parity run (``make sim-eco-faults``). Met.
    * - E3
      - Flat synthesis can merge the combinational parity strobe into the
        hit and clear logic, and rebuilding it from spares takes about
@@ -423,14 +426,16 @@ r15 (both grades from one clean checkout) unless a row names another run.
        placement on; the base build stops if one is missing. The STATUS
        decode is rebuilt from reg_addr with six spare gates, so no strobe
        or select is kept.
-     - ``make check-kept-nets`` on the synthesized and routed netlists of
-       both grades, and ``check-kept-nets-bad``, which must fail with
-       read_value[2] merged into its load (both nets found in the synthesized, base and ECO netlists of both grades; the merged case fails on read_value[2]); the ECO proof
-       ``make eco-equiv`` of each grade against the patched RTL, with a
-       planted AND2 in place of the read OR2 that must fail (both steps EQUIVALENT in both grades; the planted gate fails the routed step).
-       Met. The kept-net hold after global placement was added when the
-       first ECO build of the 1.0 GHz grade found parity_valid's driver
-       rebuilt by post-CTS repair.
+     - ``make check-kept-nets`` on the synthesized and routed netlists of both
+       grades, and ``check-kept-nets-bad``, which must fail with read_value[2]
+       merged into its load (both nets found in the synthesized, base and ECO
+       netlists of both grades; the merged case fails on read_value[2]); the
+       ECO proof ``make eco-equiv`` of each grade against the patched RTL,
+       with a planted AND2 in place of the read OR2 that must fail (both steps
+       EQUIVALENT in both grades; the planted gate fails the routed step).
+       Met. The kept-net hold after global placement was added when the first
+       ECO build of the 1.0 GHz grade found parity_valid's driver rebuilt by
+       post-CTS repair.
    * - E4
      - Non-scan ECO flops leave stuck-at faults on the new set, reset and
        read logic untested.
@@ -438,9 +443,11 @@ r15 (both grades from one clean checkout) unless a row names another run.
      - The spare flops are the design's scan flops (SDFH), stitched by
        location into the chains of their clock; the ECO rewires only their
        D pin and adds loads on their output.
-     - The scan flush through every chain on the ECO netlist of both
-       grades (``make eco-checks``, 15,209 scan flops on 16 chains, flushed with no mismatch); the floorplan check's chain
-       figures with the spare flops in them (154 and 160 spare flops each on a chain of its own clock, none off one). Met.
+     - The scan flush through every chain on the ECO netlist of both grades
+       (``make eco-checks``, 15,209 scan flops on 16 chains, flushed with no
+       mismatch); the floorplan check's chain figures with the spare flops in
+       them (154 and 160 spare flops each on a chain of its own clock, none
+       off one). Met.
    * - E5
      - About 22,000 um2 of rows with no point more than 15 um from a
        cluster needs at least 50 clusters on a square grid, but 1% of the
@@ -449,8 +456,9 @@ r15 (both grades from one clean checkout) unless a row names another run.
      - The count follows from the grid (specification, section 8.5):
        clusters of 15 cells on a pitch derived from the 15 um reach, more
        around the register port and the lookup.
-     - The flow's spare-cell list and the floorplan check's largest
-       distance from a row point to a cluster (77 and 80 clusters of 15 cells; farthest row point 14.06 and 13.98 um, against about 15 um). Met.
+     - The flow's spare-cell list and the floorplan check's largest distance
+       from a row point to a cluster (77 and 80 clusters of 15 cells; farthest
+       row point 14.06 and 13.98 um, against about 15 um). Met.
 
 The review of release 1.3 gave three further findings, each dealt with in
 release 1.4 as the table lists.
