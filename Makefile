@@ -18,13 +18,11 @@ SIGNOFF_FLAGS ?=
 GRADE ?= 1000
 ifeq ($(GRADE),1000)
 CONFIG        := signoff/guanaco_sb.toml
-ECO_CONFIG    := signoff/guanaco_sb_eco1.toml
 BUILD_DIR     ?= build
 FLOW_VARIANT  ?= base
 SKEW_SCHEDULE := flow/skew_schedule.tsv
 else ifeq ($(GRADE),1100)
 CONFIG        := signoff/guanaco_sb_1100.toml
-ECO_CONFIG    := signoff/guanaco_sb_1100_eco1.toml
 BUILD_DIR     ?= build/grade_1100
 FLOW_VARIANT  ?= grade_1100
 SKEW_SCHEDULE := flow/skew_schedule_1100.tsv
@@ -46,7 +44,6 @@ include tools/flow.mk
 include tools/sim.mk
 include scripts/checks.mk
 include tools/equiv.mk
-include tools/eco.mk
 include model/murphi/model.mk
 
 .DEFAULT_GOAL := ci
@@ -58,12 +55,20 @@ include model/murphi/model.mk
 # check and the floorplan check with its planted faults (a host pin on the
 # wrong edge, a spare cluster in a macro halo), the kept-net check with its
 # planted fault (synthesis itself fails on a missing kept net), and the
-# patched bench of ECO 1 on the patched RTL at both core periods.
+# 1.1 GHz grade through placement. The count is that of the steps run.
+CI_STEPS := docs ci-function sim-periods sim-faults place equiv ci-early check_floorplan check_floorplan_fault \
+            check_spare_fault check-kept-nets-bad ci-grade-1100
+
 .PHONY: ci ci-function ci-early docs
-ci: docs ci-function sim-periods sim-faults place equiv ci-early check_floorplan check_floorplan_fault check_spare_fault \
-    check-kept-nets-bad sim-eco ci-grade-1100
-	@echo "CI PASS"
-	@echo "13 passed, 0 failed"
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "---- $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	if [ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]; then echo "CI PASS"; else echo "CI FAIL"; exit 1; fi
 
 # The 1.1 GHz grade through placement: its early constraint check, the
 # floorplan check, and the host request pairs with their planted fault.
@@ -86,9 +91,9 @@ ci-early: place
 
 # ---------------------------------------------------------------- port timing
 # The port timing tables of the integration notes, from the func views of
-# the grade. Release 1.4 hands off the views of ECO 1.
+# the grade.
 PORT_TIMING_OUTPUT = $(if $(filter 1100,$(GRADE)),doc/port_timing_1100.inc,doc/port_timing.inc)
-PORT_TIMING_VIEWS ?= $(BUILD_DIR)/eco1/handoff
+PORT_TIMING_VIEWS ?= $(BUILD_DIR)/handoff
 
 .PHONY: port-timing
 port-timing:
@@ -99,23 +104,21 @@ port-timing:
 # ---------------------------------------------------------------- integration figures
 # The figures of the integration notes for both grades from one release
 # run: sections 1 to 11 and the open items into FIGURES_OUTPUT, the spare
-# cells and ECOs of section 12 into SPARE_OUTPUT. Release 1.4 hands off the
-# layouts of ECO 1, so the defaults name the ECO variants with their checks,
-# views and sign-off reports; the spare cells in the base and the scan
-# stitch are read from the base variants.
+# cells of section 12 into SPARE_OUTPUT, from the base layout of each grade
+# with its checks, views and sign-off report.
 FIGURES_BUILD        ?= build
-FIGURES_VARIANT_1000 ?= base_eco1
+FIGURES_VARIANT_1000 ?= base
 FIGURES_BASE_1000    ?= base
-FIGURES_REPORT_1000  ?= $(FIGURES_BUILD)/signoff/guanaco_sb_eco1/report.json
-FIGURES_CHECKS_1000  ?= $(FIGURES_BUILD)/eco1/checks
-FIGURES_HANDOFF_1000 ?= $(FIGURES_BUILD)/eco1/handoff
-FIGURES_CONFIG_1000  ?= signoff/guanaco_sb_eco1.toml
-FIGURES_VARIANT_1100 ?= grade_1100_eco1
+FIGURES_REPORT_1000  ?= $(FIGURES_BUILD)/signoff/guanaco_sb/report.json
+FIGURES_CHECKS_1000  ?= $(FIGURES_BUILD)/checks
+FIGURES_HANDOFF_1000 ?= $(FIGURES_BUILD)/handoff
+FIGURES_CONFIG_1000  ?= signoff/guanaco_sb.toml
+FIGURES_VARIANT_1100 ?= grade_1100
 FIGURES_BASE_1100    ?= grade_1100
-FIGURES_REPORT_1100  ?= $(FIGURES_BUILD)/signoff/guanaco_sb_1100_eco1/report.json
-FIGURES_CHECKS_1100  ?= $(FIGURES_BUILD)/grade_1100/eco1/checks
-FIGURES_HANDOFF_1100 ?= $(FIGURES_BUILD)/grade_1100/eco1/handoff
-FIGURES_CONFIG_1100  ?= signoff/guanaco_sb_1100_eco1.toml
+FIGURES_REPORT_1100  ?= $(FIGURES_BUILD)/signoff/guanaco_sb_1100/report.json
+FIGURES_CHECKS_1100  ?= $(FIGURES_BUILD)/grade_1100/checks
+FIGURES_HANDOFF_1100 ?= $(FIGURES_BUILD)/grade_1100/handoff
+FIGURES_CONFIG_1100  ?= signoff/guanaco_sb_1100.toml
 FIGURES_OUTPUT       ?= doc/integration_figures.inc
 SPARE_OUTPUT         ?= doc/spare_figures.inc
 RUN_COMMIT           ?=
@@ -168,26 +171,23 @@ integration-figures-bad:
 
 # ---------------------------------------------------------------- sign-off
 # Both speed grades, side by side on their own cores: the base with its
-# spare cells to GDS, its views, own checks with their planted faults,
-# the proof of its routed netlist and its whole sign-off run; beside that
-# the metal-only ECO on the routed base, with its views, checks and
-# proofs, and then the ECO's sign-off run. The planted RTL faults and the
-# patched copy of the sources are made once, since both grades share them.
-# A failing check does not stop the others; the target fails at the end if
-# any failed. Each grade's log is build/signoff_GRADE.log.
+# spare cells to GDS, its views, own checks with their planted faults, the
+# proof of its routed netlist and its whole sign-off run. The planted RTL
+# faults are run once, since both grades share them. A failing check does
+# not stop the others; the target fails at the end if any failed. Each
+# grade's log is build/signoff_GRADE.log.
 SIGNOFF_CPUS_1000 ?= 0-6
 SIGNOFF_CPUS_1100 ?= 7-13
 
-.PHONY: signoff signoff-grade signoff-base eco-prepare eco-checks
+.PHONY: signoff signoff-grade signoff-base
 signoff:
 	mkdir -p $(BUILD_DIR)
-	$(MAKE) --no-print-directory $(ECO_SRC_STAMP)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-grade GRADE=1000 FLOW_CPUS=$(SIGNOFF_CPUS_1000) SYNTH_CPUS=$(SIGNOFF_CPUS_1000) \
 	  > $(BUILD_DIR)/signoff_1000.log 2>&1 & grade_1000=$$!; \
 	$(MAKE) --no-print-directory signoff-grade GRADE=1100 FLOW_CPUS=$(SIGNOFF_CPUS_1100) SYNTH_CPUS=$(SIGNOFF_CPUS_1100) \
 	  > $(BUILD_DIR)/signoff_1100.log 2>&1 & grade_1100=$$!; \
-	$(MAKE) --no-print-directory -k sim-faults sim-clock-ratio-bad sim-eco sim-eco-faults || status=1; \
+	$(MAKE) --no-print-directory -k sim-faults sim-clock-ratio-bad || status=1; \
 	wait $$grade_1000 || { echo "grade 1000: FAIL, see $(BUILD_DIR)/signoff_1000.log"; status=1; }; \
 	wait $$grade_1100 || { echo "grade 1100: FAIL, see $(BUILD_DIR)/signoff_1100.log"; status=1; }; \
 	for grade in 1000 1100; do \
@@ -196,15 +196,9 @@ signoff:
 	done; \
 	exit $$status
 
-# One grade (GRADE=1000 or 1100) to its sign-off, base and ECO.
+# One grade (GRADE=1000 or 1100) to its sign-off.
 signoff-grade: placed final handoff
-	status=0; \
-	$(MAKE) --no-print-directory signoff-base > $(BUILD_DIR)/signoff_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory -k eco-prepare || status=1; \
-	wait $$base || status=1; \
-	cat $(BUILD_DIR)/signoff_base.log; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-base
 
 signoff-base:
 	status=0; \
@@ -212,33 +206,3 @@ signoff-base:
 	  equiv-final equiv-routed-bad RESET_NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
-
-# The ECO on the routed base: synthesis of the patched RTL, the ECO
-# layout, its views, the project's checks on it (the scan flush and the
-# four-state reset among them) and its proof with the planted fault.
-eco-prepare: eco-synth eco-layout eco-handoff
-	status=0; \
-	$(MAKE) -k eco-nets eco-nets-bad eco-checks eco-equiv eco-equiv-bad || status=1; \
-	exit $$status
-
-# Every net whose wiring differs from the base is in the ECO record, and a
-# record without the tie nets must fail. The record must equal the committed
-# one, whose flag flop and net count the ECO sign-off configuration names.
-.PHONY: eco-nets eco-nets-bad
-eco-nets:
-	python3 scripts/eco_nets.py $(RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RECORD)
-	diff eco/record_$(GRADE).tsv $(ECO_RECORD) \
-	  || { echo "eco-nets: FAIL (the ECO record differs from eco/record_$(GRADE).tsv, which the sign-off configuration follows)"; false; }
-
-eco-nets-bad:
-	mkdir -p $(ECO_DIR)
-	sed -f tests/cases/eco_record_without_ties.sed $(ECO_RECORD) > $(ECO_DIR)/record_without_ties.tsv
-	if python3 scripts/eco_nets.py $(RESULTS_DIR)/6_final.def $(ECO_RESULTS)/6_final.def \
-	     $(ECO_DIR)/record_without_ties.tsv > $(ECO_DIR)/eco_nets_bad.log; then \
-	  echo "eco-nets: FAIL (passed on a record without the tie nets)"; exit 1; fi
-	grep -m 1 "^FAIL eco_net spare_[0-9]*_tie" $(ECO_DIR)/eco_nets_bad.log
-
-eco-checks:
-	$(MAKE) -k checks FLOW_VARIANT=$(ECO_VARIANT) CHECKS_DIR=$(ECO_DIR)/checks \
-	  SYNTH_NETLIST=$(ECO_DIR)/synth/$(DESIGN_NAME).v RESET_RTL="$(ECO_RTL)" \
-	  RESET_NETLIST=$(ECO_RESULTS)/6_final.v

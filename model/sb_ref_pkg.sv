@@ -103,6 +103,7 @@ package sb_ref_pkg;
     logic [7:0]  address;
     logic [31:0] value;
     realtime     acked;
+    realtime     sampled;
     realtime     due;
   } counter_check_t;
 

@@ -33,6 +33,7 @@ module sb_ref_registers
     logic [7:0]  address;
     logic [31:0] value;
     realtime     acked;
+    realtime     sampled;
   } status_read_t;
 
   // ---------------------------------------------------------------- expected register file
@@ -47,6 +48,7 @@ module sb_ref_registers
 
   config_event_t history[$];
   status_read_t  status_reads[$];
+  realtime       edge_times[$];
 
   int reads;
   int writes;
@@ -192,7 +194,18 @@ module sb_ref_registers
     load_defaults();
   end
 
+  // A read returns the STATUS flags that the first synchronizer flop took
+  // three edges before the edge that completes it: two flops and the read
+  // data register.
+  function automatic realtime status_sample_edge();
+    return edge_times.size() == 4 ? edge_times[0] : NEVER;
+  endfunction
+
   always @(posedge cfg_clk) begin
+    edge_times.push_back($realtime);
+    if (edge_times.size() > 4)
+      void'(edge_times.pop_front());
+
     if (!s_rst_n) begin
       if (previous_rst_n) begin
         low_edges = 0;
@@ -233,7 +246,7 @@ module sb_ref_registers
         end else begin
           reads++;
           if (counter_address(s_addr))
-            status_reads.push_back('{s_addr, s_rdata, $realtime});
+            status_reads.push_back('{s_addr, s_rdata, $realtime, status_sample_edge()});
           else
             check_read(s_addr, s_rdata);
         end

@@ -268,7 +268,8 @@ module guanaco_sb
     .st_host_error     (st_host_error),
     .st_lost           (lost_count),
     .core_ready        (core_ready),
-    .link_ready_core   (link_ready_core)
+    .link_ready_core   (link_ready_core),
+    .tag_parity_seen   (tag_parity_seen)
   );
 
   // ==========================================================================
@@ -308,6 +309,7 @@ module guanaco_sb
   logic                        attach_valid;
   logic                        poison_valid;
   logic                        parity_valid;
+  logic                        tag_parity_seen;
   logic                        write_push;
   logic                        write_load;
   logic [LINE_BITS-1:0]        write_data;
@@ -397,6 +399,7 @@ module guanaco_sb
     .attach_valid      (attach_valid),
     .poison_valid      (poison_valid),
     .parity_valid      (parity_valid),
+    .tag_parity_seen   (tag_parity_seen),
     .write_push        (write_push),
     .write_load        (write_load),
     .write_data        (write_data),

@@ -66,6 +66,7 @@ module sb_lookup
   output logic                      attach_valid,
   output logic                      poison_valid,
   output logic                      parity_valid,
+  output logic                      tag_parity_seen,
   output logic                      write_push,
   output logic                      write_load,
   output logic [LINE_BITS-1:0]      write_data,
@@ -402,6 +403,14 @@ module sb_lookup
 
   // ---------------------------------------------------------------- L3
   assign hit_done = l3_hit;
+
+  // ---------------------------------------------------------------- tag parity flag
+  always_ff @(posedge clk) begin
+    if (!rst_q)
+      tag_parity_seen <= 1'b0;
+    else if (parity_valid)
+      tag_parity_seen <= 1'b1;
+  end
 
   // ---------------------------------------------------------------- training and status
   always_ff @(posedge clk) begin

@@ -34,7 +34,8 @@ module sb_regs
   input  logic                    st_host_error,
   input  logic [2:0]              st_lost,
   input  logic                    core_ready,
-  input  logic                    link_ready_core
+  input  logic                    link_ready_core,
+  input  logic                    tag_parity_seen
 );
 
   localparam int NUM_COUNTERS = 7;
@@ -88,14 +89,14 @@ module sb_regs
   logic        access;
   logic        regs_write;
   logic        regs_clk;
-  logic [1:0]  status_sync;
+  logic [2:0]  status_sync;
   logic [31:0] read_value;
 
   sb_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_status_sync (
     .clk (cfg_clk),
-    .d   ({link_ready_core, core_ready}),
+    .d   ({tag_parity_seen, link_ready_core, core_ready}),
     .q   (status_sync)
   );
 
@@ -113,7 +114,7 @@ module sb_regs
       REG_PF_DISTANCE : read_value[4:0] = regs.pf_distance;
       REG_PF_TAG_CAP  : read_value[6:0] = regs.pf_tag_cap;
       REG_STREAM_EN   : read_value[NUM_STREAMS-1:0] = regs.stream_enable;
-      REG_STATUS      : read_value[1:0] = status_sync;
+      REG_STATUS      : read_value[2:0] = status_sync;
       REG_HITS        : read_value = shadow[REG_HITS[2:0]];
       REG_MISSES      : read_value = shadow[REG_MISSES[2:0]];
       REG_ERR_ANSWERS : read_value = shadow[REG_ERR_ANSWERS[2:0]];

@@ -29,33 +29,3 @@ guanaco_sb_1100,setup_slack_ns,0.00171
 guanaco_sb_1100,synth_cells,40062
 guanaco_sb_1100,timed_endpoints,66425
 guanaco_sb_1100,wire_length_um,648961
-guanaco_sb_1100_eco1,bench_emu_cycles_per_line,4
-guanaco_sb_1100_eco1,bench_host_cycles_per_line,2
-guanaco_sb_1100_eco1,cell_area_um2,9592.75
-guanaco_sb_1100_eco1,core_area_um2,30947.9
-guanaco_sb_1100_eco1,die_area_um2,32528.6
-guanaco_sb_1100_eco1,excepted_endpoints,7102
-guanaco_sb_1100_eco1,exceptions,26
-guanaco_sb_1100_eco1,hold_slack_ns,0.006969
-guanaco_sb_1100_eco1,max_delays_ns,5.409
-guanaco_sb_1100_eco1,period_ns,0.909
-guanaco_sb_1100_eco1,power_mw,55.1637
-guanaco_sb_1100_eco1,setup_slack_ns,0.002395
-guanaco_sb_1100_eco1,synth_cells,39942
-guanaco_sb_1100_eco1,timed_endpoints,66431
-guanaco_sb_1100_eco1,wire_length_um,649665
-guanaco_sb_eco1,bench_emu_cycles_per_line,4
-guanaco_sb_eco1,bench_host_cycles_per_line,2
-guanaco_sb_eco1,cell_area_um2,9476.15
-guanaco_sb_eco1,core_area_um2,30947.9
-guanaco_sb_eco1,die_area_um2,32528.6
-guanaco_sb_eco1,excepted_endpoints,6998
-guanaco_sb_eco1,exceptions,26
-guanaco_sb_eco1,hold_slack_ns,0.006851
-guanaco_sb_eco1,max_delays_ns,5.5
-guanaco_sb_eco1,period_ns,1
-guanaco_sb_eco1,power_mw,50.8486
-guanaco_sb_eco1,setup_slack_ns,0.054603
-guanaco_sb_eco1,synth_cells,39728
-guanaco_sb_eco1,timed_endpoints,66017
-guanaco_sb_eco1,wire_length_um,589402

@@ -232,11 +232,11 @@ check-kept-nets:
 	@$(call logged,python3 scripts/kept_nets.py $(FINAL_NETLIST) $(KEPT_NETS),$(CHECKS_DIR)/kept_nets_final.log)
 
 # The same check on a copy of the netlist in which synthesis has merged
-# read_value[2] into its load must fail on that net.
+# read_value[3] into its load must fail on that net.
 check-kept-nets-bad:
 	mkdir -p $(CHECKS_DIR)
 	sed -f tests/cases/kept_net_merged.sed $(SYNTH_NETLIST) > $(CHECKS_DIR)/kept_net_merged.v
-	@$(call expect_failure,python3 scripts/kept_nets.py $(CHECKS_DIR)/kept_net_merged.v $(KEPT_NETS),$(CHECKS_DIR)/kept_nets_bad.log,FAIL.kept_net.u_regs.read_value.2.)
+	@$(call expect_failure,python3 scripts/kept_nets.py $(CHECKS_DIR)/kept_net_merged.v $(KEPT_NETS),$(CHECKS_DIR)/kept_nets_bad.log,FAIL.kept_net.u_regs.read_value.3.)
 
 # ---------------------------------------------------------------- all
 .PHONY: checks checks-bad

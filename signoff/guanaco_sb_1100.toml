@@ -92,6 +92,11 @@ from   = ["u_emu_link.emu_count_gray", "u_emu_link.link_ready", "u_lookup.core_r
 reason = "Gray queue pointers, the Gray emulation count, ready flags and handshake toggles each pass a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_lookup.tag_parity_seen"]
+reason = "the tag parity flag of STATUS bit 2 is set in core_clk and only ever rises until reset; it passes bit 2 of the status synchronizer, two flops in cfg_clk"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_req_fifo.g_word[*].word"]
 reason = "queue words are written before the Gray write pointer moves and read only behind its synchronized copy"

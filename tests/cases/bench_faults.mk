@@ -24,3 +24,12 @@ SIM_FAULT_EXPECT_count_binary           := Assertion failed in .*u_emu_link\.cou
 SIM_FAULTS                                      += interlock_without_invalidates
 SIM_FAULT_ARGS_interlock_without_invalidates    := +test=interlock +emu_period_ns=41.3
 SIM_FAULT_EXPECT_interlock_without_invalidates  := accepted after the invalidate was taken returned the line from before it
+
+# STATUS bit 2, the tag parity flag
+SIM_FAULTS                                   += parity_flag_never_set parity_flag_kept_in_reset parity_status_first_stage
+SIM_FAULT_ARGS_parity_flag_never_set         := +test=parity +tag_flip_at_ns=6000
+SIM_FAULT_EXPECT_parity_flag_never_set       := STATUS bit 2 reads 0, expected 1
+SIM_FAULT_ARGS_parity_flag_kept_in_reset     := +test=parity +tag_flip_at_ns=6000
+SIM_FAULT_EXPECT_parity_flag_kept_in_reset   := STATUS bit 2 reads 1, expected 0
+SIM_FAULT_ARGS_parity_status_first_stage     := +test=parity +tag_flip_at_ns=6000
+SIM_FAULT_EXPECT_parity_status_first_stage   := STATUS bit 2 reads 0, expected 1

@@ -1,156 +1,0 @@
-# ------------------------------------------------------------------
-# guanaco_sb_1100_eco1.toml  -  sign-off configuration of the first
-# metal-only ECO of the Guanaco-SB block (1.1 GHz grade)
-# ------------------------------------------------------------------
-
-# The ECO adds STATUS bit 2 (TAG_PARITY) on the spare cells of the
-# routed base (signoff/guanaco_sb_1100.toml). It names the patched RTL
-# and bench copies (eco/design_1100.json), the synthesis of the patched
-# RTL and the ECO's routed database.
-
-include = "signoff/guanaco_sb_1100.limits.toml"
-design  = "eco/design_1100.json"
-
-[files]
-synth = "build/grade_1100/eco1/synth/guanaco_sb.v"
-def   = "build/grade_1100/flow/results/asap7/guanaco_sb/grade_1100_eco1/6_final.def"
-gds   = "build/grade_1100/flow/results/asap7/guanaco_sb/grade_1100_eco1/6_final.gds"
-
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_PS = "909" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD_PS = "909" }
-
-# ------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["model/sram/fakeram_256x128.sv"]
-
-[[macro]]
-name  = "fakeram7_64x28"
-model = ["model/sram/fakeram7_64x28.sv"]
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["model/sram/fakeram7_64x256.sv"]
-
-[[macro]]
-name  = "fakeram_32x46"
-model = ["model/sram/fakeram_32x46.sv"]
-
-# ------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------
-
-# The drop target holds at the slow corner, as every target without a
-# corner of its own.
-[power]
-corner = "SS"
-
-# ------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after placement"
-
-[[allow]]
-what   = "unread_input"
-names  = ["emu_req_last", "host_rsp_last"]
-reason = "the link counts the four beats of a write and the response assembly the two beats of a response, so the last flags carry nothing new"
-
-# ------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_emu_n", "rst_cfg_n"]
-modes  = ["func"]
-reason = "each reset input reaches only two-flop synchronizers: its own domain's reset synchronizer, and for rst_emu_n also a plain synchronizer that tells the request queue reader in core_clk whether the writer is still in reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_emu_link.emu_count_gray", "u_emu_link.link_ready", "u_lookup.core_ready",
-          "u_regs.xfer_ack", "u_regs.xfer_req", "u_replay.core_ack", "u_replay.u_link_sync.sync_q",
-          "u_req_fifo.rd_gray", "u_req_fifo.rd_open", "u_req_fifo.wr_gray", "u_req_fifo.wr_open"]
-reason = "Gray queue pointers, the Gray emulation count, ready flags and handshake toggles each pass a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_req_fifo.g_word[*].word"]
-reason = "queue words are written before the Gray write pointer moves and read only behind its synchronized copy"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.held"]
-to     = ["u_regs.active"]
-reason = "configuration is held while the toggle handshake moves it and loaded on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.snapshot"]
-to     = ["u_regs.shadow"]
-reason = "counter copies are held while the toggle handshake moves them and loaded on the synchronized toggle"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_replay.g_slot[*].data", "u_replay.stamp_error", "u_replay.stamp_seq", "u_replay.stamp_valid"]
-to     = ["u_emu_link.emu_rsp_data", "u_emu_link.emu_rsp_error"]
-reason = "answer slots are written only inside the replay window, which closes at least 10 ns before the load edge, and the link asserts that a slot holding its read stays stable through the answer; set_max_delay bounds the path"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["spare_24_dff0"]
-reason = "spare_24_dff0 is the tag parity flag of STATUS bit 2 (ECO record eco/record_1100.tsv); it passes a two-flop synchronizer of spare flops into cfg_clk"
-
-# ------------------------------------------------------------------
-# ECO
-# ------------------------------------------------------------------
-
-# The start is the routed base, rebuilt by make from the committed
-# files. A metal-only ECO keeps every cell of the base, fill included,
-# in its place, and the clock tree with its sinks.
-[frozen]
-start  = "build/grade_1100/flow/results/asap7/guanaco_sb/grade_1100/6_final.def"
-keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "metal-only ECO on the spare cells of the routed base"
-
-# No cell is added, moved, removed or resized.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# Only the 47 nets that the ECO changed, those of its record
-# (eco/record_1100.tsv), are routed again. Every other net keeps the
-# wiring of the base.
-[[goal]]
-figure = "nets_rerouted"
-max    = 47
