@@ -108,6 +108,11 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SETTINGS)/pre_global_route.tcl
 # The last misses after detailed routing are mended by sizing on the
 # routed database (eco.tcl), which lists every cell that it changed.
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_SETTINGS)/eco.tcl
+# Slack that sign-off reads below the flow's timer, in ps: hold at FF and
+# setup at SS. The ECO adds them to its margins. Both values are
+# placeholders until the correlation run record gives the measured gaps.
+export FLOW_HOLD_GAP_PS       = 6
+export FLOW_SETUP_GAP_PS      = 4
 
 # ---------------------------------------------------------------- final report
 export POST_FINAL_REPORT_TCL  = $(FLOW_SETTINGS)/final_timing.tcl

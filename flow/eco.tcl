@@ -1,87 +1,121 @@
 # ============================================================================
 # eco.tcl : timing ECO on the routed database, after detailed routing
 # ============================================================================
-#
-# The last setup and hold misses after detailed routing are mended here, on
-# the routed database: the wires are extracted, each corner reads them, and
-# where a setup end misses, repair_timing changes the cells of the failing
-# paths without new buffers, cloned gates or swapped pins (sizes and
-# threshold flavours; SLVT is allowed here for those cells only, within the
-# SLVT cap that the cell-mix check judges); where hold is thin, it adds hold
-# buffers. The changed cells are legalized, their nets lose their wires and
-# are routed again incrementally. Every changed cell is written to
-# REPORTS_DIR/5_2_eco_cells.tsv, and the slacks before and after to the
-# log. With no miss, nothing changes and the list is empty.
 
-set ::eco_report $::env(REPORTS_DIR)/5_2_eco_cells.tsv
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir shift_mode.tcl]
+
+# The routing stage does not bar the flow's dont-use cells, and without
+# the bar the repairs here took HB delay cells and xp gates.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set ::eco_spef   $::env(RESULTS_DIR)/5_2_eco.spef
+set ::eco_scenes {}
+foreach corner $::env(CORNERS) {
+  lappend ::eco_scenes [list func $corner $corner] [list shift $corner shift_$corner]
+}
 
+# Sign-off reads less slack than this stage: FLOW_HOLD_GAP_PS less hold at
+# FF, FLOW_SETUP_GAP_PS less setup at SS. Hold is repaired in both modes
+# to 5 ps beyond its gap, and setup where it is under 2 ps beyond its gap,
+# to 4 ps beyond it.
+set hold_target  [expr {5.0 + $::env(FLOW_HOLD_GAP_PS)}]
+set setup_floor  [expr {2.0 + $::env(FLOW_SETUP_GAP_PS)}]
+set setup_margin [expr {4.0 + $::env(FLOW_SETUP_GAP_PS)}]
+puts [format "eco: hold target %.1f ps, setup floor %.1f ps, setup margin %.1f ps" $hold_target $setup_floor $setup_margin]
+
+# ---------------------------------------------------------------- procedures
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::eco_spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::eco_spef
+  foreach scene $::eco_scenes {
+    read_spef -corner [lindex $scene 2] $::eco_spef
   }
 }
 
+proc eco_worst {scene delay} {
+  set paths [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack -group_path_count 1]
+  if {![llength $paths]} {
+    error "eco: no $delay path in scene $scene"
+  }
+  set path [lindex $paths 0]
+  list [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
+
+# Worst setup and hold of each mode and corner, then of all four.
 proc eco_slacks {label} {
-  set setup [sta::worst_slack -max]
-  set hold  [sta::worst_slack -min]
+  set setup 1e9
+  set hold  1e9
+  foreach scene $::eco_scenes {
+    lassign $scene mode corner name
+    lassign [eco_worst $name max] scene_setup setup_end
+    lassign [eco_worst $name min] scene_hold hold_end
+    puts [format "eco: %-22s %-5s %-4s setup %7.1f ps  hold %7.1f ps at %s" \
+            $label $mode $corner $scene_setup $scene_hold $hold_end]
+    set setup [expr {min($setup, $scene_setup)}]
+    set hold  [expr {min($hold, $scene_hold)}]
+  }
   puts [format "eco: %s: worst setup %.1f ps, worst hold %.1f ps" $label $setup $hold]
   list $setup $hold
 }
 
-eco_extract
-lassign [eco_slacks "after detailed routing"] setup hold
-
-set masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+proc eco_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
 }
 
-# Sign-off read up to 2 ps less hold at FF and 4 ps less setup at SS than
-# this stage on host input paths (release 1.4 trials, 1.1 GHz: hold +1.8 ps
-# here and -0.1 ps at sign-off, setup +3.7 ps here and -0.1 ps at sign-off),
-# so hold is mended where it is under 4 ps, to 5 ps, and setup where it is
-# under 6 ps, to 8 ps.
-set hold_floor  4.0
-set setup_floor 6.0
+# Threshold flavour, slowest first.
+proc eco_vt {master} {
+  lsearch -exact {R L SL} [regsub {^.*_ASAP7_75t_} $master ""]
+}
 
-set changed {}
-if {$setup < $setup_floor || $hold < $hold_floor} {
-  log_cmd global_route -start_incremental
-  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+# Cells of the guard that now stand on a faster threshold than before.
+proc eco_faster {before guarded} {
+  set block  [ord::get_db_block]
+  set faster {}
+  foreach name $guarded {
+    set was  [lindex [dict get $before $name] 0]
+    set inst [$block findInst $name]
+    set now  [expr {$inst eq "NULL" ? "(removed)" : [[$inst getMaster] getName]}]
+    if {$inst eq "NULL" || [eco_vt $now] > [eco_vt $was]} {
+      lappend faster "$name $was -> $now"
+    }
+  }
+  return $faster
+}
 
-  # Spare cells stay as placed. Their logic cells are kept since placement;
-  # the flops are kept for the sizing alone, since a kept flop would bar a
-  # hold buffer on its scan input.
-  set spare_flops [get_cells -quiet -filter "ref_name =~ SDF*" spare_*]
-  if {$setup < $setup_floor} {
-    set_dont_touch $spare_flops
-    log_cmd repair_timing -setup -setup_margin 8 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-      -skip_buffer_removal -skip_last_gasp -verbose
-    unset_dont_touch $spare_flops
-  }
-  if {$hold < $hold_floor} {
-    log_cmd repair_timing -hold -hold_margin 5 -verbose
-  }
-  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+# Changed cells are legalized, every net of a cell whose master or place
+# changed loses its wires, and those nets are routed again and extracted.
+# Returns the cells whose master changed, or that were added or removed.
+proc eco_route_changes {before} {
   log_cmd detailed_placement
-
-  # nets of every changed or added cell lose their wires
-  set block [ord::get_db_block]
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now  [[$inst getMaster] getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq $now} continue
-    lappend changed [list $name [expr {[dict exists $masters $name] ? [dict get $masters $name] : "(added)"}] $now]
-    foreach iterm [$inst getITerms] {
+  set block   [ord::get_db_block]
+  set after   [eco_cells]
+  set changed {}
+  set moved   0
+  set nets    [dict create]
+  dict for {name now} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    set was [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 0] : "(added)"}]
+    if {$was ne [lindex $now 0]} {
+      lappend changed [list $name $was [lindex $now 0]]
+    } else {
+      incr moved
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
         dict set nets [$net getName] $net
       }
+    }
+  }
+  dict for {name was} $before {
+    if {![dict exists $after $name]} {
+      lappend changed [list $name [lindex $was 0] "(removed)"]
     }
   }
   dict for {name net} $nets {
@@ -91,17 +125,159 @@ if {$setup < $setup_floor || $hold < $hold_floor} {
   }
   log_cmd global_route -end_incremental
   log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
-  puts "eco: [llength $changed] cells changed, [dict size $nets] nets routed again"
+  puts "eco: [llength $changed] cells changed and $moved moved, [dict size $nets] nets routed again"
   eco_extract
-  eco_slacks "after the ECO"
-} else {
-  puts "eco: no setup or hold miss after detailed routing, so no cell changed"
+  return $changed
 }
 
-set out [open $::eco_report w]
+# Kept for the passes alone, then freed again, unless they were kept before.
+proc eco_keep {names} {
+  set block [ord::get_db_block]
+  set kept  {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+  return $kept
+}
+
+proc eco_free {kept} {
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Test cases change the design between the passes through these files.
+proc eco_edit {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    return 0
+  }
+  puts "eco: $name $::env($name)"
+  uplevel #0 [list source $::env($name)]
+  return 1
+}
+
+# ---------------------------------------------------------------- timing after detailed routing
+eco_extract
+lassign [eco_slacks "after detailed routing"] setup hold
+
+# ---------------------------------------------------------------- guarded cells
+# No pass may move a hold buffer, or a cell that the leakage recovery
+# raised, to a faster threshold. Hold repair names its buffers hold<n>.
+set block   [ord::get_db_block]
+set guarded {}
+foreach inst [$block getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    lappend guarded [$inst getName]
+  }
+}
+set hold_buffers [llength $guarded]
+set raised_list  $::env(RESULTS_DIR)/leakage_raised.txt
+set raised       0
+if {[file exists $raised_list]} {
+  set in [open $raised_list]
+  foreach line [split [read $in] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "#*" $name]} continue
+    if {[$block findInst $name] eq "NULL"} {
+      error "eco: $raised_list names $name, which is not in the design"
+    }
+    lappend guarded $name
+    incr raised
+  }
+  close $in
+}
+set guarded [lsort -unique $guarded]
+puts "eco: $hold_buffers hold buffers and $raised raised cells keep their threshold"
+
+# ---------------------------------------------------------------- setup pass
+# Sizes and threshold flavours only: no new buffers, cloned gates or
+# swapped pins. SLVT is allowed here for the changed cells alone, within
+# the SLVT cap that the cell-mix check judges, and the scan flops may
+# change size. Spare logic cells are kept since placement. Spare flops are
+# kept for this pass alone, since a kept flop would bar a hold buffer on
+# its scan input.
+set changed [dict create]
+set start   [eco_cells]
+if {$setup < $setup_floor} {
+  log_cmd global_route -start_incremental
+  set spare_flops [get_cells -quiet -filter "ref_name =~ SDF*" spare_*]
+  set kept [eco_keep [concat $guarded [lmap cell $spare_flops {get_full_name $cell}]]]
+  unset_dont_use [get_lib_cells {*_ASAP7_75t_SL SDFH*}]
+  set_dont_use [lsearch -all -inline -not -regexp $::env(DONT_USE_CELLS) {^(SDF\*|\*_ASAP7_75t_SL)$}]
+  eco_edit ECO_EDIT_BEFORE_SETUP
+  log_cmd repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_last_gasp -verbose
+  set_dont_use $::env(DONT_USE_CELLS)
+  eco_free $kept
+
+  set faster [eco_faster $start $guarded]
+  foreach line $faster {
+    puts "eco: setup pass made a guarded cell faster: $line"
+  }
+  if {[llength $faster]} {
+    error "eco: the setup pass moved [llength $faster] hold buffers or raised cells to a faster threshold"
+  }
+  foreach row [eco_route_changes $start] {
+    dict set changed [lindex $row 0] [list {*}$row setup]
+  }
+  lassign [eco_slacks "after the setup pass"] setup hold
+} else {
+  puts [format "eco: no setup pass, worst setup %.1f ps is not under %.1f ps" $setup $setup_floor]
+}
+
+# ---------------------------------------------------------------- hold pass
+# The setup pass can speed up gates on host inputs, so hold is judged from
+# the timing on the new wires. Without -hold_missed_only the repair also
+# pads ends that meet the target: about 1,950 buffers in place of 28 on
+# the 1.1 GHz grade.
+if {[eco_edit ECO_EDIT_BEFORE_HOLD]} {
+  set hold [lindex [eco_slacks "after the test edit"] 1]
+}
+set middle [eco_cells]
+if {$hold < $hold_target} {
+  log_cmd global_route -start_incremental
+  set kept [eco_keep $guarded]
+  log_cmd repair_timing -hold -hold_margin $hold_target -hold_missed_only -verbose
+  eco_free $kept
+
+  set faster [eco_faster $middle $guarded]
+  foreach line $faster {
+    puts "eco: hold pass made a guarded cell faster: $line"
+  }
+  if {[llength $faster]} {
+    error "eco: the hold pass moved [llength $faster] hold buffers or raised cells to a faster threshold"
+  }
+  foreach row [eco_route_changes $middle] {
+    lassign $row name was now
+    if {[dict exists $changed $name]} {
+      dict set changed $name [list $name [lindex [dict get $changed $name] 1] $now setup,hold]
+    } else {
+      dict set changed $name [list {*}$row hold]
+    }
+  }
+  lassign [eco_slacks "after the hold pass"] setup hold
+} else {
+  puts [format "eco: no hold pass, worst hold %.1f ps is not under %.1f ps" $hold $hold_target]
+}
+
+# Misses left are written down here; sign-off judges them.
+if {$setup < $setup_floor} {
+  puts [format "eco: setup stays under its floor: %.1f ps against %.1f ps" $setup $setup_floor]
+}
+if {$hold < $hold_target} {
+  puts [format "eco: hold stays under its target: %.1f ps against %.1f ps" $hold $hold_target]
+}
+
+# ---------------------------------------------------------------- cell list
+set out [open $::env(REPORTS_DIR)/5_2_eco_cells.tsv w]
 puts $out "# 5_2_eco_cells.tsv : cells changed by the timing ECO after detailed routing (flow/eco.tcl)"
-puts $out "instance\tbefore\tafter"
-foreach row $changed {
-  puts $out [join $row \t]
+puts $out "instance\tbefore\tafter\tpass"
+foreach name [lsort [dict keys $changed]] {
+  puts $out [join [dict get $changed $name] \t]
 }
 close $out
+puts "eco: [dict size $changed] cells in 5_2_eco_cells.tsv"
