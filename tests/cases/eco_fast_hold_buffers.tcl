@@ -1,0 +1,68 @@
+# ============================================================================
+# eco_fast_hold_buffers.tcl : hold buffers of a host input moved to SLVT
+# ============================================================================
+
+# Sourced between the setup and hold passes of the timing ECO. Of the host
+# input ends that meet the hold target at FF by less than 10 ps, the one
+# that loses most when its hold buffers move to SLVT keeps that change, as
+# if the setup pass had made it. The hold pass must then mend it.
+set target [expr {5.0 + $::env(FLOW_HOLD_GAP_PS)}]
+set block  [ord::get_db_block]
+
+proc plant_hold_slack {end} {
+  get_property [lindex [find_timing_paths -scenes fast -path_delay min -to $end -group_path_count 1] 0] slack
+}
+
+proc plant_hold_buffers {path} {
+  set names {}
+  foreach point [get_property $path points] {
+    if {[regexp {^(hold[0-9]+)/} [get_full_name [get_property $point pin]] -> name]} {
+      lappend names $name
+    }
+  }
+  lsort -unique $names
+}
+
+# Each change is timed and taken back; the best is made again below.
+proc plant_swap {names} {
+  set block [ord::get_db_block]
+  set old   {}
+  foreach name $names {
+    set inst   [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    lappend old $inst $master
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL]]
+  }
+  return $old
+}
+
+set host_inputs [get_ports -filter "direction == input" host_*]
+set paths [find_timing_paths -scenes fast -path_delay min -from $host_inputs -sort_by_slack \
+             -slack_min $target -slack_max [expr {$target + 10.0}] -group_path_count 200 -endpoint_path_count 1]
+set best {}
+foreach path $paths {
+  set names [plant_hold_buffers $path]
+  if {![llength $names]} continue
+  set end    [get_full_name [get_property $path endpoint]]
+  set before [get_property $path slack]
+  set old    [plant_swap $names]
+  set after  [plant_hold_slack $end]
+  foreach {inst master} $old {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  if {![llength $best] || $after < [lindex $best 2]} {
+    set best [list $end $before $after $names]
+  }
+}
+if {![llength $best]} {
+  error "eco_fast_hold_buffers: no host input end with hold buffers within 10 ps above the $target ps target"
+}
+
+lassign $best end before after names
+plant_swap $names
+set edited [plant_hold_slack $end]
+puts [format "eco_fast_hold_buffers: hold at %s falls from %.1f to %.1f ps, %s moved to SLVT" $end $before $edited $names]
+if {$edited > $target - 3.0} {
+  error "eco_fast_hold_buffers: hold at $end is still [format %.1f $edited] ps, not 3 ps under the target"
+}
+set ::eco_planted [list $end $before $edited]
