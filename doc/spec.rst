@@ -2104,8 +2104,19 @@ grade that asks for it, would keep the function, the latencies and the
 throughput, and would go into both grades.
 
 Closure. The last setup and hold misses after detailed routing are mended by a
-timing ECO on the routed database (``flow/eco.tcl``): sizing only, SLVT allowed
-for the cells it changes, every changed cell listed in ``5_2_eco_cells.tsv``.
+timing ECO on the routed database (``flow/eco.tcl``), in both modes and at both
+corners. The flow reads more slack than sign-off, by a hold gap at FF and a
+setup gap at SS (``FLOW_HOLD_GAP_PS`` and ``FLOW_SETUP_GAP_PS`` in
+``flow/config.mk``, 6 and 4 ps until the correlation run measures them). Where
+setup is less than 2 ps above its gap, a setup pass sizes cells, SLVT allowed,
+to 4 ps above it. Hold is then timed again on the new wires, because that pass
+can speed up gates on host inputs, and hold buffers are added wherever hold is
+less than 5 ps above its gap. No pass may move a hold buffer, or a cell that
+the leakage recovery raised, to a faster threshold: such cells are kept during
+both passes, and the stage fails if one of them changed. Every changed cell is
+listed in ``5_2_eco_cells.tsv`` with the pass that changed it. Up to release
+1.4 the stage repaired hold only where it was under 4 ps, as read before its
+setup pass, and in the functional mode alone (section 8.5.1).
 
 
 13 Spare cells and metal-only ECOs
