@@ -44,6 +44,9 @@ include tools/flow.mk
 include tools/sim.mk
 include scripts/checks.mk
 include tools/equiv.mk
+include tools/timing_eco.mk
+include scripts/port_timing.mk
+include scripts/power.mk
 include model/murphi/model.mk
 
 .DEFAULT_GOAL := ci
@@ -88,18 +91,6 @@ ci-function:
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_3_place_gp.def \
 	  --out $(BUILD_DIR)/signoff/early
-
-# ---------------------------------------------------------------- port timing
-# The port timing tables of the integration notes, from the func views of
-# the grade.
-PORT_TIMING_OUTPUT = $(if $(filter 1100,$(GRADE)),doc/port_timing_1100.inc,doc/port_timing.inc)
-PORT_TIMING_VIEWS ?= $(BUILD_DIR)/handoff
-
-.PHONY: port-timing
-port-timing:
-	python3 scripts/port_timing.py --sdc constraints/func.sdc --run $(RUN_NAME) \
-	  --unread emu_req_last --unread host_rsp_last --own-wire --output $(PORT_TIMING_OUTPUT) \
-	  SS=$(PORT_TIMING_VIEWS)/guanaco_sb_func_slow.lib FF=$(PORT_TIMING_VIEWS)/guanaco_sb_func_fast.lib
 
 # ---------------------------------------------------------------- integration figures
 # The figures of the integration notes for both grades from one release
@@ -172,7 +163,8 @@ integration-figures-bad:
 # ---------------------------------------------------------------- sign-off
 # Both speed grades, side by side on their own cores: the base with its
 # spare cells to GDS, its views, own checks with their planted faults, the
-# proof of its routed netlist and its whole sign-off run. The planted RTL
+# proof of its routed netlist and its whole sign-off run; in the 1.1 GHz
+# grade also the planted cases of the timing ECO stage. The planted RTL
 # faults are run once, since both grades share them. A failing check does
 # not stop the others; the target fails at the end if any failed. Each
 # grade's log is build/signoff_GRADE.log.
@@ -203,6 +195,7 @@ signoff-grade: placed final handoff
 signoff-base:
 	status=0; \
 	$(MAKE) -k checks checks-bad check-placed-paths check-placed-paths-bad check-routed-paths \
-	  equiv-final equiv-routed-bad RESET_NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
+	  equiv-final equiv-routed-bad $(if $(filter 1100,$(GRADE)),timing-eco-cases) \
+	  RESET_NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

@@ -5,11 +5,10 @@
 # ---------------------------------------------------------------- tables
 # The tables of each grade, from its func views, timed against the budgets
 # of the func constraints with their driving cell from the kit's library
-# and the mean clock arrivals of the grade's sign-off. Release 1.4 hands
-# off the views of ECO 1, so the defaults name the ECO's views and report.
+# and the mean clock arrivals of the grade's sign-off.
 PORT_TIMING_OUTPUT  ?= $(if $(filter 1100,$(GRADE)),doc/port_timing_1100.inc,doc/port_timing.inc)
-PORT_TIMING_VIEWS   ?= $(BUILD_DIR)/eco1/handoff
-PORT_TIMING_REPORT  ?= build/signoff/$(basename $(notdir $(ECO_CONFIG)))/report.json
+PORT_TIMING_VIEWS   ?= $(BUILD_DIR)/handoff
+PORT_TIMING_REPORT  ?= build/signoff/$(basename $(notdir $(CONFIG)))/report.json
 PORT_TIMING_CELLS   ?= $(KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
                        $(KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
