@@ -2,16 +2,47 @@
 # final_timing.tcl : routed slack and clock figures at each corner
 # ============================================================================
 
-# The stock final report reads the extracted parasitics once for all
-# corners, which left hold at the fast corner a few ps off. Each corner
-# reads them again here, as sign-off does.
-set spef   $::env(RESULTS_DIR)/6_final.spef
+# ---------------------------------------------------------------- parasitics
+# Sign-off times OpenROAD's extraction of the routed DEF. The router's own
+# extraction differs from it net by net, by up to 7 ps of host input slack
+# in run r16, so this report times the same extraction, with the via
+# resistances of this database.
+set spef   $::env(RESULTS_DIR)/6_final_timing.spef
 set report $::env(REPORTS_DIR)/6_final_timing.rpt
 
+set cuts {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    lappend cuts [$layer getName] [$layer getResistance]
+  }
+}
+set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+set ::env(EXTRACT_DEF)  $::env(RESULTS_DIR)/6_final.def
+set ::env(EXTRACT_CUTS) $cuts
+set ::env(EXTRACT_SPEF) $spef
+file delete $spef
+exec openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+  [file join [file dirname [info script]] extract_routed.tcl] > $::env(LOG_DIR)/6_final_extract.log 2>@1
+if {![file exists $spef]} {
+  error "final timing: no parasitics from the routed DEF, see 6_final_extract.log"
+}
+
+# ---------------------------------------------------------------- port budgets
+# Port delays count from the register nearest the mean clock arrival, which
+# is chosen when the constraints are read, and the flow's SDC keeps the one
+# chosen after the clock tree. The constraints are read again on the
+# extracted wires, and the wires again after them, as sign-off does.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+set_mode func
+source $::env(FUNC_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# ---------------------------------------------------------------- slack and skew
 file delete $report
 foreach corner $::env(CORNERS) {
   set out [open $report a]
