@@ -90,12 +90,13 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_SETTINGS)/placed.tcl
 export PRE_CTS_TCL            = $(FLOW_SETTINGS)/clock_tree.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                 BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_MUX_INPUT_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_GATE_CELL        = ICGx5_ASAP7_75t_L
 export CLOCK_GATE_SINKS       = 20
 export CLOCK_GATE_SPAN        = 40
 export SKIP_CTS_REPAIR_TIMING = 1
-# Routed input port paths at FF read up to 6 ps less hold slack at
-# sign-off than in the flow, whose reference register differs.
+# Hold is repaired 10 ps beyond zero after the clock tree, so that routed
+# wires seldom take it under the timing ECO's target.
 export HOLD_SLACK_MARGIN      = 10
 export POST_CTS_TCL           = $(FLOW_SETTINGS)/post_cts.tcl
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_L
@@ -108,11 +109,12 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SETTINGS)/pre_global_route.tcl
 # The last misses after detailed routing are mended by sizing on the
 # routed database (eco.tcl), which lists every cell that it changed.
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_SETTINGS)/eco.tcl
-# Slack that sign-off reads below the flow's timer, in ps: hold at FF and
-# setup at SS. The ECO adds them to its margins. Both values are
-# placeholders until the correlation run record gives the measured gaps.
-export FLOW_HOLD_GAP_PS       = 6
-export FLOW_SETUP_GAP_PS      = 4
+# Slack that sign-off reads below the flow's timer on the routed host
+# inputs, in ps, hold at FF and setup at SS, with the flow's timing on
+# OpenROAD's extraction (run record r16: up to 0.7 and 1.5 ps). The ECO
+# adds them to its margins.
+export FLOW_HOLD_GAP_PS       = 1
+export FLOW_SETUP_GAP_PS      = 2
 
 # ---------------------------------------------------------------- final report
 export POST_FINAL_REPORT_TCL  = $(FLOW_SETTINGS)/final_timing.tcl

@@ -25,10 +25,34 @@ set setup_margin [expr {4.0 + $::env(FLOW_SETUP_GAP_PS)}]
 puts [format "eco: hold target %.1f ps, setup floor %.1f ps, setup margin %.1f ps" $hold_target $setup_floor $setup_margin]
 
 # ---------------------------------------------------------------- procedures
+# Sign-off times OpenROAD's extraction of the routed DEF, and the port
+# budgets count from the register nearest the mean clock arrival on the
+# extracted wires, so this stage does the same (run record r16).
 proc eco_extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::eco_spef
+  set def $::env(RESULTS_DIR)/5_2_eco.def
+  write_def $def
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      lappend cuts [$layer getName] [$layer getResistance]
+    }
+  }
+  set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set ::env(EXTRACT_DEF)  $def
+  set ::env(EXTRACT_CUTS) $cuts
+  set ::env(EXTRACT_SPEF) $::eco_spef
+  file delete $::eco_spef
+  exec openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+    [file join $::flow_dir extract_routed.tcl] > $::env(LOG_DIR)/5_2_eco_extract.log 2>@1
+  if {![file exists $::eco_spef]} {
+    error "eco: no parasitics from the routed DEF, see 5_2_eco_extract.log"
+  }
+  foreach scene $::eco_scenes {
+    read_spef -corner [lindex $scene 2] $::eco_spef
+  }
+  set ::clock_tree_built 1
+  set_mode func
+  source $::env(FUNC_SDC)
   foreach scene $::eco_scenes {
     read_spef -corner [lindex $scene 2] $::eco_spef
   }
