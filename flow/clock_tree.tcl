@@ -39,7 +39,20 @@ foreach clock [all_clocks] {
     set mux [[lindex $loads 0] getInst]
 
     set pin [$bterm getBBox]
-    place_centered $mux [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set mux_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set mux_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    place_centered $mux $mux_x $mux_y
+
+    # Sign-off takes the mux output slew over the arcs of its held inputs
+    # too, and the select and scan clock nets cross the core, which slowed
+    # the clock root by 1.7 ps (run record r16). Each of those inputs gets
+    # a buffer of its own beside the mux.
+    foreach input {A2 B1 B2} {
+      set buffer [insert_buffer -load_pins [get_pins [$mux getName]/$input] -buffer_cell $::env(CLOCK_MUX_INPUT_BUFFER) \
+                    -buffer_name clock_mux_input -net_name clock_mux_input_net]
+      set_dont_touch $buffer
+      place_centered [$block findInst [get_full_name $buffer]] $mux_x $mux_y
+    }
 
     foreach iterm [$mux getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
