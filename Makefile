@@ -99,17 +99,14 @@ ci-early: place
 # with its checks, views and sign-off report.
 FIGURES_BUILD        ?= build
 FIGURES_VARIANT_1000 ?= base
-FIGURES_BASE_1000    ?= base
 FIGURES_REPORT_1000  ?= $(FIGURES_BUILD)/signoff/guanaco_sb/report.json
 FIGURES_CHECKS_1000  ?= $(FIGURES_BUILD)/checks
 FIGURES_HANDOFF_1000 ?= $(FIGURES_BUILD)/handoff
-FIGURES_CONFIG_1000  ?= signoff/guanaco_sb.toml
+FIGURES_SPARES_1000  ?= $(FIGURES_BUILD)/flow/results/asap7/guanaco_sb/$(FIGURES_VARIANT_1000)/6_final_spare_cells.tsv
 FIGURES_VARIANT_1100 ?= grade_1100
-FIGURES_BASE_1100    ?= grade_1100
 FIGURES_REPORT_1100  ?= $(FIGURES_BUILD)/signoff/guanaco_sb_1100/report.json
 FIGURES_CHECKS_1100  ?= $(FIGURES_BUILD)/grade_1100/checks
 FIGURES_HANDOFF_1100 ?= $(FIGURES_BUILD)/grade_1100/handoff
-FIGURES_CONFIG_1100  ?= signoff/guanaco_sb_1100.toml
 FIGURES_OUTPUT       ?= doc/integration_figures.inc
 SPARE_OUTPUT         ?= doc/spare_figures.inc
 RUN_COMMIT           ?=
@@ -119,25 +116,25 @@ FIGURES_OPEN ?= \
   --open "mutant survivors" "mutants 28 and 96 survive the testbench (*Guanaco-SB specification*, section 11.4.1)." \
   --open "SRAM views" "all macro timing and power are estimates from typical-only views (section 8)."
 
-# Arguments: figures output, spare output, checks and ECO configuration of
-# the 1.0 GHz grade. An empty output is not written.
+# Arguments: figures output, spare output, checks and spare list of the
+# 1.0 GHz grade. An empty output is not written.
 figures_command = python3 scripts/integration_figures.py --build $(FIGURES_BUILD) \
   --run $(RUN_NAME) --commit $(RUN_COMMIT) $(if $(1),--output $(1)) $(if $(2),--spare-output $(2)) $(FIGURES_OPEN) \
-  --grade 1000 variant=$(FIGURES_VARIANT_1000) base=$(FIGURES_BASE_1000) report=$(FIGURES_REPORT_1000) \
-    checks=$(3) handoff=$(FIGURES_HANDOFF_1000) config=$(4) \
-  --grade 1100 variant=$(FIGURES_VARIANT_1100) base=$(FIGURES_BASE_1100) report=$(FIGURES_REPORT_1100) \
-    checks=$(FIGURES_CHECKS_1100) handoff=$(FIGURES_HANDOFF_1100) config=$(FIGURES_CONFIG_1100)
+  --grade 1000 variant=$(FIGURES_VARIANT_1000) report=$(FIGURES_REPORT_1000) \
+    checks=$(3) handoff=$(FIGURES_HANDOFF_1000) spares=$(4) \
+  --grade 1100 variant=$(FIGURES_VARIANT_1100) report=$(FIGURES_REPORT_1100) \
+    checks=$(FIGURES_CHECKS_1100) handoff=$(FIGURES_HANDOFF_1100)
 
 .PHONY: integration-figures integration-figures-bad
 integration-figures:
 	@if [ "$(RUN_NAME)" = unnamed ] || [ -z "$(RUN_COMMIT)" ]; then \
 	  echo "integration-figures: give RUN_NAME and RUN_COMMIT of the release run"; exit 1; fi
-	$(call figures_command,$(FIGURES_OUTPUT),$(SPARE_OUTPUT),$(FIGURES_CHECKS_1000),$(FIGURES_CONFIG_1000))
+	$(call figures_command,$(FIGURES_OUTPUT),$(SPARE_OUTPUT),$(FIGURES_CHECKS_1000),$(FIGURES_SPARES_1000))
 	python3 -m docutils --halt=warning doc/integration.rst /dev/null
 
 # The same run must stop, name the missing figure and write nothing, once
 # with the clock check log of the 1.0 GHz grade missing its skew line, and
-# once with the frozen table of its ECO configuration missing its keep list.
+# once with its spare list missing the tie-low cell of a cluster.
 FIGURES_BAD ?= build/integration_figures_bad
 
 integration-figures-bad:
@@ -145,18 +142,19 @@ integration-figures-bad:
 	cp $(FIGURES_CHECKS_1000)/clocks_func.log $(FIGURES_CHECKS_1000)/clock_wire.log $(FIGURES_CHECKS_1000)/cell_mix_final.log \
 	  $(FIGURES_CHECKS_1000)/scan.log $(FIGURES_CHECKS_1000)/skew_achieved.tsv $(FIGURES_BAD)/checks/
 	sed -i -f tests/cases/clock_log_without_skew.sed $(FIGURES_BAD)/checks/clocks_func.log
-	if $(call figures_command,$(FIGURES_BAD)/figures.inc,,$(FIGURES_BAD)/checks,$(FIGURES_CONFIG_1000)) \
+	if $(call figures_command,$(FIGURES_BAD)/figures.inc,,$(FIGURES_BAD)/checks,$(FIGURES_SPARES_1000)) \
 	     2> $(FIGURES_BAD)/figures.log; then \
 	  echo "integration-figures-bad: FAIL, the broken clock log was taken"; exit 1; fi
 	cat $(FIGURES_BAD)/figures.log
 	grep -q "skew outside the schedule SS" $(FIGURES_BAD)/figures.log
 	test ! -e $(FIGURES_BAD)/figures.inc
-	sed -f tests/cases/eco_config_without_keep.sed $(FIGURES_CONFIG_1000) > $(FIGURES_BAD)/eco_config.toml
-	if $(call figures_command,,$(FIGURES_BAD)/spare.inc,$(FIGURES_CHECKS_1000),$(FIGURES_BAD)/eco_config.toml) \
+	sed -f tests/cases/spare_list_without_tie.sed $(FIGURES_SPARES_1000) > $(FIGURES_BAD)/spare_cells.tsv
+	! cmp -s $(FIGURES_SPARES_1000) $(FIGURES_BAD)/spare_cells.tsv
+	if $(call figures_command,,$(FIGURES_BAD)/spare.inc,$(FIGURES_CHECKS_1000),$(FIGURES_BAD)/spare_cells.tsv) \
 	     2> $(FIGURES_BAD)/spare.log; then \
-	  echo "integration-figures-bad: FAIL, the ECO configuration without its keep list was taken"; exit 1; fi
+	  echo "integration-figures-bad: FAIL, the spare list without a tie-low cell was taken"; exit 1; fi
 	cat $(FIGURES_BAD)/spare.log
-	grep -q "frozen table" $(FIGURES_BAD)/spare.log
+	grep -q "spare tie cells" $(FIGURES_BAD)/spare.log
 	test ! -e $(FIGURES_BAD)/spare.inc
 	@echo "integration-figures-bad: PASS, the missing figures were named and nothing was written"
 

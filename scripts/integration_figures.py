@@ -10,7 +10,6 @@ import math
 import os
 import re
 import sys
-import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import port_timing  # noqa: E402
@@ -320,7 +319,6 @@ def grade_figures(name, settings, run):
     checks = settings["checks"]
     handoff = settings.get("handoff", os.path.join(folder, "handoff"))
     logs = os.path.join(flow, "logs", "asap7", "guanaco_sb", variant)
-    base_logs = os.path.join(flow, "logs", "asap7", "guanaco_sb", settings.get("base", variant))
     report = Report(settings["report"], variant)
     figures = {}
 
@@ -492,11 +490,9 @@ def grade_figures(name, settings, run):
 
     # scan
     scan = read_scan(os.path.join(checks, "scan.log"))
-    # A metal-only ECO keeps the chains of its base, whose flow logs
-    # report the stitch.
-    stitch = read_stitch(base_logs, settings.get("base", variant))
+    stitch = read_stitch(logs, variant)
     if set(stitch["domains"]) != set(scan["chains"]):
-        raise Fault(f"scan chains: the stitch of {base_logs} and {checks}/scan.log list different chains")
+        raise Fault(f"scan chains: the stitch of {logs} and {checks}/scan.log list different chains")
     scan["domains"] = stitch["domains"]
     scan["buffers"] = stitch["buffers"]
     scan["levels"] = stitch["levels"]
@@ -567,29 +563,6 @@ def read_spares(path):
     return cells
 
 
-def read_record(path):
-    text = read_text(path, "ECO record")
-    record = {"cells": [], "registers": {}, "nets": {}}
-    for line in text.splitlines():
-        if not line or line.startswith("#"):
-            continue
-        fields = line.split("\t")
-        if fields[0] == "cell" and len(fields) == 6:
-            record["cells"].append((fields[1], fields[2], fields[5]))
-        elif fields[0] == "register" and len(fields) == 3:
-            record["registers"][fields[1]] = fields[2]
-        elif fields[0] == "net" and len(fields) == 4 and fields[2] in ("new", "gained", "stripped"):
-            record["nets"][fields[1]] = fields[2]
-        else:
-            raise Fault(f"ECO record: cannot read the line {line!r} of {path}")
-    if not record["cells"] or not record["nets"]:
-        raise Fault(f"ECO record: {path} lists no cell or no net")
-    names = [name for name, _, _ in record["cells"]]
-    if len(set(names)) != len(names):
-        raise Fault(f"ECO record: {path} uses a spare cell twice")
-    return record
-
-
 def search_logs(folder, pattern, item, many=False):
     paths = sorted(glob.glob(os.path.join(folder, "*.log")))
     if not paths:
@@ -605,50 +578,33 @@ def search_logs(folder, pattern, item, many=False):
 
 def spare_figures(name, settings, run):
     variant = settings["variant"]
-    base = settings["base"]
     folder = settings.get("dir", os.path.join(run["build"], os.path.relpath(GRADES[name], "build")))
     flow = settings.get("flow", os.path.join(folder, "flow"))
-    results = os.path.join(flow, "results", "asap7", "guanaco_sb")
-    logs = os.path.join(flow, "logs", "asap7", "guanaco_sb")
+    logs = os.path.join(flow, "logs", "asap7", "guanaco_sb", variant)
     figures = {}
 
-    # frozen table of the ECO's sign-off configuration
-    config_path = settings["config"]
-    try:
-        with open(config_path, "rb") as handle:
-            config = tomllib.load(handle)
-    except OSError as error:
-        raise Fault(f"ECO sign-off configuration: cannot read {config_path} ({error.strerror or error})")
-    except tomllib.TOMLDecodeError as error:
-        raise Fault(f"ECO sign-off configuration: {config_path} is not TOML ({error})")
-    frozen = config.get("frozen")
-    if not frozen or not frozen.get("start") or not frozen.get("keep"):
-        raise Fault(f"frozen table: missing or without start and keep in {config_path}")
-    if f"/{base}/" not in frozen["start"] or f"/{variant}/" not in config.get("files", {}).get("def", ""):
-        raise Fault(f"frozen table: {config_path} starts from {frozen['start']} and signs off "
-                    f"{config.get('files', {}).get('def')}, not flow variants {base} and {variant}")
-    goals = {goal.get("figure"): goal.get("max") for goal in config.get("goal", [])}
-
-    # spare list of the base and of the ECO
-    spares = read_spares(os.path.join(results, base, "6_final_spare_cells.tsv"))
-    eco_spares = read_spares(os.path.join(results, variant, "6_final_spare_cells.tsv"))
-    for cell in set(spares) | set(eco_spares):
-        first, second = spares.get(cell), eco_spares.get(cell)
-        if first is None or second is None or \
-                [first[key] for key in SPARE_COLUMNS[:6]] != [second[key] for key in SPARE_COLUMNS[:6]]:
-            raise Fault(f"spare cell {cell}: master or place differs between flow variants {base} and {variant}")
-
-    # placement log of the base
-    base_logs = os.path.join(logs, base)
-    grid = search_logs(base_logs, r"^spare cells: (\d+) clusters on a grid of (\d+) x (\d+) points at ([\d.]+) um$",
-                       "spare cluster grid")
-    added = search_logs(base_logs, r"^spare cells: (\d+) clusters added among the (\d+) cells of (\S+)$",
-                        "spare clusters of units", many=True)
-    reach = search_logs(base_logs, r"^spare cells: (\d+) clusters added for reach, farthest row point ([\d.]+) um "
-                        r"from a cluster, (\d+) um2 of free rows$", "spare clusters for reach")
-    summary = search_logs(base_logs, r"^spare cells: (\d+) clusters of (\d+) cells, (\d+) cells, ([\d.]+) um2 "
-                          r"\((.*)\)$", "spare cell summary")
+    # spare list of the final layout
+    spares = read_spares(settings.get("spares", os.path.join(flow, "results", "asap7", "guanaco_sb", variant,
+                                                             "6_final_spare_cells.tsv")))
     clusters = {cell["cluster"] for cell in spares.values()}
+
+    # ties
+    ties = {}
+    for cell in spares.values():
+        if spare_kind(cell["master"]) == "TIELO":
+            ties[cell["cluster"]] = ties.get(cell["cluster"], 0) + 1
+    if set(ties) != clusters or set(ties.values()) != {1}:
+        raise Fault(f"spare tie cells: not exactly one tie-low cell in every cluster of grade {name}")
+
+    # placement log
+    grid = search_logs(logs, r"^spare cells: (\d+) clusters on a grid of (\d+) x (\d+) points at ([\d.]+) um$",
+                       "spare cluster grid")
+    added = search_logs(logs, r"^spare cells: (\d+) clusters added among the (\d+) cells of (\S+)$",
+                        "spare clusters of units", many=True)
+    reach = search_logs(logs, r"^spare cells: (\d+) clusters added for reach, farthest row point ([\d.]+) um "
+                        r"from a cluster, (\d+) um2 of free rows$", "spare clusters for reach")
+    summary = search_logs(logs, r"^spare cells: (\d+) clusters of (\d+) cells, (\d+) cells, ([\d.]+) um2 "
+                          r"\((.*)\)$", "spare cell summary")
     if int(summary.group(1)) != len(clusters) or int(summary.group(3)) != len(spares):
         raise Fault(f"spare cell summary: the log gives {summary.group(1)} clusters and {summary.group(3)} cells, "
                     f"the list {len(clusters)} and {len(spares)}")
@@ -662,16 +618,8 @@ def spare_figures(name, settings, run):
     figures["per_cluster"] = int(summary.group(2))
     figures["area"] = float(summary.group(4))
 
-    # ties
-    ties = {}
-    for cell in spares.values():
-        if spare_kind(cell["master"]) == "TIELO":
-            ties[cell["cluster"]] = ties.get(cell["cluster"], 0) + 1
-    if set(ties) != clusters or set(ties.values()) != {1}:
-        raise Fault(f"spare tie cells: not exactly one tie-low cell in every cluster of grade {name}")
-
     # flops, their clocks and chains
-    stitch = read_stitch(base_logs, base)
+    stitch = read_stitch(logs, variant)
     by_clock = {}
     for cell in spares.values():
         if spare_kind(cell["master"]) != "SDFH":
@@ -693,32 +641,27 @@ def spare_figures(name, settings, run):
                         f"{counted[clock]} flops")
     figures["cluster_clocks"] = stated
 
-    # balance of the spare flops on the ECO layout
-    balance = search_logs(os.path.join(logs, variant), r"^spare cells: (slow|fast) (\S+) (\d+) spare flops at "
-                          r"([\d.]+) to ([\d.]+) ps, (\d+) registers at ([\d.]+) to ([\d.]+) ps, (\w+)$",
-                          "spare flop arrivals", many=True)
-    if len(balance) != 2 * len(FUNCTIONAL_CLOCKS):
-        raise Fault(f"spare flop arrivals: {len(balance)} lines in the logs of {variant}, expected "
-                    f"{2 * len(FUNCTIONAL_CLOCKS)}")
-    figures["balance"] = {(match.group(1), match.group(2)): (match.group(9), float(match.group(4)),
-                                                             float(match.group(5)), float(match.group(7)),
-                                                             float(match.group(8))) for match in balance}
-    kept = search_logs(os.path.join(logs, variant), r"^spare cells: (\d+) kept their masters and places$",
-                       "spare cells kept by the ECO")
+    # final report of the layout
+    kept = search_logs(logs, r"^spare cells: (\d+) kept their masters and places$", "spare cells kept")
     if int(kept.group(1)) != len(spares):
-        raise Fault(f"spare cells kept by the ECO: {kept.group(1)} of {len(spares)}")
-
-    # ECO record
-    record = read_record(os.path.join(results, variant, f"{settings.get('eco', 'eco1')}_record.tsv"))
-    used = {}
-    for cell, master, _ in record["cells"]:
-        if cell not in spares or spares[cell]["master"] != master:
-            raise Fault(f"ECO record: {cell} ({master}) is not a spare cell of the base")
-        used[cell] = master
-    for cell in record["registers"]:
-        if cell not in used:
-            raise Fault(f"ECO record: register {cell} is not among the cells that it uses")
-    figures["record"] = record
+        raise Fault(f"spare cells kept: the final report of {variant} gives {kept.group(1)}, the list {len(spares)}")
+    balance = search_logs(logs, r"^spare cells: (slow|fast) (\S+) (\d+) spare flops at ([\d.]+) to ([\d.]+) ps, "
+                          r"(\d+) registers at ([\d.]+) to ([\d.]+) ps, (inside|OUTSIDE)$",
+                          "spare flop arrivals", many=True)
+    figures["balance"] = {}
+    for match in balance:
+        key = (match.group(1), match.group(2))
+        if key in figures["balance"]:
+            raise Fault(f"spare flop arrivals: two lines for {' '.join(key)} in the logs of {variant}")
+        if int(match.group(3)) != counted.get(match.group(2)):
+            raise Fault(f"spare flop arrivals: {match.group(3)} flops of {match.group(2)} in the logs of {variant}, "
+                        f"{counted.get(match.group(2))} in the list")
+        figures["balance"][key] = (match.group(9).lower(), float(match.group(4)), float(match.group(5)),
+                                   float(match.group(7)), float(match.group(8)))
+    missing = [f"{corner} {clock}" for corner in ("slow", "fast") for clock in FUNCTIONAL_CLOCKS
+               if counted[clock] and (corner, clock) not in figures["balance"]]
+    if missing:
+        raise Fault(f"spare flop arrivals: no line for {', '.join(missing)} in the logs of {variant}")
 
     # spare cells by kind
     table = {}
@@ -727,14 +670,8 @@ def spare_figures(name, settings, run):
         if kind == "TIELO":
             continue
         key = (cell["master"], cell["clock"] if kind == "SDFH" else "")
-        base_count, used_count = table.get(key, (0, 0))
-        table[key] = (base_count + 1, used_count + (cell["name"] in used))
+        table[key] = table.get(key, 0) + 1
     figures["kinds"] = table
-
-    if goals.get("nets_rerouted") != len(record["nets"]):
-        raise Fault(f"goal nets_rerouted: {config_path} allows {goals.get('nets_rerouted')}, "
-                    f"the ECO record lists {len(record['nets'])} nets")
-    figures["frozen"] = (frozen["keep"], goals)
     return figures
 
 
@@ -764,15 +701,12 @@ def write_spare_inc(grades, run):
     def balance(figures, corner):
         texts = []
         for clock in FUNCTIONAL_CLOCKS:
+            if (corner, clock) not in figures["balance"]:
+                continue
             state, low, high, register_low, register_high = figures["balance"][(corner, clock)]
             texts.append(f"{clock} {low:.1f} to {high:.1f} ps against {register_low:.1f} to {register_high:.1f} ps"
-                         + ("" if state == "inside" else f", {state}"))
+                         + ("" if state == "inside" else ", outside"))
         return ", ".join(texts)
-
-    def record_nets(figures):
-        kinds = list(figures["record"]["nets"].values())
-        return (f"{len(kinds)}: {kinds.count('new')} new, {kinds.count('gained')} that gained a pin, "
-                f"{kinds.count('stripped')} that lost a pin")
 
     section("spare placement", ["Item"] + heads, [40] + per_grade, [
         row("grid points with a cluster", lambda figures:
@@ -788,28 +722,20 @@ def write_spare_inc(grades, run):
         row("scan chains of the spare flops", chains),
         row("spare flop arrivals, SS (the clock's registers)", lambda figures: balance(figures, "slow")),
         row("spare flop arrivals, FF (the clock's registers)", lambda figures: balance(figures, "fast")),
-        row("nets changed by ECO 1 (ECO record)", record_nets),
     ])
 
+    # No ECO is made on the base, so every spare cell is free.
     for name in names:
         kinds = grades[name]["kinds"]
         rows = []
-        for (master, clock), (count, used) in sorted(kinds.items(), key=lambda item: (
+        for (master, clock), count in sorted(kinds.items(), key=lambda item: (
                 list(SPARE_KINDS).index(spare_kind(item[0][0])), FUNCTIONAL_CLOCKS.index(item[0][1])
                 if item[0][1] in FUNCTIONAL_CLOCKS else 0)):
-            rows.append([f"{SPARE_KINDS[spare_kind(master)]} ({master})", clock, f"{count:,}", f"{used:,}",
-                         f"{count - used:,}"])
-        total = [sum(value[index] for value in kinds.values()) for index in (0, 1)]
-        rows.append(["total, tie cells left out", "", f"{total[0]:,}", f"{total[1]:,}", f"{total[0] - total[1]:,}"])
+            rows.append([f"{SPARE_KINDS[spare_kind(master)]} ({master})", clock, f"{count:,}", f"{count:,}"])
+        total = sum(kinds.values())
+        rows.append(["total, tie cells left out", "", f"{total:,}", f"{total:,}"])
         section(f"spare kinds {name}", [f"Spare cell, {GRADE_NAMES[name]}, run {run['name']}", "Clock",
-                                        "In the base", "Used by ECO 1", "Left after ECO 1"],
-                [40, 15, 15, 15, 15], rows)
-
-    keep = common(grades, "frozen table", lambda figures: tuple(figures["frozen"][0]))
-    goals = common(grades, "goals of the ECO", lambda figures: tuple(sorted(figures["frozen"][1].items())))
-    section("frozen", ["Entry", "Value"], [30, 70],
-            [["kept from the routed base", ", ".join(f"``{item}``" for item in keep)]] +
-            [[f"goal ``{figure}``", f"at most {limit}"] for figure, limit in goals])
+                                        "In the base", "Free"], [46, 18, 18, 18], rows)
     return "\n".join(out).rstrip() + "\n"
 
 
@@ -1100,7 +1026,7 @@ def write_inc(grades, run, open_items):
     return "\n".join(out).rstrip() + "\n"
 
 
-GRADE_KEYS = ("variant", "base", "report", "checks", "config", "dir", "flow", "handoff")
+GRADE_KEYS = ("variant", "report", "checks", "dir", "flow", "handoff", "spares")
 
 
 def parse_grade(words):
@@ -1122,11 +1048,11 @@ def main():
     parser.add_argument("--commit", required=True, help="commit that the run built")
     parser.add_argument("--grade", nargs="+", action="append", required=True,
                         metavar="GRADE KEY=VALUE",
-                        help="grade (1000 or 1100) with variant=, and for --output report= and checks=, for "
-                             "--spare-output base= and config=; optionally dir=, flow= and handoff=")
+                        help="grade (1000 or 1100) with variant=, and for --output report= and checks=; "
+                             "optionally dir=, flow=, handoff= and spares=")
     parser.add_argument("--output", help="figures of sections 1 to 11 and the open items, written only when "
                                          "every figure was found")
-    parser.add_argument("--spare-output", help="figures of the spare cells and ECOs, written likewise")
+    parser.add_argument("--spare-output", help="figures of the spare cells, written likewise")
     parser.add_argument("--pending", default="signoff/pending", help="pending list of sign-off")
     parser.add_argument("--open", nargs=2, action="append", default=[], metavar=("ITEM", "TEXT"),
                         help="open item that is not on the pending list")
@@ -1140,8 +1066,7 @@ def main():
         name, settings = parse_grade(words)
         if name in grades:
             raise Fault(f"grade {name} is given twice")
-        required = ["variant"] + (["report", "checks"] if options.output else []) + \
-                   (["base", "config"] if options.spare_output else [])
+        required = ["variant"] + (["report", "checks"] if options.output else [])
         for key in required:
             if key not in settings:
                 raise Fault(f"--grade {name}: no {key}=")

@@ -1,2 +1,0 @@
-# ECO sign-off configuration whose frozen table lost its keep list
-/^keep  *=/d
