@@ -10,36 +10,52 @@ ahead of the emulator's streams. The block is hardened once as one flat level,
 (functional and scan shift), in two speed grades that fit the same channel
 slot: core_clk at 1.0 GHz and at 1.1 GHz (0.909 ns).
 
-![Floorplan of the 1.0 GHz grade as handed off (ECO 1 layout), run r15: macros, placed cells, spare clusters in red, pins; routing left out](runs/floorplan.png)
+![Floorplan of the 1.0 GHz grade of release 1.4 (ECO 1 layout), run r15: macros, placed cells, spare clusters in red, pins; routing left out](runs/floorplan.png)
 
 ## Status
 
-**Release 1.4 is signed off in both speed grades, base and ECO.** It is
-commit 64ec74a, built by run r15 from a clean checkout with an empty build
-folder: `make signoff RUN_NAME=r15` built the base of both grades with its
-spare cells, the hand-off views, every own check with its planted faults,
-the proof of each routed netlist and each grade's sign-off run, then made
-ECO 1 on a copy of each routed base with its views, checks, proof and
-sign-off run; `signoff run signoff/guanaco_sb_eco1.toml --release` and
-`signoff run signoff/guanaco_sb_1100_eco1.toml --release` on the same
-checkout each ended with SIGNOFF PASS. ECO 1 adds STATUS bit 2, TAG_PARITY,
-a sticky flag of tag macro parity errors, in the metal layers alone: it
-rewires 24 spare cells of the base and changes no other cell. The hand-off
-views of release 1.4 are those of the ECO layouts. The release note is
-`doc/release.rst`, the integration notes `doc/integration.rst`. One target
-of the project's own stays open, the global-route overflow in the table
-below, which `signoff/pending` lists as a row of the project's own;
-sign-off does not judge it.
+**Release 1.5 is in progress and is not signed off.** It moves ECO 1 into
+the RTL. STATUS bit 2, TAG_PARITY, a sticky flag of tag macro parity errors,
+is now built by synthesis from the sources in both grades, and the testbench
+and reference model are those with which release 1.4 signed off its ECO. The
+patches, layout scripts, records and sign-off configurations of ECO 1 have
+left the build. The spare cells keep their grid in both grades and are all
+free, and the kept nets have been chosen again for the next ECO
+(*Guanaco-SB specification*, section 13). Release 1.5 has had no release
+run yet, so the figures below are those of release 1.4.
+
+**Release 1.4 is signed off in both speed grades, base and ECO.** Its
+sign-off record is run r15 on commit 64ec74a, built from a clean checkout
+with an empty build folder: `make signoff RUN_NAME=r15` built the base of
+both grades with its spare cells, the hand-off views, every own check with
+its planted faults, the proof of each routed netlist and each grade's
+sign-off run, then made ECO 1 on a copy of each routed base with its views,
+checks, proof and sign-off run; `signoff run signoff/guanaco_sb_eco1.toml
+--release` and `signoff run signoff/guanaco_sb_1100_eco1.toml --release` on
+the same checkout each ended with SIGNOFF PASS. ECO 1 adds STATUS bit 2 in
+the metal layers alone: it rewires 24 spare cells of the base and changes no
+other cell. The hand-off views of release 1.4 are those of the ECO layouts.
+Release 1.4 is rebuilt from its own commit, 64ec74a, whose testbench and
+reference model are the ones that its sign-off compared, and run r15 is the
+record of that sign-off. The release note is `doc/release.rst`, the
+integration notes `doc/integration.rst`. One target of the project's own
+stayed open in release 1.4, the global-route overflow in the table below,
+which `signoff/pending` lists as a row of the project's own; sign-off does
+not judge it.
+
+### Release 1.4 results (run r15)
 
 The RTL is frozen with a die of 143.424 x 226.800 um (32,528.6 um2) and a
 core of 139.104 x 222.480 um. The table compares the targets of the
-specification with the ECO 1 layout of each grade, as signed off and checked
-in run r15 (commit 64ec74a), at SS 0.63 V 100 C unless a corner is named.
+specification with the ECO 1 layout of each grade of release 1.4, as signed
+off and checked in run r15 (commit 64ec74a), at SS 0.63 V 100 C unless a
+corner is named. It is the record of release 1.4, and the release run of
+release 1.5 will give a table of its own.
 The figures that involve the SRAM macros rest on their typical-only views
 and are estimates: the macro timing (the L1 hit path, every path through a
 macro) and the macro power.
 
-| Target | Limit | 1.0 GHz grade, ECO 1, r15 | 1.1 GHz grade, ECO 1, r15 | Source |
+| Target | Limit | Release 1.4, 1.0 GHz grade, ECO 1, r15 | Release 1.4, 1.1 GHz grade, ECO 1, r15 | Source |
 |---|---|---|---|---|
 | setup, func | met at SS | +54.6 ps (tag macro read into the victim way) | +1.5 ps (host_rsp_data[42] into the fill register) | sign-off slack |
 | setup, shift | met at SS | +559.3 ps | +519.2 ps | sign-off slack |
@@ -65,10 +81,11 @@ macro) and the macro power.
 | global-route overflow (base) | zero | **78 edges at the first route, 66 after repair (missed)** | **158 and 142 (missed)** | flow |
 | cells | about 40,000 planned (ceiling 80,000) | 39,786 synthesized (base), 52,545 placed | 40,062 synthesized (base), 52,812 placed | synthesis, sign-off |
 
-The frozen figures of ECO 1 against its base, from sign-off's frozen and
-goals checks in run r15 and from the ECO records, are listed below.
+The frozen figures of ECO 1 against its base in release 1.4, from
+sign-off's frozen and goals checks in run r15 and from the ECO records of
+commit 64ec74a, are listed below.
 
-| ECO 1 against its base | Goal | 1.0 GHz grade, r15 | 1.1 GHz grade, r15 |
+| ECO 1 against its base, release 1.4 | Goal | 1.0 GHz grade, r15 | 1.1 GHz grade, r15 |
 |---|---|---|---|
 | cells added, moved, removed, resized | 0 each | 0, 0, 0, 0 | 0, 0, 0, 0 |
 | base layers, placement, pins, pin order, outline, clock tree | kept | 0 changes each | 0 changes each |
@@ -84,16 +101,18 @@ specification, section 11.4.1.
 
 ## Hand-off views
 
-The hand-off views of release 1.4 are those of the ECO 1 layout of each
-grade. `make signoff` builds them into `build/eco1/handoff/` (1.0 GHz) and
-`build/grade_1100/eco1/handoff/` (1.1 GHz), under the same names; `make
-eco-handoff` (with `GRADE=1100` for the second grade) builds them again from
-an existing ECO layout, and `make handoff` builds those of the base into
-`build/handoff/`. None is committed. The pins, the abstract's outline and the
-supply pins are the same in both grades and in base and ECO; the timing
-models, netlist and parasitics are each layout's own.
+Release 1.5 hands off the views of the base layout of each grade, in which
+STATUS bit 2 is built from the RTL. `make signoff` builds them into
+`build/handoff/` (1.0 GHz) and `build/grade_1100/handoff/` (1.1 GHz), under
+the same names, and `make handoff` (with `GRADE=1100` for the second grade)
+builds them again from an existing routed database. None is committed. The
+pins, the abstract's outline and the supply pins are the same in both
+grades, and the timing models, netlist and parasitics are each grade's own.
+The views of release 1.4 are those of its ECO 1 layouts, which `make
+signoff` of commit 64ec74a builds into `build/eco1/handoff/` and
+`build/grade_1100/eco1/handoff/`.
 
-| View | File in `build/eco1/handoff/` or `build/grade_1100/eco1/handoff/` |
+| View | File in `build/handoff/` or `build/grade_1100/handoff/` |
 |---|---|
 | GDS, with the macro cells merged as the kit gives them (the SRAM macros are abstracts, so their cells are empty) | `guanaco_sb.gds` |
 | LEF abstract: pins on their edges and layers, obstructions over the whole block on M1 to M9, VDD and VSS pins on M9 | `guanaco_sb.lef` |
@@ -101,13 +120,14 @@ models, netlist and parasitics are each layout's own.
 | Verilog netlist | `guanaco_sb.v` |
 | SPEF per corner | `guanaco_sb_slow.spef`, `guanaco_sb_typical.spef`, `guanaco_sb_fast.spef` |
 | SDC per mode, written out resolved | `guanaco_sb_func.sdc`, `guanaco_sb_shift.sdc` |
-| spare cells of the base: name, master, place, orientation, cluster, and clock and scan chain of the flops (the cells that ECO 1 uses are those of its record, `eco/record_1000.tsv` and `eco/record_1100.tsv`) | `spare_cells.tsv` |
+| spare cells of the base, all free: name, master, place, orientation, cluster, and clock and scan chain of the flops | `spare_cells.tsv` |
 
 The skew schedule with its achieved arrivals is written by the clock check on
-the ECO layout to `build/eco1/checks/skew_achieved.tsv` and
-`build/grade_1100/eco1/checks/skew_achieved.tsv`; the copies of the release
-run are committed as `doc/skew_achieved.tsv` and `doc/skew_achieved_1100.tsv`. The integration notes are `doc/integration.rst`,
-and the release note is `doc/release.rst`.
+the routed layout to `build/checks/skew_achieved.tsv` and
+`build/grade_1100/checks/skew_achieved.tsv`. The committed copies,
+`doc/skew_achieved.tsv` and `doc/skew_achieved_1100.tsv`, are those of the
+ECO 1 layouts of release 1.4 in run r15. The integration notes are
+`doc/integration.rst`, and the release note is `doc/release.rst`.
 
 ## Layout of the repository
 
@@ -118,7 +138,6 @@ and the release note is `doc/release.rst`.
 | `doc/` | specification, interface, design review, protocol models, integration notes, release note, skew hand-off file (reStructuredText) |
 | `constraints/` | SDC of the `func` and `shift` modes, shared by both grades (core period from `CORE_PERIOD_PS`) |
 | `flow/` | place and route settings and hooks: outline, macros, pins, power grid, scan, clock schedule, spare cells, kept nets |
-| `eco/` | ECO 1: RTL, bench and model patches, the ECO scripts, the committed ECO records and the patched design files |
 | `scripts/` | own checks of the targets that sign-off does not measure |
 | `signoff/` | sign-off configurations of both grades, locked limits and the pending list; `design.json` and `design_1100.json` describe the grades |
 | `tools/` | make includes and scripts that name the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
@@ -136,18 +155,15 @@ platform in `$FLOW_HOME`, Verilator, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` installs its packages and calls it): the reStructuredText documents, function checks on the RTL (bench, coverage, mutants), the bench at core_clk 1.0 and 0.909 ns with the six planted RTL faults failing at both, synthesis and placement, equivalence of the placed netlist, the early constraint check, the floorplan check with its spare-cell figures and two planted faults, the kept-net check's planted fault and the patched bench of ECO 1; then the 1.1 GHz grade through placement with its early check, floorplan check and host request pair check with its planted fault |
+| `make ci` | the test command (`.ci/run` installs its packages and calls it), twelve steps: the reStructuredText documents, function checks on the RTL (bench, coverage, mutants), the bench at core_clk 1.0 and 0.909 ns, the nine planted RTL faults failing at both periods, synthesis and placement, equivalence of the placed netlist, the early constraint check, the floorplan check with its spare-cell figures and two planted faults, the kept-net check's planted fault, then the 1.1 GHz grade through placement with its early check, floorplan check and host request pair check with its planted fault; it prints how many steps passed |
 | `make sim` | the twelve testbench runs of `design.json` in Verilator, at the core clock period `SIM_PERIOD_NS` (default 1.0 ns) |
 | `make sim-periods` | the twelve runs at each period of `SIM_PERIODS` (default 1.0 and 0.909 ns) |
-| `make sim-faults` | the planted RTL faults of `tests/cases/`, each of which must fail its run at each period of `SIM_PERIODS` |
+| `make sim-faults` | the planted RTL faults of `tests/cases/bench_faults.mk`, the three of STATUS bit 2 among them, each of which must fail its run at each period of `SIM_PERIODS` |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | both grades side by side: for each, the base with its spare cells through every stage to GDS, its views, own checks with their planted faults, the proof of the routed netlist and its sign-off run, then ECO 1 on the routed base with its views, checks, proof and sign-off run (logs `build/signoff_1000.log`, `build/signoff_1100.log`); the planted RTL faults and the patched bench run once |
+| `make signoff` | both grades side by side: for each, the base with its spare cells through every stage to GDS, its views, own checks with their planted faults, the proof of the routed netlist and its sign-off run, in the 1.1 GHz grade also the planted cases of the timing ECO stage (logs `build/signoff_1000.log`, `build/signoff_1100.log`); the planted RTL faults run once |
 | `make ... GRADE=1100` | any build or check target for the 1.1 GHz grade, in `build/grade_1100` |
 | `make check-placed-paths` | failing endpoints by class at placement and the host request pairs; `check-placed-paths-bad` must fail |
 | `make handoff` | the hand-off views from the routed database |
-| `make sim-eco` | the twelve testbench runs on the copy of the sources patched for ECO 1 (`eco/rtl.patch`, `eco/bench.patch`, `eco/model.patch`), at each period of `SIM_PERIODS`; `sim-eco-faults` must see its three planted faults fail |
-| `make eco-layout` | ECO 1 on a copy of the routed base: rewiring of the spare cells, routing of the changed nets alone, final report and GDS, into the flow variant `base_eco1` (`grade_1100_eco1`) |
-| `make eco-prepare` | the ECO's synthesis, layout and views, then `eco-nets` (record against `eco/record_1000.tsv` or `eco/record_1100.tsv`), `eco-checks` (the project's checks on the ECO layout) and `eco-equiv` with their planted faults |
 | `make check-kept-nets` | the kept nets of `flow/kept_nets.txt` in the synthesized and routed netlists; `check-kept-nets-bad` must fail |
-| `make floorplan-picture` | the floorplan picture of the final layout (macros, cells, spare clusters, pins) into `build/flow/floorplan.png`; pass `FLOW_VARIANT=base_eco1` for the ECO layout |
+| `make floorplan-picture` | the floorplan picture of the final layout (macros, cells, spare clusters, pins) into `build/flow/floorplan.png` |
 | `make integration-figures RUN_NAME=... RUN_COMMIT=...` | the figures of the integration notes from a release run's build |
