@@ -842,7 +842,7 @@ core and a snapshot of the counters back. A register reset returns the
 registers to their defaults and clears the request toggle of the register side
 to 0. The defaults reach the core in the next round, and traffic runs on with
 the old configuration until then. A read of STATUS is answered at once, because
-its two flags are synchronized straight into cfg_clk. A counter read is not
+its flags are synchronized straight into cfg_clk. A counter read is not
 acknowledged until the first snapshot after the reset has arrived, so that a
 read returns no older copy than *Guanaco-SB interface*, section 5.2, allows.
 
@@ -1551,6 +1551,21 @@ fenced at the pins, and timing-driven placement draws them toward the west edge.
 A band that held them at the pins raised the global-route overflow from 127 to
 1,166 and was dropped.
 
+The output registers and the read mux of the register port are left where
+placement puts them, and are not moved against their pins as the host port
+registers are (section 12). The register port runs on cfg_clk (20 ns), and
+its read path to the pins has many nanoseconds of slack (10.36 ns of setup
+slack at SS on the worst reg_rdata bit of the 1.0 GHz grade, run r15). The
+distance therefore costs only wire, and only for a metal-only ECO, which
+finds the spare clusters added among the u_regs cells (section 8.5) and the
+kept net read_value[3] inside u_regs (section 13.2). In the 1.0 GHz base of release
+1.4 (run r15) the read data register of reg_rdata[2] was placed at
+(11, 143) um and the last gate of its read mux at (11, 144) um, while the
+register port pins lie at x = 43 to 50 um on the south edge. ECO 1 ran about
+230 um of wire with five repeaters from the flag in the lookup to its
+synchronizer near the read mux, and about 150 um with three repeaters from
+the STATUS decode at the address pins to the read mux (section 13.4).
+
 10.2 Throughput and latency
 ---------------------------
 
@@ -1696,7 +1711,9 @@ keep emu_clk at 40.0 ns and cfg_clk at 20.0 ns.
      - register map, defaults, counters, configuration transfer
    * - parity
      - a tag parity error injected through the tag macro model
-       (``+tag_flip_at_ns``), on a valid and on a pending way
+       (``+tag_flip_at_ns``), on a valid and on a pending way. STATUS is
+       read back to back across the error, and again after a core reset
+       with cfg_clk stopped until bit 2 has cleared.
    * - interlock
      - a host invalidate against a demand read, a demand write and a prefetch
        candidate of the same line, the second of the two offered to L0 from 0
@@ -2124,8 +2141,11 @@ setup pass, and in the functional mode alone (section 8.5.1).
 
 From release 1.4 the base layout of both grades holds spare cells, so that a
 functional fix after tape-out can be made in the metal layers alone. The base
-is built and signed off with its spare cells, and each metal-only ECO is then
-made on a copy of the routed base and signed off against it.
+is built and signed off with its spare cells, and a metal-only ECO is then
+made on a copy of the routed base and signed off against it. Release 1.4 made
+the first such ECO, ECO 1, which added bit 2 of STATUS. Since release 1.5 that
+bit is built from the RTL (section 13.3), so no ECO uses the spare cells of
+the release 1.5 base, and all of them are free.
 
 13.1 Spare cells
 ----------------
@@ -2142,12 +2162,16 @@ pin is tied low.
 An ECO taps registers wherever it can, because registers keep their names
 through synthesis and layout. A combinational net that an ECO must tap is
 kept by name in the base synthesis (``flow/kept_nets.txt``, read by the
-synthesis script). The base build stops if a listed net is missing from the
-synthesized netlist, and ``make check-kept-nets`` checks the synthesized and
-routed netlists; ``check-kept-nets-bad`` must fail on a copy of the netlist
-in which read_value[2] was merged into its load.
+synthesis script), and held with dont_touch again after global placement.
+The base build stops if a listed net is missing from the synthesized
+netlist, and ``make check-kept-nets`` checks the synthesized and routed
+netlists; ``check-kept-nets-bad`` must fail on a copy of the netlist in which
+read_value[3] was merged into its load.
 
-The following table lists the kept nets.
+The kept nets of release 1.4 (u_lookup.parity_valid and
+u_regs.read_value[2]) served ECO 1. Release 1.5 builds that change from the
+RTL, so the kept nets were chosen again for the next ECO. They are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -2155,41 +2179,52 @@ The following table lists the kept nets.
 
    * - Net
      - Reason
-   * - u_lookup.parity_valid
-     - The lookup's tag parity strobe: a parity error in a way with valid or
-       pending set, in an L2 operation that clears ways. Rebuilding it from
-       spare cells would take about 26 XOR2 a way, more than all clusters
-       hold.
-   * - u_regs.read_value[2]
-     - Bit 2 of the register read mux, ahead of the read strobe and the
-       read data register. A new read source for bit 2 is ORed in here, so
-       that the existing strobe and reset logic stay in use.
+   * - u_regs.read_value[3]
+     - Bit 3 of the register read mux, the next free bit of STATUS, ahead of
+       the read strobe and the read data register. A new status flag is ORed
+       in here, so that the existing strobe and reset logic stay in use.
+   * - u_lookup.l2_good_hit
+     - The hit decision of the L2 stage: exactly one way hits and that way
+       has no parity error. A fix to the choice between hit, attach and miss
+       would land on this net.
 
-The read strobe and the address decode of STATUS are not kept: the ECO
-decodes reg_addr at its port buffers with six spare gates, which costs fewer
-spare cells than a kept strobe and select would save.
+13.3 STATUS bit 2, TAG_PARITY
+-----------------------------
 
-13.3 ECO 1: STATUS bit 2, TAG_PARITY
-------------------------------------
-
-Release 1.4 adds bit 2 of STATUS, TAG_PARITY, as the first metal-only ECO.
+Release 1.4 added bit 2 of STATUS, TAG_PARITY, as the first metal-only ECO.
 A tag macro parity error reads as a miss and clears the way (*Guanaco-SB
 interface*, section 6), and before this change nothing recorded it, so
 software could not tell a failing tag macro from a falling hit rate.
 
-The bit is built as in the RTL patch ``eco/rtl.patch``. A sticky flag in the
-lookup (tag_parity_seen, core_clk) is set by parity_valid and cleared while
-the lookup's retimed core reset (rst_q) is low. The status synchronizer of the
-register port grows from two to three bits, so that the flag passes two
-cfg_clk flops like bits 0 and 1, and the STATUS read returns it in bit 2. The
-bit's reset value and its lag after a parity error and after a core reset are
-given in *Guanaco-SB interface*, section 5.3.
+Since release 1.5 the bit is built from the RTL. A sticky flag in the lookup
+(tag_parity_seen, core_clk) is set by parity_valid and cleared while the
+lookup's retimed core reset (rst_q) is low. The status synchronizer of the
+register port is three bits wide, so that the flag passes two cfg_clk flops
+like bits 0 and 1, and the STATUS read returns it in bit 2. The bit's reset
+value and its lag after a parity error and after a core reset are given in
+*Guanaco-SB interface*, section 5.3. The flag's path into the first
+synchronizer stage is bounded by the set_max_delay of one core period between
+core_clk and cfg_clk, which the constraints hold for every crossing, and
+the sign-off configurations of both grades list u_lookup.tag_parity_seen as
+a synchronizer crossing. The three planted faults of the bit (a flag that is
+never set, a flag kept through a core reset, and STATUS read from the first
+synchronizer stage) are RTL faults of ``make sim-faults``, each of which must
+fail the parity run at both core periods.
 
-The layout change is made by ``eco/eco1.tcl`` on the spare cells of the
-routed base of each grade, with no cell added, moved, removed or resized.
-The following table lists the spare cells that it uses; the script picks the
-nearest free spare of each kind and clock by query, so cluster numbers
-differ between the grades.
+13.4 ECO 1 as release 1.4 built it
+----------------------------------
+
+The rest of this section records how release 1.4 made the change as a
+metal-only ECO. Its patches, scripts, ECO records and sign-off
+configurations are in commit 64ec74a, and they left the build in release
+1.5, when the change moved into the RTL. The figures are those of run r15.
+
+The RTL, testbench and model changes were patches under ``eco/`` that make
+applied to a copy of the sources. The layout change was made by
+``eco/eco1.tcl`` on the spare cells of the routed base of each grade, with
+no cell added, moved, removed or resized. The following table lists the
+spare cells that it used. The script picked the nearest free spare of each
+kind and clock by query, so cluster numbers differ between the grades.
 
 .. list-table::
    :header-rows: 1
@@ -2232,57 +2267,59 @@ differ between the grades.
        and on the STATUS select's wire to the read mux (5 and 3 in the
        1.0 GHz grade, 4 and 4 in the 1.1 GHz grade)
 
-In each grade the ECO takes 24 spare cells: 3 scan flops, 2 inverters,
-6 NOR2, 3 NAND2, 2 OR2 and 8 buffers. The spare flops are clocked from
-ungated leaves of their domains in the base, so the ECO changes no clock net.
-A single spare cell drove the flag's wire across the block (about 230 um in
-the 1.0 GHz grade) with a slew of 0.53 ns at the synchronizer's D, over the
-0.32 ns limit, so both wires that cross the block get spare buffers on their
+In each grade the ECO took 24 spare cells: 3 scan flops, 2 inverters,
+6 NOR2, 3 NAND2, 2 OR2 and 8 buffers. The spare flops were clocked from
+ungated leaves of their domains in the base, so the ECO changed no clock
+net. The read strobe and the address decode of STATUS were not kept nets,
+because decoding reg_addr at its port buffers with seven spare gates cost
+fewer spare cells than a kept strobe and select would have saved. A single
+spare cell drove the flag's wire across the block (about 230 um in the
+1.0 GHz grade) with a slew of 0.53 ns at the synchronizer's D, over the
+0.32 ns limit, so both wires that cross the block got spare buffers on their
 way.
 
-Only the 47 nets that the ECO changed are routed, in both grades, and every
-other net keeps the wiring of the base. Nets that lose a pin (the clusters'
-tie nets, read_value[2]) lose their wires; nets that only gain a pin keep
-their wires, and the router adds the branch. Routed on the patched database,
-the router also moved the wires of neighbouring nets to make way (9 nets in
-the 1.0 GHz grade and 1 in the 1.1 GHz grade, a clock leaf among them), and
-neither a FIXED wire type nor dont_touch holds them. The ECO is therefore
-laid out in three steps:
+Only the 47 nets that the ECO changed were routed, in both grades, and every
+other net kept the wiring of the base. Nets that lost a pin (the clusters'
+tie nets, read_value[2]) lost their wires, and nets that only gained a pin
+kept their wires, to which the router added the branch. Routed on the
+patched database, the router also moved the wires of neighbouring nets to
+make way (9 nets in the 1.0 GHz grade and 1 in the 1.1 GHz grade, a clock
+leaf among them), and neither a FIXED wire type nor dont_touch held them.
+The ECO was therefore laid out in three steps:
 
-1. ``eco/eco1.tcl`` rewires the spare cells on a copy of the routed base and
-   writes the patched DEF.
-2. ``eco/route_changed.tcl`` reads the patched DEF in a session of its own,
-   makes every net outside the record a special net with its wiring as
-   special wires, and routes the changed nets. A changed net whose pins lie
-   more than 40 um apart is routed on M6 and M7 at double spacing (the
+1. ``eco/eco1.tcl`` rewired the spare cells on a copy of the routed base and
+   wrote the patched DEF.
+2. ``eco/route_changed.tcl`` read the patched DEF in a session of its own,
+   made every net outside the record a special net with its wiring as
+   special wires, and routed the changed nets. A changed net whose pins lie
+   more than 40 um apart was routed on M6 and M7 at double spacing (the
    clock tree's non-default rule). Without that, the router put most of the
    flag's reset net (130 um) on M5 or beside held wires, and its slew at SS
    (0.44 ns, and 0.33 ns on M6 and M7 alone) broke the 0.32 ns limit. The
-   step stops if violations remain.
-3. ``eco/splice_nets.py`` puts the changed nets' wiring into the patched DEF
-   and fails if the routing session wired any other net.
-   ``eco/load_spliced.tcl`` reads the spliced DEF, checks the whole layout
-   for opens, spacing and antennas, stops on any fault, and writes
+   step stopped if violations remained.
+3. ``eco/splice_nets.py`` put the changed nets' wiring into the patched DEF
+   and failed if the routing session had wired any other net.
+   ``eco/load_spliced.tcl`` read the spliced DEF, checked the whole layout
+   for opens, spacing and antennas, stopped on any fault, and wrote
    6_1_fill.odb, which the flow's final report and GDS steps then read.
 
-After the ECO's final report the wiring of every net is compared with the
-base (``scripts/eco_nets.py``). Every net whose wiring differs must be in the
-ECO record. The record of each grade (``eco1_record.tsv`` of the ECO flow
-variant) must equal its committed copy, ``eco/record_1000.tsv`` or
-``eco/record_1100.tsv``, whose flag flop and net count the ECO's sign-off
-configuration names; ``make eco-nets`` fails otherwise, and also on a record
-without the tie nets.
+After the ECO's final report the wiring of every net was compared with the
+base (``scripts/eco_nets.py``), and every net whose wiring differed had to
+be in the ECO record. The record of each grade had to equal its committed
+copy, ``eco/record_1000.tsv`` or ``eco/record_1100.tsv``, whose flag flop
+and net count the ECO's sign-off configuration named. ``make eco-nets``
+failed otherwise, and also on a record without the tie nets.
 
-Timing. The flag's path into the first synchronizer stage is bounded by the
-set_max_delay of one core period between core_clk and cfg_clk, which the
-constraints already hold for every crossing, and takes the same
-[[crossing]] entry as the other two-flop synchronizers. The inverter between
-the two synchronizer stages also keeps their hold margin.
+In the ECO's sign-off configurations the flag had the same crossing entry
+as in section 13.3. An inverter between the two synchronizer stages
+kept both stages holding the true flag and added to their hold margin.
 
-Proof. ``make eco-equiv`` proves the synthesis of the patched RTL against
-the patched RTL, and then a copy of the ECO's routed netlist against that
-synthesis, register by register. In that copy the three spare flops take the
-names of the RTL registers that they stand for (from the ECO record), and the
-spare cells that the ECO left unused are left out, their outputs read low:
-they drive only scan inputs, which scan_en = 0 holds unread. A copy with the
-read OR2 turned into an AND2 must fail (``eco-equiv-bad``).
+``make eco-equiv`` proved the synthesis of the patched RTL against the
+patched RTL, and then a copy of the ECO's routed netlist against that
+synthesis, register by register. In that copy the three spare flops took the
+names of the RTL registers that they stood for (from the ECO record), and
+the spare cells that the ECO left unused were left out, their outputs read
+low, because they drive only scan inputs, which scan_en = 0 holds unread. A
+copy with the read OR2 turned into an AND2 had to fail (``eco-equiv-bad``).
+The ECO of each grade was then signed off with its own configuration, whose
+``[frozen]`` table started from the routed base of that grade.
