@@ -451,7 +451,7 @@ reads as 0 and ignores writes. Fields not listed read as 0.
      - RO
      - bit 2 0 (5.3)
      - bit 0 core domain ready, bit 1 emulation link ready, bit 2 TAG_PARITY
-       (release 1.4): a tag parity error since the last core reset
+       (from release 1.4): a tag parity error since the last core reset
    * - 0x08
      - HITS
      - RO
@@ -501,11 +501,12 @@ time after power-up.
 The three STATUS flags are kept in other clock domains and reach the register
 port through a two-flop synchronizer on cfg_clk, followed by the read data
 register. rst_cfg_n resets neither, so a read in the first cycle after a
-register reset already shows the flags. TAG_PARITY (bit 2) was added in release
-1.4 by a metal-only ECO. It is set in the core domain by the first tag parity
-error after a core reset (section 6) and held until the next core reset. The
-core reset clears it within six core_clk cycles of rst_core_n falling, and it
-stays 0 through the reset and the start-up sweep.
+register reset already shows the flags. TAG_PARITY (bit 2) is present from
+release 1.4, which added it by a metal-only ECO (ECO 1). From release 1.5 it is
+built from the RTL, with the same behaviour. It is set in the core domain by the
+first tag parity error after a core reset (section 6) and held until the next
+core reset. The core reset clears it within six core_clk cycles of rst_core_n
+falling, and it stays 0 through the reset and the start-up sweep.
 
 A read returns each flag as it stood at the rising edge of cfg_clk three edges
 before the edge at which the read completes. After a flag changes, the first
