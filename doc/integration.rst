@@ -703,9 +703,9 @@ constraints (*Guanaco-SB specification*, section 12).
      - 1.0 GHz grade
      - 1.1 GHz grade
    * - GDS, LEF, Liberty (func and shift at SS, TT, FF), netlist, SPEF,
-       resolved SDC and spare cell list, all of the layout with ECO 1
-     - ``build/eco1/handoff/``
-     - ``build/grade_1100/eco1/handoff/``, same file names
+       resolved SDC and spare cell list, all of the base layout
+     - ``build/handoff/``
+     - ``build/grade_1100/handoff/``, same file names
    * - achieved skew schedule
      - ``doc/skew_achieved.tsv``
      - ``doc/skew_achieved_1100.tsv``
@@ -713,10 +713,8 @@ constraints (*Guanaco-SB specification*, section 12).
      - ``doc/port_timing.inc`` (section 4.3)
      - ``doc/port_timing_1100.inc`` (below)
    * - sign-off configuration and limits
-     - ``signoff/guanaco_sb.toml`` (base), ``signoff/guanaco_sb_eco1.toml``
-       (ECO 1), ``signoff/guanaco_sb.limits.toml``
-     - ``signoff/guanaco_sb_1100.toml`` (base),
-       ``signoff/guanaco_sb_1100_eco1.toml`` (ECO 1),
+     - ``signoff/guanaco_sb.toml``, ``signoff/guanaco_sb.limits.toml``
+     - ``signoff/guanaco_sb_1100.toml``,
        ``signoff/guanaco_sb_1100.limits.toml``
 
 Both grades have the same die (|die-size|), the same |signal-pins| signal
@@ -759,11 +757,12 @@ from its own views and from the mean clock arrivals of its own sign-off.
 12 Spare cells and ECOs
 =======================
 
-From release 1.4 the base layout of both grades holds spare cells, and the
-views handed off are those of ECO 1, a metal-only change made on them that
-adds bit 2 of STATUS, TAG_PARITY (*Guanaco-SB interface*, section 5.3). ECO 1
-adds, moves, removes and resizes no cell, so its layout keeps the cells, pins,
-outline and clock tree of its base. The figures of this section come from run
+From release 1.4 the base layout of both grades holds spare cells, so that a
+later fix can be made in the metal layers alone. In each grade release 1.4
+used 24 of them for ECO 1, a metal-only change that added bit 2 of STATUS,
+TAG_PARITY (*Guanaco-SB interface*, section 5.3). From release 1.5 that bit
+is built from the RTL, the views handed off are those of the base, and all
+spare cells of the base are free. The figures of this section come from run
 |spare-run|.
 
 12.1 Placement
@@ -791,21 +790,20 @@ A spare flop is clocked from an ungated leaf of the clock of its area:
 cfg_clk by the register port, emu_clk by the emulator link and core_clk
 elsewhere. The clock tree balances it with the other registers of that clock
 at zero offset, so an ECO that uses it changes no clock net. The arrivals in
-the table are those of the final timing of the ECO layout. Each spare flop is
-stitched by its place into a scan chain of its own clock, so a flop that an
-ECO uses stays on its chain and the scan flush covers it (section 7).
+the table are those of the layout's final timing. Each spare flop
+is stitched by its place into a scan chain of its own clock, so a flop that
+an ECO uses stays on its chain and the scan flush covers it (section 7).
 
 The hand-off folder of each grade contains the list of its spare cells
 (``spare_cells.tsv``), one line for each cell with its name, master, lower
 left corner in um, orientation and cluster, and for the flops the clock and
-the scan chain.
+the scan chain. All of them are free.
 
 12.2 Spare cells by type
 ------------------------
 
-The spare cells of each grade are listed below by type: in the base, used by
-ECO 1 as its ECO record lists them, and left for later ECOs. The tie-low
-cells are left out, because an ECO does not use them.
+The spare cells of each grade are listed below by type. The tie-low cells are
+left out, because an ECO does not use them.
 
 .. include:: spare_figures.inc
    :start-after: .. begin spare kinds 1000 table
@@ -818,53 +816,50 @@ cells are left out, because an ECO does not use them.
 12.3 Making an ECO
 ------------------
 
-A later ECO is made as ECO 1 was (``eco/eco1.tcl``): as a script on a copy of
-the routed base of each grade, which make rebuilds from the committed files.
-Changes to the RTL and the testbench are a patch under ``eco/`` that make
-applies to a copy of the sources, and the frozen RTL and scripts stay as they
-are. The script takes these steps on the base database.
+A metal-only ECO is a script on a copy of the routed base of each grade,
+which make rebuilds from the committed files, and changes to the RTL and the
+testbench are a patch that make applies to a copy of the sources, so that the
+frozen RTL and scripts stay as they are. ECO 1 took the steps below. Its
+scripts (``eco/eco1.tcl``, ``eco/route_changed.tcl`` and
+``eco/splice_nets.py``) are in commit 64ec74a and left the build in release
+1.5, when the change moved into the RTL (*Guanaco-SB specification*, section
+13.4).
 
-#. It finds the nets and registers that it taps by query, by their names.
+#. It found the nets and registers that it taps by query, by their names.
    Registers keep their RTL names. A combinational net can be tapped only if
    the base synthesis kept it by name, so such nets are listed in
    ``flow/kept_nets.txt`` before a base is built, and the base build stops if
    one of them is missing.
-#. For each new gate it takes the nearest free spare of that kind, and for
+#. For each new gate it took the nearest free spare of that kind, and for
    each new flop the nearest free spare flop of the flop's clock. A logic
    spare is free while its output drives nothing, and a spare flop while its
    D input is tied low. Hold on a new short path is met with spare buffers or
    inverter pairs, because no cell can be added.
-#. It rewires the pins, moving each from the tie net or its old net to its
-   new net, and writes every cell and net that it changed into the ECO
+#. It rewired the pins, moving each from the tie net or its old net to its
+   new net, and wrote every cell and net that it changed into the ECO
    record.
-#. It destroys the wires only of the nets that lost a pin. Nets that only
-   gained a pin keep their wires, and the router adds the branch.
-#. It writes the patched layout as DEF. A second session
-   (``eco/route_changed.tcl``) reads it, holds every net outside the ECO
-   record as a special net, so that the router cannot move its wires, and
-   routes the changed nets alone; nets whose pins lie more than 40 um apart
-   go on M6 and M7 at double spacing. Their wiring is spliced into the
-   patched DEF (``eco/splice_nets.py``), which is checked as a whole for
+#. It destroyed the wires only of the nets that lost a pin. Nets that only
+   gained a pin kept their wires, and the router added the branch.
+#. It wrote the patched layout as DEF. A second session
+   (``eco/route_changed.tcl``) read it, held every net outside the ECO
+   record as a special net, so that the router could not move its wires, and
+   routed the changed nets alone. Nets whose pins lie more than 40 um apart
+   went on M6 and M7 at double spacing. Their wiring was spliced into the
+   patched DEF (``eco/splice_nets.py``), which was checked as a whole for
    opens, spacing and antennas and read into the ECO database, from which
-   the flow's final report, the GDS and the hand-off views follow.
+   the flow's final report, the GDS and the hand-off views followed.
 
-The ECO layout is then checked against its base. ``make eco-nets`` compares
-the wiring of every net with the base and fails if a net whose wiring
-changed is missing from the ECO record, or if the record differs from its
-committed copy (``eco/record_1000.tsv`` and ``eco/record_1100.tsv`` for
-ECO 1). ``make eco-equiv`` proves the ECO's routed netlist against the
-synthesis of the patched RTL, register by register, with the spare flops that
-the ECO uses named after the RTL registers that they stand for. The project's
-checks of the clock tree, the scan flush and the four-state reset run on the
-ECO layout as on the base.
+The ECO layout was then checked against its base. Every net whose wiring
+changed had to be in the ECO record, and the record had to equal its
+committed copy. The ECO's routed netlist was proved against the synthesis of
+the patched RTL, register by register, with the spare flops that the ECO used
+named after the RTL registers that they stand for. The project's checks of
+the clock tree, the scan flush and the four-state reset ran on the ECO layout
+as on the base.
 
-Each ECO is signed off with a configuration of its own that includes the
-grade's limits and holds a ``[frozen]`` table, whose start is the routed base
-of the grade. The table of ECO 1, the same in both grades, is listed below.
-
-.. include:: spare_figures.inc
-   :start-after: .. begin frozen table
-   :end-before: .. end frozen table
+A later ECO brings its own scripts and its own sign-off configuration. The
+configuration includes the grade's limits and holds a ``[frozen]`` table
+whose start is the routed base of the grade.
 
 13 Open items
 =============
