@@ -2,8 +2,8 @@
 # eco.tcl : timing ECO on the routed database, after detailed routing
 # ============================================================================
 
-set flow_dir [file dirname [file normalize [info script]]]
-source [file join $flow_dir shift_mode.tcl]
+set ::flow_dir [file dirname [file normalize [info script]]]
+source [file join $::flow_dir shift_mode.tcl]
 
 # The routing stage does not bar the flow's dont-use cells, and without
 # the bar the repairs here took HB delay cells and xp gates.
