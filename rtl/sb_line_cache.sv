@@ -333,13 +333,40 @@ module sb_line_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      valid   <= '0;
-      pending <= '0;
-    end else begin
-      valid   <= ~cleared & ~allocated & (valid | installed);
-      pending <= allocated | (~cleared & ~installed & ~released & pending);
+  // The state of a group of sets is clocked only in a cycle that clears,
+  // allocates, installs or releases one of its sets, since the 512 bits
+  // held a clock edge every cycle and changed in few.
+  localparam int SETS_PER_GATE = 4;
+  localparam int GATE_BITS     = SET_BITS - $clog2(SETS_PER_GATE);
+
+  for (genvar group = 0; group < NUM_SETS / SETS_PER_GATE; group++) begin : g_state
+    localparam int FIRST = group * SETS_PER_GATE;
+
+    logic touched;
+    logic state_clk;
+
+    assign touched = (clear_valid && clear_set[SET_BITS-1 -: GATE_BITS] == GATE_BITS'(group))
+                     || (alloc_valid && alloc_set[SET_BITS-1 -: GATE_BITS] == GATE_BITS'(group))
+                     || ((fill_install || fill_release) && fill_set[SET_BITS-1 -: GATE_BITS] == GATE_BITS'(group));
+
+    sb_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (touched | ~rst_q),
+      .test_enable (scan_en),
+      .gclk        (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      if (!rst_q) begin
+        valid[FIRST +: SETS_PER_GATE]   <= '0;
+        pending[FIRST +: SETS_PER_GATE] <= '0;
+      end else begin
+        valid[FIRST +: SETS_PER_GATE]   <= ~cleared[FIRST +: SETS_PER_GATE] & ~allocated[FIRST +: SETS_PER_GATE]
+                                           & (valid[FIRST +: SETS_PER_GATE] | installed[FIRST +: SETS_PER_GATE]);
+        pending[FIRST +: SETS_PER_GATE] <= allocated[FIRST +: SETS_PER_GATE]
+                                           | (~cleared[FIRST +: SETS_PER_GATE] & ~installed[FIRST +: SETS_PER_GATE]
+                                              & ~released[FIRST +: SETS_PER_GATE] & pending[FIRST +: SETS_PER_GATE]);
+      end
     end
   end
 

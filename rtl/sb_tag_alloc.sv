@@ -232,18 +232,37 @@ module sb_tag_alloc
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int tag = 0; tag < NUM_HOST_TAGS; tag++) begin
-      if (allocated[tag]) begin
-        fetch[tag]    <= alloc_fetch;
-        prefetch[tag] <= alloc_prefetch;
-        done[tag]     <= 1'b0;
-        error[tag]    <= 1'b0;
-        poisoned[tag] <= 1'b0;
-      end else begin
-        done[tag]     <= done[tag] | filled[tag] | hit_written[tag];
-        error[tag]    <= error[tag] | (filled[tag] & fill_error);
-        poisoned[tag] <= poisoned[tag] | poison_now[tag];
+  // The flags of a group of tags are clocked only in a cycle with an event
+  // on one of its tags, since the 320 bits held a clock edge every cycle
+  // and changed in few.
+  localparam int TAGS_PER_GATE = 8;
+
+  for (genvar group = 0; group < NUM_HOST_TAGS / TAGS_PER_GATE; group++) begin : g_flags
+    localparam int FIRST = group * TAGS_PER_GATE;
+
+    logic flags_clk;
+
+    sb_clock_gate u_flags_gate (
+      .clk         (clk),
+      .enable      (|(allocated[FIRST +: TAGS_PER_GATE] | filled[FIRST +: TAGS_PER_GATE]
+                      | hit_written[FIRST +: TAGS_PER_GATE] | poison_now[FIRST +: TAGS_PER_GATE]) | ~rst_q),
+      .test_enable (scan_en),
+      .gclk        (flags_clk)
+    );
+
+    for (genvar tag = FIRST; tag < FIRST + TAGS_PER_GATE; tag++) begin : g_tag
+      always_ff @(posedge flags_clk) begin
+        if (allocated[tag]) begin
+          fetch[tag]    <= alloc_fetch;
+          prefetch[tag] <= alloc_prefetch;
+          done[tag]     <= 1'b0;
+          error[tag]    <= 1'b0;
+          poisoned[tag] <= 1'b0;
+        end else begin
+          done[tag]     <= done[tag] | filled[tag] | hit_written[tag];
+          error[tag]    <= error[tag] | (filled[tag] & fill_error);
+          poisoned[tag] <= poisoned[tag] | poison_now[tag];
+        end
       end
     end
   end
