@@ -68,7 +68,6 @@ foreach clock [all_clocks] {
 # set the insertion delay of the whole clock. Each gate is copied for every
 # cluster of its registers instead, and each copy drives its cluster
 # directly as a leaf of the clock tree.
-set gate_cell  [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set most_sinks $::env(CLOCK_GATE_SINKS)
 set widest     [ord::microns_to_dbu $::env(CLOCK_GATE_SPAN)]
 
@@ -95,6 +94,15 @@ proc span_of {sinks} {
   expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
+# The smallest gate of CLOCK_GATE_CELLS (cell and most registers, by
+# size) that drives the cluster.
+proc gate_cell_for {count} {
+  foreach {cell most} $::env(CLOCK_GATE_CELLS) {
+    if {$count <= $most} break
+  }
+  [ord::get_db] findMaster $cell
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
@@ -104,7 +112,6 @@ foreach inst [$block getInsts] {
 
 set copies 0
 foreach gate $gates {
-  $gate swapMaster $gate_cell
   set gated [[$gate findITerm GCLK] getNet]
 
   # register clusters
@@ -134,8 +141,9 @@ foreach gate $gates {
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / double([llength $cluster]))}]
     if {$number == 0} {
       set copy $gate
+      $gate swapMaster [gate_cell_for [llength $cluster]]
     } else {
-      set copy [odb::dbInst_create $block $gate_cell "[$gate getName]_copy_$number"]
+      set copy [odb::dbInst_create $block [gate_cell_for [llength $cluster]] "[$gate getName]_copy_$number"]
       set net  [odb::dbNet_create $block "[$gated getName]_copy_$number"]
       foreach pin {CLK ENA} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -180,7 +188,13 @@ foreach gate $gates {
     incr number
   }
 }
-puts "clock tree: [llength $gates] clock gates as [$gate_cell getName], $copies copies added"
+set sizes [dict create]
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] findMTerm GCLK] ne "NULL"} {
+    dict incr sizes [[$gate getMaster] getName]
+  }
+}
+puts "clock tree: [llength $gates] clock gates, $copies copies added, by cell: $sizes"
 
 detailed_placement
 

@@ -91,13 +91,20 @@ export PRE_CTS_TCL            = $(FLOW_SETTINGS)/clock_tree.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                 BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_MUX_INPUT_BUFFER = BUFx4_ASAP7_75t_R
-export CLOCK_GATE_CELL        = ICGx5_ASAP7_75t_L
-export CLOCK_GATE_SINKS       = 20
-export CLOCK_GATE_SPAN        = 40
+# Clock gates and their copies take the smallest of these cells that
+# drives their cluster (cell, then most registers), in LVT. The copies are
+# leaves of the core_clk tree, which stays SLVT, and an SLVT gate took
+# twice the internal power of an LVT one (run record r17).
+export CLOCK_GATE_CELLS       = ICGx2_ASAP7_75t_L 10 ICGx3_ASAP7_75t_L 20 ICGx5_ASAP7_75t_L 1000
+export CLOCK_GATE_SINKS       = 32
+export CLOCK_GATE_SPAN        = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired 10 ps beyond zero after the clock tree, so that routed
 # wires seldom take it under the timing ECO's target.
 export HOLD_SLACK_MARGIN      = 10
+# Extra setup uncertainty of the stride issue loop's registers in the
+# repair after the clock tree (post_cts.tcl), in ps.
+export STRIDE_LOOP_MARGIN_PS  = 50
 export POST_CTS_TCL           = $(FLOW_SETTINGS)/post_cts.tcl
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_L
 export SCAN_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_L

@@ -3,10 +3,10 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- core clock cells in SLVT
-# The tree is built in LVT, and every cell that carries core_clk from its
-# pin to the registers then takes its SLVT twin of the same footprint. That
-# cuts the insertion delay by about a sixth at SS. DONT_USE_CELLS keeps SLVT
-# from every other cell.
+# The tree is built in LVT, and every buffer and inverter that carries
+# core_clk from its pin to the registers then takes its SLVT twin of the
+# same footprint. That cuts the insertion delay by about a sixth at SS. The
+# clock gates stay LVT. DONT_USE_CELLS keeps SLVT from every other cell.
 proc clock_network {port} {
   set block   [ord::get_db_block]
   set pending [list [[$block findBTerm $port] getNet]]
@@ -36,6 +36,7 @@ set swapped 0
 foreach inst [clock_network core_clk] {
   set name [[$inst getMaster] getName]
   set fast [[ord::get_db] findMaster [regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL]]
+  if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} continue
   if {$fast ne "NULL" && [$fast getName] ne $name} {
     $inst swapMaster $fast
     incr swapped
@@ -129,7 +130,14 @@ foreach net [[ord::get_db_block] getNets] {
 puts "post_cts: $freed trunk nets of kept buffer trees freed for repeaters"
 
 # ---------------------------------------------------------------- repair
+# The stride issue loop must keep half of its margin of release 1.4 after
+# routing, and the repair stops at zero slack, so its registers take extra
+# setup uncertainty while it runs (STRIDE_LOOP_MARGIN_PS).
+set issue_clocks [get_pins -of_objects [get_cells -hierarchical -filter "is_sequential == true && name =~ u_prefetch.u_issue.*"] \
+                    -filter "is_clock == true"]
+set_clock_uncertainty -setup [expr {30 + $::env(STRIDE_LOOP_MARGIN_PS)}] $issue_clocks
 estimate_parasitics -placement
 repair_timing_helper
+unset_clock_uncertainty -setup $issue_clocks
 detailed_placement
 check_placement -verbose
