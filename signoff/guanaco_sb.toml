@@ -55,6 +55,15 @@ model = ["model/sram/fakeram_32x46.sv"]
 [power]
 corner = "SS"
 
+# Standard-cell power at SS on the workload run, clock tree included, is
+# the total less the macros' power, both from the power check, so that a
+# change in the macros' pin activity moves neither side. It is at most 85%
+# of release 1.4's 8.82 mW (run r15).
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 7.50
+
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
@@ -114,3 +123,4 @@ scheme = "other"
 from   = ["u_replay.g_slot[*].data", "u_replay.stamp_error", "u_replay.stamp_seq", "u_replay.stamp_valid"]
 to     = ["u_emu_link.emu_rsp_data", "u_emu_link.emu_rsp_error"]
 reason = "answer slots are written only inside the replay window, which closes at least 10 ns before the load edge, and the link asserts that a slot holding its read stays stable through the answer; set_max_delay bounds the path"
+
