@@ -127,4 +127,3 @@ scheme = "other"
 from   = ["u_replay.g_slot[*].data", "u_replay.stamp_error", "u_replay.stamp_seq", "u_replay.stamp_valid"]
 to     = ["u_emu_link.emu_rsp_data", "u_emu_link.emu_rsp_error"]
 reason = "answer slots are written only inside the replay window, which closes at least 10 ns before the load edge, and the link asserts that a slot holding its read stays stable through the answer; set_max_delay bounds the path"
-
