@@ -997,7 +997,11 @@ flushed in simulation.
 Register groups with an enable are clocked through sb_clock_gate (the ASAP7
 integrated clock gate), with the test enable on scan_en. The gated groups are
 the stream entries, the in-flight entries, the request queue words, the answer
-slots, the fill buffer halves and the register file. A reset forces open the
+slots, the fill buffer halves and the register file. From release 1.5 the line
+cache's valid and pending bits are gated by groups of 4 sets and the tag flags
+(fetch, prefetch, done, error, poisoned) by groups of 8 tags, each gate enabled
+only in a cycle that changes a set or tag of its group. Those 832 registers
+took a clock edge in every cycle and changed in few (run record r17). A reset forces open the
 gate of each group that it clears, so that the group sees the clear edge. In the
 core units a reset forces every gate open except the two answer-slot gates,
 because the link samples the slots on its own clock and a core reset must change
@@ -1202,6 +1206,19 @@ The results are listed below.
 
 The remaining drop at the tag macros is local, at the V4 and V5 cuts above
 the pins. The chip must budget its own drop on top of the block's.
+
+The standard cells took 8.82 mW (1.0 GHz) and 10.17 mW (1.1 GHz) at SS on the
+workload run in release 1.4 (run r15), about 90% of it in the clock tree, its
+gates and the register clock pins. From release 1.5 they may take at most 85%
+of that, 7.50 and 8.64 mW. The figure is sign-off's total power less its macro
+power, both from the power check, so that a change in the macros' pin
+activity moves neither side, and each grade's sign-off configuration binds it
+as a goal. The recovery keeps the margins that the block hands off: worst
+setup at SS of at least +10 ps (1.0 GHz) and +1.5 ps (1.1 GHz), hold at FF of
+at least +5 ps in both modes, and at least half of release 1.4's margin on
+the L1 hit path (69 and 55 ps) and on the stride issue loop (41 and 35 ps).
+The macros' 42 and 45 mW are estimates from typical views that charge every
+clock edge, so they are not targeted.
 
 8.5 Spare cells
 ---------------
@@ -1462,11 +1479,15 @@ the mean arrival, within the 50 ps that sign-off allows for core_clk. The emu_cl
 cfg_clk trees carry no schedule.
 
 The tree is built from the outputs of the three clock muxes, which stand at
-their clock pins. Every clock gate is an ICGx5 cell, copied for each cluster of
-at most 20 registers within 40 um so that a copy drives its cluster directly.
-The SRAM clock pins hang on the register tree. The core_clk tree is built in
-LVT and its cells are then changed to their SLVT twins, which takes about 40 ps
-off the insertion delay; no other cell is SLVT. In shift mode scan_clk reaches
+their clock pins, each with a buffer beside it on its select and scan clock
+inputs (run record r16). Every clock gate is copied for each cluster of at most
+32 registers within 50 um so that a copy drives its cluster directly, and each
+gate and copy is the smallest LVT cell of ICGx2 (up to 10 registers), ICGx3 (up
+to 20) and ICGx5 that drives its cluster. The SRAM clock pins hang on the
+register tree. The core_clk tree is built in LVT and its buffers and inverters
+are then changed to their SLVT twins, which takes about 40 ps off the insertion
+delay; the clock gates stay LVT, where an SLVT gate took twice the power (run
+record r17), and no other cell is SLVT. In shift mode scan_clk reaches
 every register through all three trees, so the layout's repair times the shift
 mode beside the functional one from the tree onwards.
 
