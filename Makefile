@@ -163,7 +163,8 @@ integration-figures-bad:
 # spare cells to GDS, its views, own checks with their planted faults, the
 # proof of its routed netlist and its whole sign-off run; in the 1.1 GHz
 # grade also the planted cases of the timing ECO stage. The planted RTL
-# faults are run once, since both grades share them. A failing check does
+# faults are run once, since both grades share them, and the power split
+# must refuse its two planted reports. A failing check does
 # not stop the others; the target fails at the end if any failed. Each
 # grade's log is build/signoff_GRADE.log.
 SIGNOFF_CPUS_1000 ?= 0-6
@@ -180,6 +181,9 @@ signoff:
 	$(MAKE) --no-print-directory -k sim-faults sim-clock-ratio-bad || status=1; \
 	wait $$grade_1000 || { echo "grade 1000: FAIL, see $(BUILD_DIR)/signoff_1000.log"; status=1; }; \
 	wait $$grade_1100 || { echo "grade 1100: FAIL, see $(BUILD_DIR)/signoff_1100.log"; status=1; }; \
+	$(MAKE) --no-print-directory power-split-bad > $(BUILD_DIR)/power_split_bad.log 2>&1 \
+	  || { echo "power-split-bad: FAIL, see $(BUILD_DIR)/power_split_bad.log"; status=1; }; \
+	tail -n 1 $(BUILD_DIR)/power_split_bad.log; \
 	for grade in 1000 1100; do \
 	  echo "---- grade $$grade"; \
 	  grep -E "^(PASS|FAIL|SIGNOFF)|: (PASS|FAIL)|^clock_checks|^cell_mix|FAIL" $(BUILD_DIR)/signoff_$$grade.log | tail -n 90; \

@@ -450,8 +450,7 @@ def grade_figures(name, settings, run):
             count += 1
     if count != macros:
         raise Fault(f"macro power: {instances_path} lists {count} macros, the layout holds {macros}")
-    figures["power"] = [total, macro, own, macro - own, total - macro,
-                        report.figure("clock_power_mw"), report.figure("leakage_power_mw")]
+    figures["power"] = [total, macro, own, macro - own, total - macro]
     figures["current"] = f"{total / SUPPLY_VOLTAGE:.0f} mA"
 
     # supply pins
@@ -895,8 +894,7 @@ def write_inc(grades, run, open_items):
 
     # power
     items = ["total, SS, workload", "SRAM macros (estimate)", "of which the macros' own typical views",
-             "of which the specification's allowance", "standard cells, clock tree included", "clock tree",
-             "leakage"]
+             "of which the specification's allowance", "standard cells, clock tree included"]
     rows = [row("activity, testbench run", lambda figures: f"``{figures['power_run']}``")]
     rows += [[item] + [f"{grades[name]['power'][index]:.2f} mW" for name in names] for index, item in enumerate(items)]
     rows.append(row(f"supply current at {SUPPLY_VOLTAGE:g} V, each rail", lambda figures: figures["current"]))
