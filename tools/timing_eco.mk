@@ -7,12 +7,12 @@
 # flow/eco.tcl on it as the routing stage does. The source is never written.
 TIMING_ECO_SOURCE  ?= $(RESULTS_DIR)
 
-# The cases are set for the 1.1 GHz grade (GRADE=1100), where 10 ps takes
-# the host inputs under the setup floor and each host input carries a chain
-# of hold buffers. In the 1.0 GHz grade of release 1.4 a host input loses
-# at most 3 ps of hold with its buffers in SLVT, so the cases fail there
-# for want of a plant.
-TIMING_ECO_LATE_PS ?= 10
+# The cases are set for the 1.1 GHz grade (GRADE=1100), where 20 ps takes
+# the host inputs under the setup floor (worst host input +15.9 ps at
+# sign-off in run r18) and each host input carries a chain of hold
+# buffers. The 1.0 GHz grade's host inputs have over 40 ps, so the cases
+# fail there for want of a plant.
+TIMING_ECO_LATE_PS ?= 20
 
 timing_eco_variant = $(FLOW_VARIANT)_timing_eco_$(1)
 timing_eco_log     = $(abspath $(FLOW_DIR))/logs/asap7/$(DESIGN_NAME)/$(call timing_eco_variant,$(1))/5_2_timing_eco.log
