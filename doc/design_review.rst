@@ -494,3 +494,124 @@ release 1.4 as the table lists.
        the spare clusters marked, and the pins from the final DEF, without
        the routing (``runs/floorplan.png``, run r15). The routed pictures
        stay in the run records.
+
+Review of the low-power re-spin
+===============================
+
+The plan of release 1.5 (*Guanaco-SB specification*, sections 8.4 and 9,
+and the power target) was reviewed against its budgets and the margins that
+the block hands off. The table gives each failing case, the fix, and the test
+or run that covers it, with its result in release run r19 (both grades from
+one clean checkout) unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - L1
+     - Moving the core_clk tree from SLVT to LVT adds about 40 ps of
+       insertion delay, which takes the main register tree to about 250 ps
+       at 1.0 GHz and 270 ps at 1.1 GHz, over the 250 ps bound, and costs
+       the host ports about 4 ps of setup under OCV, which the 1.1 GHz
+       grade's +1.5 ps does not have.
+     - high
+     - The tree's buffers and inverters stay SLVT in both grades. Only the
+       clock gates and their copies stay LVT, where each is the last stage
+       before its registers, and the flow's trials costed them first
+       (run record r17).
+     - The project's clock check and sign-off's host port slack of each
+       trial (run record r17) and of r19: insertion delay at SS |L1-ins|,
+       worst setup at SS |L1-setup|. Met.
+   * - L2
+     - The timing ECO decided its hold pass from hold read before its
+       setup pass, which can speed up hold buffers, and repaired to +5 ps
+       by the flow's timer, which read FF hold up to 6 ps better than
+       sign-off.
+     - high
+     - The stage times hold again after its setup pass and repairs it in
+       func and shift to 5 ps plus the measured gap (1 ps), on OpenROAD's
+       extraction with the port budgets read again, as sign-off times them
+       (run record r16). Hold buffers and cells that a leakage step raised
+       are kept from the setup pass, and the stage fails if one of them
+       ends on a faster threshold.
+     - r19: the stage changed |L2-cells| cells, and hold at FF at sign-off
+       is |L2-hold|. ``make timing-eco-cases`` (in ``make signoff`` of the
+       1.1 GHz grade): a hold buffer sped up between the passes is repaired
+       by the second hold pass, the guarded buffers keep their masters, and
+       the unguarded case fails as planted. Met.
+   * - L3
+     - With the patches in the sources, the patched-copy bench fails to
+       apply the RTL patch, the three faults of bit 2 run only there, the
+       flag's synchronizer has its crossing entry only in the ECO
+       configurations, and the figure and port-table scripts read the ECO's
+       reports.
+     - high
+     - The patches, the patched-copy bench target and ECO 1's scripts and
+       configurations left the build together (commit 1ff567b); the three
+       faults are RTL faults; both grades list u_lookup.tag_parity_seen as a
+       synchroniser crossing; the scripts read the base layouts.
+     - CI on commit 1ff567b: CI PASS, 12 steps, the nine planted RTL faults
+       failing at 1.0 and 0.909 ns; the crossings check of both grades in
+       r19. Met.
+   * - L4
+     - The macros' pin activity moves with any RTL or gating change, by
+       about 1.4 mW, more than the saving needed, and sign-off's clock tree
+       and leakage figures both hold the clock cells' leakage, so the target
+       cannot be read from the total.
+     - high
+     - The target is sign-off's total less its macro power, bound as a
+       formula goal in each grade's configuration. ``scripts/power_split.py``
+       splits it by cell role with each cell's leakage counted once.
+     - The goal ``standard_cell_power_mw`` in both grades' sign-off of r19
+       (|L4-power|); ``make power-split-bad`` in ``make signoff``, whose two
+       planted reports (without the per-instance split, without the macro
+       power) are refused. Met.
+   * - L5
+     - The lock holds the patched bench and model, so a sign-off of release
+       1.4's commit now fails its lock item.
+     - medium
+     - Release 1.4 is rebuilt from its own commit, whose bench and model are
+       those its sign-off compared, and its sign-off record stays run r15.
+     - The README's release section says so. Met.
+
+The review of release 1.4 gave four further findings, each dealt with in
+release 1.5 as the table lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Finding
+     - What was done
+   * - The flow's timer read the 1.1 GHz grade's worst host input path
+       5.5 ps better than sign-off (+7.2 against +1.7 ps, r15).
+     - Three terms, each shown by changing it alone (run record r16): the
+       input delays' reference register, chosen once after the clock tree
+       and 3 ps off the routed mean (2.5 ps); the router's own extraction,
+       against OpenROAD's that sign-off times (about 1 ps on that path, up
+       to 7 ps on others); and sign-off's mux output slew over the arcs of
+       the clock mux's held inputs, whose nets crossed the core (1.7 ps).
+       The final timing and the timing ECO now time OpenROAD's extraction
+       with the constraints read again, and a buffer beside each clock mux
+       drives its held inputs. |F1-result|
+   * - The port tables showed four negative margins that no timing run
+       showed.
+     - The tables took the worst insertion delay bound of the domain for
+       each check and left out the SDC's driving cell. They are now timed
+       as a chip timer reads the views against the budgets, from the mean
+       clock arrival of the grade's sign-off, with the driving cell
+       (``scripts/port_timing.py``); a negative margin would be listed as an
+       open item with its terms. |F2-result|
+   * - The register port's read logic lies far from its pins.
+     - Left where placement puts it: the register port runs on cfg_clk
+       (20 ns) with several ns of slack, and the only cost is wire for a
+       metal-only ECO, which finds spare clusters among the register port's
+       cells and the kept net read_value[3] (*Guanaco-SB specification*,
+       section 10.1).
+   * - ``make ci`` printed a fixed count.
+     - It counts the steps that ran and passed, and fails unless all did.

@@ -94,8 +94,10 @@ export CLOCK_MUX_INPUT_BUFFER = BUFx4_ASAP7_75t_R
 # Clock gates and their copies take the smallest of these cells that
 # drives their cluster (cell, then most registers), in LVT. The copies are
 # leaves of the core_clk tree, which stays SLVT, and an SLVT gate took
-# twice the internal power of an LVT one (run record r17).
-export CLOCK_GATE_CELLS       = ICGx2_ASAP7_75t_L 10 ICGx3_ASAP7_75t_L 20 ICGx5_ASAP7_75t_L 1000
+# twice the internal power of an LVT one (run record r17). ICGx2 on 10
+# registers and ICGx3 on 20 gave register clock slews up to 58 and 60 ps
+# at TT, against sign-off's 60 ps (run r18).
+export CLOCK_GATE_CELLS       = ICGx3_ASAP7_75t_L 10 ICGx5_ASAP7_75t_L 1000
 export CLOCK_GATE_SINKS       = 32
 export CLOCK_GATE_SPAN        = 50
 export SKIP_CTS_REPAIR_TIMING = 1
