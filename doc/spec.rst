@@ -1482,9 +1482,11 @@ The tree is built from the outputs of the three clock muxes, which stand at
 their clock pins, each with a buffer beside it on its select and scan clock
 inputs (run record r16). Every clock gate is copied for each cluster of at most
 32 registers within 50 um so that a copy drives its cluster directly, and each
-gate and copy is the smallest LVT cell of ICGx2 (up to 10 registers), ICGx3 (up
-to 20) and ICGx5 that drives its cluster. The SRAM clock pins hang on the
-register tree. The core_clk tree is built in LVT and its buffers and inverters
+gate and copy is the smallest LVT cell that drives its cluster: ICGx2 up to 10
+registers, ICGx3 up to 20 and ICGx5 above in the 1.0 GHz grade, and ICGx3 up
+to 10 and ICGx5 above in the 1.1 GHz grade, where ICGx3 on 19 registers gave a
+clock slew of 60.4 ps at TT against the 60 ps limit (run record r17). The SRAM
+clock pins hang on the register tree. The core_clk tree is built in LVT and its buffers and inverters
 are then changed to their SLVT twins, which takes about 40 ps off the insertion
 delay; the clock gates stay LVT, where an SLVT gate took twice the power (run
 record r17), and no other cell is SLVT. In shift mode scan_clk reaches

@@ -94,10 +94,17 @@ export CLOCK_MUX_INPUT_BUFFER = BUFx4_ASAP7_75t_R
 # Clock gates and their copies take the smallest of these cells that
 # drives their cluster (cell, then most registers), in LVT. The copies are
 # leaves of the core_clk tree, which stays SLVT, and an SLVT gate took
-# twice the internal power of an LVT one (run record r17). ICGx2 on 10
-# registers and ICGx3 on 20 gave register clock slews up to 58 and 60 ps
-# at TT, against sign-off's 60 ps (run r18).
+# twice the internal power of an LVT one (run record r17). In the 1.1 GHz
+# grade ICGx3 on 19 registers gave a register clock slew of 60.4 ps at TT
+# against sign-off's 60 ps (run r18), so that grade takes ICGx3 up to 10
+# registers and ICGx5 above (run r19). The 1.0 GHz grade keeps the sizes of
+# run r18 (57.7 ps), since with the larger gates its stride issue loop
+# kept only 32.3 ps, under the 41 ps floor (run r19).
+ifeq ($(FLOW_VARIANT),grade_1100)
 export CLOCK_GATE_CELLS       = ICGx3_ASAP7_75t_L 10 ICGx5_ASAP7_75t_L 1000
+else
+export CLOCK_GATE_CELLS       = ICGx2_ASAP7_75t_L 10 ICGx3_ASAP7_75t_L 20 ICGx5_ASAP7_75t_L 1000
+endif
 export CLOCK_GATE_SINKS       = 32
 export CLOCK_GATE_SPAN        = 50
 export SKIP_CTS_REPAIR_TIMING = 1
