@@ -539,7 +539,7 @@ one clean checkout) unless a row names another run.
        (run record r16). Hold buffers and cells that a leakage step raised
        are kept from the setup pass, and the stage fails if one of them
        ends on a faster threshold.
-     - r19: the stage changed |L2-cells| cells, and hold at FF at sign-off
+     - The stage changed |L2-cells| cells, and hold at FF at sign-off
        is |L2-hold|. ``make timing-eco-cases`` (in ``make signoff`` of the
        1.1 GHz grade): a hold buffer sped up between the passes is repaired
        by the second hold pass, the guarded buffers keep their masters, and
@@ -557,7 +557,7 @@ one clean checkout) unless a row names another run.
        synchroniser crossing; the scripts read the base layouts.
      - CI on commit 1ff567b: CI PASS, 12 steps, the nine planted RTL faults
        failing at 1.0 and 0.909 ns; the crossings check of both grades in
-       r19. Met.
+       r18 and r19. Met.
    * - L4
      - The macros' pin activity moves with any RTL or gating change, by
        about 1.4 mW, more than the saving needed, and sign-off's clock tree
@@ -567,7 +567,7 @@ one clean checkout) unless a row names another run.
      - The target is sign-off's total less its macro power, bound as a
        formula goal in each grade's configuration. ``scripts/power_split.py``
        splits it by cell role with each cell's leakage counted once.
-     - The goal ``standard_cell_power_mw`` in both grades' sign-off of r19
+     - The goal ``standard_cell_power_mw`` in both grades' sign-off
        (|L4-power|); ``make power-split-bad`` in ``make signoff``, whose two
        planted reports (without the per-instance split, without the macro
        power) are refused. Met.
@@ -615,3 +615,11 @@ release 1.5 as the table lists.
        section 10.1).
    * - ``make ci`` printed a fixed count.
      - It counts the steps that ran and passed, and fails unless all did.
+
+.. |L1-ins| replace:: 229.4 ps (1.0 GHz) and 231.0 ps (1.1 GHz)
+.. |L1-setup| replace:: +41.8 ps and +8.6 ps
+.. |L2-cells| replace:: 5 (1.0 GHz, hold pass) and 2 (1.1 GHz, setup and hold passes)
+.. |L2-hold| replace:: +5.7 and +7.2 ps in func and +8.7 and +9.5 ps in shift
+.. |L4-power| replace:: 6.72 mW against 7.50 mW, and 7.26 mW against 8.64 mW
+.. |F1-result| replace:: In runs r18 and r19 the flow's last timing read the worst setup at +40.3 and +8.9 ps against sign-off's +41.8 and +8.6 ps, and the worst hold at FF at +6.3 and +8.0 ps against +5.7 and +7.2 ps.
+.. |F2-result| replace:: The tables of the integration notes are built this way from the release run.
