@@ -350,3 +350,39 @@ host_req_ready into u_tag_alloc.u_request.host_req_data (all with 20 ps of
 slack or more), which were not traced; sign-off times the clock gates with a
 copy of the register library whose gate arcs have no condition, and that may
 account for it.
+
+Follow-up in the layouts of release 1.5
+=======================================
+
+The three fixes were then made in the flow: the final timing and the timing
+ECO time OpenROAD's extraction of the routed DEF with the constraints read
+again, a buffer stands beside each clock mux on its select and scan clock
+inputs (``flow/clock_tree.tcl``), and the flow-to-sign-off gaps are set to
+1 ps of hold and 2 ps of setup (``flow/config.mk``), so the timing ECO
+repairs hold to 6 ps and setup under 4 ps to 6 ps. In the layouts that
+release 1.5 ships, the flow and sign-off read as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Figure, ps
+     - 1.0 GHz flow
+     - 1.0 GHz sign-off (r18)
+     - 1.1 GHz flow
+     - 1.1 GHz sign-off (r19)
+   * - worst setup, func SS
+     - +40.3
+     - +41.8
+     - +8.9
+     - +8.6
+   * - worst hold, all scenes
+     - +6.3
+     - +5.7 (func FF)
+     - +8.0
+     - +7.2 (func FF)
+
+The flow's figures are those of its timing ECO after its last pass. Setup
+now agrees within 1.5 ps, with the flow the more pessimistic in the 1.0 GHz
+grade, and hold within 0.8 ps, the flow the more optimistic, inside the
+1 ps gap that the ECO adds.

@@ -197,6 +197,42 @@ file.
      - 158
      - 0
      - 9,593 (60.6%)
+   * - r18
+     - GDS, power trial t4, 1.0 GHz grade, full sign-off with --record (release 1.5 layout)
+     - 32
+     - +41.8
+     - 0
+     - +5.7
+     - 82
+     - 0
+     - 9,464 (60.1%)
+   * - r18
+     - GDS, power trial t4, 1.1 GHz grade, same build (clock slew at TT 60.4 ps, failed)
+     - 32
+     - +15.9
+     - 0
+     - +5.6
+     - 57
+     - 0
+     - 9,501 (60.3%)
+   * - r19
+     - GDS, power trial t5, 1.0 GHz grade, full sign-off with --record (stride loop +32.3 ps, under its floor)
+     - 32
+     - +28.6
+     - 0
+     - +5.3
+     - 100
+     - 0
+     - 9,478 (60.2%)
+   * - r19
+     - GDS, power trial t5, 1.1 GHz grade, same build (release 1.5 layout)
+     - 32
+     - +8.6
+     - 0
+     - +7.2
+     - 73
+     - 0
+     - 9,510 (60.3%)
 
 From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
 worst over both modes and all corners.
@@ -208,6 +244,9 @@ Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r12_grade_1100_trial.rst``, ``r13_release.rst``,
 ``r14_spare_base.rst``, ``r14_eco_route.rst`` (the routing of ECO 1's changed nets alone, both
 grades, judged by sign-off's electrical, slack, frozen and crossings groups
-only, so it has no row above), ``r15_release.rst``. For r12, sign-off ran its
+only, so it has no row above), ``r15_release.rst``, ``r16_correlation.rst``
+(the r15 layouts timed again, no new layout), ``r17_power.rst`` (five power
+trials judged by sign-off's power, slack and clocks groups; t4 and t5 are
+rows r18 and r19). For r12, sign-off ran its
 timing group only (44 endpoints missed, 0.6422 ns in all); its hold at FF
 met in the project's own check.
