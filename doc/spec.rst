@@ -2042,7 +2042,11 @@ drawn in control logic, and coverage reached 98.7% of lines and 97.7% of
 branches. The table below lists the two survivors of that run and the mutant
 that survived run r05. In the release run r13 of release 1.3, with the RTL
 unchanged, the mutant checks of both speed grades ended alike: 29 of 30 and 19 of 20 caught, with the same survivors 28 and 96,
-and no new survivor.
+and no new survivor. Release 1.5 changed the RTL (STATUS bit 2 and the
+clock gates of section 7), which renumbered the draw: in runs r18, r19 and
+the release run r20, both grades caught 29 of 30 and 18 of 20, and the
+survivors were 27 (the former 28), 97 (the former 96, now at line 213) and
+107, new in that draw.
 
 .. list-table::
    :header-rows: 1
@@ -2075,6 +2079,15 @@ and no new survivor.
        simulation without delays cannot show. The assertion held_stable catches
        the mutant in five of the eleven runs, but the mutants check removes
        assertions.
+   * - 107
+     - ``sb_tag_alloc.sv``, line 331, fill_release as the line cache reads it
+     - Stuck at 0, so a prefetch fill that returns with an error leaves its
+       way pending instead of free.
+     - Survives. The way is never made valid, so no read is answered from
+       it; a pending way is only passed over by the victim choice, and the
+       runs never fill every way of a set with such a way. A test that kills
+       it needs a run that returns errors on prefetch fills until a set has
+       no free way, which the locked testbench of release 1.5 does not make.
    * - 102
      - ``sb_replay.sv``, line 132, since_change
      - Bit 2 of the value loaded on a count change is inverted, so the replay
