@@ -17,8 +17,9 @@ POWER_OUTPUT       ?= doc/power_split.inc
 POWER_TSV          ?= build/power_split.tsv
 POWER_BAD          ?= build/power_split_bad
 
-# $(call power_split,REPORT_1000,INSTANCES_1000,OUTPUTS)
-power_split = python3 scripts/power_split.py --run $(POWER_RUN_NAME) --commit $(RUN_COMMIT) \
+# $(call power_split,REPORT_1000,INSTANCES_1000,OUTPUTS). The planted reports
+# are run without RUN_COMMIT, so the command then names none.
+power_split = python3 scripts/power_split.py --run $(POWER_RUN_NAME) --commit $(or $(RUN_COMMIT),none) \
   --grade 1000 report=$(1) instances=$(2) def=$(POWER_LAYOUT_1000) \
   --grade 1100 report=$(POWER_SIGNOFF_1100)/report.json instances=$(POWER_SIGNOFF_1100)/power/instances.tsv \
     def=$(POWER_LAYOUT_1100) $(3)
