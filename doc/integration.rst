@@ -256,6 +256,13 @@ The macro figures rest on the typical-only views of the SRAMs and are
 estimates. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
+The standard-cell power of each grade is split below by the role of its
+cells (``scripts/power_split.py``). Each line holds the internal and
+switching power of its cells, and the leakage of every standard cell is on a
+line of its own, so that no cell's leakage is counted twice.
+
+.. include:: power_split.inc
+
 5.2 Supply pins
 ---------------
 
