@@ -233,6 +233,24 @@ file.
      - 73
      - 0
      - 9,510 (60.3%)
+   * - r20
+     - GDS, release 1.5, 1.0 GHz grade, with the release bars, clean checkout
+     - 32
+     - +41.8
+     - 0
+     - +5.7
+     - 82
+     - 0
+     - 9,464 (60.1%)
+   * - r20
+     - GDS, release 1.5, 1.1 GHz grade, with the release bars, same checkout
+     - 32
+     - +8.6
+     - 0
+     - +7.2
+     - 73
+     - 0
+     - 9,510 (60.3%)
 
 From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
 worst over both modes and all corners.
@@ -247,6 +265,6 @@ grades, judged by sign-off's electrical, slack, frozen and crossings groups
 only, so it has no row above), ``r15_release.rst``, ``r16_correlation.rst``
 (the r15 layouts timed again, no new layout), ``r17_power.rst`` (five power
 trials judged by sign-off's power, slack and clocks groups; t4 and t5 are
-rows r18 and r19). For r12, sign-off ran its
+rows r18 and r19), ``r20_release.rst``. For r12, sign-off ran its
 timing group only (44 endpoints missed, 0.6422 ns in all); its hold at FF
 met in the project's own check.
