@@ -1,13 +1,273 @@
 ..
    ==========================================================================
-   release.rst : release notes of guanaco_sb 1.4 to 1.0
+   release.rst : release notes of guanaco_sb 1.5 to 1.0
    ==========================================================================
 
 =============================
 Guanaco-SB release notes
 =============================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 is the low-power re-spin of both grades for the next tape-out.
+It moves ECO 1 into the RTL, so that the new base ships release 1.4's
+function, STATUS bit 2 (TAG_PARITY, *Guanaco-SB interface*, section 5.3),
+now built by synthesis, and it brings the standard-cell power of both grades
+down by more than 15% at SS on the workload run without spending the
+margins that the block hands off. The plan is *Guanaco-SB specification*,
+sections 8.4 and 9, and its review rows L1 to L5 are in *Guanaco-SB design
+review*. The release run is r20, of commit 26615d9, from a clean
+checkout with an empty build folder (run record r20): ``make signoff
+RUN_NAME=r20`` built and signed off both grades, and ``signoff run
+signoff/guanaco_sb.toml --release`` and ``signoff run
+signoff/guanaco_sb_1100.toml --release`` ran on the same checkout, each
+ending with SIGNOFF PASS. ``make signoff`` ended with exit 2 only because the
+power split's planted reports ran without a run commit, which the script's
+command needs; commit 095c48d gives it one, and the target then passed on the
+build of r20 (run record r20). The hand-off views are those of the new base
+of each grade.
+
+Release 1.4 is rebuilt from its own commit, 64ec74a, whose testbench and
+reference model are those that its sign-off compared; its sign-off record
+stays run r15. The lock now holds release 1.4's shipped testbench and model,
+so a sign-off of that commit would fail its lock item.
+
+What changed
+------------
+
+The changes are listed below with their reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Change
+     - Reason and effect
+   * - ECO 1 in the RTL
+     - The RTL, bench and model patches of ECO 1 are applied to the sources
+       (commit 1ff567b); the bench and model equal the locked copies. The
+       patches, the patched-copy bench, ECO 1's layout scripts, records and
+       sign-off configurations left the build; they stay in commit 64ec74a.
+       The three planted faults of bit 2 run with the RTL's own faults, at
+       both periods, and both grades list u_lookup.tag_parity_seen as a
+       synchroniser crossing.
+   * - spare cells and kept nets
+     - The spare cells stay on their grid in both grades, all free. The kept
+       nets for the next ECO are u_regs.read_value[3], the next free STATUS
+       bit, and u_lookup.l2_good_hit, where a fix to the hit decision would
+       land (specification, section 13.2).
+   * - LVT clock gates
+     - The clock gates and their copies stay LVT; only the core_clk tree's
+       buffers and inverters move to SLVT. An SLVT gate took about twice the
+       internal power and most of the standard-cell leakage.
+   * - gate sizes and clusters
+     - Copies drive clusters of up to 32 registers within 50 um, and each
+       gate is the smallest LVT gate that drives its cluster: ICGx2, ICGx3
+       and ICGx5 up to 10, 20 and more registers in the 1.0 GHz grade, and
+       ICGx3 and ICGx5 up to 10 and more in the 1.1 GHz grade, where ICGx3
+       on 19 registers gave a clock slew of 60.4 ps at TT (run r18).
+   * - RTL clock gates
+     - The line cache's valid and pending bits (one gate for 4 sets) and the
+       tag flags (one gate for 8 tags) are clocked only in a cycle with an
+       event on their group. The 832 registers took a clock edge in every
+       cycle and changed in few.
+   * - stride issue loop margin
+     - The repair after the clock tree gives the stride issue loop's
+       registers 50 ps of extra setup uncertainty, so that the loop keeps
+       half of release 1.4's margin after routing.
+   * - timing against sign-off
+     - The final timing and the timing ECO time OpenROAD's extraction of the
+       routed DEF with the port budgets read again, and each clock mux has a
+       buffer on its held select and scan clock inputs (run record r16).
+       The timing ECO times hold again after its setup pass and repairs it
+       in both modes to 6 ps (5 ps and the measured gap of 1 ps), and never
+       speeds up a hold buffer or a cell that a leakage step raised.
+   * - power goal and split
+     - Each grade's sign-off configuration binds the standard-cell power, its
+       total less its macro power, at 7.50 and 8.64 mW.
+       ``scripts/power_split.py`` splits it by cell role with each cell's
+       leakage counted once.
+   * - port tables
+     - The port tables of the integration notes time each port as a chip
+       timer reads the views against the budgets, from the grade's mean
+       clock arrival with the SDC's driving cell.
+   * - landing checks
+     - ``make ci`` counts the steps that ran and fails unless all passed.
+
+The power levers were tried one at a time in run record r17. The lever
+figures of both grades are listed below, in mW, from release 1.4 (r15) to
+the layouts that release 1.5 ships.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Lever
+     - 1.0 GHz
+     - change
+     - 1.1 GHz
+     - change
+   * - release 1.4 (r15)
+     - 8.82
+     -
+     - 10.17
+     -
+   * - LVT clock gates (t1)
+     - 8.15
+     - -0.67
+     - 9.40
+     - -0.77
+   * - gate sizes and clusters (t2, on t1)
+     - 7.72
+     - -0.43
+     - 8.90
+     - -0.50
+   * - RTL clock gates (t3, on t1)
+     - 7.40
+     - -0.75
+     - 7.56
+     - -1.84
+   * - all three with the stride loop margin (t4, run r18)
+     - 6.72
+     -
+     - 7.51
+     -
+   * - larger gates in the 1.1 GHz grade (t5, run r19)
+     -
+     -
+     - 7.26
+     - -0.25
+
+What was found
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Finding
+     - Cause and fix
+   * - flow against sign-off
+     - Three terms made the 1.1 GHz grade's host input gap of 5.5 ps in
+       r15 (run record r16): the input delays' reference register, chosen
+       after the clock tree and 3 ps off the routed mean; the router's own
+       extraction; and sign-off's clock mux output slew over the arcs of
+       its held inputs. Each was fixed at its cause; the flow now reads
+       setup within 1.5 ps and hold within 0.6 ps of sign-off (runs r18 and
+       r19).
+   * - slower gates cost tree buffers
+     - The LVT ICGx3 gates of t1 made the tree balance the ungated branches
+       with about 100 more buffers, which took back 0.12 mW of the gates'
+       saving. Sized gates and fewer, larger clusters took the tree below
+       release 1.4's.
+   * - stride issue loop
+     - With the new gates the repair left the stride issue loop at +27.9 ps
+       (1.0 GHz, t1), under its floor of 41 ps, because it stops at zero
+       slack. The extra setup uncertainty held it at +48.8 ps in r18; with
+       t5's larger gates the 1.0 GHz grade's loop kept only +32.3 ps
+       (r19), so that grade keeps t4's gate sizes.
+   * - clock slew behind ICGx3
+     - ICGx3 on up to 20 registers within 50 um gave 60.4 ps at TT in the
+       1.1 GHz grade (r18), over the 60 ps limit; ICGx5 above 10 registers
+       gave 53.1 ps (r19).
+   * - timing ECO cases
+     - The planted cases of the timing ECO made the host inputs 10 ps late,
+       which no longer took the 1.1 GHz grade's setup under the ECO's floor;
+       they now use 20 ps.
+
+Figures of r20
+--------------
+
+The base of each grade is compared below with release 1.4 (run r15). Timing
+is sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 17 17 16 16
+
+   * - Target
+     - 1.0 GHz, r15
+     - 1.0 GHz, r20
+     - 1.1 GHz, r15
+     - 1.1 GHz, r20
+   * - standard-cell power, workload run
+     - 8.82 mW
+     - 6.72 mW
+     - 10.17 mW
+     - 7.26 mW
+   * - clock tree, clock gates, registers, other, leakage (mW)
+     - 3.84, 0.95, 2.73, 0.71, 0.58
+     - 3.28, 0.44, 1.98, 0.73, 0.28
+     - 4.47, 1.25, 3.06, 0.74, 0.66
+     - 3.47, 0.48, 2.20, 0.78, 0.32
+   * - setup, func SS
+     - +54.6 ps
+     - +41.8 ps
+     - +1.7 ps
+     - +8.6 ps
+   * - hold, func FF / shift FF
+     - +6.9 / +7.1 ps
+     - +5.7 / +8.7 ps
+     - +6.6 / +9.4 ps
+     - +7.2 / +9.5 ps
+   * - core_clk insertion SS, skew outside the schedule SS
+     - 210.4 ps, 26.2 ps
+     - 229.4 ps, 30.7 ps
+     - 229.9 ps, 25.1 ps
+     - 231.0 ps, 31.3 ps
+   * - L1 hit path, stride issue loop, SS
+     - +138.3, +81.7 ps
+     - +159.8, +48.8 ps
+     - +110.7, +70.2 ps
+     - +122.5, +64.2 ps
+   * - register clock slew at TT
+     - 32.4 ps
+     - 57.7 ps
+     - 35.0 ps
+     - 53.1 ps
+   * - hold buffers, SLVT cells
+     - 4.43%, 2.45%
+     - 5.07%, 0.76%
+     - 4.06%, 2.69%
+     - 5.34%, 0.70%
+   * - static drop, worst rail
+     - 1.69%
+     - 1.69%
+     - 1.84%
+     - 1.83%
+   * - power on the workload run, macros included
+     - 50.85 mW
+     - 48.75 mW
+     - 55.16 mW
+     - 52.25 mW
+   * - cells placed, synthesized
+     - 52,545, 39,786
+     - 53,080, 40,083
+     - 52,812, 40,062
+     - 53,699, 40,241
+   * - global-route overflow, first route / after repair
+     - 78 / 66 edges
+     - 82 / 68 edges
+     - 158 / 142 edges
+     - 73 / 50 edges
+   * - spare clusters, cells, farthest row point
+     - 77, 1,155, 14.06 um
+     - 80, 1,200, 14.77 um
+     - 80, 1,200, 13.98 um
+     - 80, 1,200, 14.77 um
+
+The standard-cell power fell by 24% and 29%. Setup in the 1.0 GHz grade
+fell from +54.6 to +41.8 ps, still over its +10 ps floor, and the 1.1 GHz
+grade's rose from +1.7 to +8.6 ps. The slower LVT gates took the insertion
+delay and the clock slew up, both inside their limits, and the gates and
+the new enables added hold buffers. The overflow at the first route rose by
+4 edges in the 1.0 GHz grade, over the floor of this release, and fell by
+85 edges in the 1.1 GHz grade; detailed routing ended with no violation in
+both.
+
+
+2 Release 1.4
 =============
 
 Release 1.4 adds spare cells to the base layout of both speed grades and
@@ -263,7 +523,7 @@ the scan flush through every chain and the four-state reset simulation passed
 on the ECO netlists, and the proof of each routed ECO netlist against the
 patched RTL found them equivalent and found the planted AND2.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 adds a second speed grade of the block, with core_clk at 1.1 GHz
@@ -393,7 +653,7 @@ one point, and the global-route overflow doubled, from cells packed at the
 west pins; detailed routing still ended with no violation, and the overflow
 stays a row of the project's own in ``signoff/pending``.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 makes the testbench hold at every clock relation that
@@ -501,7 +761,7 @@ No design fault was found, so the design review table has no new row and no
 functional ECO was needed. The layout was rebuilt by the flow from the RTL of
 release 1.1.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 closes four holes found in release 1.0. The layout keeps the
@@ -551,7 +811,7 @@ netlist of release 1.1 equals that of release 1.0 byte for byte. No
 functional ECO was therefore needed, and the layout was rebuilt by the flow
 from the RTL.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 hands the hardened block ``guanaco_sb``, one channel of the
@@ -611,7 +871,7 @@ main results of run r08 are listed below against the specification's targets.
      - no control output unknown
      - none unknown
 
-6 Contents
+7 Contents
 ==========
 
 Every view is built from a clean checkout by ``make signoff``, which runs the
@@ -682,10 +942,10 @@ mean clock arrival to one reference register and carry no driving cell and no
 comment, so the written reason of every exception stands in the source files
 and in *Guanaco-SB integration notes*, section 10.
 
-7 Known limits
+8 Known limits
 ==============
 
-The limits known at run r15 are listed below. Figures name the run that made
+The limits known at run r20 are listed below. Figures name the run that made
 them.
 
 .. list-table::
@@ -702,16 +962,14 @@ them.
    * - typical-only SRAM views
      - The macros have a typical timing and power view only. Every figure that
        rests on them is an estimate: macro timing, derated by 10% instead of
-       5%, the L1 hit path slack (+138.3 ps at 1.0 GHz and +110.7 ps at
-       1.1 GHz, SS, r15), the macro power (42.03 mW of 50.85 mW and
-       44.99 mW of 55.16 mW at SS, r15) and the static drop.
+       5%, the L1 hit path slack (+159.8 ps at 1.0 GHz and +122.5 ps at
+       1.1 GHz, SS, r20), the macro power (42.03 mW of 48.75 mW and
+       44.99 mW of 52.25 mW at SS, r20) and the static drop.
    * - DRC and LVS
-     - The DRC deck ran on 69 of the 345 windows of the die, and 51,297
-       (1.0 GHz, in 15 rules) and 52,648 (1.1 GHz, in 14 rules) markers in
-       rules that stock ASAP7 blocks also break were not judged (ECO
-       layouts, r15). The kit has no LVS deck and
-       no antenna rules, so LVS traced the metal and vias of the GDS to the
-       cell pins without extracting devices.
+     - The DRC deck ran on 69 of the 345 windows of the die, and DRCMARKS
+       markers in rules that stock ASAP7 blocks also break were not judged
+       (r20). The kit has no LVS deck and no antenna rules, so LVS traced the
+       metal and vias of the GDS to the cell pins without extracting devices.
    * - equivalence
      - The routed netlist was compared with scan_en and test_mode at 0, and
        scan_out was not compared. The scan path is covered by the scan flush
@@ -723,39 +981,39 @@ them.
        power up alike and, since release 1.3, the library clock gates are
        read as enables (r13, both grades). A direct proof of the routed
        netlist against the RTL ran out of its 15-minute budget on those
-       copies (r10). The ECO's routed netlist is proved against the
-       synthesis of the patched RTL in a copy in which the used spare flops
-       carry the names of their RTL registers and the unused spare cells
-       are left out with their outputs read low; they drive only scan
-       inputs, which scan_en at 0 leaves unread (r15, both grades).
+       copies (r10).
    * - parasitics
      - The kit has one set of extraction rules, so the three parasitic files
-       carry the same wire capacitance (95.0 pF at 1.0 GHz, 106.1 pF at
-       1.1 GHz, ECO layouts, r15), and the corners differ in their cells
+       carry the same wire capacitance, and the corners differ in their cells
        only.
    * - global-route overflow
      - Gcell edges over the router's adjusted capacity after the first
-       global route and after repair: 78 and 66 in the 1.0 GHz grade, 158
-       and 142 in the 1.1 GHz grade (r15), most on M6, each by one or two
+       global route and after repair: 82 and 68 in the 1.0 GHz grade, 73
+       and 50 in the 1.1 GHz grade (r20), most on M6, each by one or two
        tracks with free tracks left; detailed routing ended with no
-       violation in both. Release 1.3 had 114 and 72, and 187 and 138 (r13);
-       release 1.2 had 53 and 32 (r10).
-   * - thin setup in the 1.1 GHz grade
-     - Setup at SS is +1.5 ps in the ECO layout and +1.7 ps in the base
-       (host_rsp_data[42] into the fill register, r15), against +54.6 ps in
-       the 1.0 GHz grade. The flow's own timing reads such host input paths
-       2 to 5 ps better than sign-off. Hold at FF is +6.9 ps in both
-       grades; a chip that times the block flat should expect 4 to 6 ps
-       less hold inside the block than the block alone shows.
-   * - port table margins
-     - The port tables take the insertion delay bound that is worse for each
-       check, so they are not sign-off slacks. Four margins are negative
-       (ECO layouts, r15): in the 1.0 GHz grade host_inv_line hold at FF
-       (-0.3 ps) and host_rsp_data hold at SS (-0.1 ps), and in the 1.1 GHz
-       grade host_rsp_data setup at SS (-1.1 ps) and hold at SS (-4.2 ps).
-       Sign-off, which times each register at its own clock arrival, has
-       +1.5 ps of setup at SS, +20.0 ps of hold at SS and +6.9 ps of hold
-       at FF or more on those inputs.
+       violation in both. The 1.0 GHz grade is 4 edges over release 1.4's
+       78, the floor of this release, and its power trials gave 82 to 118
+       on the same floorplan (run record r17). Release 1.4 had 78 and 158
+       (r15), release 1.3 114 and 187 (r13).
+   * - thin margins
+     - The 1.1 GHz grade's worst setup at SS is +8.6 ps and its hold at FF
+       +7.2 ps; the 1.0 GHz grade's hold at FF is +5.7 ps, against the 5 ps
+       floor, and its register clock slew at TT 57.7 ps against 60 ps (r20).
+       The flow reads setup within 1.5 ps and hold within 0.8 ps of sign-off
+       (run record r16). A chip that times the block flat should expect 4 to
+       6 ps less hold inside the block than the block alone shows.
+   * - stride issue loop
+     - The loop keeps its floor through a repair margin, not a constraint:
+       its registers take 50 ps of extra setup uncertainty in the repair
+       after the clock tree. It ended at +48.8 ps at 1.0 GHz (r20, floor
+       41 ps), but a trial with larger clock gates ended at +32.3 ps (r19),
+       and the loss after the repair was not traced.
+   * - port tables
+     - The port tables count each port from the grade's mean clock arrival
+       with the 5% derates, as a chip timer reads the views. Sign-off counts
+       from one register's arrival, which at SS lies up to about 16 ps from
+       the mean, so on that term alone the tables read a few ps more
+       generously than sign-off (r15 views).
    * - clock wire on M2 and M3
      - The leaf nets from the last buffers and gates to the registers keep
        19.2 mm of M2 and M3 wire, 0.93 um a sink at the median, which the
@@ -779,21 +1037,18 @@ them.
        resumes from a delay at that edge and then waits for it. The bench ends
        its delays with a zero delay and checks that every edge made was seen
        (specification section 11.2.2).
-   * - ECO database
-     - The ECO database is read from the spliced DEF, not from the base
-       database, so it lacks what a DEF does not carry, such as the
-       dont_touch marks of the base. Its changed nets that span more than
-       40 um carry the clock tree's non-default rule (double spacing), and
-       the routing session stops if that rule is missing. The splice and
-       the read of the spliced layout were seen to fail on bad inputs once
-       (run record r14_eco_route); neither case is a make target.
    * - spare flop arrivals
      - The final report accepts a spare flop whose clock arrival lies up to
-       5 ps outside the spread of its clock's registers. In the 1.1 GHz grade
-       the earliest cfg_clk spare flop arrives 0.8 ps before the earliest
-       cfg_clk register at SS (r15).
-   * - ECO bench
-     - The patched bench flips a tag macro's parity once in the parity run,
-       at 6,000 ns; sign-off's bench runs it once, and its gate-level
-       check from three random start states and from all ones. The lag of STATUS
-       bit 2 after each reset is checked in every run that applies a reset.
+       5 ps outside the spread of its clock's registers. In the 1.0 GHz grade
+       the latest emu_clk spare flop arrives 0.2 ps after the latest emu_clk
+       register at FF; every other spare flop of both grades lies inside its
+       clock's spread (r20).
+   * - parity run
+     - The parity run flips a tag macro's parity once, at 6,000 ns; sign-off's
+       bench runs it once, and its gate-level check from three random start
+       states and from all ones. The lag of STATUS bit 2 after each reset is
+       checked in every run that applies a reset.
+   * - surviving mutants
+     - Mutants 27, 97 and 107 survive the testbench (specification, section
+       11.4.1); 107, a prefetch fill with an error leaving its way pending,
+       needs a run that the locked testbench does not make.
