@@ -106,6 +106,32 @@ floorplan-picture-fault:
 	grep "^FAIL" $(PICTURE_FAULT_LOG)
 	grep -q "^FAIL layout_picture: no LEF gives 1 master(s) of the DEF: INVx1_ASAP7_75t_Q$$" $(PICTURE_FAULT_LOG)
 
+# ---------------------------------------------------------------- congestion map
+# The gcell edges over their adjusted capacity at the first global route,
+# from the router's congestion report, drawn over the final layout. A
+# report with a line that the drawing cannot read must be refused.
+FLOW_REPORTS        = $(abspath $(FLOW_DIR))/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+CONGESTION_FAULT    = $(abspath $(FLOW_DIR))/congestion_fault
+
+.PHONY: congestion-picture congestion-picture-fault
+congestion-picture:
+	$(PICTURE) --def $(RESULTS_DIR)/6_final.def --mark '' --congestion $(FLOW_REPORTS)/congestion.rpt \
+	--title "$(DESIGN_NAME) run $(RUN_NAME), grade $(GRADE), first global route" \
+	--output $(abspath $(FLOW_DIR))/congestion.png
+
+congestion-picture-fault:
+	mkdir -p $(CONGESTION_FAULT)
+	sed -f tests/cases/congestion_report_garbled.sed $(FLOW_REPORTS)/congestion.rpt > $(CONGESTION_FAULT)/congestion.rpt
+	! cmp -s $(FLOW_REPORTS)/congestion.rpt $(CONGESTION_FAULT)/congestion.rpt
+	if $(PICTURE) --def $(RESULTS_DIR)/6_final.def --mark '' --congestion $(CONGESTION_FAULT)/congestion.rpt \
+	   --output $(CONGESTION_FAULT)/congestion.png > $(CONGESTION_FAULT)/picture.log 2>&1; then \
+	  echo "congestion-picture-fault: FAIL, a garbled congestion report was drawn"; false; \
+	fi
+	cat $(CONGESTION_FAULT)/picture.log
+	grep -q "^FAIL layout_picture: .*congestion.rpt:3: unparsed line: " $(CONGESTION_FAULT)/picture.log
+	test ! -e $(CONGESTION_FAULT)/congestion.png
+	@echo "congestion-picture-fault: PASS, the garbled line was named and nothing was drawn"
+
 # ---------------------------------------------------------------- floorplan check
 CHECK_DEF ?= $(RESULTS_DIR)/3_3_place_gp.def
 
