@@ -89,10 +89,13 @@ set channel_mid_x [expr {$tag_x + $tag_width / 2}]
 
 # ---------------------------------------------------------------- rows
 # The prefetcher north of the cache cluster needs more room than the
-# register port south of it.
+# register port south of it. The south band also carries the tag
+# allocator's wiring between its entries and its logic under the west data
+# column, where a band of 30% of the free height overflowed the first global
+# route (run record r21); 38% leaves about 16.6 um south and 27.1 um north.
 set cluster_height [expr {2 * $data_height + $gap}]
 set free_height    [expr {$core_height - $cluster_height}]
-set cluster_y      [expr {$core_ly + 0.30 * $free_height}]
+set cluster_y      [expr {$core_ly + 0.38 * $free_height}]
 set cluster_mid_y  [expr {$cluster_y + $cluster_height / 2}]
 
 # ---------------------------------------------------------------- reorder buffer
