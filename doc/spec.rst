@@ -1072,11 +1072,16 @@ below.
        channel, and the east column faces the cache channel, which holds the
        four tag macros and the L1 compare logic
    * - north of the cluster
-     - the prefetcher and the restart table macro
+     - the prefetcher and the restart table macro, in 62% of the height left
+       beside the cluster (about 27.1 um)
    * - east band
      - the emulator link, the request queue and the answer slots
    * - south band
-     - the register port and the scan logic
+     - the register port and the scan logic, in 38% of the height left beside
+       the cluster (about 16.6 um); it also carries the tag allocator's
+       wiring under the west data column, and with 30% (13.1 um, up to
+       release 1.5's run r20) the first global route overflowed there (run
+       record r21)
 
 The cache cluster is two data macros wide (2 x 16.72 um) with a channel of about
 18 um for the tag macros (14.63 um wide) and the L1 logic, and two macros tall
@@ -1485,7 +1490,14 @@ inputs (run record r16). Every clock gate is copied for each cluster of at most
 gate and copy is the smallest LVT cell that drives its cluster: ICGx2 up to 10
 registers, ICGx3 up to 20 and ICGx5 above in the 1.0 GHz grade, and ICGx3 up
 to 10 and ICGx5 above in the 1.1 GHz grade, where ICGx3 on 19 registers gave a
-clock slew of 60.4 ps at TT against the 60 ps limit (run record r17). The SRAM
+clock slew of 60.4 ps at TT against the 60 ps limit (run record r17). The
+count cannot see the leaf wire: two ICGx2 copies of nine registers over 49 um
+of the south band gave 60.0 and 58.6 ps at TT, against 50.3 ps or less for
+every other ICGx2 (run record r21, trial t7). The timing ECO after routing
+therefore gives the next size to any gate whose registers see more than 84 ps
+of clock slew at SS on the extracted wires, about 57 ps at TT (section 12). A
+rule by span at the tree, tried first, moved every later stage and took the
+first global route from 72 to 100 edges (trial t8). The SRAM
 clock pins hang on the register tree. The core_clk tree is built in LVT and its buffers and inverters
 are then changed to their SLVT twins, which takes about 40 ps off the insertion
 delay; the clock gates stay LVT, where an SLVT gate took twice the power (run
@@ -2160,8 +2172,17 @@ Closure. The last setup and hold misses after detailed routing are mended by a
 timing ECO on the routed database (``flow/eco.tcl``), in both modes and at both
 corners. The flow reads more slack than sign-off, by a hold gap at FF and a
 setup gap at SS (``FLOW_HOLD_GAP_PS`` and ``FLOW_SETUP_GAP_PS`` in
-``flow/config.mk``, 6 and 4 ps until the correlation run measures them). Where
-setup is less than 2 ps above its gap, a setup pass sizes cells, SLVT allowed,
+``flow/config.mk``, 1 and 2 ps as the correlation run r16 measured them). A
+design rule pass comes first: slew and capacitance are repaired on the
+extracted wires to within 5% of their limits, with the func mode's constant
+ports (test_mode, scan_en, scan_clk) let go for the pass, because the timer
+skips a net held by case analysis while sign-off judges every net; in run
+record r21 (trial t7) the repair after global routing had left test_mode to
+both clock muxes' select buffers behind one BUFx2 over 300 um, 425 ps at SS
+against 320 ps. A clock gate pass follows: a gate whose registers see more
+than 84 ps of clock slew at SS takes the next cell of its grade's list, and
+its nets, clock nets included, are routed again, the tree nets on the clock
+layers (section 9). Where setup is less than 2 ps above its gap, a setup pass sizes cells, SLVT allowed,
 to 4 ps above it. Hold is then timed again on the new wires, because that pass
 can speed up gates on host inputs, and hold buffers are added wherever hold is
 less than 5 ps above its gap. No pass may move a hold buffer, or a cell that

@@ -100,7 +100,8 @@ export CLOCK_MUX_INPUT_BUFFER = BUFx4_ASAP7_75t_R
 # registers and ICGx5 above (run r19). The 1.0 GHz grade keeps the sizes of
 # run r18 (57.7 ps), since with the larger gates its stride issue loop
 # kept only 32.3 ps, under the 41 ps floor (run r19).
-ifeq ($(FLOW_VARIANT),grade_1100)
+# The timing ECO's case variants of the grade (grade_1100_*) take its list.
+ifneq ($(filter grade_1100%,$(FLOW_VARIANT)),)
 export CLOCK_GATE_CELLS       = ICGx3_ASAP7_75t_L 10 ICGx5_ASAP7_75t_L 1000
 else
 export CLOCK_GATE_CELLS       = ICGx2_ASAP7_75t_L 10 ICGx3_ASAP7_75t_L 20 ICGx5_ASAP7_75t_L 1000
@@ -131,6 +132,12 @@ export POST_DETAIL_ROUTE_TCL  = $(FLOW_SETTINGS)/eco.tcl
 # adds them to its margins.
 export FLOW_HOLD_GAP_PS       = 1
 export FLOW_SETUP_GAP_PS      = 2
+# Slew and capacitance are repaired after detailed routing within this
+# many percent of their limits (eco.tcl).
+export ECO_DRV_MARGIN         = 5
+# A clock gate whose registers see more clock slew than this at SS after
+# routing takes the next size (eco.tcl); 84 ps at SS is about 57 ps at TT.
+export ECO_GATE_SLEW_PS       = 84
 
 # ---------------------------------------------------------------- final report
 export POST_FINAL_REPORT_TCL  = $(FLOW_SETTINGS)/final_timing.tcl

@@ -113,8 +113,9 @@ proc eco_faster {before guarded} {
 }
 
 # Changed cells are legalized, every net of a cell whose master or place
-# changed loses its wires, and those nets are routed again and extracted.
-# Returns the cells whose master changed, or that were added or removed.
+# changed loses its wires, clock nets included, and those nets are routed
+# again, the clock tree nets on the clock layers, and extracted. Returns
+# the cells whose master changed, or that were added or removed.
 proc eco_route_changes {before} {
   log_cmd detailed_placement
   set block   [ord::get_db_block]
@@ -132,7 +133,7 @@ proc eco_route_changes {before} {
     }
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set nets [$net getName] $net
       }
     }
@@ -146,6 +147,10 @@ proc eco_route_changes {before} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  }
+  if {![info exists ::eco_clock_layers]} {
+    uplevel #0 [list source [file join $::flow_dir .. tools clock_layers.tcl]]
+    set ::eco_clock_layers 1
   }
   log_cmd global_route -end_incremental
   log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
@@ -217,6 +222,98 @@ if {[file exists $raised_list]} {
 set guarded [lsort -unique $guarded]
 puts "eco: $hold_buffers hold buffers and $raised raised cells keep their threshold"
 
+# ---------------------------------------------------------------- design rule pass
+# Repair after global routing can leave a net over its slew limit: in run
+# record r21 a BUFx2 that it inserted drove 300 um of test_mode to both
+# clock muxes' select buffers, 425 ps at SS against 320 ps. The timer saw
+# no miss there, since the mode holds test_mode by case analysis, while
+# sign-off judges every net. Slew and capacitance are therefore repaired
+# here with the func mode's constant ports let go, on the extracted wires,
+# within ECO_DRV_MARGIN percent of their limits, with the same guard as
+# the passes below; the constants are then set again.
+set start [eco_cells]
+log_cmd global_route -start_incremental
+set kept [eco_keep $guarded]
+set_mode func
+set held [get_ports {test_mode scan_en scan_clk}]
+unset_case_analysis $held
+log_cmd repair_design -slew_margin $::env(ECO_DRV_MARGIN) -cap_margin $::env(ECO_DRV_MARGIN) -verbose
+set_case_analysis 0 $held
+eco_free $kept
+set faster [eco_faster $start $guarded]
+if {[llength $faster]} {
+  error "eco: the design rule pass moved [llength $faster] hold buffers or raised cells to a faster threshold"
+}
+set drv_changed 0
+dict for {name now} [eco_cells] {
+  if {![dict exists $start $name] || [dict get $start $name] ne $now} {
+    set drv_changed 1
+    break
+  }
+}
+set changed [dict create]
+if {$drv_changed || [dict size $start] != [dict size [eco_cells]]} {
+  foreach row [eco_route_changes $start] {
+    dict set changed [lindex $row 0] [list {*}$row design_rules]
+  }
+  lassign [eco_slacks "after the design rule pass"] setup hold
+} else {
+  log_cmd global_route -end_incremental
+  puts "eco: no design rule pass change"
+}
+
+# ---------------------------------------------------------------- clock gate pass
+# The gate copies are sized by their register count when the tree is built,
+# before their wires are known. A copy whose registers see a clock slew
+# over ECO_GATE_SLEW_PS at SS on the extracted wires takes the next cell of
+# CLOCK_GATE_CELLS. Sign-off allows 60 ps at TT, and these leaves read 1.47
+# to 1.49 times their TT slew at SS: in run record r21 (trial t7) two ICGx2
+# copies over 49 um of the south band read 89.4 and 86.7 ps at SS, and 60.0
+# and 58.6 ps at TT.
+set gate_cells [lmap {cell most} $::env(CLOCK_GATE_CELLS) {set cell}]
+set start [eco_cells]
+set_scene [lindex $::env(CORNERS) 0]
+set resized {}
+foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+  set inst   [$block findInst [get_full_name $cell]]
+  set master [[$inst getMaster] getName]
+  set index  [lsearch -exact $gate_cells $master]
+  if {$index < 0} continue
+  set worst 0.0
+  set gclk [get_pins -of_objects $cell -filter "direction == output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $gclk] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= $::env(ECO_GATE_SLEW_PS)} continue
+  if {$index + 1 >= [llength $gate_cells]} {
+    puts [format "eco: clock gate %s (%s) leaves %.1f ps at SS and has no larger cell" [$inst getName] $master $worst]
+    continue
+  }
+  lappend resized [list $inst [lindex $gate_cells [expr {$index + 1}]] $worst]
+}
+if {[llength $resized]} {
+  log_cmd global_route -start_incremental
+  foreach item $resized {
+    lassign $item inst cell worst
+    puts [format "eco: clock gate %s %s -> %s, %.1f ps at SS" [$inst getName] [[$inst getMaster] getName] $cell $worst]
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+  }
+  foreach row [eco_route_changes $start] {
+    lassign $row name was now
+    if {[dict exists $changed $name]} {
+      dict set changed $name [list $name [lindex [dict get $changed $name] 1] $now [lindex [dict get $changed $name] 3],clock_gates]
+    } else {
+      dict set changed $name [list {*}$row clock_gates]
+    }
+  }
+  lassign [eco_slacks "after the clock gate pass"] setup hold
+} else {
+  puts [format "eco: no clock gate pass, every gate leaves %.1f ps or less at SS" $::env(ECO_GATE_SLEW_PS)]
+}
+
 # ---------------------------------------------------------------- setup pass
 # Sizes and threshold flavours only: no new buffers, cloned gates or
 # swapped pins. SLVT is allowed here for the changed cells alone, within
@@ -224,7 +321,6 @@ puts "eco: $hold_buffers hold buffers and $raised raised cells keep their thresh
 # change size. Spare logic cells are kept since placement. Spare flops are
 # kept for this pass alone, since a kept flop would bar a hold buffer on
 # its scan input.
-set changed [dict create]
 set start   [eco_cells]
 if {$setup < $setup_floor} {
   log_cmd global_route -start_incremental
@@ -246,7 +342,12 @@ if {$setup < $setup_floor} {
     error "eco: the setup pass moved [llength $faster] hold buffers or raised cells to a faster threshold"
   }
   foreach row [eco_route_changes $start] {
-    dict set changed [lindex $row 0] [list {*}$row setup]
+    lassign $row name was now
+    if {[dict exists $changed $name]} {
+      dict set changed $name [list $name [lindex [dict get $changed $name] 1] $now [lindex [dict get $changed $name] 3],setup]
+    } else {
+      dict set changed $name [list {*}$row setup]
+    }
   }
   lassign [eco_slacks "after the setup pass"] setup hold
 } else {
@@ -278,7 +379,7 @@ if {$hold < $hold_target} {
   foreach row [eco_route_changes $middle] {
     lassign $row name was now
     if {[dict exists $changed $name]} {
-      dict set changed $name [list $name [lindex [dict get $changed $name] 1] $now setup,hold]
+      dict set changed $name [list $name [lindex [dict get $changed $name] 1] $now [lindex [dict get $changed $name] 3],hold]
     } else {
       dict set changed $name [list {*}$row hold]
     }
