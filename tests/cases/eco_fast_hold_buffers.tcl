@@ -5,7 +5,10 @@
 # Sourced between the setup and hold passes of the timing ECO. Of the host
 # input ends that meet the hold target at FF by less than 10 ps, the one
 # that loses most when its hold buffers move to SLVT keeps that change, as
-# if the setup pass had made it. The hold pass must then mend it.
+# if the setup pass had made it. The hold pass must then mend it. Where no
+# host input end falls 3 ps under the target so, the ends of every start
+# point are searched the same way: in the layout of run record r21 the
+# host inputs near the target have two hold buffers, which lose 9 ps.
 set target [expr {5.0 + $::env(FLOW_HOLD_GAP_PS)}]
 set block  [ord::get_db_block]
 
@@ -36,26 +39,38 @@ proc plant_swap {names} {
   return $old
 }
 
-set host_inputs [get_ports -filter "direction == input" host_*]
-set paths [find_timing_paths -scenes fast -path_delay min -from $host_inputs -sort_by_slack \
-             -slack_min $target -slack_max [expr {$target + 10.0}] -group_path_count 200 -endpoint_path_count 1]
-set best {}
-foreach path $paths {
-  set names [plant_hold_buffers $path]
-  if {![llength $names]} continue
-  set end    [get_full_name [get_property $path endpoint]]
-  set before [get_property $path slack]
-  set old    [plant_swap $names]
-  set after  [plant_hold_slack $end]
-  foreach {inst master} $old {
-    $inst swapMaster [[ord::get_db] findMaster $master]
+# Returns {end before after names} of the end that falls lowest, or {}.
+proc plant_search {paths} {
+  set best {}
+  foreach path $paths {
+    set names [plant_hold_buffers $path]
+    if {![llength $names]} continue
+    set end    [get_full_name [get_property $path endpoint]]
+    set before [get_property $path slack]
+    set old    [plant_swap $names]
+    set after  [plant_hold_slack $end]
+    foreach {inst master} $old {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {![llength $best] || $after < [lindex $best 2]} {
+      set best [list $end $before $after $names]
+    }
   }
-  if {![llength $best] || $after < [lindex $best 2]} {
-    set best [list $end $before $after $names]
+  return $best
+}
+
+set host_inputs [get_ports -filter "direction == input" host_*]
+set best [plant_search [find_timing_paths -scenes fast -path_delay min -from $host_inputs -sort_by_slack \
+            -slack_min $target -slack_max [expr {$target + 10.0}] -group_path_count 200 -endpoint_path_count 1]]
+if {![llength $best] || [lindex $best 2] > $target - 3.0} {
+  set all [plant_search [find_timing_paths -scenes fast -path_delay min -sort_by_slack \
+             -slack_min $target -slack_max [expr {$target + 10.0}] -group_path_count 500 -endpoint_path_count 1]]
+  if {[llength $all] && (![llength $best] || [lindex $all 2] < [lindex $best 2])} {
+    set best $all
   }
 }
 if {![llength $best]} {
-  error "eco_fast_hold_buffers: no host input end with hold buffers within 10 ps above the $target ps target"
+  error "eco_fast_hold_buffers: no end with hold buffers within 10 ps above the $target ps target"
 }
 
 lassign $best end before after names
