@@ -8,9 +8,9 @@
 TIMING_ECO_SOURCE  ?= $(RESULTS_DIR)
 
 # The cases are set for the 1.1 GHz grade (GRADE=1100), where 20 ps takes
-# the host inputs under the setup floor (worst host input +8.6 ps at
-# sign-off in release run r20, +15.9 ps in trial run r18) and each host
-# input carries a chain of hold buffers. The 1.0 GHz grade's host inputs have over 40 ps, so the cases
+# the host inputs under the setup floor (worst host input +5.2 ps at
+# sign-off in trial t9 of run record r21, +8.6 ps in release run r20) and
+# host inputs carry hold buffers. The 1.0 GHz grade's host inputs have over 40 ps, so the cases
 # fail there for want of a plant.
 TIMING_ECO_LATE_PS ?= 20
 
