@@ -251,6 +251,60 @@ file.
      - 73
      - 0
      - 9,510 (60.3%)
+   * - r21 t6
+     - global route, narrower M6 straps, 1.0 GHz and 1.1 GHz grades
+     - 32
+     -
+     -
+     -
+     - 96, 64
+     -
+     -
+   * - r21 t7
+     - GDS, cluster moved north, 1.0 GHz grade (sign-off failed: one slew, one clock slew)
+     - 32
+     - +27.3
+     - 0
+     - +6.1
+     - 72
+     - 0
+     -
+   * - r21 t7
+     - GDS, cluster moved north, 1.1 GHz grade (SIGNOFF PASS)
+     - 32
+     - +5.8
+     - 0
+     - +7.7
+     - 103
+     - 0
+     -
+   * - r21 t8
+     - global route, gate size by span at the tree, 1.0 GHz grade
+     - 32
+     -
+     -
+     -
+     - 100
+     -
+     -
+   * - r21 t9
+     - GDS, t7 with the timing ECO's design rule and clock gate passes, both grades, with --record
+     - 32
+     - +27.3, +5.2
+     - 0
+     - +6.1, +6.8
+     - 72, 103
+     - 0
+     - 9,427 (60.0%), 9,403 (59.9%)
+   * - r21
+     - GDS, release 1.5, both grades, with the release bars, clean checkout
+     - 32
+     - +27.3, +5.2
+     - 0
+     - +6.1, +6.8
+     - 72, 103
+     - 0
+     - 9,427 (60.0%), 9,403 (59.9%)
 
 From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
 worst over both modes and all corners.
@@ -265,6 +319,8 @@ grades, judged by sign-off's electrical, slack, frozen and crossings groups
 only, so it has no row above), ``r15_release.rst``, ``r16_correlation.rst``
 (the r15 layouts timed again, no new layout), ``r17_power.rst`` (five power
 trials judged by sign-off's power, slack and clocks groups; t4 and t5 are
-rows r18 and r19), ``r20_release.rst``. For r12, sign-off ran its
+rows r18 and r19), ``r20_release.rst``, ``r21_release.rst`` (overflow trials t6 to t9, and
+the release run; where a row gives two figures, the first is the 1.0 GHz
+grade's). For r12, sign-off ran its
 timing group only (44 endpoints missed, 0.6422 ns in all); its hold at FF
 met in the project's own check.
