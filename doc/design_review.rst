@@ -501,7 +501,7 @@ Review of the low-power re-spin
 The plan of release 1.5 (*Guanaco-SB specification*, sections 8.4 and 9,
 and the power target) was reviewed against its budgets and the margins that
 the block hands off. The table gives each failing case, the fix, and the test
-or run that covers it, with its result in release run r20 (both grades from
+or run that covers it, with its result in release run r21 (both grades from
 one clean checkout) unless a row names another run.
 
 .. list-table::
@@ -525,7 +525,7 @@ one clean checkout) unless a row names another run.
        before its registers, and the flow's trials costed them first
        (run record r17).
      - The project's clock check and sign-off's host port slack of each
-       trial (run record r17) and of r20: insertion delay at SS |L1-ins|,
+       trial (run record r17) and of r21: insertion delay at SS |L1-ins|,
        worst setup at SS |L1-setup|. Met.
    * - L2
      - The timing ECO decided its hold pass from hold read before its
@@ -557,7 +557,7 @@ one clean checkout) unless a row names another run.
        synchroniser crossing; the scripts read the base layouts.
      - CI on commit 1ff567b: CI PASS, 12 steps, the nine planted RTL faults
        failing at 1.0 and 0.909 ns; the crossings check of both grades in
-       r20. Met.
+       r21. Met.
    * - L4
      - The macros' pin activity moves with any RTL or gating change, by
        about 1.4 mW, more than the saving needed, and sign-off's clock tree
@@ -570,9 +570,9 @@ one clean checkout) unless a row names another run.
      - The goal ``standard_cell_power_mw`` in both grades' sign-off
        (|L4-power|); ``make power-split-bad``, whose two planted reports
        (without the per-instance split, without the macro power) are
-       refused. In r20's ``make signoff`` that target failed because its
-       command lacked a run commit; fixed in commit 095c48d, it passed on
-       the r20 build. Met.
+       refused, in r21's ``make signoff``. In the earlier release run r20
+       that target failed because its command lacked a run commit (fixed in
+       commit 095c48d). Met.
    * - L5
      - The lock holds the patched bench and model, so a sign-off of release
        1.4's commit now fails its lock item.
@@ -618,10 +618,10 @@ release 1.5 as the table lists.
    * - ``make ci`` printed a fixed count.
      - It counts the steps that ran and passed, and fails unless all did.
 
-.. |L1-ins| replace:: 229.4 ps (1.0 GHz) and 231.0 ps (1.1 GHz)
-.. |L1-setup| replace:: +41.8 ps and +8.6 ps
-.. |L2-cells| replace:: 5 (1.0 GHz, hold pass) and 2 (1.1 GHz, setup and hold passes)
-.. |L2-hold| replace:: +5.7 and +7.2 ps in func and +8.7 and +9.5 ps in shift
-.. |L4-power| replace:: 6.72 mW against 7.50 mW, and 7.26 mW against 8.64 mW
-.. |F1-result| replace:: In r20 the flow's last timing read the worst setup at +40.3 and +8.9 ps against sign-off's +41.8 and +8.6 ps, and the worst hold at +6.3 and +8.0 ps against +5.7 and +7.2 ps at FF.
-.. |F2-result| replace:: In the tables of r20 no margin is below zero; the lowest are +10.6 ps (host_rsp_data hold at FF, 1.0 GHz) and +12.6 ps (emu_req_data hold at FF, 1.1 GHz).
+.. |L1-ins| replace:: 240.5 ps (1.0 GHz) and 219.5 ps (1.1 GHz)
+.. |L1-setup| replace:: +27.3 ps and +5.2 ps
+.. |L2-cells| replace:: 8 in the 1.0 GHz grade (2 in its design rule pass, 2 clock gates, 4 hold buffers) and 9 in the 1.1 GHz grade (6 in its setup pass, 3 hold buffers)
+.. |L2-hold| replace:: +6.1 and +6.8 ps in func and +7.4 and +7.8 ps in shift
+.. |L4-power| replace:: 6.43 mW against 7.50 mW, and 6.94 mW against 8.64 mW
+.. |F1-result| replace:: In r21 the flow's last timing read the worst setup at +27.2 and +6.3 ps against sign-off's +27.3 and +5.2 ps, and the worst hold at +6.1 and +6.4 ps against +6.1 and +6.8 ps at FF.
+.. |F2-result| replace:: In the tables of r21 no margin is below zero; the lowest are +8.9 ps (emu_req_data hold at FF, 1.0 GHz) and +8.8 ps (host_req_ready setup at SS, 1.1 GHz).

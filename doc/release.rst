@@ -17,16 +17,20 @@ now built by synthesis, and it brings the standard-cell power of both grades
 down by more than 15% at SS on the workload run without spending the
 margins that the block hands off. The plan is *Guanaco-SB specification*,
 sections 8.4 and 9, and its review rows L1 to L5 are in *Guanaco-SB design
-review*. The release run is r20, of commit 26615d9, from a clean
-checkout with an empty build folder (run record r20): ``make signoff
-RUN_NAME=r20`` built and signed off both grades, and ``signoff run
-signoff/guanaco_sb.toml --release`` and ``signoff run
+review*. The release run is r21, of commit 7e59081, from a clean
+checkout with an empty build folder (run record r21): ``make signoff
+RUN_NAME=r21`` built and signed off both grades and ended with exit 0, and
+``signoff run signoff/guanaco_sb.toml --release`` and ``signoff run
 signoff/guanaco_sb_1100.toml --release`` ran on the same checkout, each
-ending with SIGNOFF PASS. ``make signoff`` ended with exit 2 only because the
-power split's planted reports ran without a run commit, which the script's
-command needs; commit 095c48d gives it one, and the target then passed on the
-build of r20 (run record r20). The hand-off views are those of the new base
-of each grade.
+ending with SIGNOFF PASS; the second passed when run again alone with ``-j
+4``, after a side-by-side run at the default core count had lost a process
+of its routing check to the out-of-memory killer. The hand-off views are those of the new base of
+each grade. An earlier release run of 1.5, r20 (commit 26615d9), signed off
+both grades too, but its ``make signoff`` ended with exit 2 on a harness
+fault of the power split, and its 1.0 GHz grade overflowed the first global
+route by 4 edges over the floor. Release 1.5 now ships the layouts of r21,
+with the cache cluster moved north and two repairs added to the timing ECO
+(run record r21, trials t6 to t9).
 
 Release 1.4 is rebuilt from its own commit, 64ec74a, whose testbench and
 reference model are those that its sign-off compared; its sign-off record
@@ -94,6 +98,28 @@ The changes are listed below with their reason.
        clock arrival with the SDC's driving cell.
    * - landing checks
      - ``make ci`` counts the steps that ran and fails unless all passed.
+   * - cluster position
+     - The cache cluster and the reorder buffer stack stand at 38% of the
+       free height from the south edge (30% before): the south band under
+       the west data column grows from 13.1 to 16.6 um, and the 1.0 GHz
+       grade's first global route falls from 82 to 72 edges over capacity
+       (run record r21, trial t7).
+   * - timing ECO design rule pass
+     - Slew and capacitance are repaired on the extracted wires, with the
+       func mode's constant ports let go, since the timer skips a net held
+       by case analysis and sign-off does not: test_mode read 425 ps at SS
+       behind one BUFx2 in trial t7.
+   * - timing ECO clock gate pass
+     - A clock gate whose registers see more than 84 ps of clock slew at SS
+       after routing takes the next size; two ICGx2 copies over 49 um gave
+       60.0 ps at TT in trial t7. The nets of changed cells, clock nets
+       included, are routed again, tree nets on the clock layers.
+   * - timing ECO planted case
+     - The hold-after-setup case searches the ends of every start point
+       where no host input end can be planted 3 ps under the target.
+   * - congestion map
+     - ``make congestion-picture`` draws the first global route's edges over
+       capacity over the layout; a garbled report is refused.
 
 The power levers were tried one at a time in run record r17. The lever
 figures of both grades are listed below, in mW, from release 1.4 (r15) to
@@ -175,12 +201,33 @@ What was found
      - The planted cases of the timing ECO made the host inputs 10 ps late,
        which no longer took the 1.1 GHz grade's setup under the ECO's floor;
        they now use 20 ps.
+   * - first-route overflow
+     - In r20 the 1.0 GHz grade's 82 edges lay where M6 is the only
+       horizontal layer: at the west data column's edges, which the reorder
+       buffer's 256 write data wires cross, and at the south-west data
+       macro's corners and the south band under it, which carry the tag
+       allocator's wiring. Narrower M6 straps (trial t6, 5.8% more M6
+       tracks) gave 96 edges; a wider south band (t7) gave 72. A change to
+       the gate sizes at the tree (t8) took the same floorplan to 100, so
+       the count moves by tens of edges with any change before routing
+       (run record r21).
+   * - case analysis hides a slew miss
+     - The repair after global routing left test_mode behind one BUFx2 over
+       300 um, 425 ps at SS. The flow's timer skipped the net because the
+       func mode holds it constant; sign-off judges every net (trial t7).
+   * - clock gate leaf wire
+     - The gate size follows the register count at the tree, before the
+       wire is known: two ICGx2 copies of nine registers over 49 um of the
+       congested south band gave 60.0 and 58.6 ps at TT, where every other
+       ICGx2 gave 50.3 ps or less (trial t7).
 
-Figures of r20
+Figures of r21
 --------------
 
 The base of each grade is compared below with release 1.4 (run r15). Timing
-is sign-off's.
+is sign-off's. The earlier release run r20 of 1.5 read 6.72 and 7.26 mW,
++41.8 and +8.6 ps of setup and 82 and 73 edges at the first route (run
+record r20).
 
 .. list-table::
    :header-rows: 1
@@ -188,83 +235,80 @@ is sign-off's.
 
    * - Target
      - 1.0 GHz, r15
-     - 1.0 GHz, r20
+     - 1.0 GHz, r21
      - 1.1 GHz, r15
-     - 1.1 GHz, r20
+     - 1.1 GHz, r21
    * - standard-cell power, workload run
      - 8.82 mW
-     - 6.72 mW
+     - 6.43 mW
      - 10.17 mW
-     - 7.26 mW
+     - 6.94 mW
    * - clock tree, clock gates, registers, other, leakage (mW)
      - 3.84, 0.95, 2.73, 0.71, 0.58
-     - 3.28, 0.44, 1.98, 0.73, 0.28
+     - 2.98, 0.43, 1.99, 0.78, 0.25
      - 4.47, 1.25, 3.06, 0.74, 0.66
-     - 3.47, 0.48, 2.20, 0.78, 0.32
+     - 3.14, 0.48, 2.23, 0.80, 0.30
    * - setup, func SS
      - +54.6 ps
-     - +41.8 ps
+     - +27.3 ps
      - +1.7 ps
-     - +8.6 ps
+     - +5.2 ps
    * - hold, func FF / shift FF
      - +6.9 / +7.1 ps
-     - +5.7 / +8.7 ps
+     - +6.1 / +7.4 ps
      - +6.6 / +9.4 ps
-     - +7.2 / +9.5 ps
+     - +6.8 / +7.8 ps
    * - core_clk insertion SS, skew outside the schedule SS
      - 210.4 ps, 26.2 ps
-     - 229.4 ps, 30.7 ps
+     - 240.5 ps, 35.8 ps
      - 229.9 ps, 25.1 ps
-     - 231.0 ps, 31.3 ps
+     - 219.5 ps, 32.5 ps
    * - L1 hit path, stride issue loop, SS
      - +138.3, +81.7 ps
-     - +159.8, +48.8 ps
+     - +153.4, +44.5 ps
      - +110.7, +70.2 ps
-     - +122.5, +64.2 ps
+     - +114.4, +62.4 ps
    * - register clock slew at TT
      - 32.4 ps
-     - 57.7 ps
+     - 54.9 ps
      - 35.0 ps
-     - 53.1 ps
+     - 49.5 ps
    * - hold buffers, SLVT cells
      - 4.43%, 2.45%
-     - 5.07%, 0.76%
+     - 4.71%, 0.56%
      - 4.06%, 2.69%
-     - 5.34%, 0.70%
+     - 4.41%, 0.47%
    * - static drop, worst rail
      - 1.69%
-     - 1.69%
+     - 1.77%
      - 1.84%
-     - 1.83%
+     - 1.92%
    * - power on the workload run, macros included
      - 50.85 mW
-     - 48.75 mW
+     - 48.46 mW
      - 55.16 mW
-     - 52.25 mW
+     - 51.93 mW
    * - cells placed, synthesized
      - 52,545, 39,786
-     - 53,080, 40,083
+     - 52,589, 40,083
      - 52,812, 40,062
-     - 53,699, 40,241
+     - 52,597, 40,241
    * - global-route overflow, first route / after repair
      - 78 / 66 edges
-     - 82 / 68 edges
+     - 72 / 66 edges
      - 158 / 142 edges
-     - 73 / 50 edges
+     - 103 / 71 edges
    * - spare clusters, cells, farthest row point
      - 77, 1,155, 14.06 um
-     - 80, 1,200, 14.77 um
+     - 83, 1,245, 14.79 um
      - 80, 1,200, 13.98 um
-     - 80, 1,200, 14.77 um
+     - 83, 1,245, 14.85 um
 
-The standard-cell power fell by 24% and 29%. Setup in the 1.0 GHz grade
-fell from +54.6 to +41.8 ps, still over its +10 ps floor, and the 1.1 GHz
-grade's rose from +1.7 to +8.6 ps. The slower LVT gates took the insertion
-delay and the clock slew up, both inside their limits, and the gates and
-the new enables added hold buffers. The overflow at the first route rose by
-4 edges in the 1.0 GHz grade, over the floor of this release, and fell by
-85 edges in the 1.1 GHz grade; detailed routing ended with no violation in
-both.
+The standard-cell power fell by 27% and 32%. Setup in the 1.0 GHz grade fell
+from +54.6 to +27.3 ps, over its +10 ps floor, and the 1.1 GHz grade's rose
+from +1.7 to +5.2 ps. The slower LVT gates took the insertion delay and the
+clock slew up, both inside their limits. The first route is under release
+1.4's in both grades; detailed routing ended with no violation in both.
 
 
 2 Release 1.4
@@ -945,7 +989,7 @@ and in *Guanaco-SB integration notes*, section 10.
 8 Known limits
 ==============
 
-The limits known at run r20 are listed below. Figures name the run that made
+The limits known at run r21 are listed below. Figures name the run that made
 them.
 
 .. list-table::
@@ -962,13 +1006,13 @@ them.
    * - typical-only SRAM views
      - The macros have a typical timing and power view only. Every figure that
        rests on them is an estimate: macro timing, derated by 10% instead of
-       5%, the L1 hit path slack (+159.8 ps at 1.0 GHz and +122.5 ps at
-       1.1 GHz, SS, r20), the macro power (42.03 mW of 48.75 mW and
-       44.99 mW of 52.25 mW at SS, r20) and the static drop.
+       5%, the L1 hit path slack (+153.4 ps at 1.0 GHz and +114.4 ps at
+       1.1 GHz, SS, r21), the macro power (42.03 mW of 48.46 mW and
+       44.99 mW of 51.93 mW at SS, r21) and the static drop.
    * - DRC and LVS
      - The DRC deck ran on 69 of the 345 windows of the die, and DRCMARKS
        markers in rules that stock ASAP7 blocks also break were not judged
-       (r20). The kit has no LVS deck and no antenna rules, so LVS traced the
+       (r21). The kit has no LVS deck and no antenna rules, so LVS traced the
        metal and vias of the GDS to the cell pins without extracting devices.
    * - equivalence
      - The routed netlist was compared with scan_en and test_mode at 0, and
@@ -988,24 +1032,29 @@ them.
        only.
    * - global-route overflow
      - Gcell edges over the router's adjusted capacity after the first
-       global route and after repair: 82 and 68 in the 1.0 GHz grade, 73
-       and 50 in the 1.1 GHz grade (r20), most on M6, each by one or two
-       tracks with free tracks left; detailed routing ended with no
-       violation in both. The 1.0 GHz grade is 4 edges over release 1.4's
-       78, the floor of this release, and its power trials gave 82 to 118
-       on the same floorplan (run record r17). Release 1.4 had 78 and 158
-       (r15), release 1.3 114 and 187 (r13).
+       global route and after repair: 72 and 66 in the 1.0 GHz grade, 103
+       and 71 in the 1.1 GHz grade (r21), each by one or two tracks with
+       free tracks left; detailed routing ended with no violation in both.
+       Both are under release 1.4's 78 and 158 (r15), but the count moves
+       by tens of edges with any change before routing: a change of gate
+       sizes at the tree took the 1.0 GHz grade to 100 (run record r21,
+       trial t8), and the power trials gave 82 to 118 on the earlier
+       floorplan (run record r17). What is left lies where M6 is the only
+       horizontal layer, at the west data column's edges and beside the
+       south-west data macro.
    * - thin margins
-     - The 1.1 GHz grade's worst setup at SS is +8.6 ps and its hold at FF
-       +7.2 ps; the 1.0 GHz grade's hold at FF is +5.7 ps, against the 5 ps
-       floor, and its register clock slew at TT 57.7 ps against 60 ps (r20).
+     - The 1.1 GHz grade's worst setup at SS is +5.2 ps, against its
+       +1.5 ps floor, and its hold at FF +6.8 ps; the 1.0 GHz grade's hold
+       at FF is +6.1 ps, against the 5 ps floor (r21). The 1.0 GHz grade's
+       register clock slew at TT is 54.9 ps after the timing ECO gave two
+       clock gates the next size (60.0 ps before, run record r21).
        The flow reads setup within 1.5 ps and hold within 0.8 ps of sign-off
        (run record r16). A chip that times the block flat should expect 4 to
        6 ps less hold inside the block than the block alone shows.
    * - stride issue loop
      - The loop keeps its floor through a repair margin, not a constraint:
        its registers take 50 ps of extra setup uncertainty in the repair
-       after the clock tree. It ended at +48.8 ps at 1.0 GHz (r20, floor
+       after the clock tree. It ended at +44.5 ps at 1.0 GHz (r21, floor
        41 ps), but a trial with larger clock gates ended at +32.3 ps (r19),
        and the loss after the repair was not traced.
    * - port tables
@@ -1039,10 +1088,8 @@ them.
        (specification section 11.2.2).
    * - spare flop arrivals
      - The final report accepts a spare flop whose clock arrival lies up to
-       5 ps outside the spread of its clock's registers. In the 1.0 GHz grade
-       the latest emu_clk spare flop arrives 0.2 ps after the latest emu_clk
-       register at FF; every other spare flop of both grades lies inside its
-       clock's spread (r20).
+       5 ps outside the spread of its clock's registers. In r21 every spare
+       flop of both grades lies inside its clock's spread.
    * - parity run
      - The parity run flips a tag macro's parity once, at 6,000 ns; sign-off's
        bench runs it once, and its gate-level check from three random start

@@ -2056,7 +2056,7 @@ that survived run r05. In the release run r13 of release 1.3, with the RTL
 unchanged, the mutant checks of both speed grades ended alike: 29 of 30 and 19 of 20 caught, with the same survivors 28 and 96,
 and no new survivor. Release 1.5 changed the RTL (STATUS bit 2 and the
 clock gates of section 7), which renumbered the draw: in runs r18, r19 and
-the release run r20, both grades caught 29 of 30 and 18 of 20, and the
+the release runs r20 and r21, both grades caught 29 of 30 and 18 of 20, and the
 survivors were 27 (the former 28), 97 (the former 96, now at line 213) and
 107, new in that draw.
 

@@ -10,7 +10,7 @@ ahead of the emulator's streams. The block is hardened once as one flat level,
 (functional and scan shift), in two speed grades that fit the same channel
 slot: core_clk at 1.0 GHz and at 1.1 GHz (0.909 ns).
 
-![Floorplan of the 1.0 GHz grade of release 1.5, run r20: macros, placed cells, spare clusters in red, pins; routing left out](runs/floorplan.png)
+![Floorplan of the 1.0 GHz grade of release 1.5, run r21: macros, placed cells, spare clusters in red, pins; routing left out](runs/r21_floorplan.png)
 
 ## Status
 
@@ -18,25 +18,27 @@ slot: core_clk at 1.0 GHz and at 1.1 GHz (0.909 ns).
 re-spin for the next tape-out: ECO 1 is in the RTL, so STATUS bit 2,
 TAG_PARITY, a sticky flag of tag macro parity errors, is built by synthesis in
 the new base of both grades, and the standard-cell power at SS on the
-workload run fell from 8.82 to 6.72 mW (1.0 GHz) and from 10.17 to 7.26 mW
+workload run fell from 8.82 to 6.43 mW (1.0 GHz) and from 10.17 to 6.94 mW
 (1.1 GHz), against targets of 7.50 and 8.64 mW, with every margin that the
-block hands off kept. The sign-off record is run r20 on commit 26615d9,
-built from a clean checkout with an empty build folder: `make signoff
-RUN_NAME=r20` built both grades to GDS with their hand-off views, every own
-check with its planted faults, the proof of each routed netlist and each
-grade's sign-off run, and `signoff run signoff/guanaco_sb.toml --release`
-and `signoff run signoff/guanaco_sb_1100.toml --release` on the same
-checkout each ended with SIGNOFF PASS. `make signoff` itself ended with
-exit 2, only because the power split's planted reports ran without a run
-commit, which the script's command needs; fixed in commit 095c48d, `make
-power-split-bad` then passed on the build of r20. The spare cells stay on their grid,
-all free, and the kept nets have been chosen again for the next ECO
-(*Guanaco-SB specification*, section 13). The release note is
-`doc/release.rst`, the integration notes `doc/integration.rst`, and the
-power levers are in run record `runs/r17_power.rst`. One floor of release
-1.5 was not met: the 1.0 GHz grade's global-route overflow at the first
-route is 82 edges against release 1.4's 78, listed in `signoff/pending`
-(detailed routing ends with no violation).
+block hands off kept and every floor of the release met. The sign-off record
+is release run r21 on commit 7e59081, built from a clean checkout with an
+empty build folder: `make signoff RUN_NAME=r21` built both grades to GDS with
+their hand-off views, every own check with its planted faults, the proof of
+each routed netlist and each grade's sign-off run, and ended with exit 0 in
+54 minutes; `signoff run signoff/guanaco_sb.toml --release` and `signoff run
+signoff/guanaco_sb_1100.toml --release` on the same checkout each ended with
+SIGNOFF PASS (the 1.1 GHz one at its second try: run side by side with the
+other at the default core count, its routing check lost a process to the
+out-of-memory killer, and alone with `-j 4` it passed). The spare cells stay on their grid, all free, and the kept nets
+have been chosen again for the next ECO (*Guanaco-SB specification*, section
+13). The release note is `doc/release.rst`, the integration notes
+`doc/integration.rst`, the power levers are in run record `runs/r17_power.rst`
+and the overflow trials and the release run in `runs/r21_release.rst`. An
+earlier release run of 1.5, r20 (commit 26615d9), signed off the first 1.5
+layouts, but its `make signoff` ended with exit 2 on a harness fault of the
+power split and its 1.0 GHz grade's first global route had 82 edges over
+capacity, over the floor of 78; r21 ships the cache cluster moved north
+(72 edges) and two repairs added to the timing ECO.
 
 **Release 1.4** is rebuilt from its own commit, 64ec74a, whose testbench and
 reference model are the ones that its sign-off compared; its sign-off
@@ -44,43 +46,43 @@ record is run r15, and it is not signed off again on the new lock, which
 holds release 1.4's shipped testbench and model. Its figures follow the
 table of release 1.5 as its record.
 
-### Release 1.5 results (run r20)
+### Release 1.5 results (run r21)
 
 The table compares the targets of the specification and the floors of
 release 1.5 with the layout of each grade as signed off and checked in
-release run r20 (commit 26615d9), at SS 0.63 V 100 C unless a corner is
+release run r21 (commit 7e59081), at SS 0.63 V 100 C unless a corner is
 named; release 1.4's figures are from run r15 (commit 64ec74a). The die and
 core are those of release 1.4. Figures that involve the SRAM macros rest on
 their typical-only views and are estimates.
 
-| Target | Limit or floor | 1.0 GHz grade, r20 | 1.1 GHz grade, r20 | Source |
+| Target | Limit or floor | 1.0 GHz grade, r21 | 1.1 GHz grade, r21 | Source |
 |---|---|---|---|---|
-| standard-cell power, workload run | at most 7.50 / 8.64 mW (85% of release 1.4) | **6.72 mW** (release 1.4: 8.82 mW) | **7.26 mW** (release 1.4: 10.17 mW) | sign-off goal, total less macro power |
-| split: clock tree, clock gates, registers, other cells, leakage | report | 3.28, 0.44, 1.98, 0.73, 0.28 mW | 3.47, 0.48, 2.20, 0.78, 0.32 mW | `scripts/power_split.py` on sign-off's power report |
-| total power, macros included | report | 48.75 mW (macros 42.03 mW, estimate) | 52.25 mW (macros 44.99 mW, estimate) | sign-off power |
-| setup, func | at least +10 / +1.5 ps | +41.8 ps | +8.6 ps | sign-off slack |
-| setup, shift | met | +524.0 ps | +408.1 ps | sign-off slack |
-| hold, func and shift | at least +5 ps at FF | +5.7 ps func FF, +8.7 ps shift FF | +7.2 ps func FF, +9.5 ps shift FF | sign-off slack |
-| register clock slew at TT | at most 60 ps | 57.7 ps | 53.1 ps | sign-off clocks |
-| core_clk insertion delay (main register tree) | at most 350 ps (250 ps) | 229.4 ps | 231.0 ps | own clock check |
-| skew outside the schedule | at most 80 ps | 30.7 ps | 31.3 ps | own clock check |
-| L1 hit path, stride issue loop | at least 69 / 55 ps and 41 / 35 ps | +159.8 ps (estimate), +48.8 ps | +122.5 ps (estimate), +64.2 ps | own clock check |
-| host request pairs at placement | at most 2 x (period - 680 ps) | 424.6 ps of 640 ps | 394.5 ps of 458 ps | own path check |
-| hold buffers, SLVT cells | under 10%, at most 25% | 5.07%, 0.76% | 5.34%, 0.70% | own cell mix check |
-| static IR drop | at most 2.5% per rail | 1.69% | 1.83% | sign-off ir |
-| global-route overflow at the first route | at most 78 / 158 edges | **82 edges (missed)**, 68 after repair | 73 edges, 50 after repair | flow |
-| timing ECO after routing | hold to 6 ps in both modes | 5 cells changed (hold) | 2 cells changed (setup, hold) | flow, `5_2_eco_cells.tsv` |
-| spare cells | no row point more than about 15 um from a cluster | 80 clusters, 1,200 cells, 14.77 um | 80 clusters, 1,200 cells, 14.77 um | flow, floorplan check |
+| standard-cell power, workload run | at most 7.50 / 8.64 mW (85% of release 1.4) | **6.43 mW** (release 1.4: 8.82 mW) | **6.94 mW** (release 1.4: 10.17 mW) | sign-off goal, total less macro power |
+| split: clock tree, clock gates, registers, other cells, leakage | report | 2.98, 0.43, 1.99, 0.78, 0.25 mW | 3.14, 0.48, 2.23, 0.80, 0.30 mW | `scripts/power_split.py` on sign-off's power report |
+| total power, macros included | report | 48.46 mW (macros 42.03 mW, estimate) | 51.93 mW (macros 44.99 mW, estimate) | sign-off power |
+| setup, func | at least +10 / +1.5 ps | +27.3 ps | +5.2 ps | sign-off slack |
+| setup, shift | met | +493.6 ps | +351.3 ps | sign-off slack |
+| hold, func and shift | at least +5 ps at FF | +6.1 ps func FF, +7.4 ps shift FF | +6.8 ps func FF, +7.8 ps shift FF | sign-off slack |
+| register clock slew at TT | at most 60 ps | 54.9 ps | 49.5 ps | sign-off clocks |
+| core_clk insertion delay (main register tree) | at most 350 ps (250 ps) | 240.5 ps | 219.5 ps | own clock check |
+| skew outside the schedule | at most 80 ps | 35.8 ps (FF 25.4 ps) | 32.5 ps (FF 23.5 ps) | own clock check |
+| L1 hit path, stride issue loop | at least 69 / 55 ps and 41 / 35 ps | +153.4 ps (estimate), +44.5 ps | +114.4 ps (estimate), +62.4 ps | own clock check |
+| host request pairs at placement | at most 2 x (period - 680 ps) | 421.1 ps of 640 ps | 422.6 ps of 458 ps | own path check |
+| hold buffers, SLVT cells | under 10%, at most 25% | 4.71%, 0.56% | 4.41%, 0.47% | own cell mix check |
+| static IR drop | at most 2.5% per rail | 1.77% | 1.92% | sign-off ir |
+| global-route overflow at the first route | at most 78 / 158 edges | 72 edges, 66 after repair | 103 edges, 71 after repair | flow |
+| timing ECO after routing | hold to 6 ps in both modes, slew, clock gate slew | 8 cells changed (2 design rules, 2 clock gates, 4 hold buffers) | 9 cells changed (6 setup, 3 hold buffers) | flow, `5_2_eco_cells.tsv` |
+| spare cells | no row point more than about 15 um from a cluster | 83 clusters, 1,245 cells, 14.79 um | 83 clusters, 1,245 cells, 14.85 um | flow, floorplan check |
+| port table margins | none below zero | lowest +8.9 ps (emu_req_data hold FF) | lowest +8.8 ps (host_req_ready setup SS) | `scripts/port_timing.py` on the views |
 | host and emulator throughput | 2.0 and 4.0 cycles per line | 2.000, 4.000 | 2.000, 4.000 | sign-off bench |
 | router DRC, DRC, LVS | clean | 0, pass, pass | 0, pass, pass | sign-off |
-| cells | about 40,000 planned (ceiling 80,000) | 40,083 synthesized, 53,080 placed | 40,241 synthesized, 53,699 placed | synthesis, sign-off |
+| cells | about 40,000 planned (ceiling 80,000) | 40,083 synthesized, 52,589 placed | 40,241 synthesized, 52,597 placed | synthesis, sign-off |
 
-Closed in release 1.5: ECO 1 in the RTL, the power recovery of both grades
-and the correlation of the flow's timing with sign-off (design review rows
-L1 to L5, run records r16, r17 and r20). Open: the 1.0 GHz grade's
-global-route overflow at the first route (82 edges against release 1.4's 78;
-detailed routing ends with no violation), and the three surviving mutants
-listed in the specification, section 11.4.1.
+Closed in release 1.5: ECO 1 in the RTL, the power recovery of both grades,
+the correlation of the flow's timing with sign-off and the first-route
+overflow floor (design review rows L1 to L5, run records r16, r17 and r21).
+Open: the three surviving mutants listed in the specification, section
+11.4.1.
 
 ### Release 1.4 results (run r15)
 
@@ -159,7 +161,7 @@ The skew schedule with its achieved arrivals is written by the clock check on
 the routed layout to `build/checks/skew_achieved.tsv` and
 `build/grade_1100/checks/skew_achieved.tsv`. The committed copies,
 `doc/skew_achieved.tsv` and `doc/skew_achieved_1100.tsv`, are those of
-release run r20. The integration notes are
+release run r21. The integration notes are
 `doc/integration.rst`, and the release note is `doc/release.rst`.
 
 ## Layout of the repository
@@ -199,6 +201,7 @@ platform in `$FLOW_HOME`, Verilator, and rumur for the protocol models.
 | `make handoff` | the hand-off views from the routed database |
 | `make check-kept-nets` | the kept nets of `flow/kept_nets.txt` in the synthesized and routed netlists; `check-kept-nets-bad` must fail |
 | `make floorplan-picture` | the floorplan picture of the final layout (macros, cells, spare clusters, pins) into `build/flow/floorplan.png` |
+| `make congestion-picture` | the gcell edges over capacity at the first global route, from the router's congestion report, over the final layout into `build/flow/congestion.png`; `congestion-picture-fault` must refuse a report with a garbled line |
 | `make timing-eco-cases GRADE=1100` | the timing ECO stage alone on copies of the routed database with host inputs 20 ps late: the second hold pass must mend a hold buffer sped up between the passes, guarded hold buffers must keep their masters, the unguarded case must fail, and cells listed as raised must not change |
 | `make port-timing` | the port tables of the integration notes from the grade's func views and sign-off report; `port-timing-bad` must fail on a view without a hold arc and list late host inputs as open items |
 | `make power-split RUN_NAME=... RUN_COMMIT=...` | the standard-cell power of both grades split by cell role from sign-off's power reports into `doc/power_split.inc`; `power-split-bad` must refuse a report without the per-instance split and one without the macro power |
