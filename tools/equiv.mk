@@ -16,8 +16,7 @@ EQUIV_LIBS     = $(foreach vt,LVT RVT SLVT, \
                    $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                    $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                    $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
-                 $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeram7_64x256 fakeram_32x46, \
-                   $(EQUIV_LIB_DIR)/$(macro).lib)
+                 $(foreach macro,$(MACRO_MASTERS),$(EQUIV_LIB_DIR)/$(macro).lib)
 
 comma := ,
 

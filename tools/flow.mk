@@ -29,7 +29,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(KEPT_NETS_LIST)
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SYNTH_DIR=$(abspath $(SYNTH_DIR)) \
 	SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(FUNC_SDC)) \
-	KEPT_NETS=$(abspath $(KEPT_NETS_LIST)) \
+	KEPT_NETS=$(abspath $(KEPT_NETS_LIST)) MACRO_MASTERS="$(MACRO_MASTERS)" \
 	taskset -c $(SYNTH_CPUS) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	python3 scripts/kept_nets.py $@ $(KEPT_NETS_LIST) || { rm -f $@; false; }
@@ -86,7 +86,7 @@ PYTHON_EXE    ?= /opt/eda/bin/python3
 PICTURE_MARK  ?= spare_*
 PICTURE_LEFS   = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                 $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeram7_64x256 fakeram_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+                 $(foreach macro,$(MACRO_MASTERS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 PICTURE        = taskset -c $(FLOW_CPUS) $(PYTHON_EXE) scripts/layout_picture.py $(addprefix --lef ,$(PICTURE_LEFS))
 
 .PHONY: floorplan-picture floorplan-picture-fault
@@ -180,7 +180,7 @@ tools-present:
 # corner's delays.
 HANDOFF_DIR   = $(abspath $(BUILD_DIR))/handoff
 HANDOFF_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-HANDOFF_SRAMS = $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeram7_64x256 fakeram_32x46,$(HANDOFF_LIB)/$(macro).lib)
+HANDOFF_SRAMS = $(foreach macro,$(MACRO_MASTERS),$(HANDOFF_LIB)/$(macro).lib)
 handoff_libs  = $(foreach vt,LVT RVT SLVT, \
                   $(HANDOFF_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                   $(HANDOFF_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \

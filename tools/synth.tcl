@@ -18,7 +18,7 @@ foreach vt {LVT RVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-foreach macro {fakeram_256x128 fakeram7_64x28 fakeram7_64x256 fakeram_32x46} {
+foreach macro $::env(MACRO_MASTERS) {
   read_liberty $lib_dir/$macro.lib
 }
 
