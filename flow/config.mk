@@ -14,7 +14,14 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-MACRO_MASTERS = fakeram_256x128 fakeram7_64x28 fakeram7_64x256 fakeram_32x46
+# The wide derivative (flow variants wide*) keeps its line cache data in
+# two 256x256 macros instead of four 256x128 ones.
+ifneq ($(filter wide%,$(FLOW_VARIANT)),)
+export DATA_MACRO_MASTER = fakeram7_256x256
+else
+export DATA_MACRO_MASTER = fakeram_256x128
+endif
+MACRO_MASTERS = $(DATA_MACRO_MASTER) fakeram7_64x28 fakeram7_64x256 fakeram_32x46
 
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -43,7 +50,18 @@ export SCAN_EXCLUDE          = *sync_meta*
 # the enable gate from host_req_ready (head_enable.tcl, port_registers.tcl).
 export HEAD_ENABLE_ROWS      = 4
 
+ifneq ($(filter wide%,$(FLOW_VARIANT)),)
+export MACRO_PLACEMENT_TCL   = $(FLOW_SETTINGS)/macros_wide.tcl
+# Shares of the free core width west of the reorder buffer, between it
+# and the data column, and between the data column and the tags, and the
+# share of the free height south of the cache cluster.
+export WIDE_HOST_BAND        = 0.20
+export WIDE_ROB_CHANNEL      = 0.30
+export WIDE_CACHE_CHANNEL    = 0.12
+export WIDE_CLUSTER_Y        = 0.38
+else
 export MACRO_PLACEMENT_TCL   = $(FLOW_SETTINGS)/macros.tcl
+endif
 # Rows stop 2.16 um short of the macros' east and west edges, so that the
 # wires leaving the pins there do not share their gcells with cell wiring.
 export MACRO_PLACE_HALO      = 1.08 1.08
@@ -61,7 +79,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # leave the macros (0.62 overflowed global routing there).
 export PLACE_DENSITY                 = 0.52
 export ESCAPE_BAND_ROB               = 6.48
+ifneq ($(filter wide%,$(FLOW_VARIANT)),)
+export ESCAPE_BAND_DATA              = 6.48
+else
 export ESCAPE_BAND_DATA              = 3.24
+endif
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)/first_placement.tcl
 # Spare cell clusters go on a square grid of SPARE_PITCH um, with more
 # clusters wherever a row point lies farther than SPARE_REACH um from

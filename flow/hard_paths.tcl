@@ -11,8 +11,12 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 set tag_clocks  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_64x28"] -filter "name == clk"]
-set data_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "name == clk"]
-set data_pins   [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "direction == input && name != clk"]
+set data_cells  [get_cells -hierarchical -filter "ref_name == $::env(DATA_MACRO_MASTER)"]
+if {![llength $tag_clocks] || ![llength $data_cells]} {
+  error "hard_paths: no tag macro or no $::env(DATA_MACRO_MASTER) macro"
+}
+set data_clocks [get_pins -of_objects $data_cells -filter "name == clk"]
+set data_pins   [get_pins -of_objects $data_cells -filter "direction == input && name != clk"]
 set issue_regs  [get_cells -hierarchical -filter "is_sequential == true && name =~ u_prefetch.u_issue.*"]
 set issue_data  [get_pins -of_objects $issue_regs -filter "direction == input && is_clock == false"]
 set issue_clock [get_pins -of_objects $issue_regs -filter "is_clock == true"]

@@ -41,6 +41,14 @@ foreach lib [[ord::get_db] getLibs] {
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {round(sqrt($core_area * $aspect) / $height_step) * $height_step}]
 set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# A derivative that drops into a released block's slot keeps its core,
+# and only the starting utilization is measured.
+if {[info exists ::env(OUTLINE_SLOT_CORE)] && $::env(OUTLINE_SLOT_CORE) ne ""} {
+  lassign $::env(OUTLINE_SLOT_CORE) slot_lx slot_ly slot_ux slot_uy
+  set core_width  [expr {$slot_ux - $slot_lx}]
+  set core_height [expr {$slot_uy - $slot_ly}]
+}
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 set start_util  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]

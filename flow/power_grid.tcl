@@ -46,6 +46,6 @@ add_pdn_stripe -grid small_macros -layer M5 -width 0.216 -spacing 0.324 -pitch 1
 add_pdn_connect -grid small_macros -layers {M4 M5}
 add_pdn_connect -grid small_macros -layers {M5 M6}
 
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $::env(DATA_MACRO_MASTER) fakeram7_64x256] \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -159,7 +159,8 @@ proc centre_x {inst} {
 }
 
 set rob  [macros_of fakeram7_64x256]
-set data [macros_of fakeram_256x128]
+set data [macros_of $::env(DATA_MACRO_MASTER)]
+set wide [string equal $::env(DATA_MACRO_MASTER) fakeram7_256x256]
 set tags [macros_of fakeram7_64x28]
 set restart [macros_of fakeram_32x46]
 
@@ -172,30 +173,46 @@ foreach inst $rob {
 item reorder_buffer $rob_east "pins of both reorder buffer macros face east"
 
 # The west column faces the reorder buffer across its channel, and the east
-# column faces the tag macros.
+# column faces the tag macros. The wide derivative has one column of two,
+# facing the reorder buffer, with the tags east of it.
+set data_count [expr {$wide ? 2 : 4}]
 set data_x  [lmap inst $data {centre_x $inst}]
-set facing  [expr {[llength $data] == 4}]
+set facing  [expr {[llength $data] == $data_count}]
 foreach inst $data {
   if {[pin_side $inst] ne "west"} {
     set facing 0
   }
 }
-item cache_data $facing "pins of the four data macros face west"
+item cache_data $facing "pins of the [llength $data] $::env(DATA_MACRO_MASTER) macros face west, $data_count wanted"
 
-set inside [expr {[llength $tags] == 4}]
-foreach inst $tags {
-  set box [$inst getBBox]
-  foreach other $data {
-    set column [$other getBBox]
-    if {[$box xMax] > [$column xMin] && [$box xMin] < [$column xMax]} {
+if {![llength $data]} {
+  item cache_tags 0 "no $::env(DATA_MACRO_MASTER) macro to place the tag macros against"
+} elseif {$wide} {
+  set east_of [expr {[llength $tags] == 4 && [llength [lsort -unique $data_x]] == 1}]
+  foreach inst $tags {
+    foreach other $data {
+      if {[[$inst getBBox] xMin] <= [[$other getBBox] xMax] || [pin_side $inst] ne "west"} {
+        set east_of 0
+      }
+    }
+  }
+  item cache_tags $east_of "the four tag macros stand east of the data column and face it"
+} else {
+  set inside [expr {[llength $tags] == 4}]
+  foreach inst $tags {
+    set box [$inst getBBox]
+    foreach other $data {
+      set column [$other getBBox]
+      if {[$box xMax] > [$column xMin] && [$box xMin] < [$column xMax]} {
+        set inside 0
+      }
+    }
+    if {[centre_x $inst] < [tcl::mathfunc::min {*}$data_x] || [centre_x $inst] > [tcl::mathfunc::max {*}$data_x]} {
       set inside 0
     }
   }
-  if {[centre_x $inst] < [tcl::mathfunc::min {*}$data_x] || [centre_x $inst] > [tcl::mathfunc::max {*}$data_x]} {
-    set inside 0
-  }
+  item cache_tags $inside "the four tag macros stand in the cache channel"
 }
-item cache_tags $inside "the four tag macros stand in the cache channel"
 
 set top_of_data [tcl::mathfunc::max {*}[lmap inst $data {[$inst getBBox] yMax}]]
 item restart_table [expr {[llength $restart] == 1 && [[[lindex $restart 0] getBBox] yMin] >= $top_of_data}] "the restart table stands north of the cache cluster"

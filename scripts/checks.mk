@@ -18,6 +18,7 @@ FINAL_DEF      ?= $(RESULTS_DIR)/6_final.def
 FINAL_NETLIST  ?= $(RESULTS_DIR)/6_final.v
 CLOCK_SPEF     ?=
 SKEW_SCHEDULE  ?= flow/skew_schedule.tsv
+SKEW_UNMET     ?= tests/cases/skew_schedule_unmet.tsv
 SKEW_HANDOFF   ?= $(CHECKS_DIR)/skew_achieved.tsv
 RUN_NAME       ?= unnamed
 SCAN_NETLIST   ?= $(FINAL_NETLIST)
@@ -27,8 +28,8 @@ RESET_RTL      ?= rtl/sb_pkg.sv $(filter-out rtl/sb_pkg.sv,$(sort $(wildcard rtl
 # ---------------------------------------------------------------- kit views
 KIT_LIBS   = $(PLATFORM_DIR)/lib/NLDM
 KIT_CELLS  = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
-MACROS     = fakeram_256x128 fakeram7_64x28 fakeram7_64x256 fakeram_32x46
-MODELS     = $(sort $(wildcard model/sram/*.sv))
+MACROS     = $(MACRO_MASTERS)
+MODELS     = $(MACROS:%=model/sram/%.sv)
 
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -97,7 +98,7 @@ check-clocks-shift:
 
 check-clocks-bad:
 	mkdir -p $(CHECKS_DIR)
-	@$(call expect_failure,$(call clock_checks,func,$(FUNC_SDC) tests/cases/clock_slew_tight.sdc,tests/cases/skew_schedule_unmet.tsv,$(CHECKS_DIR)/skew_unmet.tsv,$(CHECKS_DIR)/clocks_bad),$(CHECKS_DIR)/clocks_bad.log,group.data_macros.SS.*FAIL core_clk.tree.slew.SS.*FAIL)
+	@$(call expect_failure,$(call clock_checks,func,$(FUNC_SDC) tests/cases/clock_slew_tight.sdc,$(SKEW_UNMET),$(CHECKS_DIR)/skew_unmet.tsv,$(CHECKS_DIR)/clocks_bad),$(CHECKS_DIR)/clocks_bad.log,group.data_macros.SS.*FAIL core_clk.tree.slew.SS.*FAIL)
 
 # ---------------------------------------------------------------- clock wire
 # Tree nets are held to the clock layers of the flow's settings.

@@ -345,7 +345,11 @@ if {[catch {
     # macros. Its slack at SS is also how much later the tag macros' data may
     # arrive before the path needs an offset.
     set tag_clocks  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_64x28"] -filter "name == clk"]
-    set data_pins   [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "direction == input && name != clk"]
+    set data_master $::env(DATA_MACRO_MASTER)
+    set data_pins   [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $data_master"] -filter "direction == input && name != clk"]
+    if {![llength $tag_clocks] || ![llength $data_pins]} {
+      error "no [expr {[llength $tag_clocks] ? $data_master : {fakeram7_64x28}}] macro found for the L1 hit path"
+    }
     set issue_clock {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
       if {[string match u_prefetch.u_issue.* [get_full_name $pin]]} {

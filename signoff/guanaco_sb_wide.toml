@@ -1,0 +1,124 @@
+# ------------------------------------------------------------------
+# guanaco_sb_wide.toml  -  sign-off configuration of the wide-memory
+# derivative of the Guanaco-SB block
+# ------------------------------------------------------------------
+
+# The derivative differs from the 1.0 GHz grade (guanaco_sb.toml) in its
+# limits, its design description, its line cache data macros and its
+# build folder. The module keeps the name guanaco_sb.
+
+include = "signoff/guanaco_sb_wide.limits.toml"
+design  = "design_wide.json"
+
+[files]
+synth = "build/wide/synth/guanaco_sb.v"
+def   = "build/wide/flow/results/asap7/guanaco_sb/wide/6_final.def"
+gds   = "build/wide/flow/results/asap7/guanaco_sb/wide/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+# The derivative reads the constraints and core period of the 1.0 GHz
+# grade; the Makefile takes CORE_PERIOD_PS, in ps, from here.
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["model/sram/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["model/sram/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["model/sram/fakeram_32x46.sv"]
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The drop target holds at the slow corner, as every target without a
+# corner of its own.
+[power]
+corner = "SS"
+
+# Total and standard-cell power at SS on the workload run are goals of
+# the locked limits.
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["emu_req_last", "host_rsp_last"]
+reason = "the link counts the four beats of a write and the response assembly the two beats of a response, so the last flags carry nothing new"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_emu_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "each reset input reaches only two-flop synchronizers: its own domain's reset synchronizer, and for rst_emu_n also a plain synchronizer that tells the request queue reader in core_clk whether the writer is still in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_emu_link.emu_count_gray", "u_emu_link.link_ready", "u_lookup.core_ready",
+          "u_regs.xfer_ack", "u_regs.xfer_req", "u_replay.core_ack", "u_replay.u_link_sync.sync_q",
+          "u_req_fifo.rd_gray", "u_req_fifo.rd_open", "u_req_fifo.wr_gray", "u_req_fifo.wr_open"]
+reason = "Gray queue pointers, the Gray emulation count, ready flags and handshake toggles each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lookup.tag_parity_seen"]
+reason = "the tag parity flag of STATUS bit 2 is set in core_clk and only ever rises until reset; it passes bit 2 of the status synchronizer, two flops in cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_req_fifo.g_word[*].word"]
+reason = "queue words are written before the Gray write pointer moves and read only behind its synchronized copy"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.held"]
+to     = ["u_regs.active"]
+reason = "configuration is held while the toggle handshake moves it and loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snapshot"]
+to     = ["u_regs.shadow"]
+reason = "counter copies are held while the toggle handshake moves them and loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_replay.g_slot[*].data", "u_replay.stamp_error", "u_replay.stamp_seq", "u_replay.stamp_valid"]
+to     = ["u_emu_link.emu_rsp_data", "u_emu_link.emu_rsp_error"]
+reason = "answer slots are written only inside the replay window, which closes at least 10 ns before the load edge, and the link asserts that a slot holding its read stays stable through the answer; set_max_delay bounds the path"
