@@ -121,6 +121,14 @@ export SCAN_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_L
 
 # ---------------------------------------------------------------- global route
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SETTINGS)/pre_global_route.tcl
+# The design rule repair after the first route keeps this many percent
+# inside the slew and capacitance limits, on every net and with the func
+# mode's constant ports let go (pre_global_route.tcl).
+export GRT_DRV_MARGIN         = 10
+# A clock gate of the smallest size whose registers see more clock slew
+# than this at SS after the first route takes the next size
+# (pre_global_route.tcl); 0 leaves every gate as built.
+export GRT_GATE_SLEW_PS       = 84
 
 # ---------------------------------------------------------------- timing ECO
 # The last misses after detailed routing are mended by sizing on the
