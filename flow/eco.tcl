@@ -223,14 +223,14 @@ set guarded [lsort -unique $guarded]
 puts "eco: $hold_buffers hold buffers and $raised raised cells keep their threshold"
 
 # ---------------------------------------------------------------- design rule pass
-# Repair after global routing can leave a net over its slew limit: in run
-# record r21 a BUFx2 that it inserted drove 300 um of test_mode to both
-# clock muxes' select buffers, 425 ps at SS against 320 ps. The timer saw
-# no miss there, since the mode holds test_mode by case analysis, while
-# sign-off judges every net. Slew and capacitance are therefore repaired
-# here with the func mode's constant ports let go, on the extracted wires,
-# within ECO_DRV_MARGIN percent of their limits, with the same guard as
-# the passes below; the constants are then set again.
+# The repair after the first global route sees the nets that the func
+# mode holds constant (pre_global_route.tcl), but only on estimated wires.
+# Slew and capacitance are judged again here on the extracted wires, with
+# the func mode's constant ports let go, within ECO_DRV_MARGIN percent of
+# their limits and with the same guard as the passes below; the constants
+# are then set again. In an ordinary run the pass changes nothing (run
+# record r22); in run record r21 it mended test_mode, 425 ps at SS against
+# 320 ps behind one BUFx2.
 set start [eco_cells]
 log_cmd global_route -start_incremental
 set kept [eco_keep $guarded]
@@ -263,9 +263,10 @@ if {$drv_changed || [dict size $start] != [dict size [eco_cells]]} {
 }
 
 # ---------------------------------------------------------------- clock gate pass
-# The gate copies are sized by their register count when the tree is built,
-# before their wires are known. A copy whose registers see a clock slew
-# over ECO_GATE_SLEW_PS at SS on the extracted wires takes the next cell of
+# The smallest gates are sized again after the first global route on
+# estimated wires (pre_global_route.tcl), and the larger ones not at all
+# before this point. A gate whose registers see a clock slew over
+# ECO_GATE_SLEW_PS at SS on the extracted wires takes the next cell of
 # CLOCK_GATE_CELLS. Sign-off allows 60 ps at TT, and these leaves read 1.47
 # to 1.49 times their TT slew at SS: in run record r21 (trial t7) two ICGx2
 # copies over 49 um of the south band read 89.4 and 86.7 ps at SS, and 60.0
