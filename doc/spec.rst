@@ -1493,11 +1493,72 @@ to 10 and ICGx5 above in the 1.1 GHz grade, where ICGx3 on 19 registers gave a
 clock slew of 60.4 ps at TT against the 60 ps limit (run record r17). The
 count cannot see the leaf wire: two ICGx2 copies of nine registers over 49 um
 of the south band gave 60.0 and 58.6 ps at TT, against 50.3 ps or less for
-every other ICGx2 (run record r21, trial t7). The timing ECO after routing
-therefore gives the next size to any gate whose registers see more than 84 ps
-of clock slew at SS on the extracted wires, about 57 ps at TT (section 12). A
-rule by span at the tree, tried first, moved every later stage and took the
-first global route from 72 to 100 edges (trial t8). The SRAM
+every other ICGx2 (run record r21, trial t7). These gates are therefore sized
+after the first global route and not where the tree is built. An ICGx2 whose
+registers see more than 84 ps of clock slew at SS on the routed estimates,
+about 57 ps at TT, takes ICGx3 before the timing repair that follows the first
+route (``GRT_GATE_SLEW_PS``). Two measurements rule out the tree. Every change
+ahead of the first global route moves it, and the release floor of the
+1.0 GHz grade (78 edges) lies 6 edges above it. The placement estimate also
+cannot see the detour that these copies took through the south band, and it
+ranks five ICGx3 gates of the stride issue loop above them. The figures of
+the 1.0 GHz grade are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Where the copies are sized
+     - Gates changed
+     - First global route
+   * - none (run record r21)
+     - 0
+     - 72 edges
+   * - at the tree, by span over 40 um (trial t8)
+     - not kept
+     - 100 edges
+   * - after the tree, over 84 ps at SS estimated, with the held nets repaired
+       there (run record r22)
+     - 6
+     - 78 edges
+   * - none, with the held nets repaired after the tree (run record r22)
+     - 0
+     - 86 edges
+   * - after the first route, over 84 ps at SS on its estimates (run
+       record r22)
+     - 7
+     - 72 edges
+
+The clock slew at SS of the two copies, and of the worst gate of the stride
+issue loop, is given below at each point of the flow (run record r22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Gate
+     - After the tree
+     - After the first route
+     - Extracted
+   * - u_tag_alloc.g_entry[25] copy 1 (ICGx2)
+     - 89.1 ps
+     - 101.5 ps
+     - 89.4 ps
+   * - u_tag_alloc.g_entry[26] copy 1 (ICGx2)
+     - 89.0 ps
+     - 101.8 ps
+     - 86.7 ps
+   * - u_prefetch.u_issue.g_entry[1] (ICGx3)
+     - 98.2 ps
+     - 94.0 ps
+     - 80.8 ps
+
+Every gate over 80 ps after the first route read 8 to 23 ps less once
+extracted, so the ECO's threshold serves there unchanged. Only the smallest
+cell is sized, because the larger gates that the routed estimate flags are
+those of the stride issue loop, where a larger gate cost the loop its margin
+(run record r19). The timing ECO after routing still judges every gate on the
+extracted wires (section 12). The SRAM
 clock pins hang on the register tree. The core_clk tree is built in LVT and its buffers and inverters
 are then changed to their SLVT twins, which takes about 40 ps off the insertion
 delay; the clock gates stay LVT, where an SLVT gate took twice the power (run
@@ -2175,14 +2236,18 @@ setup gap at SS (``FLOW_HOLD_GAP_PS`` and ``FLOW_SETUP_GAP_PS`` in
 ``flow/config.mk``, 1 and 2 ps as the correlation run r16 measured them). A
 design rule pass comes first: slew and capacitance are repaired on the
 extracted wires to within 5% of their limits, with the func mode's constant
-ports (test_mode, scan_en, scan_clk) let go for the pass, because the timer
-skips a net held by case analysis while sign-off judges every net; in run
-record r21 (trial t7) the repair after global routing had left test_mode to
-both clock muxes' select buffers behind one BUFx2 over 300 um, 425 ps at SS
-against 320 ps. A clock gate pass follows: a gate whose registers see more
-than 84 ps of clock slew at SS takes the next cell of its grade's list, and
-its nets, clock nets included, are routed again, the tree nets on the clock
-layers (section 9). Where setup is less than 2 ps above its gap, a setup pass sizes cells, SLVT allowed,
+ports (test_mode, scan_en, scan_clk) let go for the pass. The timer and the
+wire estimates skip a net held by case analysis, while sign-off judges every
+net, so the repair that follows the first global route lets the same ports go
+and keeps 10% inside the limits on the routed estimates (``GRT_DRV_MARGIN``),
+and the constants are set again before any timing repair. Up to run record
+r21 only this pass saw those nets: in trial t7 test_mode ran to both clock
+muxes' select buffers behind one BUFx2 over 300 um, 425 ps at SS against
+320 ps. A clock gate pass follows: a gate whose registers see more than
+84 ps of clock slew at SS takes the next cell of its grade's list, and its
+nets, clock nets included, are routed again, the tree nets on the clock
+layers (section 9). In run record r22 neither pass changed a cell in either
+grade, and both stay in the stage to catch what the estimates miss. Where setup is less than 2 ps above its gap, a setup pass sizes cells, SLVT allowed,
 to 4 ps above it. Hold is then timed again on the new wires, because that pass
 can speed up gates on host inputs, and hold buffers are added wherever hold is
 less than 5 ps above its gap. No pass may move a hold buffer, or a cell that
