@@ -306,6 +306,16 @@ file.
      - 0
      - 9,427 (60.0%), 9,403 (59.9%)
 
+   * - r22
+     - GDS, held nets and ICGx2 gates repaired after the first global route, both grades, no sign-off
+     - 32
+     - +44.1, +4.1 (flow)
+     - 0 (flow)
+     - +6.1, +6.1 (flow)
+     - 72, 103
+     - 0
+     - not measured
+
 From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
 worst over both modes and all corners.
 
@@ -321,6 +331,6 @@ only, so it has no row above), ``r15_release.rst``, ``r16_correlation.rst``
 trials judged by sign-off's power, slack and clocks groups; t4 and t5 are
 rows r18 and r19), ``r20_release.rst``, ``r21_release.rst`` (overflow trials t6 to t9, and
 the release run; where a row gives two figures, the first is the 1.0 GHz
-grade's). For r12, sign-off ran its
+grade's), ``r22_held_nets.rst`` (the flow's own figures, no sign-off). For r12, sign-off ran its
 timing group only (44 endpoints missed, 0.6422 ns in all); its hold at FF
 met in the project's own check.
