@@ -95,7 +95,8 @@ include tools/sram_model.mk
 # the wide derivative's lock, design and bench items, its placement, early
 # check, floorplan check and the equivalence of its placed netlist. The
 # steps of a lane run in order, each with its own log in CI_DIR, and a
-# failing step does not stop the others.
+# failing step does not stop the others. Each step's make runs alone
+# (-j1), since the layout flow's stages are not safe to run in parallel.
 CI_DIR      ?= build/ci
 CI_LANES    := function sim 1000 1100 wide
 CI_LANE_function := docs ci-function
@@ -141,7 +142,7 @@ ci:
 ci-lane-%:
 	@for step in $(CI_LANE_$*); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step $(if $(CI_CPUS_$*),FLOW_CPUS=$(CI_CPUS_$*) SYNTH_CPUS=$(CI_CPUS_$*)) \
+	  if $(MAKE) -j1 -S --no-print-directory $$step $(if $(CI_CPUS_$*),FLOW_CPUS=$(CI_CPUS_$*) SYNTH_CPUS=$(CI_CPUS_$*)) \
 	       > $(CI_DIR)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	  echo "$$result $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.status; \
 	  echo "ci: $$step $$result"; \
@@ -301,6 +302,26 @@ signoff-base:
 	  equiv-final equiv-routed-bad $(if $(filter 1100,$(GRADE)),timing-eco-cases) \
 	  RESET_NETLIST=$(RESULTS_DIR)/6_final.v || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+# The release bars on each grade's layout, side by side after make
+# signoff, each run with SIGNOFF_JOBS processes and its own folder. Two
+# such runs at the default process count ran out of memory (run r21).
+RELEASE_DIR ?= build/signoff_release
+
+.PHONY: signoff-release
+signoff-release:
+	mkdir -p $(RELEASE_DIR)
+	status=0; pids=""; \
+	for config in signoff/guanaco_sb.toml signoff/guanaco_sb_1100.toml signoff/guanaco_sb_wide.toml; do \
+	  name=$$(basename $$config .toml); \
+	  $(SIGNOFF) run $$config --release -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)/$$name \
+	    > $(RELEASE_DIR)/$$name.log 2>&1 & pids="$$pids $$name:$$!"; \
+	done; \
+	for entry in $$pids; do \
+	  wait $${entry#*:} || { echo "$${entry%%:*} --release: FAIL, see $(RELEASE_DIR)/$${entry%%:*}.log"; status=1; }; \
+	  tail -n 1 $(RELEASE_DIR)/$${entry%%:*}.log; \
+	done; \
 	exit $$status
 
 # ---------------------------------------------------------------- drop-in check

@@ -78,7 +78,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-item macro_count [expr {[llength $macros] == 11}] "[llength $macros] SRAM macros"
+set wanted [expr {$::env(DATA_MACRO_MASTER) eq "fakeram7_256x256" ? 9 : 11}]
+item macro_count [expr {[llength $macros] == $wanted}] "[llength $macros] SRAM macros, $wanted wanted"
 
 proc pin_side {inst} {
   expr {[$inst getOrient] in {MY R180} ? "east" : "west"}
