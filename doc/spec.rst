@@ -2445,3 +2445,192 @@ low, because they drive only scan inputs, which scan_en = 0 holds unread. A
 copy with the read OR2 turned into an AND2 had to fail (``eco-equiv-bad``).
 The ECO of each grade was then signed off with its own configuration, whose
 ``[frozen]`` table started from the routed base of that grade.
+
+14 The wide-memory derivative
+=============================
+
+The derivative ``guanaco_sb_wide`` holds the line cache data in two 256x256
+macros (fakeram7_256x256, 33.25 x 84.0 um) instead of four 256x128 macros,
+and replaces the 1.0 GHz grade in the same channel slot. It has the same
+function, registers and ports, the same die (143.424 x 226.800 um), the same
+signal and supply pins and port timing that holds against the chip's clock
+balance of release 1.5. It has two fewer SRAM instances to test and repair,
+two fewer macro clock pins on the core_clk tree, and about 5.6 mW less macro
+power under the kit's typical views, which charge each instance the same
+clock-edge power whatever its size. The module keeps the name ``guanaco_sb``,
+so a chip takes either the 1.0 GHz grade or the derivative.
+
+14.1 Design and sources
+-----------------------
+
+The derivative differs from the 1.0 GHz grade only in the line cache's data
+store. ``u_data_lo`` holds beats 0 and 1 (line bits 255:0) and ``u_data_hi``
+beats 2 and 3 (bits 511:256), each a fakeram7_256x256 behind the wrapper
+``sb_sram_256x256``, addressed by {set, way} as before. The way bits and the
+chip enable drive two address ports instead of four, and the read data still
+go to the hit line register.
+
+The derivative's own files stand in ``rtl/wide`` (the line cache and the
+wrapper). Every build takes its RTL files and macro masters from its grade's
+design description, so ``rtl/wide`` is read only through
+``design_wide.json``, and the released grades build from the files of release
+1.5, unchanged. A second module of the same name in ``rtl/`` would have broken
+every build that read the whole folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.0 GHz grade
+     - Derivative
+   * - design description
+     - ``design.json``
+     - ``design_wide.json``
+   * - sign-off configuration and limits
+     - ``signoff/guanaco_sb.toml``, ``guanaco_sb.limits.toml``
+     - ``signoff/guanaco_sb_wide.toml``, ``guanaco_sb_wide.limits.toml``
+   * - line cache data
+     - four fakeram_256x128, ``u_data0`` to ``u_data3``
+     - two fakeram7_256x256, ``u_data_lo`` and ``u_data_hi``
+   * - SRAM macros
+     - 11
+     - 9
+   * - build, flow variant, skew schedule
+     - ``build``, ``base``, ``flow/skew_schedule.tsv``
+     - ``build/wide``, ``wide``, ``flow/skew_schedule_wide.tsv``
+
+``make GRADE=wide`` runs any build or check target for the derivative. The
+limits add a drop allowance of 3.0 mW for each 256x256 (the sum of the two
+256x128 macros that it replaces), a total power goal of 44.0 mW and the
+1.0 GHz grade's standard-cell goal of 7.50 mW, both at SS on the workload
+run.
+
+14.2 Floorplan
+--------------
+
+Every pin of a 256x256 is on one 84 um edge, on M4 at a pitch of 0.144 um
+(one M4 track in three): the 256 read data outputs in the lowest 36.8 um,
+the 256 write data inputs from 39.7 to 76.5 um, then the address, the
+enables and the clock. Each macro therefore lands 512 data wires on one
+edge, twice the density of a 256x128. A macro bars M1 to M4, so over a
+33.25 um wide macro M6 is the only horizontal layer, and release 1.5's
+remaining overflow lay at such M6-only gcell edges (run record r21). The
+floorplan is built around the two pin edges, and no bus is planned across a
+data macro from west to east.
+
+The two macros form one column, ``u_data_lo`` (R0) south of ``u_data_hi``
+(MX), so that both address groups meet in the middle of the column and the
+read data lie at its ends. The column's pin edge faces west, across the
+reorder buffer channel, toward the reorder buffer stack, whose pins face
+east. The channel holds the registers that the two edges serve: the fill
+register that writes the macros, the hit line register that they feed and
+that feeds the reorder buffer, the replay slots and the reorder buffer's
+write multiplexers. The tag macros and the L1 compare stand east of the
+column and face it; only the way select and the chip enable cross the
+column, on M6, to the address pins. The prefetcher and the restart table
+stay north of the cluster, and the emulator band east of the tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Region
+     - Width
+     - Contents
+   * - host band
+     - 20% of the free width (11.6 um)
+     - host port registers, tag allocator, in-flight table
+   * - reorder buffer stack
+     - 33.25 um
+     - two 64x256 macros, pins east
+   * - reorder buffer channel
+     - 30% (17.4 um)
+     - escape bands of both pin edges, fill and hit line registers, replay
+       slots, write multiplexers
+   * - data column
+     - 33.25 um
+     - ``u_data_lo`` and ``u_data_hi``, pins west, 10.8 um apart
+   * - cache channel
+     - 12% (7.0 um)
+     - L1 compare and way select
+   * - tag stack
+     - 14.63 um
+     - four 64x28 macros, pins west
+   * - emulator band
+     - the rest (22.0 um)
+     - emulator link, request queue
+
+The free width is the core width less the reorder buffer, the data column and
+the tags (58.0 um). The channel's width follows from the pin count and the
+tracks. A wire that leaves a pin on M4 takes one vertical track to turn
+toward its register row. M3 and M5 give 27.8 and 20.8 tracks per um, of
+which about four fifths are free of cell pins and supply straps, so the 256
+pins of one 36.8 um stretch need about 256 / (48.6 x 0.8) = 6.6 um of
+depth. The soft blockage in front of each data bus is therefore 6.48 um
+deep, as in front of the reorder buffer's buses, whose 256 pins lie on every
+M4 track of 12.2 um. Between the two escape bands stand the hit line
+register's 512 flops, 187 um2 of cells, which at the placement density of 52%
+need 187 / 0.52 / 73.6 um = 4.9 um in front of the two read data stretches.
+The channel is thus 6.48 + 6.48 + 4.9 = 17.9 um, and 30% of the free width
+gives 17.4 um. The horizontal tracks do not bind: the 512 wires of an edge
+leave on one M4 track in three, and M2, the rest of M4, and M6 stay free
+beside them.
+
+The cluster starts at 38% of the free height (16.6 um south of it), as in the
+1.0 GHz grade. The starting utilization is 52.1% (6,992.4 um2 of cells and
+9,117.4 um2 of macros in the core of the slot, ``flow/outline_wide.mk``),
+which the floorplan check measures.
+
+Power grid. The core grid is that of the 1.0 GHz grade, so the block's M9
+supply pins are unchanged. The 256x256 macros take the grid of the large
+macros (M4 pins joined to the M5 straps over them), since their supply pins
+run on M4 across the macro as those of the 256x128 did. Each 256x256 draws
+the current of the two 256x128 macros that it replaces from about their
+footprint (2,793 against 2 x 1,404 um2), so the current per area stays
+that of the 1.0 GHz grade.
+
+Clock schedule. The derivative's schedule (``flow/skew_schedule_wide.tsv``)
+holds no offset. Its two data macro clock pins stand where the column's
+address pins are, and trial w1 left no path between two register groups that
+needs an offset (L1 hit path +145.7 ps, stride issue loop +64.5 ps at SS).
+
+Spare cells, kept nets and scan. The spare cell grid is derived from the
+layout by the rules of section 8.5, which gave 79 clusters and no row point
+farther than 13.85 um from a cluster in trial w1. The kept nets are those of
+section 13.2, since the units that take ECOs (the register port and the
+lookup) are unchanged. The scan chains are stitched by location after the
+first placement of the derivative, as for the grades.
+
+14.3 Verification
+-----------------
+
+The function is the 1.0 GHz grade's, so the locked testbench and reference
+model run the derivative unchanged at 1.0 ns, and its sign-off runs the bench,
+coverage and mutants on the derivative's own RTL. The 256x256 model
+(``model/sram/fakeram7_256x256.sv``) behaves as the locked 256x128 model at
+256 bits: a write replaces the word, read data are unknown after every cycle
+that is not a read, and an unknown control corrupts the array. The kit's own
+behavioural model is not used, because it ORs a write into the old word and
+returns the old word during a write. ``make sram-model-test`` compares the
+model with two locked 256x128 models, one for each half of the word, in four
+states over directed and random traffic, and ``sram-model-test-bad`` must fail
+on the kit's model. CI runs the derivative's lock, design and bench items,
+its placement with the early check and the floorplan check, and the
+equivalence of its placed netlist.
+
+14.4 Drop-in compatibility
+--------------------------
+
+The derivative's abstract must hold the signal and supply pins of the 1.0 GHz
+grade's abstract (name, direction, use, layer and each rectangle), and its
+port tables, computed against the 1.0 GHz grade's mean arrivals of every
+clock at SS and FF, must keep every margin at or above zero. The chip balances
+each clock to those arrivals (in release 1.5, core_clk 228.8 ps at SS and
+148.0 ps at FF, emu_clk 201.6 and 117.6 ps, cfg_clk 214.3 and 128.0 ps), and
+the smallest port margins depend on that balance. ``make GRADE=wide
+dropin-check`` compares the derivative's views with the 1.0 GHz grade's views
+built from the same sources in the same run (``scripts/dropin_check.py``), and
+``dropin-check-bad`` must refuse a copy of the abstract with host_rsp_valid
+one M4 track north and a copy of the fast view whose emu_req_data hold arcs
+need 10 ps more.
