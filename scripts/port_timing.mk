@@ -6,9 +6,11 @@
 # The tables of each grade, from its func views, timed against the budgets
 # of the func constraints with their driving cell from the kit's library
 # and the mean clock arrivals of the grade's sign-off.
-PORT_TIMING_OUTPUT  ?= $(if $(filter 1100,$(GRADE)),doc/port_timing_1100.inc,doc/port_timing.inc)
+# The wide derivative's tables count from the 1.0 GHz grade's mean
+# arrivals, to which the chip balances its clocks.
+PORT_TIMING_OUTPUT  ?= doc/$(if $(filter 1100,$(GRADE)),port_timing_1100,$(if $(filter wide,$(GRADE)),port_timing_wide,port_timing)).inc
 PORT_TIMING_VIEWS   ?= $(BUILD_DIR)/handoff
-PORT_TIMING_REPORT  ?= build/signoff/$(basename $(notdir $(CONFIG)))/report.json
+PORT_TIMING_REPORT  ?= build/signoff/$(if $(filter wide,$(GRADE)),guanaco_sb,$(basename $(notdir $(CONFIG))))/report.json
 PORT_TIMING_CELLS   ?= $(KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
                        $(KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 

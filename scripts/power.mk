@@ -3,7 +3,8 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- inputs
-# Each grade's sign-off folder holds report.json and power/instances.tsv.
+# Each grade's sign-off folder holds report.json and power/instances.tsv,
+# the wide derivative's too.
 # The layout is the final DEF that its power check read. POWER_BUILD is
 # the build folder that the sign-off run used.
 POWER_RUN_NAME     ?= $(RUN_NAME)
@@ -13,6 +14,8 @@ POWER_SIGNOFF_1000 ?= $(POWER_BUILD)/signoff/guanaco_sb
 POWER_SIGNOFF_1100 ?= $(POWER_BUILD)/signoff/guanaco_sb_1100
 POWER_LAYOUT_1000  ?= $(POWER_BUILD)/flow/results/asap7/guanaco_sb/base/6_final.def
 POWER_LAYOUT_1100  ?= $(POWER_BUILD)/grade_1100/flow/results/asap7/guanaco_sb/grade_1100/6_final.def
+POWER_SIGNOFF_WIDE ?= $(POWER_BUILD)/signoff/guanaco_sb_wide
+POWER_LAYOUT_WIDE  ?= $(POWER_BUILD)/wide/flow/results/asap7/guanaco_sb/wide/6_final.def
 POWER_OUTPUT       ?= doc/power_split.inc
 POWER_TSV          ?= build/power_split.tsv
 POWER_BAD          ?= build/power_split_bad
@@ -22,7 +25,9 @@ POWER_BAD          ?= build/power_split_bad
 power_split = python3 scripts/power_split.py --run $(POWER_RUN_NAME) --commit $(or $(RUN_COMMIT),none) \
   --grade 1000 report=$(1) instances=$(2) def=$(POWER_LAYOUT_1000) \
   --grade 1100 report=$(POWER_SIGNOFF_1100)/report.json instances=$(POWER_SIGNOFF_1100)/power/instances.tsv \
-    def=$(POWER_LAYOUT_1100) $(3)
+    def=$(POWER_LAYOUT_1100) \
+  --grade wide report=$(POWER_SIGNOFF_WIDE)/report.json instances=$(POWER_SIGNOFF_WIDE)/power/instances.tsv \
+    def=$(POWER_LAYOUT_WIDE) $(3)
 
 # ---------------------------------------------------------------- split
 .PHONY: power-split power-split-bad

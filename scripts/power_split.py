@@ -427,6 +427,8 @@ def split_grade(name, settings):
 
 # ---------------------------------------------------------------- text
 def grade_title(name):
+    if name == "wide":
+        return "wide derivative"
     return f"{int(name) / 1000:.1f} GHz"
 
 
@@ -583,8 +585,8 @@ GRADE_KEYS = ("report", "instances", "def", "netlist")
 
 
 def parse_grade(words):
-    if not words or not re.fullmatch(r"\d{3,4}", words[0]):
-        raise Fault(f"--grade {' '.join(words)}: give the grade in MHz first, such as 1000")
+    if not words or not re.fullmatch(r"\d{3,4}|wide", words[0]):
+        raise Fault(f"--grade {' '.join(words)}: give the grade in MHz first, such as 1000, or wide")
     settings = {}
     for word in words[1:]:
         key, separator, value = word.partition("=")
