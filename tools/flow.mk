@@ -79,6 +79,15 @@ picture:
 	RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=picture \
 	PICTURE_DEF=$(RESULTS_DIR)/3_3_place_gp.def PICTURE=$(abspath $(FLOW_DIR))/placed.png
 
+# The routed layout, supply straps left out, at 0.2 um a pixel.
+ROUTED_PICTURE_RESOLUTION ?= 0.2
+
+.PHONY: routed-picture
+routed-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(ROUTED_PICTURE_RESOLUTION) $(ORFS) run \
+	OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=routed_picture \
+	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE=$(abspath $(FLOW_DIR))/routed.png
+
 # ---------------------------------------------------------------- floorplan picture
 # Macros, cells and pins of the final layout without its wiring, drawn by the
 # KLayout module, with the cells of PICTURE_MARK in red.
