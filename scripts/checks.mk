@@ -85,7 +85,7 @@ clock_checks = { mkdir -p $(5) && \
                CHECK_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CHECK_RC_SCRIPT=flow/parasitics.tcl \
                PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -exit scripts/clock_checks.tcl; }
 
-.PHONY: check-clocks check-clocks-func check-clocks-shift check-clocks-bad
+.PHONY: check-clocks check-clocks-func check-clocks-shift check-clocks-bad check-clocks-master-bad
 check-clocks: check-clocks-func check-clocks-shift
 
 check-clocks-func:
@@ -99,6 +99,14 @@ check-clocks-shift:
 check-clocks-bad:
 	mkdir -p $(CHECKS_DIR)
 	@$(call expect_failure,$(call clock_checks,func,$(FUNC_SDC) tests/cases/clock_slew_tight.sdc,$(SKEW_UNMET),$(CHECKS_DIR)/skew_unmet.tsv,$(CHECKS_DIR)/clocks_bad),$(CHECKS_DIR)/clocks_bad.log,group.data_macros.SS.*FAIL core_clk.tree.slew.SS.*FAIL)
+
+# The clock check run with the other grade's data macro master finds no
+# macro of it, and must fail rather than time another path.
+WRONG_DATA_MACRO = $(if $(filter fakeram7_256x256,$(DATA_MACRO_MASTER)),fakeram_256x128,fakeram7_256x256)
+
+check-clocks-master-bad:
+	mkdir -p $(CHECKS_DIR)
+	@$(call expect_failure,{ export DATA_MACRO_MASTER=$(WRONG_DATA_MACRO); $(call clock_checks,func,$(FUNC_SDC),$(SKEW_SCHEDULE),$(CHECKS_DIR)/skew_master_bad.tsv,$(CHECKS_DIR)/clocks_master_bad); },$(CHECKS_DIR)/clocks_master_bad.log,error:.no.$(WRONG_DATA_MACRO).macro.found)
 
 # ---------------------------------------------------------------- clock wire
 # Tree nets are held to the clock layers of the flow's settings.
@@ -244,4 +252,4 @@ check-kept-nets-bad:
 checks: check-clocks check-clock-wire check-cell-mix check-scan check-reset-x check-kept-nets
 # The planted RTL faults (sim-faults, sim-clock-ratio-bad) do not depend on
 # the grade, and the top-level sign-off runs them once.
-checks-bad: check-clocks-bad check-clock-wire-bad check-cell-mix-bad check-scan-bad check-reset-x-bad check-kept-nets-bad
+checks-bad: check-clocks-bad check-clocks-master-bad check-clock-wire-bad check-cell-mix-bad check-scan-bad check-reset-x-bad check-kept-nets-bad
