@@ -103,8 +103,9 @@ foreach bterm [$block getBTerms] {
     }
   } else {
     set driver [driver_of $net]
-    # through a buffer or inverter
-    while {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    # through buffers and inverters, the repair's clock-style inverters
+    # (CKINVDC) among them
+    while {$driver ne "" && [regexp {^(BUF|INV|CKINVDC)} [[$driver getMaster] getName]]} {
       set cells [linsert $cells 0 $driver]
       set driver [driver_of [input_net $driver A]]
     }
