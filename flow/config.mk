@@ -56,7 +56,7 @@ export MACRO_PLACEMENT_TCL   = $(FLOW_SETTINGS)/macros_wide.tcl
 # and the data column, and between the data column and the tags, and the
 # share of the free height south of the cache cluster.
 export WIDE_HOST_BAND        = 0.20
-export WIDE_ROB_CHANNEL      = 0.30
+export WIDE_ROB_CHANNEL      = 0.32
 export WIDE_CACHE_CHANNEL    = 0.12
 export WIDE_CLUSTER_Y        = 0.38
 else
