@@ -17,7 +17,8 @@ PORT_TIMING_CELLS   ?= $(KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz 
 # Arguments: output, slow view, fast view, constraints.
 port_timing_command = python3 scripts/port_timing.py --sdc $(4) --run $(RUN_NAME) \
   --cells SS=$(word 1,$(PORT_TIMING_CELLS)) FF=$(word 2,$(PORT_TIMING_CELLS)) --arrivals $(PORT_TIMING_REPORT) \
-  --unread emu_req_last --unread host_rsp_last --own-wire --output $(1) SS=$(2) FF=$(3)
+  --unread emu_req_last --unread host_rsp_last --own-wire --output $(1) SS=$(2) FF=$(3) \
+  $(if $(filter wide,$(GRADE)),--arrivals-of "the 1.0 GHz grade of the same run (the chip balances its clocks to that grade)")
 
 .PHONY: port-timing port-timing-bad
 port-timing:

@@ -710,6 +710,7 @@ def main():
     parser.add_argument("--own-wire", action="store_true",
                         help="the load axis starts at the port net's own wire, so the load is added to it")
     parser.add_argument("--unread", action="append", default=[], help="input that the block does not read")
+    parser.add_argument("--arrivals-of", help="the layout whose sign-off gave the arrivals, where it is not the views' own")
     options = parser.parse_args()
 
     timing = PortTiming(options.views, options.sdc, options.cells, options.arrivals, options.load, options.own_wire)
@@ -737,7 +738,8 @@ def main():
                f"{' beyond the wire of its own net' if options.own_wire else ''}. The arcs count from the clock pin "
                f"and hold the clock arrival of the register behind each port, with the derates of the constraints. "
                f"The budgets count from the mean clock arrival at the block's registers, which the chip's clock "
-               f"tree aligns with the far end, and which is taken from the sign-off timing of the same layout. The "
+               f"tree aligns with the far end, and which is taken from the sign-off timing of "
+               f"{options.arrivals_of or 'the same layout'}. The "
                f"far end's clock is derated like the block's own paths ({derate['early']:g} early for hold, "
                f"{derate['late']:g} late for setup), because it travels as long through the chip. The mean "
                f"arrivals, and the earliest and latest register arrivals that the views carry, are listed below.")
