@@ -760,6 +760,30 @@ from its own views and from the mean clock arrivals of its own sign-off.
 
 .. include:: port_timing_1100.inc
 
+11.4 The wide-memory derivative
+-------------------------------
+
+Release 1.6 adds ``guanaco_sb_wide``, which holds the line cache data in two
+256x256 macros instead of four 256x128 macros and replaces the 1.0 GHz grade
+in the same channel slot (*Guanaco-SB specification*, section 14). It has
+nine SRAM macros to test and repair instead of eleven. Its module is
+``guanaco_sb``, its function, registers and ports are the 1.0 GHz grade's, and
+its abstract has the same die, the same signal and supply pins, shape by
+shape. A chip takes it in place of the 1.0 GHz grade with all of its own
+views, which ``make signoff`` builds into ``build/wide/handoff/`` under the
+same file names. Its achieved skew schedule is ``doc/skew_achieved_wide.tsv``.
+
+The chip's clock trees stay balanced to the 1.0 GHz grade's mean arrivals
+at the port registers, so the derivative's port tables below count from
+those arrivals, not from its own. ``make GRADE=wide dropin-check`` compares
+the derivative's abstract and port timing with the 1.0 GHz grade built in the
+same run, and in release run r23 it passed: 788 pins and 812 shapes equal,
+and none of 2,229 margins below zero. Against the views and arrivals of
+release 1.5 (run r21) it passed too, with the lowest margin +8.2 ps
+(emu_req_data[123] hold at FF, release 1.5's own lowest +8.9 ps).
+
+.. include:: port_timing_wide.inc
+
 
 12 Spare cells and ECOs
 =======================

@@ -2119,7 +2119,10 @@ and no new survivor. Release 1.5 changed the RTL (STATUS bit 2 and the
 clock gates of section 7), which renumbered the draw: in runs r18, r19 and
 the release runs r20 and r21, both grades caught 29 of 30 and 18 of 20, and the
 survivors were 27 (the former 28), 97 (the former 96, now at line 213) and
-107, new in that draw.
+107, new in that draw. In release run r23 of release 1.6 the two grades and
+the wide derivative each caught 29 of 30 and 18 of 20, with the same three
+survivors; in the derivative, mutant 27 lies at the same line of its own
+line cache, ``rtl/wide/sb_line_cache.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -2545,7 +2548,7 @@ stay north of the cluster, and the emulator band east of the tags.
      - 33.25 um
      - two 64x256 macros, pins east
    * - reorder buffer channel
-     - 30% (17.4 um)
+     - 32% (18.6 um)
      - escape bands of both pin edges, fill and hit line registers, replay
        slots, write multiplexers
    * - data column
@@ -2558,7 +2561,7 @@ stay north of the cluster, and the emulator band east of the tags.
      - 14.63 um
      - four 64x28 macros, pins west
    * - emulator band
-     - the rest (22.0 um)
+     - the rest (20.9 um)
      - emulator link, request queue
 
 The free width is the core width less the reorder buffer, the data column and
@@ -2572,8 +2575,11 @@ deep, as in front of the reorder buffer's buses, whose 256 pins lie on every
 M4 track of 12.2 um. Between the two escape bands stand the hit line
 register's 512 flops, 187 um2 of cells, which at the placement density of 52%
 need 187 / 0.52 / 73.6 um = 4.9 um in front of the two read data stretches.
-The channel is thus 6.48 + 6.48 + 4.9 = 17.9 um, and 30% of the free width
-gives 17.4 um. The horizontal tracks do not bind: the 512 wires of an edge
+The channel is thus 6.48 + 6.48 + 4.9 = 17.9 um, and 32% of the free width
+gives 18.6 um. With 30% (17.4 um) the first global route overflowed 66 and,
+once every request head bit stood in its block, 91 gcell edges, all along
+the reorder buffer's pin edges and between its two macros; 32% gave 31
+(run record r23). The horizontal tracks do not bind: the 512 wires of an edge
 leave on one M4 track in three, and M2, the rest of M4, and M6 stay free
 beside them.
 

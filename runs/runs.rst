@@ -315,6 +315,42 @@ file.
      - 72, 103
      - 0
      - not measured
+   * - r23 w1
+     - GDS, wide derivative, first floorplan, sign-off without a record
+     - 32
+     - +25.9
+     - 0
+     - +5.8
+     - 66
+     - 0
+     - 9,346 (59.7%)
+   * - r23 w2
+     - global route, wide derivative with every head bit in its block
+     - 32
+     - not timed
+     - not timed
+     - not timed
+     - 91
+     - not run
+     - not measured
+   * - r23 t10
+     - GDS, the three builds from a clean clone with --record; the derivative missed its host request pair
+     - 32
+     - +44.7, +4.9, +24.6
+     - 0
+     - +5.9, +6.3, +6.5
+     - 72, 103, 66
+     - 0
+     - 9,442, 9,451, 9,347
+   * - r23
+     - GDS, release 1.6: the two grades of t10 and the derivative rebuilt with a 32% reorder buffer channel, with the release bars
+     - 32
+     - +44.7, +4.9, +44.3
+     - 0
+     - +5.9, +6.3, +8.4
+     - 72, 103, 31
+     - 0
+     - 9,442 (60.1%), 9,451 (60.1%), 9,397 (59.8%)
 
 From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
 worst over both modes and all corners.
@@ -331,6 +367,9 @@ only, so it has no row above), ``r15_release.rst``, ``r16_correlation.rst``
 trials judged by sign-off's power, slack and clocks groups; t4 and t5 are
 rows r18 and r19), ``r20_release.rst``, ``r21_release.rst`` (overflow trials t6 to t9, and
 the release run; where a row gives two figures, the first is the 1.0 GHz
-grade's), ``r22_held_nets.rst`` (the flow's own figures, no sign-off). For r12, sign-off ran its
+grade's), ``r22_held_nets.rst`` (the flow's own figures, no sign-off),
+``r23_release.rst`` (the wide derivative's trials w1 and w2, run t10 and the
+release run; where a row gives three figures, they are the 1.0 GHz grade's,
+the 1.1 GHz grade's and the derivative's). For r12, sign-off ran its
 timing group only (44 endpoints missed, 0.6422 ns in all); its hold at FF
 met in the project's own check.
