@@ -625,3 +625,119 @@ release 1.5 as the table lists.
 .. |L4-power| replace:: 6.43 mW against 7.50 mW, and 6.94 mW against 8.64 mW
 .. |F1-result| replace:: In r21 the flow's last timing read the worst setup at +27.2 and +6.3 ps against sign-off's +27.3 and +5.2 ps, and the worst hold at +6.1 and +6.4 ps against +6.1 and +6.8 ps at FF.
 .. |F2-result| replace:: In the tables of r21 no margin is below zero; the lowest are +8.9 ps (emu_req_data hold at FF, 1.0 GHz) and +8.8 ps (host_req_ready setup at SS, 1.1 GHz).
+
+Review of the wide-memory derivative
+====================================
+
+The plan of the derivative ``guanaco_sb_wide`` (*Guanaco-SB specification*,
+section 14) was reviewed against the requirements, the released design and
+its budgets. The table gives each failing case, the fix, and the test or run
+that covers it, with its result in release run r23 unless a row names
+another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - W1
+     - Matching pins do not make a drop-in. The chip balances its clock
+       trees to release 1.5's mean arrivals at the port registers, and the
+       smallest port margins depend on that balance (emu_req_data hold at
+       FF +8.9 ps). A derivative whose emu_clk lands later passes every
+       target while its own port table, computed against its own mean,
+       still shows the same margin.
+     - high
+     - Drop-in compatibility covers the port timing: the derivative's port
+       tables are computed against the 1.0 GHz grade's mean arrivals of
+       every clock at SS and FF, and every margin must stay at or above
+       zero, beside the abstract's pins, shape by shape.
+     - ``make GRADE=wide dropin-check`` on the views of both built in the
+       same release run, and ``dropin-check-bad``, which must refuse a
+       copy of the abstract with host_rsp_valid one M4 track north and a
+       copy of the fast view whose emu_req_data hold arcs need 10 ps more.
+       |W1-result|
+   * - W2
+     - The kit's behavioural model of the 256x256 ORs a write into the old
+       word and returns the old word during a write, so a refill would read
+       the OR of two lines and a read in a fill cycle would escape the
+       unknown-data check.
+     - medium
+     - ``model/sram/fakeram7_256x256.sv`` behaves as the locked 256x128
+       model at 256 bits, written from the macro's pins by the bench's
+       author.
+     - The locked bench's twelve runs on the derivative (sign-off's bench
+       item) and ``make sram-model-test``, which compares the model with
+       two locked 256x128 models in four states; ``sram-model-test-bad``
+       must fail on the kit's model. |W2-result|
+   * - W3
+     - CI never simulated or proved the derivative's logic, so a data store
+       wired to the wrong half of the line would pass every CI step.
+     - medium
+     - CI runs the derivative's lock, design and bench items, its
+       placement with the early check and the floorplan check, and the
+       equivalence of its placed netlist, in five lanes side by side, with
+       the lanes that run at once bounded by memory as well as cores.
+     - The CI log of the release commit. |W3-result|
+   * - W4
+     - A second ``sb_line_cache`` in ``rtl/`` breaks every build that reads
+       ``rtl/*.sv``, and an edit of a shared file or a renamed instance
+       moves the released placement.
+     - medium
+     - The derivative's own files stand in ``rtl/wide``, read only by
+       ``design_wide.json``. Every build takes its RTL files and macro
+       masters from its grade's design description.
+     - A diff of the released grades' sources against commit 7e59081, and
+       the released grades' synthesized netlists and first global routes.
+       |W4-result|
+
+Two lesser findings were dealt with as well. The scripts that find the data
+macros by their master name (the clock check, the hard path report, the
+floorplan check, the power grid and the macro placement) take the grade's
+master, and the clock and floorplan checks fail when they find no macro of
+it. The power figures were recomputed from the typical macro views: nine
+macros of 2.82 mW and the drop allowance give about 43.9 mW against the
+44.0 mW goal.
+
+The review of release 1.5 gave three further findings, each dealt with in
+release 1.6 as the table lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Finding
+     - What was done
+   * - CI took 28.9 min against an aim of 20, running its steps one after
+       another.
+     - ``make ci`` runs five lanes side by side (function checks, bench
+       runs, each of the three layouts), each lane on its own cores, with
+       the number of lanes at once bounded by the available memory (8 GB a
+       lane) and by the cores (three a lane). |F3-result|
+   * - Design rules on nets that the func mode holds constant were repaired
+       only after routing, by the timing ECO.
+     - The repair after the first global route lets the func constants
+       (test_mode, scan_en, scan_clk) go while it repairs slew and
+       capacitance, and sets them again before the timing repair; ICGx2
+       gate copies whose registers read over 84 ps of clock slew at SS on
+       the routed estimates take ICGx3 there. Doing either at the tree moved
+       the first global route from 72 to 78 and 86 edges (run record r22,
+       *Guanaco-SB specification*, section 9). |F4-result|
+   * - Two ``--release`` runs side by side at the default core count ran out
+       of memory in run r21.
+     - ``make signoff-release`` runs the three ``--release`` runs side by
+       side with ``-j 4`` each and a folder each, and ``make signoff`` gives
+       each of its three sign-off runs ``SIGNOFF_JOBS`` (4) processes; the
+       README gives both commands. |F5-result|
+
+.. |W2-result| replace:: In r23 the bench item passed 18 of 18 on the derivative, and in CI the model test passed (14,714 cycles, 8,572 unknown reads compared) while the kit's model failed from both starts (first in the check write then read). Met.
+.. |W3-result| replace:: CI on a clean clone of commit 974ccb3: CI PASS, 19 steps, among them the derivative's lock, design and bench items, its placement, early check and floorplan check, and the equivalence of its placed netlist. Met.
+.. |W4-result| replace:: ``git diff 7e59081`` over the RTL, bench, model, SRAM models, constraints and both design descriptions of the grades is empty, their synthesized netlists are byte for byte those of r21, and their databases after the clock tree carry r21's checksums (first routes 72 and 103 edges). Met.
+.. |F3-result| replace:: CI on a clean clone of commit 974ccb3 took 14.6 min with 19 steps, while a sign-off run used the machine beside it (run record r23).
+.. |F4-result| replace:: In r23 the timing ECO's design rule pass changed no cell in any build, and its clock gate pass none in the two grades; in the derivative it gave four stride issue loop gates (ICGx3, 84.7 to 86.0 ps at SS) the next size, since the repair after the first route sizes only ICGx2 gates, to keep that loop's margin.
+.. |W1-result| replace:: In r23 the check passed against the 1.0 GHz grade of the same run (788 pins and 812 shapes equal, 2,229 margins none below zero, lowest +8.7 ps at emu_req_data[123] hold at FF) and against release 1.5's views and arrivals of run r21 (lowest +8.2 ps); both planted faults were refused. Met.
+.. |F5-result| replace:: In r23 the three ``--release`` runs side by side with ``-j 4`` each ended with SIGNOFF PASS in 42 minutes. Met.

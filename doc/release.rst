@@ -1,13 +1,95 @@
 ..
    ==========================================================================
-   release.rst : release notes of guanaco_sb 1.5 to 1.0
+   release.rst : release notes of guanaco_sb 1.6 to 1.0
    ==========================================================================
 
 =============================
 Guanaco-SB release notes
 =============================
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 adds the wide-memory derivative ``guanaco_sb_wide``, which holds
+the line cache data in two 256x256 macros instead of four 256x128 macros and
+replaces the 1.0 GHz grade in the same channel slot, with the same function,
+registers, ports, die and pins, and port timing that holds against the
+1.0 GHz grade's clock balance (*Guanaco-SB specification*, section 14). It
+has nine SRAM macros to test and repair instead of eleven, and takes
+42.76 mW at SS on the workload run against the 1.0 GHz grade's 48.44 mW,
+under the kit's typical macro views. Release 1.5's two grades keep their
+RTL and floorplan and keep building. The review rows W1 to W4 are in
+*Guanaco-SB design review*. The release run is r23 (run record r23): the
+build folder of run t10, begun empty in a clean clone of commit 1a0e88b,
+with the derivative built again there after two fixes (commit 974ccb3), and
+the three ``--release`` runs on commit 7396fc1 (``make signoff-release``), each ending with SIGNOFF PASS.
+
+What changed
+------------
+
+The changes are listed below with their reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Change
+     - Reason and effect
+   * - the derivative
+     - ``rtl/wide`` holds its line cache and the ``sb_sram_256x256``
+       wrapper, read only through ``design_wide.json``; its configuration,
+       limits, floorplan (``flow/macros_wide.tcl``), slot outline and skew
+       schedule are its own, and ``make GRADE=wide`` builds it in
+       ``build/wide``. Every build takes its RTL files and macro masters from
+       its design description, so the released grades' sources and
+       synthesized netlists are unchanged.
+   * - the derivative's floorplan
+     - One data column, its pin edge facing the reorder buffer across a
+       channel of 18.6 um derived from the pin count and the tracks, with
+       the tags east of it; no bus crosses a data macro. The first global
+       route has 31 gcell edges over capacity against the floor of 78.
+   * - the 256x256 model and its test
+     - ``model/sram/fakeram7_256x256.sv`` behaves as the locked 256x128 model
+       at 256 bits; ``make sram-model-test`` compares them in four states,
+       and the kit's model must fail it.
+   * - drop-in check
+     - ``make GRADE=wide dropin-check`` compares the derivative's abstract
+       and port tables with the 1.0 GHz grade's views and mean arrivals,
+       and refuses a moved pin and a late hold arc.
+   * - repair after the first global route
+     - Design rules are repaired with the func mode's constants let go, and
+       ICGx2 gates whose registers see more than 84 ps of clock slew at SS
+       are sized, after the first global route (run record r22). The first
+       routes of the grades are unchanged (72 and 103 edges), and the timing
+       ECO's design rule pass changes no cell.
+   * - port register step
+     - A host output's chain to its register passes the repair's CKINVDC
+       inverters; four request head bits of the derivative had been left
+       out of the head block.
+   * - CI in lanes
+     - ``make ci`` runs 19 steps in five lanes side by side, bounded by
+       memory and cores, with the derivative's bench, placement, checks and
+       equivalence; 14.6 min on a clean clone.
+   * - release commands
+     - ``make signoff`` builds the three side by side with 4 sign-off
+       processes each, and ``make signoff-release`` runs the three
+       ``--release`` runs with ``-j 4`` each.
+
+Known limits
+------------
+
+The mutants 27, 97 and 107 survive in the three builds (*Guanaco-SB
+specification*, section 11.4.1; in the derivative mutant 27 lies in
+``rtl/wide/sb_line_cache.sv``, at the same line). All macro timing and power,
+and so the derivative's power goals, rest on typical-only views. The first
+global route count moves by tens of edges with any change before routing:
+the derivative read 66, 91 and 31 edges on three placements (run record
+r23). The 1.1 GHz grade keeps +4.9 ps of setup against its floor of
++1.5 ps. The drop-in check times the func mode at SS and FF only. The
+release run built the derivative after the two grades in one folder, not in
+one ``make signoff``.
+
+2 Release 1.5
 =============
 
 Release 1.5 is the low-power re-spin of both grades for the next tape-out.
@@ -311,7 +393,7 @@ clock slew up, both inside their limits. The first route is under release
 1.4's in both grades; detailed routing ended with no violation in both.
 
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 adds spare cells to the base layout of both speed grades and
@@ -567,7 +649,7 @@ the scan flush through every chain and the four-state reset simulation passed
 on the ECO netlists, and the proof of each routed ECO netlist against the
 patched RTL found them equivalent and found the planted AND2.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 adds a second speed grade of the block, with core_clk at 1.1 GHz
@@ -697,7 +779,7 @@ one point, and the global-route overflow doubled, from cells packed at the
 west pins; detailed routing still ended with no violation, and the overflow
 stays a row of the project's own in ``signoff/pending``.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 makes the testbench hold at every clock relation that
@@ -805,7 +887,7 @@ No design fault was found, so the design review table has no new row and no
 functional ECO was needed. The layout was rebuilt by the flow from the RTL of
 release 1.1.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 closes four holes found in release 1.0. The layout keeps the
@@ -855,7 +937,7 @@ netlist of release 1.1 equals that of release 1.0 byte for byte. No
 functional ECO was therefore needed, and the layout was rebuilt by the flow
 from the RTL.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 hands the hardened block ``guanaco_sb``, one channel of the
@@ -915,11 +997,15 @@ main results of run r08 are listed below against the specification's targets.
      - no control output unknown
      - none unknown
 
-7 Contents
+8 Contents
 ==========
 
 Every view is built from a clean checkout by ``make signoff``, which runs the
-flow to GDS, ``make handoff`` and the project checks for both speed grades.
+flow to GDS, ``make handoff`` and the project checks for both speed grades
+and the wide derivative. The derivative's views come under the same names
+into ``build/wide/handoff/`` (``make handoff GRADE=wide``), its schedule is
+``doc/skew_achieved_wide.tsv`` and its port tables, against the 1.0 GHz
+grade's arrivals, ``doc/port_timing_wide.inc``.
 ``make handoff`` alone writes the views of an existing routed layout into
 ``build/handoff/`` (1.0 GHz grade); ``make handoff GRADE=1100`` writes the
 1.1 GHz grade's views under the same names into
@@ -986,7 +1072,7 @@ mean clock arrival to one reference register and carry no driving cell and no
 comment, so the written reason of every exception stands in the source files
 and in *Guanaco-SB integration notes*, section 10.
 
-8 Known limits
+9 Known limits
 ==============
 
 The limits known at run r21 are listed below. Figures name the run that made

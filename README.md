@@ -6,45 +6,85 @@ exactly four emulation cycles after each read is accepted, and serves them
 from a 256-line prefetched line cache or from the host memory controller on
 the core clock. A stride prefetcher with a restart table keeps the cache
 ahead of the emulator's streams. The block is hardened once as one flat level,
-`guanaco_sb`, in ASAP7, with eleven SRAM macros, four clocks and two modes
-(functional and scan shift), in two speed grades that fit the same channel
-slot: core_clk at 1.0 GHz and at 1.1 GHz (0.909 ns).
+`guanaco_sb`, in ASAP7, with four clocks and two modes (functional and scan
+shift), in three builds that fit the same channel slot: two speed grades with
+eleven SRAM macros, core_clk at 1.0 GHz and at 1.1 GHz (0.909 ns), and the
+wide-memory derivative `guanaco_sb_wide` at 1.0 GHz, whose line cache data
+stand in two 256x256 macros (nine SRAM macros in all).
 
-![Floorplan of the 1.0 GHz grade of release 1.5, run r21: macros, placed cells, spare clusters in red, pins; routing left out](runs/r21_floorplan.png)
+![Floorplan of the wide derivative, release run r23: macros, placed cells, spare clusters in red, pins; routing left out](runs/r23_wide_floorplan.png)
 
 ## Status
 
-**Release 1.5 is signed off in both speed grades.** It is the low-power
-re-spin for the next tape-out: ECO 1 is in the RTL, so STATUS bit 2,
-TAG_PARITY, a sticky flag of tag macro parity errors, is built by synthesis in
-the new base of both grades, and the standard-cell power at SS on the
-workload run fell from 8.82 to 6.43 mW (1.0 GHz) and from 10.17 to 6.94 mW
-(1.1 GHz), against targets of 7.50 and 8.64 mW, with every margin that the
-block hands off kept and every floor of the release met. The sign-off record
-is release run r21 on commit 7e59081, built from a clean checkout with an
-empty build folder: `make signoff RUN_NAME=r21` built both grades to GDS with
-their hand-off views, every own check with its planted faults, the proof of
-each routed netlist and each grade's sign-off run, and ended with exit 0 in
-54 minutes; `signoff run signoff/guanaco_sb.toml --release` and `signoff run
-signoff/guanaco_sb_1100.toml --release` on the same checkout each ended with
-SIGNOFF PASS (the 1.1 GHz one at its second try: run side by side with the
-other at the default core count, its routing check lost a process to the
-out-of-memory killer, and alone with `-j 4` it passed). The spare cells stay on their grid, all free, and the kept nets
-have been chosen again for the next ECO (*Guanaco-SB specification*, section
-13). The release note is `doc/release.rst`, the integration notes
-`doc/integration.rst`, the power levers are in run record `runs/r17_power.rst`
-and the overflow trials and the release run in `runs/r21_release.rst`. An
-earlier release run of 1.5, r20 (commit 26615d9), signed off the first 1.5
-layouts, but its `make signoff` ended with exit 2 on a harness fault of the
-power split and its 1.0 GHz grade's first global route had 82 edges over
-capacity, over the floor of 78; r21 ships the cache cluster moved north
-(72 edges) and two repairs added to the timing ECO.
+**Release 1.6 is signed off: the wide-memory derivative `guanaco_sb_wide`
+and both speed grades of release 1.5.** The derivative holds the line cache
+data in two 256x256 macros instead of four 256x128 macros and replaces the
+1.0 GHz grade in the same channel slot: the same function, registers, ports,
+die and pins, and port timing that holds against the 1.0 GHz grade's clock
+balance (*Guanaco-SB specification*, section 14). It has nine SRAM macros
+instead of eleven, and takes 42.76 mW at SS on the workload run against the
+1.0 GHz grade's 48.44 mW (typical-only macro views, so an estimate). The two
+grades keep release 1.5's RTL and floorplan, and their design rule and clock
+gate repairs now run after the first global route instead of in the timing
+ECO (run record r22).
 
-**Release 1.4** is rebuilt from its own commit, 64ec74a, whose testbench and
-reference model are the ones that its sign-off compared; its sign-off
-record is run r15, and it is not signed off again on the new lock, which
-holds release 1.4's shipped testbench and model. Its figures follow the
-table of release 1.5 as its record.
+The release run is r23 (run record `runs/r23_release.rst`). Its build
+folder began empty in a clean clone of commit 1a0e88b, where `make signoff
+RUN_NAME=t10 SIGNOFF_FLAGS=--record` built the three builds side by side
+and signed off the two grades (SIGNOFF PASS each). The derivative had missed
+its host request pair check there, so after the fix (commits b76a5b8 and
+9ac13d6) it was built again in the same folder, with the checkout at commit
+974ccb3, by `make GRADE=wide signoff-grade SIGNOFF_FLAGS=--record`, which
+ended with exit 0 and SIGNOFF PASS. No file that the two grades' builds read
+changed between the two commits except the port register step, whose
+placement of the grades is the same database. With the records committed
+(commit 7396fc1), `make signoff-release` ran the three `signoff run ...
+--release` runs side by side on that checkout, four processes each:
+each ended with SIGNOFF PASS (29 passed; goals and the record against `runs/signoff.csv` met), in 42 minutes. The drop-in check against the 1.0 GHz grade of the same run
+passed, and so did the same check against release 1.5's own views (run
+r21). The release note is `doc/release.rst` and the integration notes
+`doc/integration.rst`.
+
+**Release 1.5** (run r21, commit 7e59081) and **release 1.4** (run r15,
+commit 64ec74a) are rebuilt from their own commits; their figures follow as
+their records.
+
+### Release 1.6 results (run r23)
+
+The table compares the targets of the specification and the floors of
+release 1.5 with the three builds of release run r23, at SS 0.63 V 100 C
+unless a corner is named. The two grades' figures come from the build of
+t10, the derivative's from its build in the same folder. The die and core
+are release 1.4's. Figures that involve the SRAM macros rest on their
+typical-only views and are estimates.
+
+| Target | Limit or floor | 1.0 GHz grade | 1.1 GHz grade | wide derivative | Source |
+|---|---|---|---|---|---|
+| total power, workload run | derivative at most 44.0 mW | 48.44 mW (macros 42.03 mW) | 51.95 mW (macros 44.99 mW) | **42.76 mW** (macros 36.39 mW) | sign-off power, goal |
+| standard-cell power, workload run | at most 7.50 / 8.64 / 7.50 mW | 6.42 mW | 6.96 mW | 6.37 mW | sign-off goal, total less macro power |
+| split: clock tree, clock gates, registers, other cells, leakage | report | 2.97, 0.43, 1.99, 0.76, 0.26 mW | 3.13, 0.48, 2.23, 0.80, 0.32 mW | 2.84, 0.37, 1.98, 0.92, 0.26 mW | `scripts/power_split.py` |
+| setup, func | at least +10 / +1.5 / +10 ps | +44.7 ps | +4.9 ps | +44.3 ps | sign-off slack |
+| setup, shift | met | +497.8 ps | +448.5 ps | +516.2 ps | sign-off slack |
+| hold, func and shift | at least +5 ps at FF | +5.9 ps func, +7.4 ps shift | +6.3 ps func, +8.4 ps shift | +8.4 ps func, +8.4 ps shift | sign-off slack |
+| register clock slew at TT | at most 60 ps | 55.2 ps | 49.1 ps | 57.0 ps | sign-off clocks |
+| core_clk insertion delay (main register tree) | at most 350 ps (250 ps) | 237.6 ps | 219.8 ps | 231.9 ps | own clock check |
+| skew outside the schedule | at most 80 ps | 34.4 ps (FF 25.3 ps) | 33.0 ps (FF 24.4 ps) | 28.6 ps (FF 23.4 ps) | own clock check |
+| achieved arrival of the macro groups against target | within 20 ps | tags -11.7, data -8.1 ps | tags -5.1, data -2.8 ps | tags -1.4, data +3.3 ps | own clock check |
+| L1 hit path, stride issue loop | at least 69 / 55 / 69 ps and 41 / 35 / 41 ps | +144.0 ps, +46.5 ps | +119.7 ps, +62.4 ps | +176.5 ps, +65.4 ps | own clock check |
+| host request pairs at placement | at most 640 / 458 / 640 ps | 421.1 ps | 422.6 ps | 424.8 ps | own path check |
+| hold buffers, SLVT cells | under 10%, at most 25% | 4.88%, 0.55% | 4.31%, 0.47% | 5.53%, 0.59% | own cell mix check |
+| starting and final utilization | about 52% at start | 52.1%, 60.1% | 52.2%, 60.1% | 52.1%, 59.8% | own cell mix check |
+| static IR drop | at most 2.5% per rail | 1.77% | 1.92% | 1.99% | sign-off ir |
+| global-route overflow at the first route | at most 78 / 158 / 78 edges | 72 edges | 103 edges | 31 edges | flow |
+| repairs after the first route; timing ECO | report | 6 cells, 7 clock gates; 3 hold buffers | 7 cells; 5 setup, 2 hold | 1 cell, 5 clock gates; 4 stride issue loop gates | flow logs |
+| drop-in: abstract pins, port margins against the 1.0 GHz grade's arrivals | equal, none below zero | | | 788 pins equal, lowest +8.7 ps | `make GRADE=wide dropin-check` |
+| port table margins | none below zero | none below zero | none below zero | none below zero | `scripts/port_timing.py` on the views |
+| host and emulator throughput | 2.0 and 4.0 cycles per line | 2.000, 4.000 | 2.000, 4.000 | 2.000, 4.000 | sign-off bench |
+| router DRC, DRC, LVS | clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| cells | about 40,000 planned (ceiling 80,000) | 40,083 synthesized, 52,905 placed | 40,241 synthesized, 52,607 placed | 40,090 synthesized, 52,961 placed | synthesis, sign-off |
+
+Open: the mutant survivors listed in the specification, section 11.4.1,
+and the items of `signoff/pending`.
 
 ### Release 1.5 results (run r21)
 
@@ -136,18 +176,17 @@ commit 64ec74a, are listed below.
 
 ## Hand-off views
 
-Release 1.5 hands off the views of the base layout of each grade, in which
-STATUS bit 2 is built from the RTL. `make signoff` builds them into
-`build/handoff/` (1.0 GHz) and `build/grade_1100/handoff/` (1.1 GHz), under
-the same names, and `make handoff` (with `GRADE=1100` for the second grade)
-builds them again from an existing routed database. None is committed. The
-pins, the abstract's outline and the supply pins are the same in both
-grades, and the timing models, netlist and parasitics are each grade's own.
-The views of release 1.4 are those of its ECO 1 layouts, which `make
-signoff` of commit 64ec74a builds into `build/eco1/handoff/` and
-`build/grade_1100/eco1/handoff/`.
+Release 1.6 hands off the views of the base layout of each build. `make
+signoff` builds them into `build/handoff/` (1.0 GHz), `build/grade_1100/handoff/`
+(1.1 GHz) and `build/wide/handoff/` (the wide derivative), under the same
+names, and `make handoff` (with `GRADE=1100` or `GRADE=wide`) builds them
+again from an existing routed database. None is committed. The pins, the
+abstract's outline and the supply pins are the same in the three builds, and
+the timing models, netlist and parasitics are each build's own. The views of
+release 1.4 are those of its ECO 1 layouts, which `make signoff` of commit
+64ec74a builds into `build/eco1/handoff/` and `build/grade_1100/eco1/handoff/`.
 
-| View | File in `build/handoff/` or `build/grade_1100/handoff/` |
+| View | File in `build/handoff/`, `build/grade_1100/handoff/` or `build/wide/handoff/` |
 |---|---|
 | GDS, with the macro cells merged as the kit gives them (the SRAM macros are abstracts, so their cells are empty) | `guanaco_sb.gds` |
 | LEF abstract: pins on their edges and layers, obstructions over the whole block on M1 to M9, VDD and VSS pins on M9 | `guanaco_sb.lef` |
@@ -159,22 +198,23 @@ signoff` of commit 64ec74a builds into `build/eco1/handoff/` and
 
 The skew schedule with its achieved arrivals is written by the clock check on
 the routed layout to `build/checks/skew_achieved.tsv` and
-`build/grade_1100/checks/skew_achieved.tsv`. The committed copies,
-`doc/skew_achieved.tsv` and `doc/skew_achieved_1100.tsv`, are those of
-release run r21. The integration notes are
+`build/grade_1100/checks/skew_achieved.tsv` (and under `build/wide` for the
+derivative). The committed copies, `doc/skew_achieved.tsv`,
+`doc/skew_achieved_1100.tsv` and `doc/skew_achieved_wide.tsv`, are those of
+release run r23. The integration notes are
 `doc/integration.rst`, and the release note is `doc/release.rst`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, top `guanaco_sb` |
+| `rtl/` | SystemVerilog RTL, one module per file, top `guanaco_sb`; `rtl/wide/` holds the derivative's line cache and 256x256 wrapper, read only through `design_wide.json` |
 | `tb/`, `model/` | self-checking testbench, reference model, SRAM models, Murphi protocol models |
 | `doc/` | specification, interface, design review, protocol models, integration notes, release note, skew hand-off file (reStructuredText) |
-| `constraints/` | SDC of the `func` and `shift` modes, shared by both grades (core period from `CORE_PERIOD_PS`) |
+| `constraints/` | SDC of the `func` and `shift` modes, shared by the three builds (core period from `CORE_PERIOD_PS`) |
 | `flow/` | place and route settings and hooks: outline, macros, pins, power grid, scan, clock schedule, spare cells, kept nets |
 | `scripts/` | own checks of the targets that sign-off does not measure |
-| `signoff/` | sign-off configurations of both grades, locked limits and the pending list; `design.json` and `design_1100.json` describe the grades |
+| `signoff/` | sign-off configurations of the three builds, locked limits and the pending list; `design.json`, `design_1100.json` and `design_wide.json` describe them |
 | `tools/` | make includes and scripts that name the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | bad inputs that the own checks must reject |
@@ -190,17 +230,21 @@ platform in `$FLOW_HOME`, Verilator, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` installs its packages and calls it), twelve steps: the reStructuredText documents, function checks on the RTL (bench, coverage, mutants), the bench at core_clk 1.0 and 0.909 ns, the nine planted RTL faults failing at both periods, synthesis and placement, equivalence of the placed netlist, the early constraint check, the floorplan check with its spare-cell figures and two planted faults, the kept-net check's planted fault, then the 1.1 GHz grade through placement with its early check, floorplan check and host request pair check with its planted fault; it prints how many steps passed |
+| `make ci` | the test command (`.ci/run` installs its packages and calls it): 19 steps in five lanes side by side, each lane's layout on its own cores, with the lanes that run at once bounded by the free memory (8 GB a lane) and the cores (three a lane). The lanes are the documents and the function checks on the RTL (bench, coverage, mutants); the bench at core_clk 1.0 and 0.909 ns, the nine planted RTL faults failing at both periods and the 256x256 model's test with the kit's model failing it; the 1.0 GHz grade's synthesis and placement, equivalence of the placed netlist, early constraint check, floorplan check with two planted faults and the kept-net check's planted fault; the 1.1 GHz grade through placement with its early check, floorplan check and host request pair check with its planted fault; the derivative's lock, design and bench items, placement, equivalence of the placed netlist, early check and floorplan check. Each step has its log in `build/ci/`, and the summary gives each step's time. On a clean clone of commit 974ccb3 it took 14.6 min, while a sign-off run used the machine beside it |
 | `make sim` | the twelve testbench runs of `design.json` in Verilator, at the core clock period `SIM_PERIOD_NS` (default 1.0 ns) |
 | `make sim-periods` | the twelve runs at each period of `SIM_PERIODS` (default 1.0 and 0.909 ns) |
 | `make sim-faults` | the planted RTL faults of `tests/cases/bench_faults.mk`, the three of STATUS bit 2 among them, each of which must fail its run at each period of `SIM_PERIODS` |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | both grades side by side: for each, the base with its spare cells through every stage to GDS, its views, own checks with their planted faults, the proof of the routed netlist and its sign-off run, in the 1.1 GHz grade also the planted cases of the timing ECO stage (logs `build/signoff_1000.log`, `build/signoff_1100.log`); the planted RTL faults run once |
-| `make ... GRADE=1100` | any build or check target for the 1.1 GHz grade, in `build/grade_1100` |
+| `make signoff` | the three builds side by side on five cores each: for each, the base with its spare cells through every stage to GDS, its views, own checks with their planted faults, the proof of the routed netlist and its sign-off run with `SIGNOFF_JOBS` (4) processes, in the 1.1 GHz grade also the planted cases of the timing ECO stage (logs `build/signoff_1000.log`, `build/signoff_1100.log`, `build/signoff_wide.log`); then the planted RTL faults, the power split's planted reports, and the derivative's drop-in check against the 1.0 GHz grade with its two planted faults (`build/dropin.log`). It took 72 minutes in run t10 and peaked at about 30 GB |
+| `make signoff-release` | after `make signoff`: `signoff run CONFIG --release -j 4 --out build/signoff_release/NAME` for the three configurations side by side (logs in `build/signoff_release/`). Each run needs its `-j 4`: two runs at the default core count ran out of memory in run r21 |
+| `make GRADE=wide dropin-check` | the derivative's abstract and port tables against the 1.0 GHz grade's views and mean arrivals (`DROPIN_REF_VIEWS`, `DROPIN_REF_REPORT`, default the 1.0 GHz grade in `build`); `dropin-check-bad` must refuse a moved pin and a late hold arc |
+| `make sram-model-test` | the 256x256 model against two locked 256x128 models in four states; `sram-model-test-bad` must fail on the kit's model |
+| `make ... GRADE=1100`, `make ... GRADE=wide` | any build or check target for the 1.1 GHz grade, in `build/grade_1100`, or for the wide derivative, in `build/wide` |
 | `make check-placed-paths` | failing endpoints by class at placement and the host request pairs; `check-placed-paths-bad` must fail |
 | `make handoff` | the hand-off views from the routed database |
 | `make check-kept-nets` | the kept nets of `flow/kept_nets.txt` in the synthesized and routed netlists; `check-kept-nets-bad` must fail |
 | `make floorplan-picture` | the floorplan picture of the final layout (macros, cells, spare clusters, pins) into `build/flow/floorplan.png` |
+| `make routed-picture` | the routed layout without the supply straps into `build/flow/routed.png` |
 | `make congestion-picture` | the gcell edges over capacity at the first global route, from the router's congestion report, over the final layout into `build/flow/congestion.png`; `congestion-picture-fault` must refuse a report with a garbled line |
 | `make timing-eco-cases GRADE=1100` | the timing ECO stage alone on copies of the routed database with host inputs 20 ps late: the second hold pass must mend a hold buffer sped up between the passes, guarded hold buffers must keep their masters, the unguarded case must fail, and cells listed as raised must not change |
 | `make port-timing` | the port tables of the integration notes from the grade's func views and sign-off report; `port-timing-bad` must fail on a view without a hold arc and list late host inputs as open items |
