@@ -47,7 +47,9 @@ r21). The release note is `doc/release.rst` and the integration notes
 
 **Release 1.5** (run r21, commit 7e59081) and **release 1.4** (run r15,
 commit 64ec74a) are rebuilt from their own commits; their figures follow as
-their records.
+their records. Neither is signed off again on the present lock: `signoff
+lock` on commit 7e59081 fails, since the lock now also holds the
+derivative's limits, which that commit lacks.
 
 ### Release 1.6 results (run r23)
 
