@@ -737,7 +737,7 @@ release 1.6 as the table lists.
 .. |W2-result| replace:: In r23 the bench item passed 18 of 18 on the derivative, and in CI the model test passed (14,714 cycles, 8,572 unknown reads compared) while the kit's model failed from both starts (first in the check write then read). Met.
 .. |W3-result| replace:: CI on a clean clone of commit 974ccb3: CI PASS, 19 steps, among them the derivative's lock, design and bench items, its placement, early check and floorplan check, and the equivalence of its placed netlist. Met.
 .. |W4-result| replace:: ``git diff 7e59081`` over the RTL, bench, model, SRAM models, constraints and both design descriptions of the grades is empty, their synthesized netlists are byte for byte those of r21, and their databases after the clock tree carry r21's checksums (first routes 72 and 103 edges). Met.
-.. |F3-result| replace:: CI on a clean clone of commit 974ccb3 took 14.6 min with 19 steps, while a sign-off run used the machine beside it (run record r23).
+.. |F3-result| replace:: CI on a clean clone of commit 0360150, alone on the machine, took 15.6 min with 19 steps, CI PASS (run record r23).
 .. |F4-result| replace:: In r23 the timing ECO's design rule pass changed no cell in any build, and its clock gate pass none in the two grades; in the derivative it gave four stride issue loop gates (ICGx3, 84.7 to 86.0 ps at SS) the next size, since the repair after the first route sizes only ICGx2 gates, to keep that loop's margin.
 .. |W1-result| replace:: In r23 the check passed against the 1.0 GHz grade of the same run (788 pins and 812 shapes equal, 2,229 margins none below zero, lowest +8.7 ps at emu_req_data[123] hold at FF) and against release 1.5's views and arrivals of run r21 (lowest +8.2 ps); both planted faults were refused. Met.
 .. |F5-result| replace:: In r23 the three ``--release`` runs side by side with ``-j 4`` each ended with SIGNOFF PASS in 42 minutes. Met.

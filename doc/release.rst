@@ -69,7 +69,7 @@ The changes are listed below with their reason.
    * - CI in lanes
      - ``make ci`` runs 19 steps in five lanes side by side, bounded by
        memory and cores, with the derivative's bench, placement, checks and
-       equivalence; 14.6 min on a clean clone.
+       equivalence; 15.6 min on a clean clone.
    * - release commands
      - ``make signoff`` builds the three side by side with 4 sign-off
        processes each, and ``make signoff-release`` runs the three

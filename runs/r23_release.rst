@@ -363,9 +363,12 @@ CI
 
 ``.ci/run`` on a clean clone of commit 974ccb3 (``env -i``, empty HOME)
 ended with CI PASS, 19 of 19 steps, in 14.6 minutes, while the derivative's
-sign-off run of r23 used the machine beside it. The lane of bench runs was
-the longest (sim-periods 275 s and sim-faults 598 s), then the 1.1 GHz grade
-(538 s) and the function checks (514 s).
+sign-off run of r23 used the machine beside it. On a clean clone of commit
+0360150, with nothing else running, it ended with CI PASS, 19 of 19, in
+15.6 minutes (``make ci`` 933 s, five lanes at once). The lane of bench runs
+was the longest (sim-periods 280 s and sim-faults 652 s), then the 1.1 GHz
+grade (648 s) and the function checks (561 s with the documents); the
+derivative's lane took 569 s.
 
 Not checked
 ===========

@@ -232,7 +232,7 @@ platform in `$FLOW_HOME`, Verilator, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` installs its packages and calls it): 19 steps in five lanes side by side, each lane's layout on its own cores, with the lanes that run at once bounded by the free memory (8 GB a lane) and the cores (three a lane). The lanes are the documents and the function checks on the RTL (bench, coverage, mutants); the bench at core_clk 1.0 and 0.909 ns, the nine planted RTL faults failing at both periods and the 256x256 model's test with the kit's model failing it; the 1.0 GHz grade's synthesis and placement, equivalence of the placed netlist, early constraint check, floorplan check with two planted faults and the kept-net check's planted fault; the 1.1 GHz grade through placement with its early check, floorplan check and host request pair check with its planted fault; the derivative's lock, design and bench items, placement, equivalence of the placed netlist, early check and floorplan check. Each step has its log in `build/ci/`, and the summary gives each step's time. On a clean clone of commit 974ccb3 it took 14.6 min, while a sign-off run used the machine beside it |
+| `make ci` | the test command (`.ci/run` installs its packages and calls it): 19 steps in five lanes side by side, each lane's layout on its own cores, with the lanes that run at once bounded by the free memory (8 GB a lane) and the cores (three a lane). The lanes are the documents and the function checks on the RTL (bench, coverage, mutants); the bench at core_clk 1.0 and 0.909 ns, the nine planted RTL faults failing at both periods and the 256x256 model's test with the kit's model failing it; the 1.0 GHz grade's synthesis and placement, equivalence of the placed netlist, early constraint check, floorplan check with two planted faults and the kept-net check's planted fault; the 1.1 GHz grade through placement with its early check, floorplan check and host request pair check with its planted fault; the derivative's lock, design and bench items, placement, equivalence of the placed netlist, early check and floorplan check. Each step has its log in `build/ci/`, and the summary gives each step's time. On a clean clone of commit 0360150, alone on the machine (15 cores, 47 GB), `.ci/run` took 15.6 min (CI PASS, 19 of 19; `make ci` 933 s), and on one of commit 974ccb3 beside a sign-off run 14.6 min |
 | `make sim` | the twelve testbench runs of `design.json` in Verilator, at the core clock period `SIM_PERIOD_NS` (default 1.0 ns) |
 | `make sim-periods` | the twelve runs at each period of `SIM_PERIODS` (default 1.0 and 0.909 ns) |
 | `make sim-faults` | the planted RTL faults of `tests/cases/bench_faults.mk`, the three of STATUS bit 2 among them, each of which must fail its run at each period of `SIM_PERIODS` |
