@@ -2231,6 +2231,28 @@ module guanaco_sb_tb;
     phase_expect_clean("traffic across register resets");
     drain(10000.0);
     check_counters();
+
+    // counter reads with the core held in reset, before and after a
+    // register reset
+    u_core_reset.hold();
+    wait_ns(400.0);
+    register_read(REG_MISSES, value);
+    check_count++;
+    if (value != 32'd0)
+      mismatch($sformatf("MISSES read %0d 20 register cycles into a core reset", value));
+    u_cfg_reset.pulse(8);
+    u_reg.align();
+    u_reg.access(0, REG_HITS, '0, value, done);
+    u_reg.finish();
+    check_count++;
+    if (!done)
+      mismatch("a counter read after a register reset got no reg_ack while the core was held in reset");
+    else if (value != 32'd0)
+      mismatch($sformatf("HITS read %0d while the core was held in reset", value));
+    u_core_reset.release_after(8);
+    status_after_reset();
+    wait_ns(1000.0);
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -2295,6 +2317,22 @@ module guanaco_sb_tb;
                core_offsets[i], (fall - core_edge_after(read_accepted(line, accept_edge))) / u_core_clock.period,
                fall - read_accepted(line, accept_edge));
       settle_emu();
+      probe_traffic();
+    end
+
+    // core reset between the edge before a read's load edge and the load
+    // edge, with the read's answer slot written with a host error
+    for (int step = 0; step < 8; step++) begin
+      logic [31:0] line = fresh_line();
+      u_host.error_lines[line] = 1;
+      plan_edge(accept_edge);
+      u_emu.read(line, FRESH_SOURCE);
+      wait_ns(accept_edge + emu_cycles(2) + 2.0 + real'(step) * (emu_cycles(1) - 6.0) / 8.0 - $realtime);
+      $display("NOTE core reset falls %0.1f ns after the edge before the load edge of a read answered with a host error",
+               $realtime - accept_edge - emu_cycles(2));
+      u_core_reset.pulse(8);
+      settle_emu();
+      u_host.error_lines.delete(line);
       probe_traffic();
     end
 
