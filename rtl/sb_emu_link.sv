@@ -268,18 +268,26 @@ module sb_emu_link
     end
   end
 
+  // A core reset can clear the stamp valid bit at any time against this
+  // clock. The first beat is therefore taken whole from the slot, and
+  // emu_rsp_error, the one register that samples the stamp, zeros it at the
+  // port, so that the flag and the data follow one sampled value.
+  logic [EMU_BEAT_BITS-1:0] beat_data;
+
   assign beat_slot  = load ? seq[0] : answer_slot;
   assign beat_index = load ? 2'd0 : answer_beat + 1'b1;
-  assign beat_good  = load ? answer_good : emu_rsp_valid && !emu_rsp_error && answer_beat != 2'd3;
+  assign beat_good  = load || emu_rsp_valid && !emu_rsp_error && answer_beat != 2'd3;
   assign beat_line  = beat_slot ? slot1_data : slot0_data;
 
   always_ff @(posedge clk) begin
     if (!rst_q || !beat_good) begin
-      emu_rsp_data <= '0;
+      beat_data <= '0;
     end else begin
-      emu_rsp_data <= beat_line[beat_index];
+      beat_data <= beat_line[beat_index];
     end
   end
+
+  assign emu_rsp_data = beat_data & {EMU_BEAT_BITS{!emu_rsp_error}};
 
   // ==========================================================================
   // Assertions

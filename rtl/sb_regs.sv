@@ -252,12 +252,17 @@ module sb_regs
     .q   (req_at_core)
   );
 
-  assign take = core_rst_q && req_at_core != xfer_ack && carries == '0;
+  // In reset the core answers each toggle at once with the cleared counts,
+  // so the loop keeps running and a reset makes no acknowledgement edge of
+  // its own. Copying the request in every cycle without a carry is the same
+  // as copying it on a take, and it also settles an unknown start.
+  logic follow;
+
+  assign take   = core_rst_q && req_at_core != xfer_ack && carries == '0;
+  assign follow = !core_rst_q && req_at_core != xfer_ack;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_q) begin
-      xfer_ack <= 1'b0;
-    end else if (take) begin
+    if (!core_rst_q || carries == '0) begin
       xfer_ack <= req_at_core;
     end
   end
@@ -279,13 +284,17 @@ module sb_regs
 
   sb_clock_gate u_snapshot_gate (
     .clk         (core_clk),
-    .enable      (take),
+    .enable      (take || follow),
     .test_enable (scan_en),
     .gclk        (snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot <= counters;
+    if (!core_rst_q) begin
+      snapshot <= '0;
+    end else begin
+      snapshot <= counters;
+    end
   end
 
   assign cfg_pf_enable     = active.pf_enable;
@@ -353,5 +362,22 @@ module sb_regs
   // the configuration crosses as held data, so it changes only on a turn
   held_stable : assert property (@(posedge cfg_clk) disable iff (cfg_rst_q !== 1'b1)
     !turn |=> $stable(held));
+
+  // The core takes only a request that has toggled since it last answered
+  // one, because only then are the held configuration and the shadow at rest.
+  logic req_seen;
+  logic req_moved;
+
+  always_ff @(posedge core_clk) begin
+    req_seen <= req_at_core;
+    if (take || follow) begin
+      req_moved <= 1'b0;
+    end else if (req_at_core != req_seen) begin
+      req_moved <= 1'b1;
+    end
+  end
+
+  take_on_toggle : assert property (@(posedge core_clk) disable iff ($isunknown({req_seen, req_moved}))
+    take |-> req_moved || req_at_core != req_seen);
 
 endmodule

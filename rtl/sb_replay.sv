@@ -257,29 +257,44 @@ module sb_replay
   // ---------------------------------------------------------------- stamps
   // A stamp is cleared one emulation cycle after its load edge, so a read
   // that never gets a slot write always finds an invalid stamp.
+  logic [1:0] stamp_load;
+  logic [1:0] stamp_fail;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      stamp_load[slot] = link_ready_core && load_valid && load_slot == 1'(slot);
+      stamp_fail[slot] = link_ready_core && !stamp_load[slot] && error_go && head_seq[0] == 1'(slot);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      stamp_valid    <= '0;
-      stamp_seq      <= '0;
-      stamp_error    <= '0;
-      stamp_clear_at <= '0;
+      stamp_valid <= '0;
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
         if (!link_ready_core) begin
           stamp_valid[slot] <= 1'b0;
-        end else if (load_valid && load_slot == 1'(slot)) begin
-          stamp_valid[slot]    <= 1'b1;
-          stamp_seq[slot]      <= load_seq;
-          stamp_error[slot]    <= 1'b0;
-          stamp_clear_at[slot] <= load_count + EMU_COUNT_BITS'(1);
-        end else if (error_go && head_seq[0] == 1'(slot)) begin
-          stamp_valid[slot]    <= 1'b1;
-          stamp_seq[slot]      <= head_seq;
-          stamp_error[slot]    <= 1'b1;
-          stamp_clear_at[slot] <= head_load + EMU_COUNT_BITS'(1);
+        end else if (stamp_load[slot] || stamp_fail[slot]) begin
+          stamp_valid[slot] <= 1'b1;
         end else if (stamp_valid[slot] && count_usable && count_seen == stamp_clear_at[slot]) begin
           stamp_valid[slot] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // The sequence number and error flag count only behind the valid bit, so
+  // a core reset leaves them alone and changes one bit that the link reads.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (rst_q && stamp_load[slot]) begin
+        stamp_seq[slot]      <= load_seq;
+        stamp_error[slot]    <= 1'b0;
+        stamp_clear_at[slot] <= load_count + EMU_COUNT_BITS'(1);
+      end else if (rst_q && stamp_fail[slot]) begin
+        stamp_seq[slot]      <= head_seq;
+        stamp_error[slot]    <= 1'b1;
+        stamp_clear_at[slot] <= head_load + EMU_COUNT_BITS'(1);
       end
     end
   end

@@ -114,16 +114,22 @@ reason = "queue words are written before the Gray write pointer moves and read o
 scheme = "qualified"
 from   = ["u_regs.held"]
 to     = ["u_regs.active"]
-reason = "configuration is held while the toggle handshake moves it and loaded on the synchronized toggle"
+reason = "configuration is held while the toggle handshake moves it and loaded on the synchronized toggle; in a core reset the core acknowledges each toggle without taking it, so that its first take after the reset is also a toggle (assertion take_on_toggle)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.snapshot"]
 to     = ["u_regs.shadow"]
-reason = "counter copies are held while the toggle handshake moves them and loaded on the synchronized toggle"
+reason = "counter copies are held while the toggle handshake moves them and loaded on the synchronized toggle; in a core reset the core acknowledges each toggle with a cleared copy loaded at the edge of the acknowledgement, so the loop keeps running"
 
 [[crossing]]
 scheme = "other"
-from   = ["u_replay.g_slot[*].data", "u_replay.stamp_error", "u_replay.stamp_seq", "u_replay.stamp_valid"]
-to     = ["u_emu_link.emu_rsp_data", "u_emu_link.emu_rsp_error"]
-reason = "answer slots are written only inside the replay window, which closes at least 10 ns before the load edge, and the link asserts that a slot holding its read stays stable through the answer; set_max_delay bounds the path"
+from   = ["u_replay.g_slot[*].data"]
+to     = ["u_emu_link.beat_data"]
+reason = "answer slots are written only inside the replay window, which closes at least 10 ns before the load edge, and the link asserts that a slot holding its read stays stable through the answer; a core reset leaves the data as they are; set_max_delay bounds the paths at one core period"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_replay.stamp_error", "u_replay.stamp_seq", "u_replay.stamp_valid"]
+to     = ["u_emu_link.emu_rsp_error"]
+reason = "a slot's stamp reaches only emu_rsp_error, which zeros the first beat's data at the port, so that flag and data follow one sample; stamps are written inside the replay window like the data, and a core reset clears only the valid bit, at any time against emu_clk, so the answer is then either an error or the read's own line; set_max_delay bounds the paths at one core period"

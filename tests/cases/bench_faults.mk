@@ -33,3 +33,12 @@ SIM_FAULT_ARGS_parity_flag_kept_in_reset     := +test=parity +tag_flip_at_ns=600
 SIM_FAULT_EXPECT_parity_flag_kept_in_reset   := STATUS bit 2 reads 1, expected 0
 SIM_FAULT_ARGS_parity_status_first_stage     := +test=parity +tag_flip_at_ns=6000
 SIM_FAULT_EXPECT_parity_status_first_stage   := STATUS bit 2 reads 0, expected 1
+
+# Core reset against the answer slots and the transfer loop
+SIM_FAULTS                                   += stamp_cleared_in_core_reset ack_cleared_in_core_reset loop_stopped_in_core_reset
+SIM_FAULT_ARGS_stamp_cleared_in_core_reset   := +test=reset_sweep +emu_period_ns=41.3
+SIM_FAULT_EXPECT_stamp_cleared_in_core_reset := Assertion failed in .*u_emu_link
+SIM_FAULT_ARGS_ack_cleared_in_core_reset     := +test=reset_sweep +emu_period_ns=41.3
+SIM_FAULT_EXPECT_ack_cleared_in_core_reset   := Assertion failed in .*u_regs\.take_on_toggle
+SIM_FAULT_ARGS_loop_stopped_in_core_reset    := +test=reset_cfg
+SIM_FAULT_EXPECT_loop_stopped_in_core_reset  := MISSES read [0-9]+ 20 register cycles into a core reset
