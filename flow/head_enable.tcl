@@ -23,6 +23,33 @@ proc head_enable_driver {net} {
   return ""
 }
 
+# The driver of a net, looking back through buffers that a repair before
+# this step may have put on the enable nets.
+proc head_enable_source {net} {
+  set driver [head_enable_driver $net]
+  while {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    set driver [head_enable_driver [[$driver findITerm A] getNet]]
+  }
+  return $driver
+}
+
+# A net and every net that buffers drive from it.
+proc head_enable_tree {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        set out [head_enable_output $inst]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 proc head_enable_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -58,7 +85,7 @@ foreach head $heads {
   set mux [head_enable_driver [[$head findITerm D] getNet]]
   foreach iterm [$mux getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set driver [head_enable_driver [$iterm getNet]]
+    set driver [head_enable_source [$iterm getNet]]
     if {$driver in $ready_loads} {
       set enable_gate $driver
     }
@@ -67,13 +94,23 @@ foreach head $heads {
 if {$enable_gate eq ""} {
   error "head enable: no gate from host_req_ready reaches a head multiplexer"
 }
-set enable_net [head_enable_output $enable_gate]
-set inverter ""
-foreach iterm [$enable_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [regexp {INV} [[$inst getMaster] getName]]} {
-    set inverter     $inst
-    set inverted_net [head_enable_output $inst]
+set enable_net   [head_enable_output $enable_gate]
+set enable_nets  [head_enable_tree $enable_net]
+set inverter     ""
+set inverted_nets {}
+set inverter_nets {}
+foreach net $enable_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {INV} [[$inst getMaster] getName]]} {
+      if {$inverter eq ""} {
+        set inverter     $inst
+        set inverted_net [head_enable_output $inst]
+      }
+      set out [head_enable_output $inst]
+      lappend inverter_nets $out
+      set inverted_nets [concat $inverted_nets [head_enable_tree $out]]
+    }
   }
 }
 
@@ -109,15 +146,37 @@ for {set index 0} {$index < [llength $heads]} {incr index} {
   set mux [head_enable_driver [[[lindex $heads $index] findITerm D] getNet]]
   foreach iterm [$mux getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[$iterm getNet] eq $enable_net} {
+    if {[$iterm getNet] in $enable_nets} {
       $iterm disconnect
       $iterm connect $gate_net
       incr moved
-    } elseif {$inverter ne "" && [$iterm getNet] eq $inverted_net} {
+    } elseif {$inverter ne "" && [$iterm getNet] in $inverted_nets} {
       $iterm disconnect
       $iterm connect $inverter_net
       incr moved
     }
   }
 }
-puts "head enable: [$enable_gate getName] and [expr {$inverter eq "" ? "no inverter" : [$inverter getName]}] copied $copies times for [llength $heads] head bits, $moved pins moved"
+set gate_name     [$enable_gate getName]
+set inverter_name [expr {$inverter eq "" ? "no inverter" : [$inverter getName]}]
+
+# buffers and inverters left without a load
+set unloaded 0
+foreach net [lreverse [concat $enable_nets $inverted_nets]] {
+  set driver [head_enable_driver $net]
+  if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+  if {[regexp {^INV} [[$driver getMaster] getName]] && $net ni $inverter_nets} continue
+  set loaded 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set loaded 1
+    }
+  }
+  if {!$loaded} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr unloaded
+  }
+}
+
+puts "head enable: $gate_name and $inverter_name copied $copies times for [llength $heads] head bits, $moved pins moved, $unloaded buffers and inverters removed"
