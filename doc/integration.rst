@@ -144,7 +144,8 @@ at the ports within five cycles of its own clock.
    * - rst_cfg_n
      - cfg_clk
      - 8 cycles, 160 ns
-     - reg_ack answers the next access
+     - a waiting access at the fourth or fifth cfg_clk edge, a counter access
+       at the eighth to tenth
 
 Any reset may be applied alone or with the others, at any time. rst_emu_n also
 reaches a synchronizer in the core domain, which holds the reader of the
@@ -683,13 +684,22 @@ assertions, as listed below.
      - the assertions of the replay scheduler that each slot write lands
        inside the replay window (slot_load_in_window, slot_error_in_window),
        and the assertions of the emulator link that a slot holding the stamp
-       of its read keeps its stamp, error flag and data through the load edge
-       and until the last beat has been read. They run in every testbench run
-       on the RTL. The sign-off crossing check lists this crossing with its
-       reason and does not verify it.
+       of its read keeps its error flag and data through the load edge, and
+       its stamp too unless a core reset clears it, and that the slot keeps
+       its data until the last beat has been read. They run in every testbench
+       run on the RTL, and the reset sweep run places core resets between the
+       edge before a read's load edge and the load edge. A core reset clears
+       only the stamp valid bit, at any time against emu_clk. Only
+       emu_rsp_error samples the stamp, and it zeros the data at the port, so
+       the answer is an error answer or the read's own line, never a torn beat
+       or another read's line. The sign-off crossing check holds the stamps to
+       emu_rsp_error and the slot data to the first-beat register, so any
+       other path from them fails it, and does not verify the timing.
 
-No assertion checks that the Gray pointers and the Gray emulation count change
-by one bit a cycle. That rests on the RTL encoding and the 1,000 ps bound.
+The Gray pointers and the Gray emulation count are checked in every testbench
+run by the assertions wr_gray_steps, rd_gray_steps and count_steps
+(*Guanaco-SB specification*, section 6.1), and the bound of one core period
+keeps their bits within one core cycle of each other.
 
 11 Speed grades
 ===============

@@ -261,33 +261,35 @@ protocol error of the master.
 
 The link accepts one request every four emulation cycles. After a read, or the
 first beat of a write, is accepted at edge *k*, emu_req_ready is low at edges
-*k+1* to *k+3* for a read. For a write it is high for the remaining three beats
-and then low until edge *k+4* at the earliest. emu_req_ready is also low while
-the emulation domain is in reset, until the core has acknowledged the link's
-ready flag after that reset (section 7), while the core domain is in reset or
-its start-up sweep, as seen through its synchronized ready flag, and while the
-request queue is full.
-The queue holds four requests. It can fill while the host request channel is
-stalled or while reads wait for a host tag or a place in the demand queue before
-they are looked up (section 3.3).
+*k+1* to *k+3* for a read. For a write it is high for the remaining three beats,
+except that the fourth beat waits while the core domain is in reset or its
+start-up sweep, and the write then goes to the host. The next request may be
+taken from edge *k+4*, or from the edge after the fourth beat of a write if that
+is later. For a read or the first beat of a write, emu_req_ready is also low
+while the emulation domain is in reset, until the core has acknowledged the
+link's ready flag after that reset (section 7), while the core domain is in
+reset or its start-up sweep, as seen through its synchronized ready flag, and
+while the request queue is full. The queue holds four requests. It can fill
+while the host request channel is stalled or while reads wait for a host tag or
+a place in the demand queue before they are looked up (section 3.3).
 
 3.2 Answers
 -----------
 
 Every accepted read gets exactly one answer of four beats, and a write gets
-none. For a read accepted at edge *k*, emu_rsp_valid is 1 at edges *k+4*,
-*k+5*, *k+6* and *k+7*, and beat *i*, sampled at edge *k+4+i*, carries
-``line[128*i+127 : 128*i]``. emu_rsp_last is 1 at edge *k+7* only.
-emu_rsp_error has the same value on all four beats. With error at 1 the data is
-all zeros. At every other edge emu_rsp_valid, emu_rsp_last and emu_rsp_error
-are 0 and emu_rsp_data is all zeros. This timing does not depend on the host,
-on the core clock or on any register. The only exception is a reset of the
-emulation domain, after which reads accepted before it are never answered. An
-answer in progress when rst_emu_n falls stops within five emulation cycles,
-and may end without its last beat. A read that the link accepts in the edges
-after rst_emu_n falls, before its reset synchronizer passes the reset on, is
-treated as a read accepted before the reset. It is never answered, and its
-host read may still be sent.
+none. For a read accepted at edge *k*, emu_rsp_valid is 1 at edges *k+4*, *k+5*,
+*k+6* and *k+7*, and beat *i*, sampled at edge *k+4+i*, carries ``line[128*i+127
+: 128*i]``. emu_rsp_last is 1 at edge *k+7* only. emu_rsp_error has the same
+value on all four beats. With error at 1 the data is all zeros. At every other
+edge emu_rsp_valid, emu_rsp_last and emu_rsp_error are 0 and emu_rsp_data is all
+zeros. This timing does not depend on the host, on the core clock or on any
+register. The only exception is a reset of the emulation domain. An answer may
+still start until the reset takes effect, and every answer stops within five
+emulation cycles of the fall of rst_emu_n and may end without its last beat.
+Reads accepted before the reset get no other answer. A read that the link
+accepts in the edges after rst_emu_n falls, before its reset synchronizer passes
+the reset on, is treated as a read accepted before the reset. It is never
+answered, and its host read may still be sent.
 
 A read is answered with its data unless one of these holds, in which case it is
 answered with error:
@@ -301,18 +303,18 @@ answered with error:
 ---------------------------------
 
 Let *t* be the time of the edge that accepted a read and *T* the emulation clock
-period. The read is answered with data when the line is in the cache or when
-the last beat of the host response that carries it is taken no later than
-*t + 2T + 10 ns*. It is answered with error when that beat is taken later than
-*t + 2T + 30 ns*, or never. Between these two times either answer is allowed. At
-25 MHz the host therefore has 90 ns from acceptance, of which about 10 ns are
-spent before the host read header leaves the block. These times hold at any
-emulation period from 40 ns upwards, provided that the host request channel
-takes each request within 20 ns and the host holds no more than 56 responses
-back. Every demand read, a hit included, waits for a free host tag and a place
-in the demand queue before it is looked up, so a read behind a stalled host
-request channel may be answered with error even when its line is in the
-cache.
+period. The read is answered with data when the line is in the cache or when the
+last beat of the host response that carries it is taken no later than *t + 2T +
+10 ns*. It is answered with error when that beat is taken later than *t + 2T +
+30 ns*, or never. Between these two times either answer is allowed. At 25 MHz
+the host therefore has 90 ns from acceptance, of which about 10 ns are spent
+before the host read header leaves the block. These times hold at any emulation
+period from 40 ns upwards, provided that the host request channel takes each
+request, from its header to its last beat, within 20 ns of the header being
+offered, and the host holds no more than 56 responses back. Every demand read, a
+hit included, waits for a free host tag and a place in the demand queue before
+it is looked up, so a read behind a stalled host request channel may be answered
+with error even when its line is in the cache.
 
 3.4 Data returned
 -----------------
@@ -330,7 +332,8 @@ read was accepted. Section 6 gives the order at the block's other interfaces.
 A host read is one beat, the header, with host_req_last at 1. A host write is a
 header followed by eight data beats, beat *j* carrying ``line[64*j+63 : 64*j]``,
 with host_req_last at 1 on the eighth data beat. The beats of one request are
-contiguous on the channel. The header fields are listed below.
+contiguous on the channel, and host_req_valid stays high from the header to the
+last beat of a request. The header fields are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -385,8 +388,13 @@ frees the tag.
 
 host_inv_line names a line that another agent has written in host memory. The
 host must update its memory before it offers the invalidate. host_inv_ready is
-0 in reset and during the start-up sweep, and may otherwise be low for a few
-cycles while the lookup pipeline serves emulator requests.
+0 in reset and during the start-up sweep. After each invalidate that it takes,
+host_inv_ready is low for at most 18 core cycles while the host request channel
+takes every beat as it is offered. It also stays low while the request at the
+head of the request queue waits for a host tag or a place in the demand queue,
+which can last as long as the host stalls its request channel. The host
+therefore must not make its request channel wait for an invalidate to be
+taken.
 
 5 Register port
 ===============
@@ -397,8 +405,11 @@ cycles while the lookup pipeline serves emulator requests.
 The master raises reg_req with reg_write, reg_addr and reg_wdata and holds them
 until the access completes. The access completes at the rising edge of cfg_clk at
 which reg_req and reg_ack are both 1. reg_ack is 1 for exactly one cycle per
-access, no earlier than the cycle after reg_req rises, and reg_rdata is valid in
-that cycle. After the completing edge the master lowers reg_req or presents the
+access, and reg_rdata is valid in that cycle. reg_ack rises at the first rising
+edge of cfg_clk that samples reg_req at 1 with reg_ack at 0, so an access
+completes at the second edge after reg_req rises and back-to-back accesses take
+two cycles each. The first access after a register reset is acknowledged later
+(section 7). After the completing edge the master lowers reg_req or presents the
 next access. reg_ack stays 0 while the register domain is in reset.
 
 5.2 Register map
@@ -466,7 +477,7 @@ reads as 0 and ignores writes. Fields not listed read as 0.
      - ERR_ANSWERS
      - RO
      - 0
-     - error answers decided by the core (host error, late line); reads cut by a core reset are not counted
+     - every error answer that the core decides (a host error, a late line, a read that reached the replay scheduler after its window), also when an emulation reset then discards the answer; reads cut by a core reset are not counted
    * - 0x0B
      - PF_ISSUED
      - RO
@@ -489,19 +500,23 @@ reads as 0 and ignores writes. Fields not listed read as 0.
      - host responses with host_rsp_error
 
 Configuration written in the register domain reaches the core within 16 core
-cycles plus 4 register cycles. The counters count in the core domain, wrap at
-2\ :sup:`32` and are cleared by a core reset. A read returns a copy that is at
-most 8 register cycles old. LOST is exact when core_clk runs at least three
-times as fast as emu_clk and rst_core_n and rst_emu_n are not low at the same
-time after power-up.
+cycles plus 4 register cycles, and after a register reset the defaults reach it
+within 16 core cycles plus 5 register cycles of the rise of rst_cfg_n. The
+counters count in the core domain, wrap at 2\ :sup:`32` and are cleared by a
+core reset. A read returns a copy that is at most 8 register cycles old, also
+while the core domain is in reset or its start-up sweep, when the copy is the
+cleared count. Only while core_clk is stopped can a copy be older, and a counter
+read after a register reset then waits for the clock (section 7). LOST is exact
+when core_clk runs at least three times as fast as emu_clk and rst_core_n and
+rst_emu_n are not low at the same time after power-up.
 
 5.3 Status flags
 ----------------
 
 The three STATUS flags are kept in other clock domains and reach the register
 port through a two-flop synchronizer on cfg_clk, followed by the read data
-register. rst_cfg_n resets neither, so a read in the first cycle after a
-register reset already shows the flags. TAG_PARITY (bit 2) is present from
+register. rst_cfg_n resets neither, so the first read after a register reset
+(section 7) already shows the flags. TAG_PARITY (bit 2) is present from
 release 1.4, which added it by a metal-only ECO (ECO 1). From release 1.5 it is
 built from the RTL, with the same behaviour. It is set in the core domain by the
 first tag parity error after a core reset (section 6) and held until the next
@@ -611,8 +626,8 @@ alone is listed below.
      - emulator link timing (reads in progress are answered with error),
        registers, which the core takes again from the register domain
    * - rst_emu_n
-     - reads accepted before the reset (never answered), requests in the
-       request queue, the emulation count
+     - reads accepted before the reset (no answer starts after the reset
+       takes effect), requests in the request queue, the emulation count
      - cache contents, prefetch streams, the host interface, registers
    * - rst_cfg_n
      - register values, which return to their reset values and are then
@@ -620,7 +635,14 @@ alone is listed below.
      - all traffic
 
 After rst_core_n rises, host_rsp_ready and host_inv_ready rise within 64 core
-cycles. After rst_emu_n rises, emu_req_ready rises once the core has
+cycles. With emu_clk running, emu_req_ready then rises no later than the fourth
+emu_clk edge after host_rsp_ready rises, or the fifth when a synchronizer
+resolves late. After rst_emu_n rises, emu_req_ready rises once the core has
 acknowledged, within 16 emulation cycles when the core clock runs. After
-rst_cfg_n rises, reg_ack answers the next access. The host drops every response
-it owes for reads sent before a core reset.
+rst_cfg_n rises, an access that is waiting is acknowledged at the fourth rising
+edge of cfg_clk, or at the fifth when the reset synchronizer resolves late. An
+access to a counter (0x08 to 0x0E) waits for the first counter copy taken after
+the reset and is acknowledged at the eighth edge, or at the tenth at the latest,
+also while the core domain is in reset or its start-up sweep. Only while
+core_clk is stopped does it wait longer, until the clock runs. The host drops
+every response it owes for reads sent before a core reset.

@@ -316,6 +316,20 @@ host channel (DR-3). Poison only stops the cache write. A demand read that
 attached before the write or invalidate still takes the returned line. A clear
 and a fill of the same way in one cycle leave the way invalid (DR-4).
 
+A host invalidate waits in a one-entry buffer, and host_inv_ready is low while
+the buffer is full. The buffer enters L0 ahead of the request queue, unless the
+request at the queue head was visible when the invalidate was taken, in which
+case that request goes first, and it waits while an operation of its set is in
+L0 to L2. The longest wait while the host takes every request beat as offered
+is behind a second emulator write that waits for the write buffer. If the
+first write enters L0 at edge *e*, it reaches the demand queue at *e+3*, its
+header leaves at *e+4* and its eight data beats at *e+5* to *e+12*. The second
+write then enters L0 at *e+13* and leaves L2 at *e+16*, and an invalidate taken
+at *e+1* in the same set enters L0 at *e+17*. Tag writes, which go first, can
+take one cycle before each of the two, so host_inv_ready is low for at most 18
+core cycles. A request at the head that waits for a host tag or a place in the
+demand queue holds the invalidate for as long as it waits.
+
 Each tag word holds two parity bits. Bit 26 is the even parity of tag bits 12 to
 0 and bit 27 that of tag bits 25 to 13. A parity error reads as a miss and
 clears the valid and pending bits of the way. The in-flight entry that owns that
@@ -347,7 +361,11 @@ from the reorder buffer into answer slot (sequence mod 2), which holds 512 bits,
 the stamp (a valid bit and the sequence number) and an error bit. The link
 checks the stamp at the load edge and answers with the line when the stamp is
 that of the read and the error bit is clear, and with error otherwise. It reads
-the four beats of the slot at the load edge and the three edges after it. The
+the four beats of the slot at the load edge and the three edges after it.
+emu_rsp_error is the only register of the link that samples the stamp. The
+first beat is loaded from the slot whatever the stamp, and emu_rsp_error zeros
+the data at the port, so the error flag and all four beats follow one sampled
+value of the stamp. The
 scheduler writes the slot once for each read that reaches it inside its window,
 with the line or with the error bit. A read that reaches the scheduler after its
 window gets no slot write. A stamp is cleared when the synchronized count shows
@@ -390,11 +408,12 @@ at the two core clock periods of the block.
 The first flop of the synchronizer samples the count at the next core edge, or
 one edge later if it resolves late, and the second flop adds one cycle. The last
 slot write therefore lands at least 11 ns before the earliest load edge at a
-1.0 ns core clock, and 13.6 ns before it at 0.909 ns. The rule asks for 10 ns,
-and the rest covers clock-to-output and the difference between
-the insertion delays of the two clock trees. The paths from the slots into the
-link are bounded at 5 ns, which leaves the other half of the 10 ns for setup
-and clock arrival at the link.
+1.0 ns core clock, and 13.6 ns before it at 0.909 ns. The rule asks for 10 ns.
+The constraints bound the paths from the slots into the link at one core
+period, measured without clock latency, so a slot value reaches the link at
+least 10 ns before the load edge, less the difference between the insertion
+delays of the two clock trees, which is a few hundred ps. That leaves ample time
+for setup.
 
 The return path, from the edge that takes the last beat of a response to the
 slot write, takes between 3 and 7 core cycles (fill buffer, reorder buffer
@@ -419,6 +438,14 @@ at which the link reads the slot for another read. Assertions in the link check
 that a slot that holds the stamp of its read at the edge before the load edge
 keeps it through the load edge, unless a core reset clears the stamp, and that
 the slot data stay stable until the last beat has been read.
+
+A core reset clears only the valid bits of the stamps. The sequence numbers and
+error bits are written only together with the valid bit and count only behind
+it, so they have no reset, and the slot data are kept. A core reset therefore
+changes one bit that the link reads. It can fall at any time against emu_clk,
+so emu_rsp_error may sample that bit as it changes. The answer is then an error
+answer or, when the slot holds the read's own line, that line. It is never a
+beat torn between the two, and never the line of another read.
 
 3 Prefetcher
 ============
@@ -469,8 +496,8 @@ Each stream entry is a group of flops with the fields below, 106 bits in all.
 Demand reads train the table in the order in which they enter L0, and the entry
 is matched on the source. A read whose source matches no entry takes the lowest
 entry whose used bit is clear and starts it in Init. Training sets the used bit
-of its entry, and when that would set the last clear bit it clears all the
-others instead (not-recently-used replacement). Entries are freed only by a core
+of its entry. When that would set the last clear bit, training sets it and
+clears all the others (not-recently-used replacement). Entries are freed only by a core
 reset, so free entries are taken first. An entry whose STREAM_EN bit is 0 still
 trains but does not issue. The states follow *Performance Potential of Two-level
 Stride Value Predictor*, section 2.2, with line addresses in place of values:
@@ -485,11 +512,14 @@ Stride Value Predictor*, section 2.2, with line addresses in place of values:
   read, in which case the entry stays in Steady as section 3.2 of the same paper
   prescribes.
 
-A distance that does not fit in 16 signed bits sends the entry to Init. A read
-of the same line as the stream's last read leaves the entry unchanged. The run
-counts every read trained since the entry was taken, since its last mispredict
-in Steady or since its last restart, and saturates at 255, so the run at a
-loop's last read is the same on every pass.
+Distances and prefetch lines are computed modulo 2\ :sup:`32`. A distance that
+does not fit in 16 signed bits sends the entry to Init, unless the restart
+table predicted that read, and a mispredict in Steady with such a distance is
+stored in the restart table like any other. A read of the same line as the
+stream's last read changes only the used bit. The run is 0 after the read that
+takes the entry, after a mispredict in Steady and after a restart. Every other
+trained read adds one, up to 255, so the run at a loop's last read is the same
+on every pass.
 
 3.2 Restart table
 -----------------
@@ -507,7 +537,9 @@ identify the stream.
 At a mispredict of a Steady entry that the table did not predict, the table
 stores the run and the actual line at the index of the source and that run, with
 confidence 1. An entry at that index with another key and confidence 2 or more
-is not replaced, and its confidence is lowered by one instead. After each read
+is not replaced, and its confidence is lowered by one instead. A read that the
+table predicted wrongly only clears the word's confidence and is not stored,
+also when it mispredicts the stride. After each read
 that leaves its entry in Steady, the table is read at the index of the source
 and the new run. A valid entry with matching tag and check and confidence 1 or
 more predicts that the next read of the stream is the restart line, sets the
@@ -599,6 +631,10 @@ it. The next prefetch line and the count issued ahead follow these rules (C4):
 * A new stride reloads the next prefetch line as the demand line plus the
   stride, a restart prediction reloads it as the restart line, and both clear
   the count.
+* The read that moves an entry to Steady reloads the next prefetch line as the
+  demand line plus the stride and clears the count.
+* A wrong restart reloads the next prefetch line as the demand line plus the
+  stride and clears the count, also when the stride predicted the read.
 * When issue and training update one entry in the same cycle, the training
   reload wins and the issue is not counted. A training update of the stream in
   the issue register is forwarded into it.
@@ -733,10 +769,13 @@ Each domain has an active-low asynchronous reset input (rst_core_n, rst_emu_n,
 rst_cfg_n). It is synchronized in its domain by sb_reset_sync and used
 synchronously, because ASAP7 scan flops have no asynchronous reset. Each unit
 retimes the synchronized reset through one register, so that its fanout closes
-at 1 GHz. emu_req_ready and reg_ack therefore fall three edges after their reset
+at 1 GHz. The prefetcher is the exception and takes the core reset straight from
+the synchronizer. emu_req_ready and reg_ack therefore fall three edges after their reset
 pin falls. While the reset is asserted it clears the pointers, flags, valid and
 pending bits, toggles and counters of its domain, and it forces open the clock
-gates of the groups that it clears (section 7). Data registers, macros and the
+gates of the groups that it clears (section 7). The core's acknowledgement
+toggle of the register handshake is not cleared but follows the request
+(section 5.3.3). Data registers, macros and the
 read pointer of the request queue (section 5.3.1) are not reset. Each domain
 publishes a synchronized ready flag to the others, and no port takes a transfer
 while the logic behind it is in reset or in its start-up sweep. What each reset
@@ -780,9 +819,10 @@ first cycle.
 
 A core reset clears the valid and pending bits of all 256 ways, frees all 64
 tags, and empties the in-flight table, the request queues to the host, the
-lookup pipeline, the fill buffer and the replay scheduler. It clears both slot
-stamps, the counters and the stream entries, but not the slot data, so a read
-whose load edge has passed when the reset takes effect still gets its data.
+lookup pipeline, the fill buffer and the replay scheduler. It clears the valid
+bits of both slot stamps, the counters and the stream entries, but not the slot
+data, so a read whose load edge has passed when the reset takes effect still
+gets its data (section 2.6).
 After the reset a 32-cycle sweep clears the restart table, and host_rsp_ready,
 host_inv_ready and the core ready flag stay low until it ends. The host
 interface shares this reset, and the host drops the responses still owed for
@@ -822,8 +862,8 @@ the write pointer, and lowers the link ready flag. When the core sees the flag
 fall, it adds the requests left in the queue to LOST and discards all demand
 reads that it has taken from the request queue, wherever it is in the core. The
 lines of those reads are dropped on arrival and their tags freed. Writes that
-have left the queue still go to the host. The core then clears both slot stamps
-and lowers its acknowledgement (DR-10).
+have left the queue still go to the host. The core then clears the valid bits of
+both slot stamps and lowers its acknowledgement (DR-10).
 
 The link raises its ready flag only after it has seen the acknowledgement low,
 and accepts no request until it sees the acknowledgement high again. The core
@@ -838,13 +878,29 @@ returns 8 emulation cycles after rst_emu_n rises.
 
 One toggle handshake between the register side and the core runs continuously,
 with at most one toggle in flight. Each round carries the configuration to the
-core and a snapshot of the counters back. A register reset returns the
-registers to their defaults and clears the request toggle of the register side
-to 0. The defaults reach the core in the next round, and traffic runs on with
-the old configuration until then. A read of STATUS is answered at once, because
-its flags are synchronized straight into cfg_clk. A counter read is not
-acknowledged until the first snapshot after the reset has arrived, so that a
-read returns no older copy than *Guanaco-SB interface*, section 5.2, allows.
+core and a snapshot of the counters back. The core takes a round only at a
+toggle of its synchronized request, when the held configuration and the
+register side's copy are at rest, and assertion take_on_toggle checks this.
+While the core domain is in reset, the core acknowledges each toggle at once
+without taking it, and loads a cleared snapshot at the edge of the
+acknowledgement. The loop therefore keeps running through a core reset, a
+counter read then returns the cleared count, and a reset makes no
+acknowledgement edge of its own. The core takes the configuration again in the
+first round after the reset.
+
+A register reset returns the registers to their defaults and clears the request
+toggle of the register side to 0. The defaults reach the core within 5 register
+cycles plus 16 core cycles of the rise of rst_cfg_n, and traffic runs on with
+the old configuration until then. After the reset synchronizer and the
+retiming register, the register port acknowledges an access that is waiting at
+the fourth rising edge of cfg_clk after rst_cfg_n rises, or at the fifth when
+the synchronizer's first stage resolves late. An access to a counter waits two
+rounds for the first snapshot after the reset, so that a read returns no older
+copy than *Guanaco-SB interface*, section 5.2, allows. Its reg_ack rises at
+the eighth edge, or at the tenth at the latest when synchronizer stages resolve
+late. This holds while the core domain is in reset or in its start-up sweep,
+too. Only while core_clk is stopped does a counter access after a register
+reset wait for the clock.
 
 6 Crossings
 ===========
@@ -864,37 +920,39 @@ has no hold check.
    * - request queue pointers
      - both
      - Gray code, 2-flop synchronizer
-     - 1 ns
+     - one core period
    * - request queue words
      - emu to core
      - held data qualified by the synchronized write pointer
-     - 1 ns
+     - one core period
    * - emulation count
      - emu to core
      - Gray code (8 bits), 2-flop synchronizer
-     - 1 ns
+     - one core period
    * - answer slots
      - core to emu
      - written only inside the window of section 2.6, stability asserted in
-       the design
-     - 5 ns
+       the design; a core reset changes only the stamp valid bit, which only
+       emu_rsp_error samples
+     - one core period
    * - link ready, core acknowledgement, core ready, queue ready flags,
        STATUS flags
      - between domains
      - 2-flop synchronizer
-     - 1 ns
+     - one core period
    * - configuration to core, counter snapshot to register side
      - both
-     - held data with a toggle handshake
-     - one period of the receiving clock
+     - held data with a toggle handshake, which keeps running through a core
+       reset, with a cleared snapshot and no take (section 5.3.3)
+     - one core period
    * - reset inputs
      - into each domain, and rst_emu_n into the request queue reader
      - reset synchronizer, 2-flop synchronizer
      -
 
-A bound of 1 ns keeps the bits of a Gray value within one core cycle of each
-other, and makes a request word arrive before the synchronized pointer can show
-it. A request is written into the queue at the edge that accepts its last beat,
+A bound of one core period keeps the bits of a Gray value within one core
+cycle of each other, and makes a request word arrive before the synchronized
+pointer can show it. A request is written into the queue at the edge that accepts its last beat,
 which for a read is the accepting edge.
 
 6.1 Gray-coded registers
@@ -932,8 +990,8 @@ in every bench run, random-start runs included.
 
 During such a move the receiving synchronizer can capture any mix of old and
 new bits at one edge of its clock. The arguments below show that no such value
-lets the other side overrun, lose or repeat a request. They rest on the 1 ns
-bound of each crossing path, within which a first stage that goes metastable
+lets the other side overrun, lose or repeat a request. They rest on the bound
+of one core period on each crossing path, within which a first stage that goes metastable
 settles before the next core edge, and on the condition of *Guanaco-SB
 interface*, section 5.2, that core_clk runs at least three times as fast as
 emu_clk. The testbench asserts that condition on its clock generators whenever
@@ -1793,11 +1851,14 @@ keep emu_clk at 40.0 ns and cfg_clk at 20.0 ns.
      - rst_emu_n alone in mid-traffic, a read in the first cycle after
    * - reset_cfg
      - rst_cfg_n alone in mid-traffic, a register access in the first cycle
-       after
+       after, and counter reads with the core held in reset before and after
+       a register reset
    * - reset_sweep
      - resets at the minimum length of 8 cycles, alone and together, from a
        random start state, from power-up with all three released together, and
-       started in each cycle of a transfer between clocks
+       started in each cycle of a transfer between clocks, and core resets
+       between the edge before a read's load edge and the load edge with the
+       read answered with host_rsp_error
    * - emu_speed
      - emu_clk at 25 MHz and at 10 MHz, stopped and restarted
    * - streams
@@ -1816,6 +1877,15 @@ keep emu_clk at 40.0 ns and cfg_clk at 20.0 ns.
        to 3 cycles after the first entered it, in both orders. It prints one
        ``COVER interlock`` line for each kind and order and fails when a
        reachable meeting was not made.
+
+Three planted faults of ``make sim-faults`` check the core reset cases of
+sections 2.6 and 5.3.3 at both core periods. ``stamp_cleared_in_core_reset``
+clears the stamp sequence numbers and error bits in a core reset, and the
+reset_sweep run must stop on the link's assertion that a slot keeps its error
+flag through the load edge. ``ack_cleared_in_core_reset`` forces the core's
+acknowledgement low in a core reset, and the reset_sweep run must stop on
+take_on_toggle. ``loop_stopped_in_core_reset`` stops the handshake in a core
+reset, and the reset_cfg run must fail on the count that MISSES reads.
 
 11.2.1 Set interlock meetings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
