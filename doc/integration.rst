@@ -692,9 +692,10 @@ assertions, as listed below.
        only the stamp valid bit, at any time against emu_clk. Only
        emu_rsp_error samples the stamp, and it zeros the data at the port, so
        the answer is an error answer or the read's own line, never a torn beat
-       or another read's line. The sign-off crossing check holds the stamps to
-       emu_rsp_error and the slot data to the first-beat register, so any
-       other path from them fails it, and does not verify the timing.
+       or another read's line. The sign-off configuration lists the stamps
+       against emu_rsp_error alone and the slot data against the first-beat
+       register alone. The crossing check lists both with their reasons and
+       does not verify them.
 
 The Gray pointers and the Gray emulation count are checked in every testbench
 run by the assertions wr_gray_steps, rd_gray_steps and count_steps
