@@ -10,8 +10,9 @@
 #
 # - an input's registers and an output's register take the pin's height,
 #   one after another from the core's west edge;
-# - a request head flop also takes its load-enable multiplexer and, where
-#   it serves this bit alone, the refill multiplexer and the second entry's
+# - a request head flop also takes its load-enable multiplexer, with any
+#   buffers or inverters that a repair put between them, and, where it
+#   serves this bit alone, the refill multiplexer and the second entry's
 #   flop, so that host_req_ready passes one gate and the enable tree before
 #   the head, and the data leave from the pin.
 #
@@ -114,7 +115,15 @@ foreach bterm [$block getBTerms] {
       # head flops of the request channel: the enable multiplexer, then
       # the refill multiplexer and second entry where they serve this bit
       if {[string match u_tag_alloc.u_request.host_req_* [$driver getName]]} {
-        set mux [driver_of [input_net $driver D]]
+        # through buffers and inverters that a repair during global
+        # placement put between the multiplexer and the flop for this bit
+        set load $driver
+        set mux  [driver_of [input_net $driver D]]
+        while {$mux ne "" && [regexp {^(BUF|INV|CKINVDC)} [[$mux getMaster] getName]] && [serves_only $mux $load]} {
+          lappend cells $mux
+          set load $mux
+          set mux  [driver_of [input_net $mux A]]
+        }
         if {$mux ne "" && ![is_register $mux] && ![is_block $mux]} {
           lappend cells $mux
           foreach iterm [$mux getITerms] {
