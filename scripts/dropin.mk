@@ -34,8 +34,9 @@ dropin-check: dropin-inputs
 
 # ---------------------------------------------------------------- bad inputs
 # The check must refuse a copy of the derivative's abstract with host_rsp_valid
-# one track north, and a copy of its fast view in which emu_req_data needs
-# 10 ps more hold, each for that fault alone.
+# one track north, and a copy of its fast view in which the emulator input
+# with the least hold margin at FF in the check of DROPIN_OUTPUT needs 10 ps
+# more hold than that margin, each for that fault alone.
 dropin-check-bad: dropin-inputs
 	rm -rf $(DROPIN_BAD) && mkdir -p $(DROPIN_BAD)/pin_moved $(DROPIN_BAD)/hold_late
 
@@ -48,14 +49,20 @@ dropin-check-bad: dropin-inputs
 	grep -q "^PASS port timing:" $(DROPIN_BAD)/pin_moved.log
 	test "$$(grep -c '^FAIL' $(DROPIN_BAD)/pin_moved.log)" = 2
 
-	awk -f tests/cases/view_emu_hold_late.awk $(DROPIN_VIEWS)/guanaco_sb_func_fast.lib \
+	awk '/^  input hold at FF +emu_clk / { margin = $$6; sub(/^\+/, "", margin); gsub(/,/, "", margin); \
+	       bus = $$7; sub(/\[[0-9]+\]$$/, "", bus); print bus, margin + 10 }' $(DROPIN_OUTPUT) > $(DROPIN_BAD)/hold_late/late.txt
+	read bus late < $(DROPIN_BAD)/hold_late/late.txt && test -n "$$late" \
+	  || { echo "dropin-check-bad: FAIL, no input hold margin at FF on emu_clk in $(DROPIN_OUTPUT)"; exit 1; }
+	read bus late < $(DROPIN_BAD)/hold_late/late.txt; \
+	awk -v bus=$$bus -v late=$$late -f tests/cases/view_emu_hold_late.awk $(DROPIN_VIEWS)/guanaco_sb_func_fast.lib \
 	  > $(DROPIN_BAD)/hold_late/guanaco_sb_func_fast.lib
 	ln -s $(abspath $(DROPIN_VIEWS)/guanaco_sb.lef) $(abspath $(DROPIN_VIEWS)/guanaco_sb_func_slow.lib) \
 	  $(DROPIN_BAD)/hold_late/
 	if $(call dropin_command,$(DROPIN_BAD)/hold_late,$(DROPIN_BAD)/hold_late.log); then \
-	  echo "dropin-check-bad: FAIL, the fast view with late emu_req_data hold was taken"; exit 1; fi
-	grep -qE "^FAIL port emu_req_data\[[0-9]+\]: input hold at FF on emu_clk, margin -" $(DROPIN_BAD)/hold_late.log
-	grep -q "^PASS abstract:" $(DROPIN_BAD)/hold_late.log
-	! grep "^FAIL" $(DROPIN_BAD)/hold_late.log \
-	  | grep -vE "^FAIL (port emu_req_data\[[0-9]+\]: input hold at FF on emu_clk, margin -|drop-in:)"
-	@echo "dropin-check-bad: PASS, the moved pin and the late hold arc were each refused and named"
+	  echo "dropin-check-bad: FAIL, the fast view with a late emulator input hold was taken"; exit 1; fi
+	read bus late < $(DROPIN_BAD)/hold_late/late.txt; \
+	grep -qE "^FAIL port $$bus(\[[0-9]+\])?: input hold at FF on emu_clk, margin -" $(DROPIN_BAD)/hold_late.log \
+	  && grep -q "^PASS abstract:" $(DROPIN_BAD)/hold_late.log \
+	  && ! grep "^FAIL" $(DROPIN_BAD)/hold_late.log \
+	       | grep -vE "^FAIL (port $$bus(\[[0-9]+\])?: input hold at FF on emu_clk, margin -|drop-in:)"
+	@echo "dropin-check-bad: PASS, the moved pin and the late hold arc ($$(cat $(DROPIN_BAD)/hold_late/late.txt) ps) were each refused and named"

@@ -1,5 +1,7 @@
-# A fast func view in which every emu_req_data bit needs 10 ps more hold
-# against emu_clk, as when its port registers' clock comes 10 ps later
+# A fast func view in which every bit of one emulator input needs more hold
+# against emu_clk, as when its port registers' clock comes that much later.
+# Variables: bus, the input's name without a bit index; late, the hold that
+# each of its hold arcs gains, in ps.
 function raised(line,    head, body, tail, values, count, i) {
   if (line !~ /^ *(values\()?"/) return line
   head = substr(line, 1, index(line, "\""))
@@ -8,11 +10,15 @@ function raised(line,    head, body, tail, values, count, i) {
   body = substr(body, 1, index(body, "\"") - 1)
   count = split(body, values, ",")
   body = ""
-  for (i = 1; i <= count; i++) body = body (i > 1 ? "," : "") sprintf("%.2f", values[i] + 10)
+  for (i = 1; i <= count; i++) body = body (i > 1 ? "," : "") sprintf("%.2f", values[i] + late)
   return head body tail
 }
 
-/^    pin\("emu_req_data\[[0-9]+\]"\) \{/ { inside = 1 }
+BEGIN {
+  if (bus == "" || late + 0 <= 0) { print "view_emu_hold_late.awk: give bus and a positive late" > "/dev/stderr"; failed = 1; exit 1 }
+  pin_line = "^    pin\\(\"" bus "(\\[[0-9]+\\])?\"\\) \\{"
+}
+$0 ~ pin_line { inside = 1 }
 inside && /^    \}/ { inside = 0 }
 inside && /^      timing\(\) \{/ { count = 0; hold = 0; collecting = 1 }
 collecting {
@@ -27,5 +33,9 @@ collecting {
 }
 { print }
 
-# Stop unless every bit's arc was raised.
-END { if (raised_arcs != 128) { print "view_emu_hold_late.awk: " (raised_arcs + 0) " hold arcs of emu_req_data raised, not 128" > "/dev/stderr"; exit 1 } }
+# Stop unless some arc was raised.
+END {
+  if (failed) exit 1
+  if (raised_arcs == 0) { print "view_emu_hold_late.awk: no hold arc of " bus " raised" > "/dev/stderr"; exit 1 }
+  print "view_emu_hold_late.awk: " raised_arcs " hold arcs of " bus " raised by " late " ps" > "/dev/stderr"
+}
