@@ -205,7 +205,7 @@ RUN_COMMIT           ?=
 
 # Open items that are not rows of signoff/pending, as reStructuredText.
 FIGURES_OPEN ?= \
-  --open "mutant survivors" "mutants 27, 97 and 107 survive the testbench (*Guanaco-SB specification*, section 11.4.1)." \
+  --open "mutant survivors" "mutants 27, 96 and 106 survive the testbench (*Guanaco-SB specification*, section 11.4.1)." \
   --open "SRAM views" "all macro timing and power are estimates from typical-only views (section 8)."
 
 # Arguments: figures output, spare output, checks and spare list of the

@@ -2182,8 +2182,7 @@ after reset, and the targets of section 10.3 that the command does not measure.
 The function checks of the whole sign-off of the release run r08 passed. The
 testbench caught 29 of the 30 mutants drawn over all modules and 19 of the 20
 drawn in control logic, and coverage reached 98.7% of lines and 97.7% of
-branches. The table below lists the two survivors of that run and the mutant
-that survived run r05. In the release run r13 of release 1.3, with the RTL
+branches. In the release run r13 of release 1.3, with the RTL
 unchanged, the mutant checks of both speed grades ended alike: 29 of 30 and 19 of 20 caught, with the same survivors 28 and 96,
 and no new survivor. Release 1.5 changed the RTL (STATUS bit 2 and the
 clock gates of section 7), which renumbered the draw: in runs r18, r19 and
@@ -2191,8 +2190,14 @@ the release runs r20 and r21, both grades caught 29 of 30 and 18 of 20, and the
 survivors were 27 (the former 28), 97 (the former 96, now at line 213) and
 107, new in that draw. In release run r23 of release 1.6 the two grades and
 the wide derivative each caught 29 of 30 and 18 of 20, with the same three
-survivors; in the derivative, mutant 27 lies at the same line of its own
-line cache, ``rtl/wide/sb_line_cache.sv``.
+survivors. Release 1.7 changed the RTL (the core reset mends of sections 2.6
+and 5.3.3), which renumbered the draw again: in release run r24 the two
+grades and the derivative each caught 29 of 30 and 18 of 20, and the
+survivors were 27, 96 (the former 97, at line 213) and 106 (the former 107),
+the same three changes. In the derivative, mutant 27 lies at the same line
+of its own line cache, ``rtl/wide/sb_line_cache.sv``. The table gives each
+survivor under its number in the draw of r24, with the mutant that
+survived run r05.
 
 .. list-table::
    :header-rows: 1
@@ -2202,7 +2207,7 @@ line cache, ``rtl/wide/sb_line_cache.sv``.
      - Location
      - Change
      - Test that kills it, or reason
-   * - 28
+   * - 27
      - ``sb_line_cache.sv``, line 178, in the logic of l1_pending
      - The way compare of the L0 allocation bypass is stuck at 1, so an
        allocation to the set that L0 reads marks every way pending in L1.
@@ -2214,18 +2219,18 @@ line cache, ``rtl/wide/sb_line_cache.sv``.
        alloc_away_from_l0 checks the interlock in every run, but the mutants
        check removes assertions.
    * - 96
-     - ``sb_regs.sv``, line 212, enable of the held clock gate
+     - ``sb_regs.sv``, line 213, enable of the held clock gate
      - The reset term is stuck at 1, so the held configuration loads in every
        cfg_clk cycle instead of on a turn of the handshake.
      - Survives. A register write may then reach the core one handshake round
        sooner, where the take comes more than one register cycle after its
-       turn, as after a core reset. *Guanaco-SB interface*, section 5.2, bounds
+       turn, which needs a stopped core_clk. *Guanaco-SB interface*, section 5.2, bounds
        only the latest arrival, so no port check can fail it. The real fault
        is held data that changes while the handshake carries it, which a
        simulation without delays cannot show. The assertion held_stable catches
        the mutant in five of the eleven runs, but the mutants check removes
        assertions.
-   * - 107
+   * - 106
      - ``sb_tag_alloc.sv``, line 331, fill_release as the line cache reads it
      - Stuck at 0, so a prefetch fill that returns with an error leaves its
        way pending instead of free.
