@@ -788,10 +788,11 @@ The chip's clock trees stay balanced to the 1.0 GHz grade's mean arrivals
 at the port registers, so the derivative's port tables below count from
 those arrivals, not from its own. ``make GRADE=wide dropin-check`` compares
 the derivative's abstract and port timing with the 1.0 GHz grade built in the
-same run, and in release run r23 it passed: 788 pins and 812 shapes equal,
-and none of 2,229 margins below zero. Against the views and arrivals of
-release 1.5 (run r21) it passed too, with the lowest margin +8.2 ps
-(emu_req_data[123] hold at FF, release 1.5's own lowest +8.9 ps).
+same run, and in release run r24 it passed: 788 pins and 812 shapes equal,
+and none of 2,229 margins below zero, the lowest +23.2 ps (reg_rdata[8]
+output hold at FF). Release 1.6's derivative also passed the check against
+the views and arrivals of release 1.5 (run r23, lowest +8.2 ps); release
+1.7's derivative was not compared with them.
 
 .. include:: port_timing_wide.inc
 
