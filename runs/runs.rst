@@ -351,6 +351,24 @@ file.
      - 72, 103, 31
      - 0
      - 9,442 (60.1%), 9,451 (60.1%), 9,397 (59.8%)
+   * - r24 t11
+     - GDS, the three builds with the core reset mends, stopped in sign-off; the 1.1 GHz grade's host request pair missed at placement
+     - 32
+     - not signed off
+     - not signed off
+     - not signed off
+     - 56, 110, 42
+     - 0
+     - not measured
+   * - r24
+     - GDS, release 1.7: the three builds with the core reset mends, with the release bars
+     - 32
+     - +55.4, +1.7, +37.0
+     - 0
+     - +7.7, +6.6, +7.5
+     - 56, 118, 42
+     - 0
+     - 9,441 (60.1%), 9,501 (60.3%), 9,361 (59.7%)
 
 From r04 on, WNS, TNS and hold are sign-off's, with extracted parasitics, the
 worst over both modes and all corners.
@@ -370,6 +388,7 @@ the release run; where a row gives two figures, the first is the 1.0 GHz
 grade's), ``r22_held_nets.rst`` (the flow's own figures, no sign-off),
 ``r23_release.rst`` (the wide derivative's trials w1 and w2, run t10 and the
 release run; where a row gives three figures, they are the 1.0 GHz grade's,
-the 1.1 GHz grade's and the derivative's). For r12, sign-off ran its
+the 1.1 GHz grade's and the derivative's), ``r24_release.rst`` (run t11 and
+the release run of 1.7, three figures as in r23). For r12, sign-off ran its
 timing group only (44 endpoints missed, 0.6422 ns in all); its hold at FF
 met in the project's own check.
