@@ -741,3 +741,82 @@ release 1.6 as the table lists.
 .. |F4-result| replace:: In r23 the timing ECO's design rule pass changed no cell in any build, and its clock gate pass none in the two grades; in the derivative it gave four stride issue loop gates (ICGx3, 84.7 to 86.0 ps at SS) the next size, since the repair after the first route sizes only ICGx2 gates, to keep that loop's margin.
 .. |W1-result| replace:: In r23 the check passed against the 1.0 GHz grade of the same run (788 pins and 812 shapes equal, 2,229 margins none below zero, lowest +8.7 ps at emu_req_data[123] hold at FF) and against release 1.5's views and arrivals of run r21 (lowest +8.2 ps); both planted faults were refused. Met.
 .. |F5-result| replace:: In r23 the three ``--release`` runs side by side with ``-j 4`` each ended with SIGNOFF PASS in 42 minutes. Met.
+
+Review of core resets
+=====================
+
+The core reset was worked through against the answer slots of the replay
+scheduler and the register handshake, case by case, with every legal fall and
+length of rst_core_n against emu_clk and cfg_clk. The table gives each failing
+case, the fix, and the test or run that covers it, with its result in release
+run r24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - C1
+     - A core reset that lands at the edge before a read's load edge cleared
+       the valid bit, sequence number and error flag of both answer slots at
+       one core edge. The link samples them on emu_clk with no
+       synchronizer, and nothing bounds the skew between the bits, so the
+       link could see a valid stamp of its read with error 0 and answer with
+       the line of the read two sequence numbers earlier, or tear the first
+       beat between data and a zeroed beat.
+     - high
+     - A core reset clears only the stamp valid bits; sequence numbers and
+       error flags are written only behind the valid bit and have no reset.
+       The link loads the first beat whole from the slot, and emu_rsp_error,
+       the one register that samples the stamp, zeroes the data at the port,
+       so error flag and data follow one sampled value (*Guanaco-SB
+       specification*, section 2.6). The sign-off crossing entries take the
+       slot data to the beat register and the stamps to emu_rsp_error alone.
+     - The reset_sweep run of the locked bench, whose core resets fall
+       between the edge before a read's load edge and the load edge with the
+       read answered with host_rsp_error, at both core periods and in the
+       derivative, with the link's assertion that the slot keeps its error
+       flag; the planted fault ``stamp_cleared_in_core_reset`` must stop
+       it; sign-off's crossings item. |C1-result|
+   * - C2
+     - A core reset forced the core's acknowledgement toggle to 0. When the
+       register side had already sampled an acknowledgement of 1 and then
+       lowered its request, the core left reset seeing request 1 and
+       acknowledgement 0 and took at once, while the held configuration and
+       the register side's counter copy were being loaded: one round could
+       read a count mixed from two counts and run a configuration mixed from
+       two writes.
+     - medium
+     - In a core reset the core copies its synchronized request into the
+       acknowledgement, so a reset makes no acknowledgement edge, and it
+       takes a round only at a toggle of the request. Assertion
+       take_on_toggle checks that the core takes only a request that moved
+       since its last take (*Guanaco-SB specification*, section 5.3.3).
+     - take_on_toggle in every bench run, the core resets during transfers
+       of the reset_sweep run among them; the planted fault
+       ``ack_cleared_in_core_reset`` must stop reset_sweep on it.
+       |C2-result|
+   * - C3
+     - The handshake stopped while the core was in reset, so counter reads
+       returned the count from before the reset, and after a register reset
+       every access to the counters waited for the core to leave reset, for
+       ever in a power-up sequence that reads a counter before it releases
+       the core.
+     - high
+     - The loop runs through a core reset: the core acknowledges each
+       toggle and loads a cleared snapshot at that edge, so counter reads
+       return the cleared count and are acknowledged with the normal
+       latency. Only while core_clk is stopped does a counter read after a
+       register reset wait (*Guanaco-SB interface*, sections 5.2 and 7).
+     - The reset_cfg run of the locked bench, with counter reads while the
+       core is held in reset, before and after a register reset; the
+       planted fault ``loop_stopped_in_core_reset`` must fail it on MISSES.
+       |C3-result|
+
+.. |C1-result| replace:: In r24 reset_sweep passed in the sign-off bench of each build (core periods 1.0, 0.909 and 1.0 ns) and in its gate-level runs of the synthesized and routed netlists from four starts; ``stamp_cleared_in_core_reset`` stopped it on the link's assertion at 1.0 and 0.909 ns; crossings passed 10 of 10 in each build. Met. The race itself needs delays, which no simulation here has: the mend rests on one register sampling the stamp and on the crossing entries.
+.. |C2-result| replace:: take_on_toggle held in the twelve bench runs at 1.0 and 0.909 ns (``make sim-periods`` in CI of the release commit), and in r24 ``ack_cleared_in_core_reset`` stopped reset_sweep on it at 1.0 and 0.909 ns. Met.
+.. |C3-result| replace:: In r24 reset_cfg passed in the sign-off bench of each build and in its gate-level runs of both netlists from four starts, and ``loop_stopped_in_core_reset`` failed it at 1.0 and 0.909 ns (MISSES read 17 and 20 twenty register cycles into a core reset). Met.

@@ -1,13 +1,93 @@
 ..
    ==========================================================================
-   release.rst : release notes of guanaco_sb 1.6 to 1.0
+   release.rst : release notes of guanaco_sb 1.7 to 1.0
    ==========================================================================
 
 =============================
 Guanaco-SB release notes
 =============================
 
-1 Release 1.6
+1 Release 1.7
+=============
+
+Release 1.7 mends three faults of the core reset in the RTL of all three
+builds (*Guanaco-SB design review*, rows C1 to C3), and lays out and signs
+off the 1.0 GHz and 1.1 GHz grades and the wide derivative again. A core
+reset now changes one bit of the answer slots that the link reads, makes no
+acknowledgement edge of its own in the register handshake, and keeps that
+handshake running, so that counter reads return the cleared count and are
+acknowledged while the core is held in reset. The interface and the
+specification close the gaps that a reading against the RTL found. The
+release run is r24 (run record r24): ``make signoff SIGNOFF_FLAGS=--record``
+in a clean clone of commit 8b2e6f3 with an empty build folder, and the
+three ``--release`` runs on commit 670ae40 (``make signoff-release``),
+each ending with SIGNOFF PASS.
+
+What changed
+------------
+
+The changes are listed below with their reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Change
+     - Reason and effect
+   * - answer slots
+     - A core reset clears only the stamp valid bits; the sequence numbers
+       and error flags have no reset and are written only behind the valid
+       bit. The link loads the first beat whole, and emu_rsp_error, the one
+       register that samples the stamp, zeroes the data at the port. A
+       reset near a read's load edge gives an error answer or the read's
+       own line, never another read's line or a torn beat (row C1).
+   * - register handshake
+     - In a core reset the core copies the synchronized request into its
+       acknowledgement and loads a cleared counter snapshot at that edge.
+       The core takes a round only at a toggle of the request (assertion
+       take_on_toggle), counter reads return the cleared count in a core
+       reset, and every access is acknowledged at the normal latency unless
+       core_clk is stopped (rows C2 and C3).
+   * - testbench and planted faults
+     - The locked bench adds core resets at the load edge of reads answered
+       with error (reset_sweep) and counter reads in a held core reset
+       before and after a register reset (reset_cfg). Three planted RTL
+       faults, one for each row, must fail at both core periods; twelve in
+       all.
+   * - sign-off crossings
+     - The answer slot entries name the link's beat register for the data
+       and emu_rsp_error alone for the stamps; the held configuration and
+       counter copy entries hold across a core reset.
+   * - head enable and port register steps
+     - Both look through buffers and inverters that a repair before them
+       put on the enable nets or between a head multiplexer and its flop;
+       the 1.1 GHz grade's new netlist had both, and without them its flow
+       stopped and then its host request pair missed at placement.
+   * - documents
+     - *Guanaco-SB interface* gives the latencies of reg_ack and
+       emu_req_ready after resets, the bound of host_inv_ready, the write
+       beats in a core reset and the host request timing per request;
+       *Guanaco-SB specification* completes the prefetcher's rules and
+       states the crossing bounds that the constraints apply.
+
+Known limits
+------------
+
+The mutants 27, 96 and 106 survive in the three builds (*Guanaco-SB
+specification*, section 11.4.1; numbered 27, 97 and 107 before this
+release). The answer slot race of row C1 needs delays, which no simulation
+of the project has: the mend rests on one register sampling the stamp, and
+sign-off lists the two answer slot crossing entries with their reason but
+does not verify them. The bound of 18 core cycles on host_inv_ready
+(*Guanaco-SB interface*, section 4.3) is derived from the design; the bench
+reached 7. The 1.1 GHz grade keeps +1.7 ps of setup against its floor of
++1.5 ps. All macro timing and power rest on typical-only views. The first
+global route count moves by tens of edges with any change before routing:
+the 1.1 GHz grade read 110 and 118 edges in runs t11 and r24 of the same
+RTL. Two planted cases of the release run were made deeper after ``make
+signoff`` and run again on its layouts, not in one ``make signoff``.
+
+2 Release 1.6
 =============
 
 Release 1.6 adds the wide-memory derivative ``guanaco_sb_wide``, which holds
@@ -89,7 +169,7 @@ r23). The 1.1 GHz grade keeps +4.9 ps of setup against its floor of
 release run built the derivative after the two grades in one folder, not in
 one ``make signoff``.
 
-2 Release 1.5
+3 Release 1.5
 =============
 
 Release 1.5 is the low-power re-spin of both grades for the next tape-out.
@@ -393,7 +473,7 @@ clock slew up, both inside their limits. The first route is under release
 1.4's in both grades; detailed routing ended with no violation in both.
 
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 adds spare cells to the base layout of both speed grades and
@@ -649,7 +729,7 @@ the scan flush through every chain and the four-state reset simulation passed
 on the ECO netlists, and the proof of each routed ECO netlist against the
 patched RTL found them equivalent and found the planted AND2.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 adds a second speed grade of the block, with core_clk at 1.1 GHz
@@ -779,7 +859,7 @@ one point, and the global-route overflow doubled, from cells packed at the
 west pins; detailed routing still ended with no violation, and the overflow
 stays a row of the project's own in ``signoff/pending``.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 makes the testbench hold at every clock relation that
@@ -887,7 +967,7 @@ No design fault was found, so the design review table has no new row and no
 functional ECO was needed. The layout was rebuilt by the flow from the RTL of
 release 1.1.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 closes four holes found in release 1.0. The layout keeps the
@@ -937,7 +1017,7 @@ netlist of release 1.1 equals that of release 1.0 byte for byte. No
 functional ECO was therefore needed, and the layout was rebuilt by the flow
 from the RTL.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 hands the hardened block ``guanaco_sb``, one channel of the
@@ -997,7 +1077,7 @@ main results of run r08 are listed below against the specification's targets.
      - no control output unknown
      - none unknown
 
-8 Contents
+9 Contents
 ==========
 
 Every view is built from a clean checkout by ``make signoff``, which runs the
@@ -1072,8 +1152,8 @@ mean clock arrival to one reference register and carry no driving cell and no
 comment, so the written reason of every exception stands in the source files
 and in *Guanaco-SB integration notes*, section 10.
 
-9 Known limits
-==============
+10 Known limits
+===============
 
 The limits known at run r21 are listed below. Figures name the run that made
 them.
@@ -1182,6 +1262,6 @@ them.
        states and from all ones. The lag of STATUS bit 2 after each reset is
        checked in every run that applies a reset.
    * - surviving mutants
-     - Mutants 27, 97 and 107 survive the testbench (specification, section
-       11.4.1); 107, a prefetch fill with an error leaving its way pending,
+     - Mutants 27, 96 and 106 survive the testbench (specification, section
+       11.4.1); 106, a prefetch fill with an error leaving its way pending,
        needs a run that the locked testbench does not make.
