@@ -25,8 +25,9 @@ It makes no acknowledgement edge in the register handshake, and the
 handshake keeps running through it, so counter reads return the cleared
 count and every register access is acknowledged at the normal latency while
 the core is held in reset (*Guanaco-SB design review*, rows C1 to C3). The
-three builds were laid out again; their floorplans, die and pins are those of
-release 1.6.
+three builds were laid out again from synthesis, with no ECO or metal-only
+change; their floorplans, die and pins are those of release 1.6. The only
+metal-only ECO of the project, ECO 1 of release 1.4, runs at commit 64ec74a.
 
 The release run is r24 (run record `runs/r24_release.rst`). In a clean
 clone of commit 8b2e6f3 with an empty build folder, `make signoff
@@ -179,7 +180,7 @@ platform in `$FLOW_HOME`, Verilator, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` installs its packages and calls it): 19 steps in five lanes side by side, each lane's layout on its own cores, with the lanes that run at once bounded by the free memory (8 GB a lane) and the cores (three a lane). The lanes are the documents and the function checks on the RTL (bench, coverage, mutants); the bench at core_clk 1.0 and 0.909 ns, the twelve planted RTL faults failing at both periods and the 256x256 model's test with the kit's model failing it; the 1.0 GHz grade's synthesis and placement, equivalence of the placed netlist, early constraint check, floorplan check with two planted faults and the kept-net check's planted fault; the 1.1 GHz grade through placement with its early check, floorplan check and host request pair check with its planted fault; the derivative's lock, design and bench items, placement, equivalence of the placed netlist, early check and floorplan check. Each step has its log in `build/ci/`, and the summary gives each step's time. On a clean clone of commit 0360150, alone on the machine (15 cores, 47 GB), `.ci/run` took 15.6 min (CI PASS, 19 of 19; `make ci` 933 s), and on one of commit 974ccb3 beside a sign-off run 14.6 min |
+| `make ci` | the test command (`.ci/run` installs its packages and calls it): 19 steps in five lanes side by side, each lane's layout on its own cores, with the lanes that run at once bounded by the free memory (8 GB a lane) and the cores (three a lane). The lanes are the documents and the function checks on the RTL (bench, coverage, mutants); the bench at core_clk 1.0 and 0.909 ns, the twelve planted RTL faults failing at both periods and the 256x256 model's test with the kit's model failing it; the 1.0 GHz grade's synthesis and placement, equivalence of the placed netlist, early constraint check, floorplan check with two planted faults and the kept-net check's planted fault; the 1.1 GHz grade through placement with its early check, floorplan check and host request pair check with its planted fault; the derivative's lock, design and bench items, placement, equivalence of the placed netlist, early check and floorplan check. Each step has its log in `build/ci/`, and the summary gives each step's time. On a clean clone of commit 4454d39, alone on the machine (15 cores, 47 GB), `.ci/run` took 17.8 min (CI PASS, 19 of 19; `make ci` 1065 s, of which the twelve planted RTL faults at both periods 813 s) |
 | `make sim` | the twelve testbench runs of `design.json` in Verilator, at the core clock period `SIM_PERIOD_NS` (default 1.0 ns) |
 | `make sim-periods` | the twelve runs at each period of `SIM_PERIODS` (default 1.0 and 0.909 ns) |
 | `make sim-faults` | the twelve planted RTL faults of `tests/cases/bench_faults.mk`, the three of STATUS bit 2 and the three of core resets among them, each of which must fail its run at each period of `SIM_PERIODS` |
